@@ -5,8 +5,8 @@ Sunangel-FE is one plane of the fabric element's cell path. It takes 32 receive
 links, finds the cell boundaries in each, lines all links up on one local frame
 and switches them onto 32 transmit links by a slot table. This document gives
 what is seen at the ports and through the registers, in enough detail to build
-a cycle-accurate model. The plan and its floorplan are in the design
-specification (``doc/plan.rst``).
+a cycle-accurate model. The plan and its floorplan are in the Sunangel-FE
+design specification.
 
 All core-clock times below are counted in rising edges of ``clk``. "Edge t"
 means the rising edge numbered t, and a registered output that "changes at
@@ -79,8 +79,8 @@ Port                                       Dir    Function
 ``scan_in[7:0]``, ``scan_out[7:0]``        both   scan chains
 =========================================  =====  ======================================================
 
-The partition ports are internal to the block. Their timing is given in the
-design specification, section "Partition interface".
+The partition ports are internal to the block. Their timing is given in
+"Partition interface timing" below.
 
 Link format
 -----------
@@ -230,8 +230,11 @@ X is the word that source link S's FIFO returned at the same read (an idle word
 for an out-of-range link). The stamp writes S into bits [12:8] and updates the
 HEC incrementally, so a header that arrived with a bad HEC leaves with one::
 
-   data[31:8] = { X.data[31:13], S, X.data[7:0]... }   -- bits [12:8] replaced by S
-   data[7:0]  = X.data[7:0] XOR CRC8(X.data[31:8] XOR stamped[31:8])
+   data[31:8] = { X.data[31:13], S }
+   data[7:0]  = X.data[7:0] XOR CRC8(X.data[31:8] XOR data[31:8])
+
+Between the end of a core reset and edge R(0) + 7 the transmit links send
+zero.
 
 For an enabled output with valid tables and a read that is not held, a marker
 mismatch (``mon_marker_mismatch``, sticky alarm ``MISMATCH``) is reported in
@@ -259,7 +262,8 @@ changes the reference link, and in TRACK after a phase load. At each evaluation:
 Condition                        Action
 ===============================  ======================================================================
 no reference marker              J = 1; the candidate is cleared; the integrator holds
-ACQUIRE, or TRACK with |e| > 64  if a candidate c exists and |e - c| <= 2: phase load; else c = e and J = 1
+ACQUIRE, or TRACK with |e| > 64  if a candidate c exists and |e - c| <= 2: phase load; else c = e and J = 1;
+                                 e - c is taken modulo 4,097 like e
 TRACK with |e| <= 64             candidate cleared; proportional and integral step below
 ===============================  ======================================================================
 
@@ -285,9 +289,12 @@ read and write. After a reset, A is active and no table is valid, so every
 output sends idle words (with markers) until the first swap.
 
 A write of 1 to ``SWAP.REQUEST`` asks for a swap. The sequencer records the
-phase p at which it registers the request (``SWAP.PHASE``). A request
-registered at p <= 4,072 takes effect at the next release R(k+1), and a later
-one at the release after that. From that release on, the former shadow is
+phase p at which it registers the request (``SWAP.PHASE``). The swap is made at
+the first read at phase 4,088 that comes at least 16 cycles after the request
+was registered, and takes effect at the release that follows it. In a normal
+frame a request registered at p <= 4,072 therefore takes effect at the next
+release R(k+1), and a later one at the release after that. A phase load that
+skips phase 4,088 delays the swap to the next frame that reaches it. From that release on, the former shadow is
 active for every slot, the ring reads and writes the former active table, and
 the tables are valid. A ring write to a table that lands in the partition in
 the same cycle as the swap, or after it, goes to the new shadow. The host should
@@ -301,8 +308,10 @@ gets exactly one response, in the order of the requests. Responses can be
 delayed by any number of ring clocks, and a request is performed in the core
 clock domain before its response is sent. ``ring_req_addr[19:16]`` selects the
 stop: 0 to 7 for the partitions ``u_group0`` to ``u_group7``, 8 for the top, and
-15 for a write to every partition at once (a read there is an error). Addresses
-count 32-bit registers. An unmapped address, a write to a read-only register
+15 for a write to every partition at once (a read there is an error). A
+partition that runs BIST ignores a broadcast write to its table, and the
+response to a broadcast write never reports an error. Addresses count 32-bit
+registers, and reserved bits read as 0. An unmapped address, a write to a read-only register
 and a table access while BIST runs give ``ring_rsp_error`` = 1 and do nothing.
 
 Top (stop 8)
@@ -352,9 +361,12 @@ Memory BIST
 A write of 1 to ``BIST.START`` starts March C- on the partition's six memories
 (both FIFO ports), unless it is running. From the start, the partition's
 transmit links send idle words, its aligned port sends idle words, and its
-tables are not valid. When BIST ends, ``DONE`` is set, every memory holds zero,
-the FIFOs resume at the next release, and the outputs stay idle until the next
-swap. A start written while BIST runs is ignored.
+tables are not valid. Its aligners keep running, but nothing is written into
+its FIFOs, so ``mon_marker`` stays low, and its links are neither released nor
+reported out of range. When BIST ends, ``DONE`` is set, every memory holds
+zero, the FIFOs are written again at once, the next release follows the normal
+rule, and the outputs stay idle until the next swap. A start written while BIST
+runs is ignored.
 
 Resets
 ------
