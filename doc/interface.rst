@@ -250,7 +250,10 @@ with J = 1 until the servo acts.
 The servo steers the local frame to the reference link chosen by
 ``SERVO_CTRL.REF``. It is evaluated once a frame, at D(k) = R(k) + 4,080. It
 uses the last marker of the reference link written into its FIFO at an edge t_m
-with D(k-1) < t_m <= D(k) (for k = 0, since the reset). From a = D(k) - t_m it
+with D(k-1) - 12 < t_m <= D(k) - 12 (for k = 0, since the reset). The 12 cycles
+let the marker reach the servo from the farthest partition before it acts. A
+write to ``SERVO_CTRL`` counts at D(k) if it lands at least 16 cycles before
+D(k), so the host writes it early in a frame. From a = D(k) - t_m it
 forms the predicted skew at the next release with J = 1, a + 17, and the error::
 
    e = a + 17 - SETPOINT, taken modulo 4,097 into -2,048 .. 2,048
@@ -309,8 +312,9 @@ delayed by any number of ring clocks, and a request is performed in the core
 clock domain before its response is sent. ``ring_req_addr[19:16]`` selects the
 stop: 0 to 7 for the partitions ``u_group0`` to ``u_group7``, 8 for the top, and
 15 for a write to every partition at once (a read there is an error). A
-partition that runs BIST ignores a broadcast write to its table, and the
-response to a broadcast write never reports an error. Addresses count 32-bit
+partition that runs BIST refuses a broadcast write to its table while the
+others take it, and the response reports an error if any partition refused
+it. Addresses count 32-bit
 registers, and reserved bits read as 0. An unmapped address, a write to a read-only register
 and a table access while BIST runs give ``ring_rsp_error`` = 1 and do nothing.
 
