@@ -1,0 +1,143 @@
+# Sunangel-FE implementation flow: synthesis, floorplan, placement, abstract and the top's global route
+
+PROJECT := $(CURDIR)
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+LAYOUT_THREADS ?= 8
+
+include tools/tools.mk
+
+LEVELS := link_group sunangel_fe
+
+.PHONY: all synth floorplan place abstract top-grt check-floorplan ci-flow FORCE \
+	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
+all: ci-flow
+
+# Libraries by corner
+corner_libs = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_*)))
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
+SRAM_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+SRAM_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeram7_256x32.lef
+CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+
+# DFFHQx4 has no scan twin, scan flops and clock gates come in by hand, and the thin cells crowd the pins.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE)
+
+# Sources, from each level's design description
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+link_group_FILES ?= $(call design_files,designs/link_group.json)
+sunangel_fe_FILES ?= $(call design_files,design.json)
+link_group_BLACKBOXES :=
+sunangel_fe_BLACKBOXES := link_group
+
+# Timing views of the placed partition, read wherever the top is timed
+GROUP_VIEWS := $(PROJECT)/$(BUILD)/link_group/views
+GROUP_SLOW_LIB := $(GROUP_VIEWS)/link_group_slow.lib
+link_group_VIEWS :=
+sunangel_fe_VIEWS := $(GROUP_SLOW_LIB)
+link_group_FLOORPLAN_INPUTS :=
+sunangel_fe_FLOORPLAN_INPUTS := $(GROUP_VIEWS)/link_group.lef $(GROUP_SLOW_LIB)
+
+FLOW_COMMON := flow/common.mk flow/outline.tcl flow/outline_areas.tcl flow/tapcell.tcl flow/scan_swap.tcl
+
+# Content stamps: a stage runs again only when the content of one of its inputs changes.
+# stamp NAME,FILES,WORDS
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# The stock flow for one level
+orfs_results = $(PROJECT)/$(BUILD)/$(1)/results/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(PROJECT)/$(BUILD)/$(1) \
+	PROJECT=$(PROJECT) BUILD=$(BUILD) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	$(LAYOUT_FLOW_ARGS) $(2)
+
+# Synthesis, floorplan and placement of one level
+define level_rules
+$(1)_SYNTH := $(BUILD)/$(1)/synth/$(1).v
+$(1)_RESULTS := $(call orfs_results,$(1))
+
+$$(eval $$(call stamp,$(BUILD)/$(1)/stamps/synth,$$($(1)_FILES) constraints/$(1).func.sdc tools/synth.tcl,$$(SLOW_LIBS) $$(DONT_USE)))
+$$($(1)_SYNTH): $(BUILD)/$(1)/stamps/synth
+	$$(call synthesize,$(1),$(PROJECT)/$(BUILD)/$(1)/synth,$$($(1)_FILES),constraints/$(1).func.sdc,$$(SLOW_LIBS) $$(SRAM_LIBS),$$(CELL_LEFS) $$(SRAM_LEFS),$$($(1)_BLACKBOXES))
+	@grep -i "^cells\|^registers\|^area\|slack" $(BUILD)/$(1)/synth/results.txt
+
+$$(eval $$(call stamp,$(BUILD)/$(1)/stamps/floorplan,$$($(1)_SYNTH) constraints/$(1).func.sdc $$(FLOW_COMMON) $$(filter-out %/spine_tracks.tcl,$$(wildcard flow/$(1)/*)) $$($(1)_FLOORPLAN_INPUTS),$$(DONT_USE)))
+$$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
+	mkdir -p $$($(1)_RESULTS)
+	$$(call orfs,$(1),do-yosys do-1_synth do-floorplan) > $(BUILD)/$(1)/floorplan.log 2>&1 || (tail -40 $(BUILD)/$(1)/floorplan.log; false)
+
+$$(eval $$(call stamp,$(BUILD)/$(1)/stamps/place,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk flow/common.mk,$$(DONT_USE)))
+$$($(1)_RESULTS)/3_place.odb: $(BUILD)/$(1)/stamps/place
+	$$(call orfs,$(1),do-place do-3_6_place_repair_timing) > $(BUILD)/$(1)/place.log 2>&1 || (tail -40 $(BUILD)/$(1)/place.log; false)
+	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$@
+
+$(BUILD)/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb flow/report_placed.tcl constraints/$(1).func.sdc
+	LEVEL=$(1) PROJECT=$(PROJECT) BUILD=$(BUILD) RESULTS=$$($(1)_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIBS='$$(SLOW_LIBS) $$(SRAM_LIBS) $$($(1)_VIEWS)' \
+	$$(call run_layout,flow/report_placed.tcl,$(BUILD)/$(1)/report_placed.log)
+	@sed -n '/^Placed /,/^Endpoint/p' $(BUILD)/$(1)/report_placed.log
+
+synth-$(1): $$($(1)_SYNTH)
+floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
+place-$(1): $(BUILD)/$(1)/placed.def
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# Partition views for the top, one session a corner
+$(GROUP_VIEWS)/link_group_%.lib: $(link_group_RESULTS)/3_place.odb flow/abstract.tcl constraints/link_group.func.sdc
+	mkdir -p $(GROUP_VIEWS)
+	VIEW_CORNER=$* VIEWS=$(GROUP_VIEWS) PROJECT=$(PROJECT) RESULTS=$(link_group_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIBS='$($(shell echo $* | tr a-z A-Z)_LIBS) $(SRAM_LIBS)' \
+	$(call run_layout,flow/abstract.tcl,$(GROUP_VIEWS)/abstract_$*.log)
+
+$(GROUP_VIEWS)/link_group.lef: $(GROUP_SLOW_LIB)
+
+abstract: $(GROUP_VIEWS)/link_group.lef $(foreach corner,slow typical fast,$(GROUP_VIEWS)/link_group_$(corner).lib)
+
+# The top's global route with the partition abstracts: the broadcast alone, then every net
+TOP_GRT := $(PROJECT)/$(BUILD)/sunangel_fe/grt
+$(TOP_GRT)/cuts_%.txt: $(sunangel_fe_RESULTS)/3_place.odb flow/sunangel_fe/spine_tracks.tcl
+	mkdir -p $(TOP_GRT)
+	SPINE_PASS=$* SPINE_LAYER_HOOK=$(SPINE_LAYER_HOOK) OUT=$(TOP_GRT) PROJECT=$(PROJECT) RESULTS=$(sunangel_fe_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIBS='$(SLOW_LIBS) $(GROUP_SLOW_LIB)' $(call run_layout,flow/sunangel_fe/spine_tracks.tcl,$(TOP_GRT)/grt_$*.log)
+	@cat $@
+	@grep -i "total overflow\|overflow" $(TOP_GRT)/grt_$*.log | tail -3
+
+top-grt: $(TOP_GRT)/cuts_spine.txt $(TOP_GRT)/cuts_all.txt
+
+# Floorplan and scan targets of the placed levels
+CHECK_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(SRAM_LEFS)
+check-floorplan-link_group: $(BUILD)/link_group/placed.def
+	python3 flow/check_floorplan.py link_group $< $(link_group_SYNTH) $(CHECK_LEFS)
+
+check-floorplan-sunangel_fe: $(BUILD)/sunangel_fe/placed.def
+	python3 flow/check_floorplan.py sunangel_fe $< $(sunangel_fe_SYNTH) $(CHECK_LEFS) $(GROUP_VIEWS)/link_group.lef
+
+check-floorplan: check-floorplan-link_group check-floorplan-sunangel_fe
+
+# Sign-off's early checks on each placed level: constraints, exceptions and taps
+early-%: $(BUILD)/%/placed.def
+	signoff run signoff/$*.toml -j 4 --early $< --out $(BUILD)/signoff_early/$*
+
+early: early-link_group early-sunangel_fe
+
+# The flow at full size as far as it goes, at every level
+ci-flow: synth place abstract top-grt check-floorplan early
+
+.PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early

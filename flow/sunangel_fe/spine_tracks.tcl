@@ -1,0 +1,251 @@
+# Spine tracks and the top's first global route with the partition abstracts. The broadcast crosses every
+# cut between partition columns in the M6 bands that the partitions leave free and in the central channel.
+# The first pass routes the broadcast alone and the second every net. Each reports the broadcast's demand and
+# the free tracks at each cut, and the router's overflow.
+
+source [file join $::env(PROJECT) flow outline.tcl]
+set pass $::env(SPINE_PASS)
+set out $::env(OUT)
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(RESULTS)/3_place.odb
+read_sdc $::env(PROJECT)/constraints/sunangel_fe.func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Broadcast nets: from each spine register through its repeaters to the partitions' bcast pins, each with
+# the link that it carries
+proc repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+set spine_nets {}
+set frontier {}
+foreach inst [$block getInsts] {
+    if {![regexp {^g_channel\\?\[(\d)\\?\]\.u_spine\.spine_(data|valid|marker)\\?\[(\d+)\\?\]} [$inst getName] -> group field bit]} {
+        continue
+    }
+    set link [expr {4 * $group + ($field eq "data" ? $bit / 32 : $bit)}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend frontier [list [$iterm getNet] $link]
+        }
+    }
+}
+while {[llength $frontier]} {
+    lassign [lindex $frontier end] net link
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $spine_nets [$net getName]]} {
+        continue
+    }
+    dict set spine_nets [$net getName] $link
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [repeater $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend frontier [list [$output getNet] $link]
+                }
+            }
+        }
+    }
+}
+set bcast_pins 0
+dict for {name link} $spine_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[string match bcast_* [[$iterm getMTerm] getName]]} {
+            incr bcast_pins
+        }
+    }
+}
+puts "Broadcast: [dict size $spine_nets] nets reaching $bcast_pins partition pins"
+
+# Router capacity
+# M4, M6 and M7 carry the spine across the columns and keep no reserve. M3 and M5 keep the stock quarter
+# for pin access. M2 keeps none, because a reserve there turned the crowded cell pins in the channel into
+# overflow.
+set_routing_layers -signal M2-M7
+set_global_routing_layer_adjustment M2 0.0
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M6-M7 0.0
+
+# Band share
+# The broadcast of the odd links is held to M6 and M7, which over the partitions leaves it only the bands.
+# Left to itself the router keeps nearly every trunk in the central channel, next to the pins.
+set band_nets {}
+dict for {name link} $spine_nets {
+    if {$link % 2} {
+        lappend band_nets $name
+    }
+}
+if {[info exists ::env(SPINE_LAYER_HOOK)]} {
+    source $::env(SPINE_LAYER_HOOK)
+}
+
+if {$pass eq "spine"} {
+    set_nets_to_route [dict keys $spine_nets]
+}
+global_route -critical_nets_percentage 0 -congestion_iterations 100 -allow_congestion -congestion_report_file $out/congestion_$pass.rpt \
+    -guide_file $out/$pass.guide -verbose
+
+# Cuts, just inside the west edge of partition columns 1 to 3
+set cuts {}
+for {set column 1} {$column < 4} {incr column} {
+    lappend cuts [expr {$west_channel_um + $column * ($group_width_um + $column_channel_um) + 1.0}]
+}
+set south_top [expr {$link_strip_um + $group_height_um}]
+set north_bottom [expr {$south_top + $central_channel_um}]
+proc region_of {y} {
+    upvar south_top south_top north_bottom north_bottom link_strip_um strip die_height_um height
+    if {$y < $strip || $y > $height - $strip} {
+        return strips
+    } elseif {$y >= $south_top && $y <= $north_bottom} {
+        return channel
+    }
+    return bands
+}
+
+# Free tracks at a cut: tracks of each horizontal layer not covered there by an obstruction of a partition
+# or by a supply wire
+proc blocked_spans {layer_name x} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set xd [expr {round($x * $dbu)}]
+    set spans {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set bbox [$inst getBBox]
+        set mirrored [expr {[$inst getOrient] eq "MX"}]
+        foreach box [$master getObstructions] {
+            if {[[$box getTechLayer] getName] ne $layer_name} {
+                continue
+            }
+            if {[$bbox xMin] + [$box xMin] > $xd || [$bbox xMin] + [$box xMax] < $xd} {
+                continue
+            }
+            if {$mirrored} {
+                lappend spans [list [expr {[$bbox yMax] - [$box yMax]}] [expr {[$bbox yMax] - [$box yMin]}]]
+            } else {
+                lappend spans [list [expr {[$bbox yMin] + [$box yMin]}] [expr {[$bbox yMin] + [$box yMax]}]]
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+                    continue
+                }
+                if {[$box xMin] <= $xd && [$box xMax] >= $xd} {
+                    lappend spans [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+
+    # Merged into sorted, disjoint spans
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {[llength $merged] && $low <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+        } else {
+            lappend merged [list $low $high]
+        }
+    }
+    return $merged
+}
+
+proc free_tracks {layer_name x} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set spans [blocked_spans $layer_name $x]
+    set counts {strips 0 channel 0 bands 0}
+    set next 0
+    foreach y [lsort -integer [[$block findTrackGrid $layer] getGridY]] {
+        while {$next < [llength $spans] && [lindex $spans $next 1] < $y} {
+            incr next
+        }
+        if {$next < [llength $spans] && [lindex $spans $next 0] <= $y} {
+            continue
+        }
+        dict incr counts [uplevel #0 [list region_of [expr {double($y) / $dbu}]]]
+    }
+    return $counts
+}
+
+# Demand at a cut: nets whose horizontal guides run across it, by region
+proc read_guides_file {file} {
+    set guides {}
+    set input [open $file]
+    set net ""
+    while {[gets $input line] >= 0} {
+        set words [string trim $line]
+        if {$words eq "(" || $words eq ")" || $words eq ""} {
+            continue
+        }
+        if {[llength $words] == 1} {
+            set net $words
+        } elseif {[lindex $words 4] in {M2 M4 M6}} {
+            dict lappend guides $net $words
+        }
+    }
+    close $input
+    return $guides
+}
+set guides [read_guides_file $out/$pass.guide]
+
+set report [open $out/cuts_$pass.txt w]
+puts $report [format "%-8s %-8s %8s %8s %8s %8s" cut region spine other supply use]
+set index 1
+foreach x $cuts {
+    set xd [expr {round($x * $dbu)}]
+    set demand {}
+    dict for {net boxes} $guides {
+        set kind [expr {[dict exists $spine_nets $net] ? "spine" : "other"}]
+        set seen {}
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2 layer
+            if {$x1 < $xd && $x2 > $xd} {
+                dict set seen [region_of [expr {($y1 + $y2) / 2.0 / $dbu}]] 1
+            }
+        }
+        foreach region [dict keys $seen] {
+            dict incr demand "$kind,$region"
+        }
+    }
+    set supply {strips 0 channel 0 bands 0}
+    foreach layer {M2 M4 M6} {
+        dict for {region count} [free_tracks $layer $x] {
+            dict incr supply $region $count
+        }
+    }
+    set totals {spine 0 other 0 supply 0}
+    foreach region {bands channel strips} {
+        set spine [expr {[dict exists $demand spine,$region] ? [dict get $demand spine,$region] : 0}]
+        set other [expr {[dict exists $demand other,$region] ? [dict get $demand other,$region] : 0}]
+        set free [dict get $supply $region]
+        dict incr totals spine $spine
+        dict incr totals other $other
+        dict incr totals supply $free
+        puts $report [format "%-8s %-8s %8d %8d %8d %7.0f%%" $index $region $spine $other $free \
+            [expr {$free ? 100.0 * ($spine + $other) / $free : 0}]]
+    }
+    puts $report [format "%-8s %-8s %8d %8d %8d %7.0f%%" $index all [dict get $totals spine] [dict get $totals other] \
+        [dict get $totals supply] [expr {100.0 * ([dict get $totals spine] + [dict get $totals other]) / [dict get $totals supply]}]]
+    incr index
+}
+close $report
+puts [read [open $out/cuts_$pass.txt]]
