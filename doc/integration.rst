@@ -100,7 +100,7 @@ South  links 0 to 15 (``rx_*`` and ``tx_*``), ``scan_*[31:0]``
 North  links 16 to 31, ``scan_*[63:32]``
 West   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_req_*``,
        ``ring_rsp_*``, ``frame_pulse``, ``test_mode``, ``scan_en``,
-       ``scan_*[68:64]``
+       ``scan_*[69:64]``
 =====  ==========================================================================
 
 Place the block unrotated (R0), with its lower-left corner 25 um left of and
@@ -155,11 +155,11 @@ each output sees 10 fF.
      - Clock
      - Mode
      - Delay outside the block
-   * - ``rx_*``, ``scan_in[67:0]``, ``test_mode``, ``scan_en``
+   * - ``rx_*``, ``scan_in[69:0]``, ``test_mode``, ``scan_en``
      - ``clk``
      - ``func``
      - 280 ps in
-   * - ``tx_*``, ``scan_out[67:0]``
+   * - ``tx_*``, ``scan_out[69:0]``
      - ``clk``
      - ``func``
      - 320 ps out
@@ -167,11 +167,11 @@ each output sees 10 fF.
      - ``clk``
      - ``func``
      - 390 ps out
-   * - ``ring_req_*`` inputs, ``scan_in[68]``
+   * - ``ring_req_*`` inputs, ``scan_in[70]``
      - ``ring_clk``
      - ``func``
      - 5 ns in
-   * - ``ring_req_ready``, ``ring_rsp_*``, ``scan_out[68]``
+   * - ``ring_req_ready``, ``ring_rsp_*``, ``scan_out[70]``
      - ``ring_clk``
      - ``func``
      - 5 ns out

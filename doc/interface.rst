@@ -42,14 +42,14 @@ Port                          Dir    Clock        Function
 ``ring_rsp_error``            out    ``ring_clk`` request refused (unmapped, read-only, busy)
 ``test_mode``                 in     static       1 in every test mode; clock gates open, held 0 in use
 ``scan_en``                   in     static       scan shift enable (``shift`` mode)
-``scan_in[68:0]``             in     both         scan chain inputs
-``scan_out[68:0]``            out    both         scan chain outputs
+``scan_in[70:0]``             in     both         scan chain inputs
+``scan_out[70:0]``            out    both         scan chain outputs
 ============================  =====  ===========  ==================================================
 
 Links 0 to 15 leave on the south edge and 16 to 31 on the north edge. Link L
 belongs to partition L / 4 (instance ``u_group0`` to ``u_group7``) as its local
-link L % 4. Scan chains 8p to 8p + 7 belong to partition p, chains 64 to 67 to
-the top's core-clock logic and chain 68 to its ring-clock logic.
+link L % 4. Scan chains 8p to 8p + 7 belong to partition p, chains 64 to 69 to
+the top's core-clock logic and chain 70 to its ring-clock logic.
 
 Partition (``link_group``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -661,8 +661,8 @@ reset synchronizers stay out of the chains.
 Chains                        Count       Ports
 ============================  ==========  ====================================
 Partition p, core clock       8           ``scan_*[8p+7:8p]``, link edge
-Top, core clock               4           ``scan_*[67:64]``, west edge
-Top, ring clock               1           ``scan_*[68]``, west edge
+Top, core clock               6           ``scan_*[69:64]``, west edge
+Top, ring clock               1           ``scan_*[70]``, west edge
 ============================  ==========  ====================================
 
 A partition has about 3,900 flops by estimate. The data path alone accounts for

@@ -33,7 +33,7 @@ package sunangel_pkg;
 
   // scan
   localparam int GROUP_SCAN_CHAINS = 8;
-  localparam int TOP_CORE_SCAN_CHAINS = 4;
+  localparam int TOP_CORE_SCAN_CHAINS = 6;
   localparam int TOP_RING_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = GROUPS * GROUP_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_RING_SCAN_CHAINS;
 

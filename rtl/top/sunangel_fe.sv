@@ -25,9 +25,9 @@ module sunangel_fe (
   // verilator lint_off UNUSEDSIGNAL
   // The top's own chains are stitched after synthesis, so their inputs have
   // no load in the RTL and their outputs are tied off.
-  input  logic [68:0]   scan_in,
+  input  logic [70:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [68:0]   scan_out
+  output logic [70:0]   scan_out
 );
 
   import sunangel_pkg::*;
