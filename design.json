@@ -57,7 +57,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sunangel_tb",
+    "files": [
+      "model/sunangel_model_pkg.sv",
+      "model/sunangel_model.sv",
+      "tb/bench_pkg.sv",
+      "tb/link_sender.sv",
+      "tb/ring_host.sv",
+      "tb/tx_checker.sv",
+      "tb/sunangel_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 7,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=receive +seed=2",
+      "+test=swap",
+      "+test=servo",
+      "+test=resets",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [

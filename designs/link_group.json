@@ -31,7 +31,45 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "sunangel_tb",
+    "files": [
+      "rtl/lib/sync_bit.sv",
+      "rtl/lib/reset_sync.sv",
+      "rtl/top/async_fifo.sv",
+      "rtl/top/reset_control.sv",
+      "rtl/top/ring_bridge.sv",
+      "rtl/top/ring_master.sv",
+      "rtl/top/top_registers.sv",
+      "rtl/top/frame_sequencer.sv",
+      "rtl/top/pi_servo.sv",
+      "rtl/top/group_feed.sv",
+      "rtl/top/spine_slice.sv",
+      "rtl/top/link_monitor.sv",
+      "rtl/top/group_monitor.sv",
+      "rtl/top/sunangel_fe.sv",
+      "model/sunangel_model_pkg.sv",
+      "model/sunangel_model.sv",
+      "tb/bench_pkg.sv",
+      "tb/link_sender.sv",
+      "tb/ring_host.sv",
+      "tb/tx_checker.sv",
+      "tb/sunangel_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 7,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=receive +seed=2",
+      "+test=swap",
+      "+test=servo",
+      "+test=resets",
+      "+test=registers"
+    ],
+    "instance": "dut.u_group0"
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [

@@ -1,0 +1,1503 @@
+// Top-level testbench: sunangel_fe beside the reference model, with its own scoreboard
+module sunangel_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import bench_pkg::*;
+
+  // Clocks
+  real period_ns = 0.709;
+  real ring_stretch_ns = 0.0;
+  logic clk = 0;
+  logic ring_clk = 0;
+  longint cycle = -41;
+  realtime clk_rise_time = 0.0;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1;
+      #(high_ns);
+      clk = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    clk_rise_time = $realtime;
+  end
+
+  // A stretched low phase moves the ring clock against the core clock. The two are
+  // asynchronous, so a longer ring cycle is legal, and it lets a request be aimed.
+  initial begin
+    #3.3;
+    forever begin
+      ring_clk = 1;
+      #5.0;
+      ring_clk = 0;
+      #(5.0 + ring_stretch_ns);
+      ring_stretch_ns = 0.0;
+    end
+  end
+
+  // Design and model
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  wire [1023:0] rx_data;
+  wire [31:0] rx_valid;
+  wire [31:0] rx_marker;
+
+  logic [1023:0] tx_data;
+  logic [31:0] tx_valid;
+  logic [31:0] tx_marker;
+  logic frame_pulse;
+
+  logic [1023:0] model_tx_data;
+  logic [31:0] model_tx_valid;
+  logic [31:0] model_tx_marker;
+  logic model_frame_pulse;
+  logic model_settling;
+
+  logic dut_req_valid;
+  logic dut_req_ready;
+  logic dut_req_write;
+  logic [19:0] dut_req_addr;
+  logic [31:0] dut_req_wdata;
+  logic dut_rsp_valid;
+  logic [31:0] dut_rsp_rdata;
+  logic dut_rsp_error;
+
+  logic model_req_valid;
+  logic model_req_ready;
+  logic model_req_write;
+  logic [19:0] model_req_addr;
+  logic [31:0] model_req_wdata;
+  logic model_rsp_valid;
+  logic [31:0] model_rsp_rdata;
+  logic model_rsp_error;
+
+  sunangel_fe dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rx_data        (rx_data),
+    .rx_valid       (rx_valid),
+    .rx_marker      (rx_marker),
+    .tx_data        (tx_data),
+    .tx_valid       (tx_valid),
+    .tx_marker      (tx_marker),
+    .frame_pulse    (frame_pulse),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_req_valid (dut_req_valid),
+    .ring_req_ready (dut_req_ready),
+    .ring_req_write (dut_req_write),
+    .ring_req_addr  (dut_req_addr),
+    .ring_req_wdata (dut_req_wdata),
+    .ring_rsp_valid (dut_rsp_valid),
+    .ring_rsp_rdata (dut_rsp_rdata),
+    .ring_rsp_error (dut_rsp_error),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       ()
+  );
+
+  sunangel_model model (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rx_data        (rx_data),
+    .rx_valid       (rx_valid),
+    .rx_marker      (rx_marker),
+    .tx_data        (model_tx_data),
+    .tx_valid       (model_tx_valid),
+    .tx_marker      (model_tx_marker),
+    .frame_pulse    (model_frame_pulse),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_req_valid (model_req_valid),
+    .ring_req_ready (model_req_ready),
+    .ring_req_write (model_req_write),
+    .ring_req_addr  (model_req_addr),
+    .ring_req_wdata (model_req_wdata),
+    .ring_rsp_valid (model_rsp_valid),
+    .ring_rsp_rdata (model_rsp_rdata),
+    .ring_rsp_error (model_rsp_error),
+    .test_mode      (1'b0),
+    .model_settling (model_settling)
+  );
+
+  // Senders, hosts and scoreboard
+  for (genvar link = 0; link < LINKS; link++) begin : g_link
+    link_sender #(.LINK(link)) sender (
+      .clk    (clk),
+      .cycle  (cycle),
+      .data   (rx_data[32 * link +: 32]),
+      .valid  (rx_valid[link]),
+      .marker (rx_marker[link])
+    );
+  end
+
+  ring_host host_dut (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .rst_n      (rst_n),
+    .cycle      (cycle),
+    .req_valid  (dut_req_valid),
+    .req_ready  (dut_req_ready),
+    .req_write  (dut_req_write),
+    .req_addr   (dut_req_addr),
+    .req_wdata  (dut_req_wdata),
+    .rsp_valid  (dut_rsp_valid),
+    .rsp_rdata  (dut_rsp_rdata),
+    .rsp_error  (dut_rsp_error)
+  );
+
+  ring_host host_model (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .rst_n      (rst_n),
+    .cycle      (cycle),
+    .req_valid  (model_req_valid),
+    .req_ready  (model_req_ready),
+    .req_write  (model_req_write),
+    .req_addr   (model_req_addr),
+    .req_wdata  (model_req_wdata),
+    .rsp_valid  (model_rsp_valid),
+    .rsp_rdata  (model_rsp_rdata),
+    .rsp_error  (model_rsp_error)
+  );
+
+  logic scoreboard_on = 0;
+
+  tx_checker scoreboard (
+    .clk       (clk),
+    .cycle     (cycle),
+    .enable    (scoreboard_on),
+    .tx_data   (tx_data),
+    .tx_valid  (tx_valid),
+    .tx_marker (tx_marker)
+  );
+
+  // Loop bounds held in variables keep the test loops rolled up in the simulator
+  int links = LINKS;
+  int groups = GROUPS;
+  int slots = SLOTS;
+  string test_name = "workload";
+  string step = "start";
+
+  function automatic void begin_step(string name);
+    step = name;
+    $display("cycle %0d: %s", cycle, name);
+  endfunction
+
+  // Master frames run ahead of every link
+  always @(negedge clk) begin
+    while (master_start[master_start.size() - 1] <= cycle + 3)
+      master_next_frame();
+  end
+
+  // Releases seen at frame_pulse
+  typedef enum {INTERVAL_ANY, INTERVAL_NORMAL, INTERVAL_FREE} interval_rule_t;
+
+  interval_rule_t interval_rule = INTERVAL_ANY;
+  bit monitor_on = 0;
+  bit pulse_before = 0;
+  longint reset_release_cycle = 0;
+  longint release_count = 0;
+  longint last_irregular = -1;
+  realtime release_time [$];
+
+  function automatic void on_release();
+    longint index = releases.size();
+    int history = int'(index % HISTORY);
+    longint first = reset_first_release[reset_first_release.size() - 1];
+
+    releases.push_back(cycle);
+    release_time.push_back(clk_rise_time);
+
+    if (index == first) begin
+      if (cycle != reset_release_cycle + FIRST_RELEASE)
+        fail($sformatf("first release at edge %0d after reset, expected %0d",
+                       cycle - reset_release_cycle, FIRST_RELEASE));
+    end else begin
+      longint interval;
+      bit regular;
+      interval = cycle - releases[index - 1];
+      regular = interval >= FRAME_WORDS && interval <= FRAME_WORDS + 2;
+      if (index == first + 1 && interval != NOMINAL_FRAME)
+        fail($sformatf("second frame after reset is %0d cycles", interval));
+      if (!regular) begin
+        held_release.push_back(index);
+        last_irregular = index;
+      end
+      if (interval_rule == INTERVAL_NORMAL && !regular)
+        fail($sformatf("release %0d after a frame of %0d cycles", index, interval));
+      if (interval_rule == INTERVAL_FREE && interval != NOMINAL_FRAME)
+        fail($sformatf("release %0d after a frame of %0d cycles while free-running", index, interval));
+    end
+
+    // Skew of every link: age of the last marker written into its FIFO
+    for (int link = 0; link < links; link++) begin
+      longint written;
+      longint frame;
+      written = -1;
+      frame = 0;
+      for (int i = marker_edge[link].size() - 1; i >= 0; i--) begin
+        if (marker_edge[link][i] + RX_TO_WRITE <= cycle) begin
+          written = marker_edge[link][i] + RX_TO_WRITE;
+          frame = marker_frame[link][i];
+          break;
+        end
+      end
+      release_frame[history][link] = frame;
+      release_skew[history][link] = written < 0 ? 9999 : int'(cycle - written);
+      release_in_range[history][link] = written >= 0 && cycle - written < SKEW_LIMIT;
+    end
+    release_count = releases.size();
+  endfunction
+
+  always @(negedge clk) begin
+    if (monitor_on) begin
+      if (frame_pulse !== 1'b0 && frame_pulse !== 1'b1)
+        fail("frame_pulse unknown");
+      if (frame_pulse === 1'b1) begin
+        if (pulse_before)
+          fail("frame_pulse high for more than one cycle");
+        else
+          on_release();
+      end
+      pulse_before = frame_pulse === 1'b1;
+
+      if (read_to_tx < 0 && releases.size() > reset_first_release[reset_first_release.size() - 1] &&
+          tx_marker !== '0) begin
+        read_to_tx = int'(cycle - releases[releases.size() - 1]);
+        $display("read to transmit: %0d cycles", read_to_tx);
+        if (read_to_tx < 1 || read_to_tx > MAX_READ_TO_TX)
+          fail($sformatf("read to transmit %0d cycles", read_to_tx));
+      end
+    end
+  end
+
+  // Cycle-by-cycle comparison with the model
+  bit compare_on = 0;
+  longint model_mismatches = 0;
+
+  // Only the first few differing cycles are printed. The 32 cycles after rst_n falls are
+  // left out, because the interface gives no latency for the reset to reach the outputs.
+  always @(negedge clk) begin
+    if (compare_on && model_settling !== 1'b1 && cycle >= reset_cycle[reset_cycle.size() - 1] + 32) begin
+      if (tx_data !== model_tx_data || tx_valid !== model_tx_valid ||
+          tx_marker !== model_tx_marker || frame_pulse !== model_frame_pulse) begin
+        model_mismatches++;
+        if (model_mismatches <= 3) begin
+          int out;
+          out = 0;
+          while (out < links - 1 && tx_data[32 * out +: 32] === model_tx_data[32 * out +: 32] &&
+                 tx_valid[out] === model_tx_valid[out] && tx_marker[out] === model_tx_marker[out])
+            out++;
+          $display("ERROR at %0.1f ns: cycle %0d differs from the model: frame_pulse %b against %b,",
+                   $realtime, cycle, frame_pulse, model_frame_pulse,
+                   " output %0d %b %b %h against %b %b %h", out, tx_marker[out], tx_valid[out],
+                   tx_data[32 * out +: 32], model_tx_marker[out], model_tx_valid[out],
+                   model_tx_data[32 * out +: 32]);
+        end
+      end
+    end
+  end
+
+  // Ring requests go to the design and the model alike, and one process judges the answers
+  typedef enum {CHECK_NONE, CHECK_VALUE, CHECK_ACCEPTED, CHECK_REFUSED} ring_check_t;
+
+  int request_count = 0;
+  int judged_count = 0;
+  bit request_exact [int];
+  bit request_write [int];
+  bit [19:0] request_address [int];
+  ring_check_t request_check [int];
+  bit [31:0] request_expected [int];
+  bit [31:0] request_mask [int];
+  string request_what [int];
+
+  function automatic int ring_post(bit write, bit [19:0] address, bit [31:0] wdata, bit exact = 1,
+                                   ring_check_t check = CHECK_NONE, bit [31:0] expected = 0,
+                                   bit [31:0] mask = '1, string what = "");
+    int id = request_count++;
+    request_exact[id] = exact;
+    request_write[id] = write;
+    request_address[id] = address;
+    request_check[id] = check;
+    request_expected[id] = expected;
+    request_mask[id] = mask;
+    request_what[id] = what;
+    host_dut.post(id, write, address, wdata);
+    host_model.post(id, write, address, wdata);
+    return id;
+  endfunction
+
+  function automatic void judge_response(int id);
+    bit [31:0] data;
+    bit error;
+    if (!host_dut.done.exists(id)) begin
+      if (request_check[id] != CHECK_NONE)
+        fail($sformatf("%s: request to %h lost", request_what[id], request_address[id]));
+      return;
+    end
+    data = host_dut.read_data[id];
+    error = host_dut.read_error[id];
+    if ((request_write[id] || error) && data != 0)
+      fail($sformatf("request %0d to %h: write or error answered with data %h", id,
+                     request_address[id], data));
+    if (host_model.done.exists(id)) begin
+      if (error != host_model.read_error[id])
+        fail($sformatf("request %0d to %h: error %b, model %b", id, request_address[id], error,
+                       host_model.read_error[id]));
+      else if (request_exact[id] && data != host_model.read_data[id])
+        fail($sformatf("request %0d to %h: data %h, model %h", id, request_address[id], data,
+                       host_model.read_data[id]));
+    end
+    case (request_check[id])
+      CHECK_VALUE:
+        if (error || (data & request_mask[id]) != (request_expected[id] & request_mask[id]))
+          fail($sformatf("%s: %h reads %h (error %b), expected %h under %h", request_what[id],
+                         request_address[id], data, error, request_expected[id], request_mask[id]));
+      CHECK_ACCEPTED:
+        if (error)
+          fail($sformatf("%s: %s of %h refused", request_what[id], request_write[id] ? "write" : "read",
+                         request_address[id]));
+      CHECK_REFUSED:
+        if (!error)
+          fail($sformatf("%s: %s of %h accepted", request_what[id], request_write[id] ? "write" : "read",
+                         request_address[id]));
+      default: ;
+    endcase
+  endfunction
+
+  always @(negedge ring_clk) begin
+    while (judged_count < request_count && host_dut.finished(judged_count) &&
+           host_model.finished(judged_count)) begin
+      judge_response(judged_count);
+      judged_count++;
+    end
+  end
+
+  task automatic ring_wait(input int id);
+    wait (judged_count > id);
+  endtask
+
+  task automatic ring_settle();
+    wait (judged_count == request_count);
+  endtask
+
+  task automatic ring_read(input bit [19:0] address, output bit [31:0] data, output bit error,
+                           input bit exact = 1);
+    int id = ring_post(0, address, 0, exact);
+    wait (judged_count > id);
+    data = host_dut.done.exists(id) ? host_dut.read_data[id] : 32'hDEAD_DEAD;
+    error = host_dut.done.exists(id) ? host_dut.read_error[id] : 1'b1;
+  endtask
+
+  function automatic void expect_read(bit [19:0] address, bit [31:0] expected, bit [31:0] mask,
+                                      string what, bit exact = 1);
+    void'(ring_post(0, address, 0, exact, CHECK_VALUE, expected, mask, what));
+  endfunction
+
+  function automatic void expect_write(bit [19:0] address, bit [31:0] data, string what);
+    void'(ring_post(1, address, data, 1, CHECK_ACCEPTED, 0, '1, what));
+  endfunction
+
+  function automatic void expect_refused(bit write, bit [19:0] address, string what);
+    void'(ring_post(write, address, write ? 32'hFFFF_FFFF : 32'h0, 1, CHECK_REFUSED, 0, '1, what));
+  endfunction
+
+  // Waiting on the frame
+  function automatic longint current_release();
+    return release_count - 1;
+  endfunction
+
+  task automatic wait_release(input longint index);
+    wait (release_count > index);
+    @(negedge clk);
+  endtask
+
+  task automatic wait_next_release();
+    wait_release(current_release() + 1);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    wait (cycle >= target);
+    @(negedge clk);
+  endtask
+
+  task automatic wait_phase(input int phase);
+    if (cycle >= releases[releases.size() - 1] + phase)
+      wait_next_release();
+    wait_cycle(releases[releases.size() - 1] + phase);
+  endtask
+
+  // Slot tables
+  bit active_table = 0;
+  longint swap_effect = -1;
+  longint swap_latency = -1;
+  int last_swap_phase = -1;
+
+  function automatic bit [31:0] table_entry(int version, int slot);
+    bit [31:0] entry;
+    for (int lane = 0; lane < 4; lane++) begin
+      int source;
+      if (slot == 0)
+        source = (8 * lane + 5 * version + 1) % LINKS;
+      else
+        source = int'(link_format::mix(seed, 32'(version) + 32'h7000, 32'(slot), 32'(lane)) % LINKS);
+      entry[8 * lane +: 8] = {1'b1, 2'b00, 5'(source)};
+    end
+
+    // Registers run: the far links appear in every cell time, link 27 (out of range) at slot 0
+    if (test_name == "registers") begin
+      int far [4];
+      far = '{5, 10, 20, 27};
+      entry[23:16] = {1'b1, 2'b00, 5'(far[slot % 4])};
+      if (slot == 0) begin
+        entry[15:8] = {1'b1, 2'b00, 5'd27};
+        entry[31:24] = {1'b0, 2'b00, 5'd3};
+      end
+    end
+    return entry;
+  endfunction
+
+  function automatic void write_shadow(int group, int slot, bit [31:0] entry);
+    void'(ring_post(1, {group < 0 ? STOP_ALL : 4'(group), 16'(slot)}, entry, 1, CHECK_ACCEPTED, 0, '1,
+                    "shadow write"));
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group < 0 || group == g)
+        table_memory[g][!active_table][slot] = entry;
+    end
+  endfunction
+
+  task automatic load_table(input int version);
+    for (int slot = 0; slot < slots; slot++)
+      write_shadow(-1, slot, table_entry(version, slot));
+    for (int g = 0; g < groups; g++)
+      table_known[g][!active_table] = 1;
+    ring_settle();
+  endtask
+
+  // Workload table: every slot a different permutation of the 32 links
+  task automatic load_workload_table();
+    for (int slot = 0; slot < slots; slot++) begin
+      int order [LINKS];
+      for (int i = 0; i < links; i++)
+        order[i] = i;
+      for (int i = links - 1; i > 0; i--) begin
+        int j;
+        int held;
+        j = int'(link_format::mix(seed, 32'(slot), 32'(i), 32'h5157) % (i + 1));
+        held = order[i];
+        order[i] = order[j];
+        order[j] = held;
+      end
+      for (int g = 0; g < groups; g++) begin
+        bit [31:0] entry;
+        for (int lane = 0; lane < 4; lane++)
+          entry[8 * lane +: 8] = {1'b1, 2'b00, 5'(order[4 * g + lane])};
+        write_shadow(g, slot, entry);
+      end
+    end
+    for (int g = 0; g < groups; g++)
+      table_known[g][!active_table] = 1;
+    ring_settle();
+  endtask
+
+  // The swap's release follows from the phase that the sequencer recorded
+  task automatic track_swap(input int id);
+    bit [31:0] status;
+    bit error;
+    int phase;
+    longint frame = -1;
+    longint first = reset_first_release[reset_first_release.size() - 1];
+
+    ring_read(top_address(REG_SWAP), status, error, 0);
+    phase = status[28:16];
+    last_swap_phase = phase;
+    if (error || !host_dut.done.exists(id)) begin
+      fail("swap request or its status read failed");
+      return;
+    end
+    for (longint k = current_release(); k >= first && k >= current_release() - 3; k--) begin
+      longint registered;
+      registered = releases[k] + phase;
+      if (registered >= host_dut.accept_cycle[id] && registered <= host_dut.response_cycle[id] &&
+          (k == current_release() || registered < releases[k + 1]))
+        frame = k;
+    end
+    if (frame < 0) begin
+      fail($sformatf("SWAP.PHASE %0d fits no frame between acceptance and response", phase));
+      frame = current_release();
+    end
+
+    swap_latency = releases[frame] + phase - host_dut.accept_cycle[id];
+    swap_effect = phase <= SWAP_CUTOFF ? frame + 1 : frame + 2;
+    if (current_release() < swap_effect && status[0] !== 1'b1)
+      fail($sformatf("SWAP.PENDING clear ahead of the swap (status %h)", status));
+    for (int g = 0; g < groups; g++)
+      table_epoch(g, swap_effect, !active_table, 1);
+    $display("swap requested at phase %0d of release %0d, active from release %0d", phase, frame,
+             swap_effect);
+  endtask
+
+  task automatic finish_swap();
+    wait_release(swap_effect);
+    active_table = !active_table;
+    expect_read(top_address(REG_SWAP), {30'h0, active_table, 1'b0}, 32'h3, "SWAP after the swap", 0);
+    ring_settle();
+  endtask
+
+  task automatic request_swap();
+    int id;
+    ring_settle();
+    id = ring_post(1, top_address(REG_SWAP), 1, 1, CHECK_ACCEPTED, 0, '1, "swap request");
+    ring_wait(id);
+    track_swap(id);
+  endtask
+
+  // Two requests before one cut-off give one swap
+  task automatic request_double_swap();
+    int first_id;
+    int second_id;
+    ring_settle();
+    first_id = ring_post(1, top_address(REG_SWAP), 1, 1, CHECK_ACCEPTED, 0, '1, "first of two swaps");
+    second_id = ring_post(1, top_address(REG_SWAP), 1, 1, CHECK_ACCEPTED, 0, '1, "second of two swaps");
+    ring_wait(second_id);
+    track_swap(second_id);
+  endtask
+
+  // Lock: TRACK read just after a release puts the phase load at or before that release
+  task automatic wait_lock(input int reference, output longint normal);
+    bit [31:0] status;
+    int id;
+    longint start = current_release();
+    normal = -1;
+    begin_step("waiting for the servo to lock");
+    ring_settle();
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      longint earlier;
+      if (attempt > 0)
+        wait_next_release();
+      earlier = current_release();
+      id = ring_post(0, top_address(REG_SERVO_STATUS), 0, 0);
+      ring_wait(id);
+      status = host_dut.read_data[id];
+      if (earlier < 0 || host_dut.response_cycle[id] > releases[earlier] + 4000)
+        continue;
+      if (status[0]) begin
+        normal = earlier + 1;
+        break;
+      end
+    end
+    if (normal < 0) begin
+      fail("servo never reached TRACK");
+      normal = current_release() + 1;
+    end
+    wait_release(normal);
+    if (!release_in_range[normal % HISTORY][reference] ||
+        release_skew[normal % HISTORY][reference] != SETPOINT_RESET)
+      fail($sformatf("reference skew %0d at the first normal release, expected %0d",
+                     release_skew[normal % HISTORY][reference], SETPOINT_RESET));
+    $display("locked: normal traffic from release %0d, %0d releases after release %0d", normal,
+             normal - start, start);
+  endtask
+
+  function automatic void strict_from_release(longint index);
+    strict_from = index;
+    strict_to = NEVER;
+  endfunction
+
+  function automatic void strict_pause();
+    strict_to = current_release();
+  endfunction
+
+  // Bring-up shared by the runs: table, swap and lock
+  longint normal_from = 0;
+
+  task automatic bring_up(input bit workload_table, input bit double_request = 0);
+    begin_step("loading the first table");
+    if (workload_table)
+      load_workload_table();
+    else
+      load_table(1);
+    if (test_name == "registers")
+      write_shadow(2, 0, table_memory[2][!active_table][0] & 32'hFFFF_FF00);
+    if (double_request)
+      request_double_swap();
+    else
+      request_swap();
+    wait_lock(0, normal_from);
+    if (swap_effect > normal_from)
+      normal_from = swap_effect;
+    finish_swap();
+    strict_from_release(normal_from);
+    interval_rule = INTERVAL_NORMAL;
+    wait_phase(1000);
+    clear_alarms();
+    begin_step("traffic");
+  endtask
+
+  task automatic clear_alarms();
+    for (int link = 0; link < links; link++)
+      expect_write(link_status_address(link), 32'h0000_000C, "alarm clear");
+    ring_settle();
+  endtask
+
+  task automatic check_link_status(input bit [LINKS-1:0] range_expected,
+                                   input bit [LINKS-1:0] mismatch_expected, input bit exact);
+    int ids [LINKS];
+    longint last = current_release();
+    for (int link = 0; link < links; link++)
+      ids[link] = ring_post(0, link_status_address(link), 0, exact);
+    ring_settle();
+    for (int link = 0; link < links; link++) begin
+      bit [31:0] status;
+      status = host_dut.read_data[ids[link]];
+      if (status[0] !== 1'b1 || status[2] !== range_expected[link] || status[3] !== mismatch_expected[link])
+        fail($sformatf("LINK_STATUS %0d reads %h, expected SYNC, RANGE %b, MISMATCH %b", link, status,
+                       range_expected[link], mismatch_expected[link]));
+      if (release_in_range[last % HISTORY][link] &&
+          status[14:8] != release_skew[last % HISTORY][link] &&
+          status[14:8] != release_skew[(last + 1) % HISTORY][link])
+        fail($sformatf("LINK_STATUS %0d SKEW %0d, expected %0d", link, status[14:8],
+                       release_skew[last % HISTORY][link]));
+    end
+  endtask
+
+  function automatic void expect_counters(int link, int hec_errors, int losses);
+    expect_read(hec_count_address(link), 32'(hec_errors), 32'hFFFF, "HEC_COUNT");
+    expect_read(loss_count_address(link), 32'(losses), 32'hFFFF, "LOSS_COUNT");
+  endfunction
+
+  task automatic wait_sync(input int link);
+    bit [31:0] status;
+    bit error;
+    begin_step($sformatf("waiting for link %0d to regain SYNC", link));
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      ring_read(link_status_address(link), status, error, 0);
+      if (status[0] === 1'b1)
+        return;
+      wait_cycles(100);
+    end
+    fail($sformatf("link %0d never regained SYNC", link));
+  endtask
+
+  // Master frames by index: the one that starts a little ahead
+  function automatic longint future_frame(int ahead);
+    return longint'(master_start.size()) - 1 + ahead;
+  endfunction
+
+  task automatic wait_master_frame(input longint frame);
+    while (longint'(master_start.size()) <= frame)
+      @(negedge clk);
+  endtask
+
+  // Core reset: asserted on a falling edge, released so that the next edge is edge 0
+  task automatic core_reset_assert();
+    rst_n = 0;
+    reset_cycle.push_back(cycle);
+    reset_first_release.push_back(releases.size());
+    drop_waiting();
+    active_table = 0;
+    for (int g = 0; g < groups; g++)
+      table_epoch(g, releases.size(), 0, 0);
+  endtask
+
+  task automatic core_reset_release(input int low_cycles);
+    repeat (low_cycles) @(negedge clk);
+    rst_n = 1;
+    reset_release_cycle = cycle + 1;
+  endtask
+
+  task automatic away_from_ring_edges();
+    // Lands on a core falling edge 2 to 3 ns after a ring rising edge
+    forever begin
+      realtime in_ring_cycle;
+      @(negedge clk);
+      in_ring_cycle = ($realtime - 3.3) - 10.0 * $floor(($realtime - 3.3) / 10.0);
+      if (in_ring_cycle > 2.0 && in_ring_cycle < 3.0 && ring_stretch_ns == 0.0)
+        break;
+    end
+  endtask
+
+  task automatic drop_waiting();
+    host_dut.drop_waiting();
+    host_model.drop_waiting();
+  endtask
+
+  // Shadow writes cut by a reset: each entry is old or new, and the new ones a prefix
+  task automatic check_prefix(input int group, input int first_slot, input bit [31:0] old_entries [$],
+                              input bit [31:0] new_entries [$], input int answered, input string what);
+    bit seen_old = 0;
+    int ids [$];
+    for (int i = 0; i < new_entries.size(); i++)
+      ids.push_back(ring_post(0, group_address(group, 16'(first_slot + i)), 0, 0));
+    ring_settle();
+    for (int i = 0; i < new_entries.size(); i++) begin
+      bit [31:0] data;
+      data = host_dut.read_data[ids[i]];
+      if (host_dut.read_error[ids[i]]) begin
+        fail($sformatf("%s: shadow read refused", what));
+      end else if (data == new_entries[i]) begin
+        if (seen_old)
+          fail($sformatf("%s: entry %0d written after an earlier one was dropped", what, i));
+      end else if (data == old_entries[i]) begin
+        seen_old = 1;
+        if (i < answered)
+          fail($sformatf("%s: answered write %0d not performed", what, i));
+      end else begin
+        fail($sformatf("%s: entry %0d reads %h, neither %h nor %h", what, i, data, old_entries[i],
+                       new_entries[i]));
+      end
+      table_memory[group][!active_table][first_slot + i] = data;
+    end
+  endtask
+
+  task automatic queue_shadow_writes(input int group, input int first_slot, input int count, input int salt,
+                                     output bit [31:0] old_entries [$], output bit [31:0] new_entries [$],
+                                     output int ids [$]);
+    old_entries.delete();
+    new_entries.delete();
+    ids.delete();
+    for (int i = 0; i < count; i++) begin
+      old_entries.push_back(table_memory[group][!active_table][first_slot + i]);
+      new_entries.push_back(link_format::mix(seed, 32'(salt), 32'(i), 0));
+      ids.push_back(ring_post(1, group_address(group, 16'(first_slot + i)), new_entries[i], 0));
+    end
+  endtask
+
+  function automatic int answered_prefix(int ids [$]);
+    int answered = 0;
+    foreach (ids[i]) begin
+      if (host_dut.done.exists(ids[i]))
+        answered = i + 1;
+    end
+    return answered;
+  endfunction
+
+  // Valid transmit bits, counted up to the first transmit cycle of each frame
+  longint valid_bits = 0;
+  longint valid_bits_at [longint];
+
+  always @(negedge clk) begin
+    if (read_to_tx >= 0 && release_count > 0 && cycle == releases[release_count - 1] + read_to_tx)
+      valid_bits_at[release_count - 1] = valid_bits;
+    valid_bits += 32 * $countones(tx_valid);
+  end
+
+  // Workload: full rate everywhere, a new permutation every slot
+  task automatic test_workload();
+    longint first;
+    real cycles;
+    real measured_period;
+    real throughput;
+
+    bring_up(1);
+    first = normal_from;
+    begin_step("measuring throughput");
+    wait_cycle(releases[first] + 4000);
+    wait_release(first + 2);
+    wait_cycles(MAX_READ_TO_TX + 1);
+
+    cycles = real'(releases[first + 2] - releases[first]);
+    measured_period = (release_time[first + 2] - release_time[first]) / cycles;
+    throughput = real'(valid_bits_at[first + 2] - valid_bits_at[first]) / (cycles * measured_period);
+    $display("FIGURE throughput_gbps %0.1f", throughput);
+    $display("FIGURE read_to_transmit_cycles %0d", read_to_tx);
+    $display("FIGURE activity_from_ns %0.1f", release_time[first]);
+    $display("FIGURE activity_to_ns %0.1f", release_time[first + 2]);
+    if (throughput < 1440.0)
+      fail($sformatf("throughput %0.1f Gb/s", throughput));
+  endtask
+
+  // Receive path: offsets, zero-padded cells, idle cells, uneven justification, then
+  // header errors, sync losses and the counters
+  int error_slots [3] = '{10, 30, 50};
+
+  task automatic test_receive();
+    longint frame;
+    bit [31:0] count;
+    bit error;
+
+    bring_up(0);
+    begin_step("master frames of 0, 1 and 2 justification words");
+    justification_pattern = '{0, 2, 1, 2, 0, 1};
+    wait_release(normal_from + 3);
+    check_link_status('0, '0, 0);
+    for (int link = 0; link < links; link++)
+      expect_counters(link, 0, 0);
+    ring_settle();
+    if (scoreboard.last_words_checked == 0)
+      fail("no valid slot 255 word 15 was checked");
+
+    // Three separate HEC errors on link 6 and a marker inside a cell of link 11, then
+    // seven bad headers in a row on link 6 in the next master frame
+    begin_step("header errors");
+    frame = future_frame(0);
+    foreach (error_slots[i])
+      add_cell_event(6, frame, error_slots[i], CELL_BAD_HEC);
+    add_cell_event(11, frame, 40, CELL_STRAY_MARKER);
+    for (int slot = 100; slot < 107; slot++)
+      add_cell_event(6, frame + 1, slot, CELL_BAD_HEC);
+    distrust_from[11] = current_release();
+    trust_from[11] = NEVER;
+    wait_master_frame(frame);
+
+    // Bad headers in SYNC counted and passed on, the stray marker costing a loss
+    wait_cycle(master_start[frame] + 16 * 60 + 200);
+    expect_counters(6, 3, 0);
+    expect_counters(11, 0, 1);
+    ring_settle();
+    wait_sync(11);
+    trust_from[11] = current_release() + 2;
+
+    // Seven bad headers in a row: back to HUNT, one loss
+    wait_master_frame(frame + 1);
+    wait_cycle(master_start[frame + 1] + 200);
+    distrust_from[6] = current_release();
+    trust_from[6] = NEVER;
+    wait_cycle(master_start[frame + 1] + 16 * 110 + 200);
+    ring_read(hec_count_address(6), count, error);
+    if (error || count[15:0] < 9 || count[15:0] > 10)
+      fail($sformatf("HEC_COUNT 6 reads %0d after seven more bad headers", count[15:0]));
+    expect_read(loss_count_address(6), 32'h1, 32'hFFFF, "LOSS_COUNT after seven bad headers");
+    wait_sync(6);
+    trust_from[6] = current_release() + 2;
+
+    begin_step("counter clears");
+    expect_write(hec_count_address(6), 32'h0, "HEC_COUNT clear");
+    expect_write(loss_count_address(6), 32'h0, "LOSS_COUNT clear");
+    expect_write(loss_count_address(11), 32'h0, "LOSS_COUNT clear");
+    expect_counters(6, 0, 0);
+    expect_counters(11, 0, 0);
+    ring_settle();
+    wait_release(current_release() + 2);
+    expect_read(link_status_address(6), 32'h1, 32'h1, "LINK_STATUS 6 at the end", 0);
+    expect_read(link_status_address(11), 32'h1, 32'h1, "LINK_STATUS 11 at the end", 0);
+  endtask
+
+  // Skews at one release and the slot 0 alarms
+  task automatic check_skews();
+    bit [LINKS-1:0] range_expected = '0;
+    bit [LINKS-1:0] mismatch_expected = '0;
+    int planned_link [4] = '{0, 5, 10, 20};
+    int planned_skew [4] = '{64, 0, 1, 127};
+    longint last;
+
+    begin_step("skews and alarms");
+    wait_release(normal_from + 1);
+    last = current_release();
+    foreach (planned_link[i]) begin
+      if (release_skew[last % HISTORY][planned_link[i]] != planned_skew[i])
+        fail($sformatf("link %0d skew %0d, planned %0d", planned_link[i],
+                       release_skew[last % HISTORY][planned_link[i]], planned_skew[i]));
+    end
+    if (release_in_range[last % HISTORY][27] || release_skew[last % HISTORY][27] != SKEW_LIMIT)
+      fail($sformatf("link 27 skew %0d, planned %0d", release_skew[last % HISTORY][27], SKEW_LIMIT));
+
+    wait_release(current_release() + 1);
+    range_expected[27] = 1;
+    for (int out = 0; out < links; out++) begin
+      bit [7:0] entry;
+      entry = table_memory[out / 4][active_table][0][8 * (out % 4) +: 8];
+      mismatch_expected[out] = entry[7] && !release_in_range[current_release() % HISTORY][entry[4:0]];
+    end
+    check_link_status(range_expected, mismatch_expected, 1);
+  endtask
+
+  // Swap at the cut-off and one cycle after it, two requests in one frame, reset mid-load
+  task automatic aim_swap(input int target);
+    longint base;
+    longint goal_cycle;
+    realtime goal_time;
+    int id;
+
+    ring_settle();
+    base = current_release() + 1;
+    wait_release(base);
+    goal_cycle = releases[base] + target - swap_latency;
+    goal_time = clk_rise_time + real'(goal_cycle - cycle) * period_ns + 0.5 * period_ns;
+    @(posedge ring_clk);
+    while (goal_time - $realtime >= 20.0)
+      @(posedge ring_clk);
+    ring_stretch_ns = goal_time - $realtime - 10.0;
+    id = ring_post(1, top_address(REG_SWAP), 1, 1, CHECK_ACCEPTED, 0, '1, "aimed swap");
+    ring_wait(id);
+    track_swap(id);
+  endtask
+
+  task automatic test_swap();
+    bit seen_cutoff = 0;
+    bit seen_late = 0;
+    int version = 2;
+
+    bring_up(0, 1);
+
+    // Requests aimed at phases 4,072 and 4,073, with slot 0 changed every time
+    begin_step("swaps at the cut-off");
+    load_table(version);
+    for (int attempt = 0; attempt < 6 && !(seen_cutoff && seen_late); attempt++) begin
+      int target;
+      target = seen_cutoff ? SWAP_CUTOFF + 1 : SWAP_CUTOFF;
+      if (attempt > 0) begin
+        version++;
+        for (int slot = 0; slot < slots; slot += 85)
+          write_shadow(-1, slot, table_entry(version, slot));
+      end
+      aim_swap(target);
+      if (last_swap_phase == SWAP_CUTOFF)
+        seen_cutoff = 1;
+      if (last_swap_phase == SWAP_CUTOFF + 1)
+        seen_late = 1;
+      finish_swap();
+    end
+    if (!seen_cutoff || !seen_late)
+      fail("no swap request landed at the cut-off and one cycle after it");
+
+    // Core reset with the shadow half written: idle until the first swap after it
+    begin_step("core reset after half a table");
+    version++;
+    for (int slot = 0; slot < slots / 2; slot++)
+      write_shadow(-1, slot, table_entry(version, slot));
+    ring_settle();
+    strict_pause();
+    interval_rule = INTERVAL_ANY;
+    wait_phase(2000);
+    away_from_ring_edges();
+    core_reset_assert();
+    core_reset_release(40);
+
+    // The shadow after the reset is table B, whose contents the bench still knows
+    expect_read(group_address(3, REG_TABLE_STATUS), 32'h0, 32'h3, "TABLE_STATUS after reset");
+    for (int g = 0; g < groups; g++) begin
+      if (!table_known[g][1])
+        fail("table B unknown at the reset");
+    end
+    request_swap();
+    wait_lock(0, normal_from);
+    if (swap_effect > normal_from)
+      normal_from = swap_effect;
+    finish_swap();
+    strict_from_release(normal_from);
+    interval_rule = INTERVAL_NORMAL;
+  endtask
+
+  // Servo: lock from reset, false marker, lost reference, master step, new reference
+  task automatic test_servo();
+    longint frame;
+    longint step_release;
+
+    // The first phase load ends an irregular frame, and traffic follows one frame later
+    bring_up(0);
+    if (last_irregular < 0 || last_irregular - reset_first_release[0] > 3)
+      fail($sformatf("first phase load at release %0d", last_irregular));
+    interval_rule = INTERVAL_FREE;
+
+    // Master frame F carries a false marker on the reference at the header of slot 100,
+    // F + 1 is normal and the reference is lost in F + 2. The servo uses the last marker
+    // before each evaluation, and the true marker of the next frame comes 47 cycles
+    // before it, so the false one must change nothing. Each evaluation comes about 120
+    // cycles into the master frame whose marker it uses.
+    begin_step("false marker and lost reference");
+    frame = future_frame(0);
+    add_cell_event(0, frame, 100, CELL_HEADER_MARKER);
+    lost_from[0] = frame + 2;
+    lost_to[0] = frame + 3;
+    wait_master_frame(frame + 1);
+    wait_cycle(master_start[frame + 1] + 200);
+    expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0105, 32'hFFFF_0307,
+                "SERVO_STATUS after the false marker", 0);
+    wait_master_frame(frame + 2);
+    wait_cycle(master_start[frame + 2] + 200);
+    expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0101, 32'h0000_0307,
+                "SERVO_STATUS without a reference marker", 0);
+    wait_master_frame(frame + 3);
+    wait_cycle(master_start[frame + 3] + 200);
+    expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0105, 32'hFFFF_0307,
+                "SERVO_STATUS after the reference returned", 0);
+    ring_settle();
+
+    // Step of the master's phase: relock within a few frames
+    begin_step("master phase step");
+    strict_pause();
+    interval_rule = INTERVAL_ANY;
+    step_release = current_release();
+    pending_step = 1500;
+    while (last_irregular <= step_release && current_release() < step_release + 6)
+      wait_next_release();
+    if (last_irregular <= step_release)
+      fail("no phase load after the master step");
+    if (last_irregular + 1 - step_release > 5)
+      fail($sformatf("relock after the step took %0d frames", last_irregular + 1 - step_release));
+    normal_from = last_irregular + 1;
+    strict_from_release(normal_from);
+    wait_release(normal_from);
+    if (release_skew[normal_from % HISTORY][0] != SETPOINT_RESET)
+      fail($sformatf("reference skew %0d after the step", release_skew[normal_from % HISTORY][0]));
+    interval_rule = INTERVAL_NORMAL;
+
+    // New reference link
+    begin_step("reference change");
+    wait_phase(500);
+    strict_pause();
+    interval_rule = INTERVAL_ANY;
+    step_release = current_release();
+    expect_write(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET | 1, "reference change");
+    while (last_irregular <= step_release && current_release() < step_release + 6)
+      wait_next_release();
+    if (last_irregular <= step_release)
+      fail("no phase load after the reference change");
+    normal_from = last_irregular + 1;
+    strict_from_release(normal_from);
+    wait_release(normal_from);
+    if (release_skew[normal_from % HISTORY][1] != SETPOINT_RESET)
+      fail($sformatf("new reference skew %0d", release_skew[normal_from % HISTORY][1]));
+    interval_rule = INTERVAL_NORMAL;
+    expect_read(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET | 1, 32'h0000_7F1F, "SERVO_CTRL");
+    wait_next_release();
+  endtask
+
+  // Resets: ring alone, core alone, a short core pulse, each with requests queued
+  task automatic test_resets();
+    bit [31:0] old_entries [$];
+    bit [31:0] new_entries [$];
+    int ids [$];
+    int answered;
+    int first_id;
+    longint first;
+    bit [31:0] data;
+    bit error;
+    bit [31:0] swap_before;
+
+    bring_up(0);
+    ring_read(top_address(REG_SWAP), swap_before, error, 0);
+
+    // Ring reset in mid-traffic with twelve shadow writes queued, over entries of known value
+    begin_step("ring reset");
+    for (int i = 0; i < 12; i++)
+      write_shadow(3, 200 + i, 32'h0101_0101 * i);
+    ring_settle();
+    wait_phase(1000);
+    queue_shadow_writes(3, 200, 12, 32'h4242, old_entries, new_entries, ids);
+    while (!host_dut.accept_cycle.exists(ids[3]))
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 0;
+    drop_waiting();
+    first_id = ring_post(0, top_address(REG_ID), 0, 1, CHECK_VALUE, ID_VALUE, '1, "first access after the ring reset");
+    repeat (3) @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 1;
+    answered = answered_prefix(ids);
+    ring_wait(first_id);
+    check_prefix(3, 200, old_entries, new_entries, answered, "ring reset");
+    expect_read(top_address(REG_SWAP), swap_before, 32'h3, "SWAP after the ring reset", 0);
+
+    // Core reset in mid-traffic with shadow writes, a reference change and a swap queued.
+    // The writes go to table A, the shadow before the reset. After it table B is the
+    // shadow, so a replayed write would show there.
+    begin_step("core reset");
+    wait_phase(1500);
+    queue_shadow_writes(3, 220, 6, 32'h4343, old_entries, new_entries, ids);
+    void'(ring_post(1, top_address(REG_SERVO_CTRL), 32'h0000_3005, 0));
+    void'(ring_post(1, top_address(REG_SWAP), 1, 0));
+    while (!host_dut.accept_cycle.exists(ids[1]))
+      @(posedge ring_clk);
+    strict_pause();
+    interval_rule = INTERVAL_ANY;
+    away_from_ring_edges();
+    core_reset_assert();
+    first_id = ring_post(0, top_address(REG_SERVO_CTRL), 0, 1, CHECK_VALUE, SERVO_CTRL_RESET, '1,
+                         "first access after the core reset");
+    core_reset_release(40);
+    table_known[3][0] = 0;
+    ring_wait(first_id);
+    for (int i = 0; i < 6; i++)
+      expect_read(group_address(3, 16'(220 + i)), table_memory[3][1][220 + i], '1,
+                  "table B after the core reset");
+
+    // Idle words with markers, exactly, in the two frames before the servo can act
+    first = reset_first_release[reset_first_release.size() - 1];
+    strict_from = first;
+    strict_to = first + 2;
+    expect_read(top_address(REG_SWAP), 32'h0, 32'h3, "SWAP after the core reset");
+    expect_read(top_address(REG_FRAME_COUNT), 32'h0, 32'hFFFF_FFF8, "FRAME_COUNT after the core reset", 0);
+    wait_release(first + 2);
+    expect_read(group_address(0, REG_TABLE_STATUS), 32'h0, 32'h3, "TABLE_STATUS after the core reset");
+    ring_settle();
+
+    // A core reset pulse of a few nanoseconds, with writes queued
+    begin_step("short core reset");
+    expect_write(top_address(REG_SERVO_CTRL), 32'h0000_4100, "set point");
+    ring_settle();
+    queue_shadow_writes(4, 0, 4, 32'h4444, old_entries, new_entries, ids);
+    table_known[4][!active_table] = 0;
+    away_from_ring_edges();
+    core_reset_assert();
+    first_id = ring_post(0, top_address(REG_SERVO_CTRL), 0, 1, CHECK_VALUE, SERVO_CTRL_RESET, '1,
+                         "first access after a short core reset");
+    core_reset_release(4);
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    if (dut_req_ready !== 1'b0)
+      fail("ring_req_ready high at the first ring clock after a short core reset");
+    ring_wait(first_id);
+    first = reset_first_release[reset_first_release.size() - 1];
+    strict_from = first;
+    strict_to = first + 2;
+    wait_release(first + 2);
+    expect_read(top_address(REG_SWAP), 32'h0, 32'h3, "SWAP after a short core reset");
+  endtask
+
+  // Registers: every register, unmapped addresses, read-only writes, LINK_ENABLE
+  bit [15:0] bad_top [6] = '{16'h0006, 16'h00FF, 16'h0103, 16'h0180, 16'h1000, 16'hFFFF};
+  bit [15:0] bad_group [5] = '{16'h0103, 16'h01FF, 16'h0200, 16'h8000, 16'hFFFF};
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit error;
+    longint frame;
+    int id;
+
+    bring_up(0);
+    check_skews();
+
+    // Top, with the set point changed only between two servo evaluations
+    begin_step("top registers");
+    expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0105, 32'h0000_0307, "SERVO_STATUS", 0);
+    expect_refused(1, top_address(REG_SERVO_STATUS), "SERVO_STATUS");
+    expect_read(top_address(REG_ID), ID_VALUE, '1, "ID");
+    expect_refused(1, top_address(REG_ID), "ID");
+    expect_read(top_address(REG_ID), ID_VALUE, '1, "ID after a refused write");
+    expect_read(top_address(REG_TEST), 32'h0, 32'h1, "TEST");
+    expect_refused(1, top_address(REG_TEST), "TEST");
+    expect_refused(1, top_address(REG_FRAME_COUNT), "FRAME_COUNT");
+    expect_read(top_address(REG_SWAP), {30'h0, active_table, 1'b0}, 32'h3, "SWAP", 0);
+    ring_settle();
+    wait_phase(100);
+    frame = current_release();
+    expect_read(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET, 32'h0000_7F1F, "SERVO_CTRL");
+    expect_write(top_address(REG_SERVO_CTRL), 32'h0000_4200, "SERVO_CTRL");
+    expect_read(top_address(REG_SERVO_CTRL), 32'h0000_4200, 32'h0000_7F1F, "SERVO_CTRL");
+    expect_write(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET, "SERVO_CTRL");
+    id = ring_post(0, top_address(REG_FRAME_COUNT), 0, 0);
+    ring_wait(id);
+    if (current_release() != frame || cycle > releases[frame] + SERVO_EVALUATION)
+      fail("set point change spanned a servo evaluation");
+    data = host_dut.read_data[id];
+    if (data + 1 < release_count - reset_first_release[0] || data > release_count - reset_first_release[0] + 1)
+      fail($sformatf("FRAME_COUNT %0d after %0d releases", data, release_count));
+
+    begin_step("link registers");
+    for (int link = 0; link < links; link++) begin
+      expect_write(link_status_address(link), 32'h0000_000C, "LINK_STATUS");
+      expect_write(hec_count_address(link), 32'h0, "HEC_COUNT");
+      expect_write(loss_count_address(link), 32'h0, "LOSS_COUNT");
+      if (link % 8 == 7)
+        expect_counters(link, 0, 0);
+    end
+
+    begin_step("unmapped addresses");
+    foreach (bad_top[i]) begin
+      expect_refused(0, top_address(bad_top[i]), "unmapped top register");
+      expect_refused(1, top_address(bad_top[i]), "unmapped top register");
+    end
+    for (int stop = 9; stop < 15; stop++) begin
+      expect_refused(0, {4'(stop), 16'h0000}, "unmapped stop");
+      expect_refused(1, {4'(stop), 16'h0100}, "unmapped stop");
+    end
+    expect_refused(0, {STOP_ALL, REG_LINK_ENABLE}, "broadcast read");
+
+    // Partitions
+    begin_step("partition registers");
+    for (int g = 0; g < groups; g++) begin
+      bit [31:0] pattern;
+      int slot;
+      pattern = link_format::mix(seed, 32'h5555, 32'(g), 0);
+      slot = (37 * g + 11) % SLOTS;
+      expect_read(group_address(g, REG_LINK_ENABLE), 32'hFF, 32'hFF, "LINK_ENABLE");
+      expect_read(group_address(g, REG_TABLE_STATUS), {30'h0, 1'b1, active_table}, 32'h3, "TABLE_STATUS");
+      expect_refused(1, group_address(g, REG_TABLE_STATUS), "TABLE_STATUS");
+      expect_read(group_address(g, REG_BIST), 32'h0, 32'h3F03, "BIST");
+      if (table_known[g][!active_table])
+        expect_read(group_address(g, 16'(slot)), table_memory[g][!active_table][slot], '1, "SHADOW");
+      write_shadow(g, slot, pattern);
+      expect_read(group_address(g, 16'(slot)), pattern, '1, "SHADOW written");
+      write_shadow(g, slot, ~pattern);
+      expect_read(group_address(g, 16'(slot)), ~pattern, '1, "SHADOW written");
+      if (g == 0 || g == GROUPS - 1) begin
+        foreach (bad_group[i]) begin
+          expect_refused(0, group_address(g, bad_group[i]), "unmapped partition register");
+          expect_refused(1, group_address(g, bad_group[i]), "unmapped partition register");
+        end
+      end
+    end
+    expect_write({STOP_ALL, REG_LINK_ENABLE}, 32'hFF, "broadcast LINK_ENABLE");
+    for (int g = 0; g < groups; g++)
+      expect_read(group_address(g, REG_LINK_ENABLE), 32'hFF, 32'hFF, "LINK_ENABLE after broadcast");
+    ring_settle();
+
+    // Transmit link 9 and receive link 13 off for a frame
+    begin_step("links disabled");
+    wait_phase(500);
+    frame = current_release();
+    loose_from[9] = frame;
+    loose_to[9] = frame + 1;
+    tx_off_from[9] = frame + 1;
+    distrust_from[13] = frame;
+    trust_from[13] = NEVER;
+    expect_write(group_address(3, REG_LINK_ENABLE), 32'hFD, "LINK_ENABLE");
+    id = ring_post(1, group_address(2, REG_LINK_ENABLE), 32'hDF, 1, CHECK_ACCEPTED, 0, '1, "LINK_ENABLE");
+    ring_wait(id);
+    if (current_release() != frame)
+      fail("LINK_ENABLE write took a whole frame");
+    wait_release(frame + 2);
+    expect_read(group_address(2, REG_LINK_ENABLE), 32'hDF, 32'hFF, "LINK_ENABLE");
+    expect_read(group_address(3, REG_LINK_ENABLE), 32'hFD, 32'hFF, "LINK_ENABLE");
+    expect_read(link_status_address(13), 32'h4, 32'h5, "LINK_STATUS with the receive link disabled", 0);
+    ring_settle();
+
+    wait_phase(500);
+    frame = current_release();
+    loose_from[9] = frame;
+    loose_to[9] = frame + 1;
+    tx_off_to[9] = frame;
+    expect_write(group_address(3, REG_LINK_ENABLE), 32'hFF, "LINK_ENABLE");
+    id = ring_post(1, group_address(2, REG_LINK_ENABLE), 32'hFF, 1, CHECK_ACCEPTED, 0, '1, "LINK_ENABLE");
+    ring_wait(id);
+    wait_sync(13);
+    trust_from[13] = current_release() + 2;
+
+    run_bist();
+  endtask
+
+  // BIST on partition 5
+  task automatic run_bist();
+    bit [31:0] data;
+    bit error;
+    longint done_release;
+    int polls = 0;
+
+    begin_step("BIST running");
+    wait_phase(500);
+    for (int out = 20; out < 24; out++) begin
+      loose_from[out] = current_release();
+      loose_to[out] = NEVER;
+      distrust_from[out] = current_release();
+      trust_from[out] = NEVER;
+    end
+
+    expect_write(group_address(5, REG_BIST), 32'h1, "BIST start");
+    expect_read(group_address(5, REG_BIST), 32'h1, 32'h3, "BIST running");
+    expect_refused(0, group_address(5, 16'h0000), "shadow read during BIST");
+    expect_refused(1, group_address(5, 16'h0001), "shadow write during BIST");
+    expect_write(group_address(5, REG_BIST), 32'h1, "BIST start while running");
+    void'(ring_post(0, group_address(4, 16'h0000), 0, 0, CHECK_ACCEPTED, 0, '1, "other partition during BIST"));
+    ring_settle();
+
+    do begin
+      wait_cycles(500);
+      ring_read(group_address(5, REG_BIST), data, error, 0);
+      polls++;
+    end while (data[0] === 1'b1 && polls < 400);
+    if (data[1:0] !== 2'b10 || data[13:8] !== 6'h0)
+      fail($sformatf("BIST reads %h at the end", data));
+    done_release = current_release();
+    $display("BIST done after about %0d cycles", polls * 500);
+
+    // Every memory zero, outputs idle until the next swap
+    begin_step("after BIST");
+    for (int t = 0; t < 2; t++) begin
+      for (int slot = 0; slot < slots; slot++)
+        table_memory[5][t][slot] = 0;
+      table_known[5][t] = 1;
+    end
+    table_epoch(5, done_release + 1, active_table, 0);
+    for (int out = 20; out < 24; out++) begin
+      loose_to[out] = done_release + 1;
+      trust_from[out] = done_release + 2;
+    end
+    expect_read(group_address(5, REG_TABLE_STATUS), 32'h0, 32'h2, "TABLE_STATUS after BIST");
+    for (int slot = 0; slot < slots; slot += 3)
+      expect_read(group_address(5, 16'(slot)), 32'h0, '1, "shadow entry after BIST");
+    ring_settle();
+    wait_release(done_release + 2);
+
+    // A new table for partition 5 alone. The other partitions swap to a shadow that the
+    // bench never filled, so their words are only checked loosely from here on.
+    for (int slot = 0; slot < slots; slot++)
+      write_shadow(5, slot, table_entry(2, slot));
+    for (int g = 0; g < groups; g++)
+      table_known[g][!active_table] = g == 5;
+    ring_settle();
+    request_swap();
+    finish_swap();
+    for (int slot = 0; slot < slots; slot += 17)
+      expect_read(group_address(5, 16'(slot)), 32'h0, '1, "former active table after BIST");
+    ring_settle();
+    wait_release(swap_effect + 1);
+  endtask
+
+  // Plans for each run
+  function automatic void plan_links();
+    for (int link = 0; link < links; link++) begin
+      link_offset[link] = int'(link_format::mix(seed, 32'(link), 32'h0FF5, 0) % 32);
+      link_delay[link] = 40 + int'(link_format::mix(seed, 32'(link), 32'hDE1A, 0) % 49);
+    end
+    link_offset[0] = 0;
+    link_delay[0] = 64;
+
+    case (test_name)
+      "receive": begin
+        link_offset[1] = 1;
+        link_offset[2] = 17;
+        link_offset[3] = 31;
+        link_offset[5] = 13;
+        link_offset[21] = 29;
+        zero_padded[5] = 1;
+        zero_padded[21] = 1;
+        crafted_until = 400;
+        unused_slots[7][19:10] = '1;
+        unused_slots[9][0] = 1;
+        unused_slots[9][130:128] = '1;
+        unused_slots[9][255] = 1;
+        link_offset[6] = 9;
+      end
+      "registers": begin
+        for (int link = 1; link < links; link++)
+          link_delay[link] = 10 + int'(link_format::mix(seed, 32'(link), 32'h5CE3, 0) % 109);
+        link_delay[5] = 128;
+        link_delay[10] = 127;
+        link_delay[20] = 1;
+        link_delay[27] = 0;
+      end
+      "servo": begin
+        for (int link = 2; link < links; link++)
+          link_delay[link] = 40 + int'(link_format::mix(seed, 32'(link), 32'h5E70, 0) % 71);
+        link_delay[1] = 94;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // The reference marker is written 32 cycles before the second evaluation, so the
+  // first phase load comes at once and traffic starts at the fourth release.
+  function automatic void plan_master();
+    longint start = FIRST_RELEASE + NOMINAL_FRAME + SERVO_EVALUATION - 32 - RX_TO_WRITE - link_delay[0];
+    while (start > -400)
+      start -= NOMINAL_FRAME;
+    master_start.delete();
+    master_justification.delete();
+    master_start.push_back(start);
+    while (master_start[master_start.size() - 1] <= cycle + 3)
+      master_next_frame();
+  endfunction
+
+  // Run control
+  bit finished = 0;
+  longint watchdog_cycles = 60000;
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("checked %0d words, %0d exactly (%0d valid, %0d at slot 255 word 15)",
+             scoreboard.words_checked, scoreboard.strict_words, scoreboard.strict_valid_words,
+             scoreboard.last_words_checked);
+    $display("ring: %0d requests, %0d responses, %0d cycles differing from the model", request_count,
+             host_dut.responses, model_mismatches);
+    if (model_mismatches > 0)
+      fail($sformatf("%0d cycles differ from the model", model_mismatches));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  always @(negedge clk) begin
+    if (error_count >= 25 && !finished) begin
+      $display("too many errors, stopping during: %s", step);
+      finish_run();
+    end
+    if (cycle >= watchdog_cycles && !finished) begin
+      fail($sformatf("watchdog at cycle %0d during: %s", cycle, step));
+      if (judged_count < request_count)
+        fail($sformatf("oldest unanswered request: %0d to %h", judged_count, request_address[judged_count]));
+      finish_run();
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    // The header check against the examples in the interface
+    if (link_format::crc8(24'h000001) != 8'h07 || link_format::crc8(24'h123456) != 8'h7C ||
+        link_format::crc8(24'hABCDEF) != 8'h23 || link_format::hec(24'h000000) != 8'h55 ||
+        link_format::hec(24'hABCDEF) != 8'h76)
+      fail("header check differs from the interface examples");
+
+    plan_defaults();
+    plan_links();
+    plan_master();
+    reset_cycle.push_back(cycle);
+    reset_first_release.push_back(0);
+
+    // Watchdogs allow for a ring several times slower than one request a ring clock
+    case (test_name)
+      "workload": watchdog_cycles = 250000;
+      "receive": watchdog_cycles = 120000;
+      "swap": watchdog_cycles = 200000;
+      "servo": watchdog_cycles = 160000;
+      "resets": watchdog_cycles = 140000;
+      "registers": watchdog_cycles = 400000;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+
+    // Resets: the ring first, then the core on the falling edge before edge 0
+    #20.0;
+    ring_rst_n = 1;
+    while (cycle < -1)
+      @(negedge clk);
+    rst_n = 1;
+    reset_release_cycle = 0;
+    monitor_on = 1;
+    compare_on = 1;
+    scoreboard_on = 1;
+    @(negedge ring_clk);
+    host_dut.checking = 1;
+    host_model.checking = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "receive": test_receive();
+      "swap": test_swap();
+      "servo": test_servo();
+      "resets": test_resets();
+      "registers": test_registers();
+      default: ;
+    endcase
+
+    begin_step("draining");
+    ring_settle();
+    wait_cycles(1100);
+    finish_run();
+  end
+
+endmodule
