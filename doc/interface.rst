@@ -312,9 +312,9 @@ delayed by any number of ring clocks, and a request is performed in the core
 clock domain before its response is sent. ``ring_req_addr[19:16]`` selects the
 stop: 0 to 7 for the partitions ``u_group0`` to ``u_group7``, 8 for the top, and
 15 for a write to every partition at once (a read there is an error). A
-partition that runs BIST refuses a broadcast write to its table while the
-others take it, and the response reports an error if any partition refused
-it. Addresses count 32-bit
+partition that runs BIST ignores a broadcast write to its table while the
+others take it. The response to a broadcast write never reports an error, so
+the host reads ``BIST`` of each partition to know which ones ran. Addresses count 32-bit
 registers, and reserved bits read as 0. An unmapped address, a write to a read-only register
 and a table access while BIST runs give ``ring_rsp_error`` = 1 and do nothing.
 
@@ -379,7 +379,8 @@ Resets
 Event                              Outcome
 =================================  ===================================================================
 ``rst_n`` low (core alone)         every core register returns to reset; receive words are ignored;
-                                   transmit links send zero; both ring FIFOs are emptied on both
+                                   transmit links send zero from the 8th edge after ``rst_n`` falls
+                                   at the latest; both ring FIFOs are emptied on both
                                    sides, so queued requests are never performed and their
                                    responses are never sent; ``ring_req_ready`` falls at once
 ``ring_rst_n`` low (ring alone)    ring-clock logic returns to reset; both FIFOs are emptied;
