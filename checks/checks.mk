@@ -1,0 +1,124 @@
+# Checks beside sign-off: reset from X, scan shift through every chain and the SLVT share
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_NETLISTS := $(CHECKS)/netlists
+CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
+MACRO_MODELS := $(wildcard macros/*.v)
+GATE_MODELS := $(CHECK_CELLS) checks/icg_model.v $(MACRO_MODELS)
+NETLIST_READER := checks/netlist.py
+CHECK_PYTHON := python3 -B
+
+# Layout stage whose database each level's gate-level checks read
+CHECK_STAGE_link_group ?= 6_final
+CHECK_STAGE_sunangel_fe ?= 3_place
+link_group_CHECK_NETLIST := $(CHECK_NETLISTS)/link_group_$(CHECK_STAGE_link_group).v
+sunangel_fe_CHECK_NETLIST := $(CHECK_NETLISTS)/sunangel_fe_$(CHECK_STAGE_sunangel_fe).v
+
+# file_list FILE,FILES: one source a line
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+.PHONY: checks check-reset-x check-reset-x-rtl check-reset-x-link_group-rtl check-reset-x-link_group-synth \
+	check-reset-x-layout check-reset-x-link_group-layout check-reset-x-sunangel_fe-layout check-scan-shift check-scan-shift-link_group \
+	check-scan-shift-sunangel_fe check-slvt check-selftest
+
+checks: check-reset-x check-reset-x-layout check-scan-shift check-slvt
+
+# Cell models
+# The kit has RVT models only, so a run-time library gives every flavor the same function.
+$(CHECK_CELLS): checks/cell_models.py
+	$(CHECK_PYTHON) checks/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@ --own ICGx1
+
+# Netlists of the layout databases
+$(CHECK_NETLISTS)/link_group_%.v: $(link_group_RESULTS)/%.odb checks/write_netlist.tcl
+	mkdir -p $(CHECK_NETLISTS)
+	$(call write_netlist,$<,$(PROJECT)/$@,$(CHECK_NETLISTS)/link_group_$*.log)
+
+$(CHECK_NETLISTS)/sunangel_fe_%.v: $(sunangel_fe_RESULTS)/%.odb checks/write_netlist.tcl
+	mkdir -p $(CHECK_NETLISTS)
+	$(call write_netlist,$<,$(PROJECT)/$@,$(CHECK_NETLISTS)/sunangel_fe_$*.log)
+
+# Reset from X
+check-reset-x: check-reset-x-rtl check-reset-x-link_group-rtl check-reset-x-link_group-synth
+
+check-reset-x-rtl: $(sunangel_fe_FILES) checks/reset_x_tb.sv checks/icg_model.v
+	@$(call file_list,$(CHECKS)/reset_x_rtl/files.f,$(sunangel_fe_FILES) $(MACRO_MODELS) checks/icg_model.v checks/reset_x_tb.sv)
+	$(call simulate,reset_x_tb,$(CHECKS)/reset_x_rtl/files.f,$(CHECKS)/reset_x_rtl/sim.log)
+	@grep '^reset_x:' $(CHECKS)/reset_x_rtl/sim.log | tail -2
+
+check-reset-x-link_group-rtl: $(link_group_FILES) checks/group_reset_x_tb.sv checks/icg_model.v
+	@$(call file_list,$(CHECKS)/group_reset_x_rtl/files.f,$(link_group_FILES) $(MACRO_MODELS) checks/icg_model.v checks/group_reset_x_tb.sv)
+	$(call simulate,group_reset_x_tb,$(CHECKS)/group_reset_x_rtl/files.f,$(CHECKS)/group_reset_x_rtl/sim.log)
+	@grep '^group_reset_x:' $(CHECKS)/group_reset_x_rtl/sim.log | tail -2
+
+check-reset-x-link_group-synth: $(link_group_SYNTH) $(GATE_MODELS) checks/group_reset_x_tb.sv
+	@$(call file_list,$(CHECKS)/group_reset_x_synth/files.f,$(GATE_MODELS) $< checks/group_reset_x_tb.sv)
+	$(call simulate,group_reset_x_tb,$(CHECKS)/group_reset_x_synth/files.f,$(CHECKS)/group_reset_x_synth/sim.log,$(GATE_SIM_OPTIONS))
+	@grep '^group_reset_x:' $(CHECKS)/group_reset_x_synth/sim.log | tail -2
+
+# The same on the layout netlists, whose scan flops see scan_en low
+check-reset-x-layout: check-reset-x-link_group-layout check-reset-x-sunangel_fe-layout
+
+check-reset-x-link_group-layout: $(link_group_CHECK_NETLIST) $(GATE_MODELS) checks/group_reset_x_tb.sv
+	@$(call file_list,$(CHECKS)/group_reset_x_layout/files.f,$(GATE_MODELS) $< checks/group_reset_x_tb.sv)
+	$(call simulate,group_reset_x_tb,$(CHECKS)/group_reset_x_layout/files.f,$(CHECKS)/group_reset_x_layout/sim.log,$(GATE_SIM_OPTIONS))
+	@grep '^group_reset_x:' $(CHECKS)/group_reset_x_layout/sim.log | tail -2
+
+check-reset-x-sunangel_fe-layout: $(sunangel_fe_CHECK_NETLIST) $(link_group_CHECK_NETLIST) $(GATE_MODELS) checks/reset_x_tb.sv
+	@$(call file_list,$(CHECKS)/reset_x_layout/files.f,$(GATE_MODELS) $(link_group_CHECK_NETLIST) $< checks/reset_x_tb.sv)
+	$(call simulate,reset_x_tb,$(CHECKS)/reset_x_layout/files.f,$(CHECKS)/reset_x_layout/sim.log,$(GATE_SIM_OPTIONS))
+	@grep '^reset_x:' $(CHECKS)/reset_x_layout/sim.log | tail -2
+
+# Scan shift through every chain
+# The top's chains pass through the partition netlist that its views were written from.
+SCAN_SOURCES := checks/scan_chains.py $(NETLIST_READER) checks/scan_shift_tb.sv
+link_group_SCAN_NETLISTS := $(link_group_CHECK_NETLIST)
+sunangel_fe_SCAN_NETLISTS := $(sunangel_fe_CHECK_NETLIST) $(link_group_CHECK_NETLIST)
+
+check-scan-shift: check-scan-shift-link_group check-scan-shift-sunangel_fe
+
+# scan_rules LEVEL
+define scan_rules
+check-scan-shift-$(1): $$(GATE_MODELS) $$(SCAN_SOURCES) $$($(1)_SCAN_NETLISTS)
+	mkdir -p $$(CHECKS)/scan_$(1)
+	$(CHECK_PYTHON) checks/scan_chains.py $(1) $$($(1)_SCAN_NETLISTS) --out $$(CHECKS)/scan_$(1) > $$(CHECKS)/scan_$(1)/chains.log \
+		|| (cat $$(CHECKS)/scan_$(1)/chains.log; false)
+	@tail -1 $$(CHECKS)/scan_$(1)/chains.log
+	@$$(call file_list,$$(CHECKS)/scan_$(1)/files.f,$$(GATE_MODELS) $$($(1)_SCAN_NETLISTS) checks/scan_shift_tb.sv)
+	$$(call simulate,scan_shift_tb,$$(CHECKS)/scan_$(1)/files.f,$$(CHECKS)/scan_$(1)/sim.log,$$(GATE_SIM_OPTIONS) $$(call sim_include,$$(CHECKS)/scan_$(1)))
+	@grep '^scan_shift: PASS' $$(CHECKS)/scan_$(1)/sim.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+# SLVT share of the synthesized and placed netlists, partitions counted in the top as often as they are placed
+check-slvt: $(link_group_SYNTH) $(sunangel_fe_SYNTH) $(CHECK_NETLISTS)/link_group_3_place.v \
+		$(CHECK_NETLISTS)/sunangel_fe_3_place.v checks/slvt_share.py $(NETLIST_READER)
+	$(CHECK_PYTHON) checks/slvt_share.py \
+		"link_group synthesized=$(link_group_SYNTH)" \
+		"link_group placed=$(CHECK_NETLISTS)/link_group_3_place.v" \
+		"sunangel_fe synthesized, top alone=$(sunangel_fe_SYNTH)" \
+		"sunangel_fe placed, with partitions=$(CHECK_NETLISTS)/sunangel_fe_3_place.v,$(CHECK_NETLISTS)/link_group_3_place.v"
+
+# Every check on an input that must fail it
+SELFTEST := $(CHECKS)/selftest
+SELFTEST_CASES := tests/cases
+
+check-selftest: $(GATE_MODELS) $(link_group_SYNTH) $(link_group_CHECK_NETLIST) $(SCAN_SOURCES)
+	@echo "reset from X, block RTL with the reset of u_group3 stuck inactive"
+	@$(call file_list,$(SELFTEST)/reset_x_rtl/files.f,$(sunangel_fe_FILES) $(MACRO_MODELS) checks/icg_model.v checks/reset_x_tb.sv $(SELFTEST_CASES)/reset_x/group_reset_broken.sv)
+	$(call simulate_fails,reset_x_tb,$(SELFTEST)/reset_x_rtl/files.f,$(SELFTEST)/reset_x_rtl/sim.log,$(call sim_second_top,group_reset_broken))
+	@echo "reset from X, synthesized partition with its reset pin stuck inactive"
+	@$(call file_list,$(SELFTEST)/reset_x_synth/files.f,$(GATE_MODELS) $(link_group_SYNTH) checks/group_reset_x_tb.sv $(SELFTEST_CASES)/reset_x/partition_reset_stuck.sv)
+	$(call simulate_fails,group_reset_x_tb,$(SELFTEST)/reset_x_synth/files.f,$(SELFTEST)/reset_x_synth/sim.log,$(GATE_SIM_OPTIONS) $(call sim_second_top,partition_reset_stuck))
+	@echo "scan shift, a flop without scan_en and a flop behind a closed clock gate"
+	$(CHECK_PYTHON) checks/scan_chains.py scan_faults $(SELFTEST_CASES)/scan_shift/scan_faults.v --out $(SELFTEST)/scan_faults
+	@$(call file_list,$(SELFTEST)/scan_faults/files.f,$(GATE_MODELS) $(SELFTEST_CASES)/scan_shift/scan_faults.v checks/scan_shift_tb.sv)
+	$(call simulate_fails,scan_shift_tb,$(SELFTEST)/scan_faults/files.f,$(SELFTEST)/scan_faults/sim.log,$(GATE_SIM_OPTIONS) $(call sim_include,$(SELFTEST)/scan_faults))
+# Chain 0 of the case is sound, so it must still pass.
+	@grep -q 'chain 0, 3 flops, [0-9]* bits compared, 0 wrong' $(SELFTEST)/scan_faults/sim.log
+	@echo "scan chain length, the partition's chains against a limit of 500 flops"
+	! $(CHECK_PYTHON) checks/scan_chains.py link_group $(link_group_CHECK_NETLIST) --limit 500 --out $(SELFTEST)/scan_limit
+	@echo "SLVT share, a netlist with 37.5% SLVT cells"
+	! $(CHECK_PYTHON) checks/slvt_share.py "SLVT-heavy case=$(SELFTEST_CASES)/slvt/slvt_heavy.v"
+	@echo "check-selftest: every check failed on its bad input"
