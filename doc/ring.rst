@@ -11,11 +11,13 @@ register stage at every stop, in this order:
 
 The host port itself is on ``ring_clk``. Requests cross to the core clock
 through a four-entry asynchronous FIFO and responses come back through another.
-The master takes one request from its FIFO, sends it as a packet, waits until
-the answering packet has come round, hands the response to the response FIFO
-and only then takes the next request. There is never more than one packet on
-the ring, so a stop never has to forward a flit while it sends one of its own,
-and responses leave in the order of the requests.
+The master takes one request from its FIFO, sends it as a packet and waits
+until the answering packet has come round. At the edge where it hands the
+response to the response FIFO it already takes the next request, so the
+crossings of later requests and earlier responses overlap with the ring
+traffic. There is never more than one packet on the ring, so a stop never has
+to forward a flit while it sends one of its own, and responses leave in the
+order of the requests.
 
 Flits and packets
 -----------------
@@ -29,7 +31,7 @@ Bits      Field           Meaning
 [15]      ``RESPONSE``    1 in a response, 0 in a request
 [14]      ``BROADCAST``   1 in a write to stop 15
 [13]      ``WRITE``       1 for a write, 0 for a read
-[12]      ``ERROR``       set by the stop that refused the access
+[12]      ``ERROR``       set in a response by the stop that refused the access
 [11:4]    zero
 [3:0]     ``HOPS``        stops still to pass before the target, in a request
 ========  ==============  ======================================================
@@ -73,18 +75,14 @@ master answers them at once with ``ring_rsp_error`` = 1.
 Local access
 ------------
 
-A stop that takes a packet removes it from the ring, so nothing is forwarded
-while it holds it. One cycle after the last flit it raises ``reg_req_valid`` for
-one cycle with the address, the write flag and the data. The local registers
-answer with one ``reg_rsp_valid`` 1 to 16 cycles later, and the stop then sends
-its response downstream, where every further stop passes it on unchanged.
-Responses and packets for other stops keep their header as it is, only a
-unicast request on its way has its ``HOPS`` counted down.
-
-A round trip takes about 25 core cycles with a local answer after two cycles,
-which is a little under two ring clocks. The top's own registers answer after
-one cycle, and the per-link monitor registers, which sit beside the partitions,
-after four.
+A stop that takes a unicast request removes it from the ring, so nothing is
+forwarded while it holds it. One cycle after the last flit it raises
+``reg_req_valid`` for one cycle with the address, the write flag and the data.
+The local registers answer with one ``reg_rsp_valid`` 1 to 16 cycles later, and
+the stop then sends its response downstream, where every further stop passes it
+on unchanged. Responses, broadcasts and packets for other stops keep their
+header as it is, and only a unicast request on its way has its ``HOPS`` counted
+down.
 
 Each stop runs on a clock of its own behind a clock gate. The gate is open
 while a flit arrives or leaves, while an access is open and during reset.
@@ -92,13 +90,50 @@ while a flit arrives or leaves, while an access is open and during reset.
 Broadcast writes
 ----------------
 
-A write to stop 15 is sent with ``BROADCAST`` set. The top stop passes it on.
-Every partition stop takes it, performs the write locally, and once its
-registers have answered sends the same four flits on with ``ERROR`` set if it
-was set before or the local write failed. The packet thus visits the eight
-partitions one after the other and returns to the master after ``u_group4``.
-The master answers the host with one response whose error flag is that of the
-returning packet.
+A write to stop 15 is sent with ``BROADCAST`` set and stays on the ring for the
+whole circle. The top stop passes it on like a packet for another stop. Every
+partition stop also passes each flit on at once, through its one register
+stage, and copies the packet on the way. One cycle after the last flit it
+issues the write to its own registers, as for a unicast write, while the packet
+is already moving on. The answer of that local write is dropped. A partition
+that runs BIST refuses a write to its table, and since nobody hears the refusal
+that partition simply keeps its table while the others take the write. The
+packet returns to the master after ``u_group4`` with its header unchanged, and
+once its last flit is in, the master answers the host with
+``ring_rsp_error`` = 0. The host reads ``BIST`` of each partition to find out
+which ones ran.
+
+The local write is still open after the packet has gone, so we have to be sure
+that it is finished before the next packet reaches the same stop. The master
+sends the next packet only after the last flit of the broadcast has come back,
+and that packet reaches every partition stop 12 cycles after the stop issued
+its local write at the earliest. The partition registers answer in three
+cycles. A partition's local registers must therefore answer a write within 11
+cycles, otherwise the stop would take the next packet while the write is still
+open.
+
+Throughput
+----------
+
+The master is busy with one request from the edge that takes it to the edge
+that takes the next one. For a unicast request this time does not depend on
+the stop's position, because the response finishes the circle that the request
+started.
+
+============================================  ===========
+Request                                       Core cycles
+============================================  ===========
+broadcast write                               16
+partition register, read or write             21
+top register                                  19
+per-link monitor register                     22
+============================================  ===========
+
+The host port accepts at most one request a ring clock, which is 14.1 core
+cycles. The ring therefore sets the pace, and a slot table loaded by 256
+broadcast writes takes about 4,300 core cycles (3.0 us). The same table
+written to each partition on its own is 2,048 writes and takes about 43,000
+core cycles (31 us).
 
 Resets
 ------
@@ -120,11 +155,14 @@ term, so both fall at once when either reset is asserted. ``ring_req_ready``
 rises again only when both domains are out of reset and the confirmation has
 arrived, four to five ring clocks after the later reset ends.
 
-A ring reset leaves the core logic and the ring itself running. A request that
-the master has already taken from the FIFO is completed, but its response is
-dropped, because the host side that asked for it has been emptied. A core
+A ring reset leaves the core logic and the ring itself running. The master
+takes no request while the FIFOs are held in reset. A request that it has
+already taken from the FIFO is completed, but its response is dropped, because
+the host side that asked for it has been emptied. A broadcast cut off this way
+has still been written into every partition that was not running BIST. A core
 reset also resets the master and every stop at the same edge, so a request on
-the ring is lost without a response.
+the ring is lost without a response, and a broadcast may have reached only
+some of the partitions.
 
 The master also keeps a copy of the receive-enable bits of every partition's
 ``LINK_ENABLE`` register, taken from each write to that register as it leaves

@@ -1,8 +1,9 @@
 // Core-side master of the register ring. It takes one host request at a time
 // from the request FIFO, sends it as a packet of 16-bit flits with the hop
 // count of the target stop, and waits for the answering packet before the next
-// request, so responses come back in request order. Requests that no stop can
-// take are answered here with an error.
+// request, so responses come back in request order. The next request is taken
+// in the same cycle as the previous response is handed over. Requests that no
+// stop can take are answered here with an error.
 module ring_master
   import sunangel_pkg::*;
 (
@@ -45,13 +46,16 @@ module ring_master
   logic [15:0] packet_addr;
   logic [31:0] packet_data;
   logic        packet_error;
+  logic        orphan;
   logic [1:0]  flit_index;
   logic [1:0]  flits_left;
-  logic        orphan;
   logic [3:0]  stop;
   logic        unicast;
   logic        broadcast;
   logic [3:0]  hops;
+  logic        refused;
+  logic        response_room;
+  logic        answer_done;
   logic        send_last;
   logic        enable_write;
   logic [3:0]  enable_stop;
@@ -78,8 +82,17 @@ module ring_master
     end
   end
 
+  // handover
+  // The response FIFO is checked for room when a response is handed over, not
+  // when its request is taken, so the next request can be taken at that edge.
   // The last push may not show in the full flag yet, so we wait it out.
-  assign request_pop = (state == IDLE) & request_valid & ~response_full & ~response_push;
+  assign response_room = ~response_full & ~response_push;
+  assign answer_done = (state == ANSWER) & response_room;
+
+  // next request
+  // No request is taken while a ring reset empties the FIFO.
+  assign refused = ~(unicast | broadcast);
+  assign request_pop = ((state == IDLE) | answer_done) & request_valid & core_fifo_run;
 
   // flits in
   // The last partition's stop is registered once more here, so the master's
@@ -117,21 +130,18 @@ module ring_master
       packet_error <= 1'b0;
       flit_index <= 2'd0;
       flits_left <= 2'd0;
+    end else if (request_pop) begin
+      state <= refused ? ANSWER : SEND;
+      packet_write <= request_write;
+      packet_broadcast <= broadcast;
+      packet_hops <= hops;
+      packet_addr <= request_addr[15:0];
+      packet_data <= request_wdata;
+      packet_error <= refused;
+      flit_index <= 2'd0;
+      flits_left <= 2'd0;
     end else begin
       case (state)
-        IDLE: begin
-          if (request_pop) begin
-            state <= (unicast | broadcast) ? SEND : ANSWER;
-            packet_write <= request_write;
-            packet_broadcast <= broadcast;
-            packet_hops <= hops;
-            packet_addr <= request_addr[15:0];
-            packet_data <= request_wdata;
-            packet_error <= ~(unicast | broadcast);
-            flit_index <= 2'd0;
-            flits_left <= 2'd0;
-          end
-        end
         SEND: begin
           flit_index <= flit_index + 2'd1;
           if (send_last) begin
@@ -140,7 +150,7 @@ module ring_master
         end
         WAIT: begin
           if (answer_in) begin
-            packet_error <= in_data[ERROR];
+            packet_error <= in_data[ERROR] & ~in_data[BROADCAST];
             packet_data <= 32'd0;
             if (in_data[BROADCAST]) begin
               flits_left <= 2'd3;
@@ -158,6 +168,11 @@ module ring_master
             if (flits_left == 2'd1) begin
               state <= ANSWER;
             end
+          end
+        end
+        ANSWER: begin
+          if (response_room) begin
+            state <= IDLE;
           end
         end
         default: begin
@@ -202,7 +217,7 @@ module ring_master
       response_rdata <= 32'd0;
       response_error <= 1'b0;
     end else begin
-      response_push <= (state == ANSWER) & ~orphan & core_fifo_run;
+      response_push <= answer_done & ~orphan & core_fifo_run;
       response_rdata <= (packet_write | packet_error) ? 32'd0 : packet_data;
       response_error <= packet_error;
     end

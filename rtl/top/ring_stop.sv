@@ -1,8 +1,9 @@
-// Register-ring stop. Flits pass through one register stage. A request whose
-// hop count has run down to zero, or a broadcast write at a member stop, is
-// taken off the ring, performed on the local registers and replaced by its
-// answer: a response for a unicast request, the request itself with the error
-// bit updated for a broadcast. The stop keeps its own clock gated while idle.
+// Register-ring stop. Flits pass through one register stage. A unicast request
+// whose hop count has run down to zero is taken off the ring, performed on the
+// local registers and replaced by its response. A broadcast write at a member
+// stop is passed on at once and copied on the way, and the local write then
+// runs beside the ring with its answer dropped. The stop keeps its own clock
+// gated while idle.
 module ring_stop #(
   parameter bit BROADCAST_MEMBER = 1'b1
 ) (
@@ -39,9 +40,12 @@ module ring_stop #(
   logic       take_header;
   logic       take_flit;
   logic       last_taken;
+  logic       remove_header;
+  logic       removing;
   logic       packet_broadcast;
   logic       packet_error;
   logic       waiting;
+  logic       answer;
   logic       emitting;
   logic [1:0] emit_index;
   logic [1:0] emit_last;
@@ -81,10 +85,14 @@ module ring_stop #(
   end
 
   // packets for this stop
+  // A broadcast is copied but stays on the ring, and only a unicast request
+  // for this stop is removed.
   assign hops_done = in_data[3:0] == 4'd0;
   assign take_header = header_in & ~in_data[RESPONSE] & (in_data[BROADCAST] ? BROADCAST_MEMBER : hops_done);
+  assign remove_header = take_header & ~in_data[BROADCAST];
   assign take_flit = in_valid & taking;
   assign last_taken = take_flit & (flits_left == 2'd1);
+  assign removing = taking & ~packet_broadcast;
 
   always_ff @(posedge stop_clk) begin
     if (!rst_n) begin
@@ -102,7 +110,7 @@ module ring_stop #(
     end else if (take_flit) begin
       taking <= ~last_taken;
       field <= field + 2'd1;
-    end else if (waiting & reg_rsp_valid) begin
+    end else if (answer) begin
       packet_error <= packet_error | reg_rsp_error;
     end
   end
@@ -126,6 +134,11 @@ module ring_stop #(
   end
 
   // local access
+  // The next packet reaches a member stop at least 12 cycles after its local
+  // broadcast write was issued, and the partition registers answer in three,
+  // so the copy is never overwritten while the write is still open.
+  assign answer = waiting & reg_rsp_valid;
+
   always_ff @(posedge stop_clk) begin
     if (!rst_n) begin
       reg_req_valid <= 1'b0;
@@ -136,20 +149,16 @@ module ring_stop #(
     end
   end
 
-  // answer
-  always_comb begin
-    if (packet_broadcast) begin
-      emit_last = 2'd3;
-    end else begin
-      emit_last = reg_req_write ? 2'd0 : 2'd2;
-    end
-  end
+  // response
+  // The answer to a broadcast is dropped, because the packet has already
+  // gone on and the master reports no error for it.
+  assign emit_last = reg_req_write ? 2'd0 : 2'd2;
 
   always_ff @(posedge stop_clk) begin
     if (!rst_n) begin
       emitting <= 1'b0;
       emit_index <= 2'd0;
-    end else if (waiting & reg_rsp_valid) begin
+    end else if (answer & ~packet_broadcast) begin
       emitting <= 1'b1;
       emit_index <= 2'd0;
     end else if (emitting) begin
@@ -160,9 +169,8 @@ module ring_stop #(
 
   always_comb begin
     case (emit_index)
-      2'd0: emit_flit = {~packet_broadcast, packet_broadcast, reg_req_write, packet_error, 12'd0};
-      2'd1: emit_flit = packet_broadcast ? reg_req_addr : reg_req_wdata[31:16];
-      2'd2: emit_flit = packet_broadcast ? reg_req_wdata[31:16] : reg_req_wdata[15:0];
+      2'd0: emit_flit = {1'b1, 1'b0, reg_req_write, packet_error, 12'd0};
+      2'd1: emit_flit = reg_req_wdata[31:16];
       default: emit_flit = reg_req_wdata[15:0];
     endcase
   end
@@ -184,7 +192,7 @@ module ring_stop #(
       out_valid <= 1'b1;
       out_data <= emit_flit;
     end else begin
-      out_valid <= in_valid & ~take_header & ~taking;
+      out_valid <= in_valid & ~remove_header & ~removing;
       out_data <= forward_flit;
     end
   end
