@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 7,
+    "seconds": 32,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -259,7 +259,10 @@ forms the predicted skew at the next release with J = 1, a + 17, and the error::
    e = a + 17 - SETPOINT, taken modulo 4,097 into -2,048 .. 2,048
 
 The servo is in ACQUIRE after a reset and after a write to ``SERVO_CTRL`` that
-changes the reference link, and in TRACK after a phase load. At each evaluation:
+changes the reference link, and in TRACK after a phase load. A write that changes
+the reference link also clears the candidate at once, so every phase load is
+confirmed by two evaluations of the same link. A write that keeps the reference
+link changes only the set point. At each evaluation:
 
 ===============================  ======================================================================
 Condition                        Action
@@ -282,6 +285,8 @@ such edge after D(k). The frame is cut short or lengthened to end there. Every
 read after D(k) up to the end of the frame that starts at R' is held, so the
 outputs send idle words without markers; normal traffic resumes at the second
 release after the load. A held frame keeps its normal length and evaluation.
+A phase load clears the candidate, and ``SERVO_STATUS`` then reads J = 1 with the
+error e of the evaluation that made the load.
 
 Slot table and swap
 ~~~~~~~~~~~~~~~~~~~

@@ -57,9 +57,8 @@ module sunangel_model
   int fifo_skew [LINKS];
   link_word_t aligned_word [LINKS];
 
-  // Monitor
-  int reference_marker_cycle [LINKS];
-  int earlier_marker_cycle [LINKS];
+  // Monitor, with the last few marker edges of every link for the servo
+  int marker_cycle [LINKS][MARKER_HISTORY];
   logic range_alarm [LINKS];
   logic mismatch_alarm [LINKS];
   logic [6:0] skew_status [LINKS];
@@ -89,8 +88,9 @@ module sunangel_model
   logic hold_rest;
   logic hold_frame;
   logic hold_next_frame;
-  logic swap_next;
-  logic swap_after;
+  logic swap_pending;
+  int swap_request_cycle;
+  logic swap_effect_next;
   logic [12:0] swap_phase;
 
   // Servo
@@ -110,9 +110,18 @@ module sunangel_model
   logic [31:0] tx_pipe_marker [TX_PIPE];
 
   // Settling
+  typedef enum logic [1:0] {
+    DOUBT_NONE,
+    DOUBT_MODEL_EARLY,
+    DOUBT_MODEL_LATE
+  } swap_doubt_t;
+
   int settle_until;
   logic bist_settle;
   int bist_settle_from;
+  swap_doubt_t swap_doubt;
+  logic swap_settle;
+  logic [31:0] swap_settle_end;
 
   // Request queue, written on ring_clk
   logic request_write [REQUEST_QUEUE];
@@ -167,8 +176,8 @@ module sunangel_model
       fifo_in_range[link] = 1'b0;
       fifo_skew[link] = 0;
       aligned_word[link] = IDLE_WORD;
-      reference_marker_cycle[link] = -1;
-      earlier_marker_cycle[link] = -1;
+      for (int i = 0; i < MARKER_HISTORY; i++)
+        marker_cycle[link][i] = -1;
       range_alarm[link] = 1'b0;
       mismatch_alarm[link] = 1'b0;
       skew_status[link] = 7'd0;
@@ -196,8 +205,9 @@ module sunangel_model
     hold_rest = 1'b0;
     hold_frame = 1'b0;
     hold_next_frame = 1'b0;
-    swap_next = 1'b0;
-    swap_after = 1'b0;
+    swap_pending = 1'b0;
+    swap_request_cycle = 0;
+    swap_effect_next = 1'b0;
     swap_phase = 13'd0;
 
     servo_reference = SERVO_CTRL_RESET[4:0];
@@ -219,6 +229,9 @@ module sunangel_model
     settle_until = -1;
     bist_settle = 1'b0;
     bist_settle_from = 0;
+    swap_doubt = DOUBT_NONE;
+    swap_settle = 1'b0;
+    swap_settle_end = 32'hFFFF_FFFF;
   endtask
 
   // Registers
@@ -228,14 +241,28 @@ module sunangel_model
       settle_until = now + SETTLE_CYCLES;
   endtask
 
+  // A request joins one that is still pending. If the design could register
+  // it on the other side of the cut-off, the frame that either table may
+  // govern is left out of the comparison.
   task automatic request_swap(input int now);
     int phase;
+    int cutoff;
     phase = started ? now - release_cycle : 0;
     swap_phase = phase[12:0];
-    if (!started || phase <= SWAP_CUTOFF_PHASE)
-      swap_next = 1'b1;
-    else
-      swap_after = 1'b1;
+    if (swap_pending)
+      return;
+
+    swap_pending = 1'b1;
+    swap_request_cycle = now;
+
+    cutoff = (started ? release_cycle : FIRST_RELEASE) + SWAP_CUTOFF_PHASE;
+    if (now <= cutoff && cutoff < now + LANDING_SPREAD) begin
+      swap_doubt = DOUBT_MODEL_EARLY;
+    end else if (now - REQUEST_DELAY <= cutoff && cutoff < now) begin
+      swap_doubt = DOUBT_MODEL_LATE;
+      swap_settle = 1'b1;
+      swap_settle_end = 32'hFFFF_FFFF;
+    end
   endtask
 
   task automatic start_bist(input int group, input int now);
@@ -329,7 +356,7 @@ module sunangel_model
           if (wdata[0])
             request_swap(now);
         end else begin
-          rdata = {3'h0, swap_phase, 14'h0, active_table, swap_next | swap_after};
+          rdata = {3'h0, swap_phase, 14'h0, active_table, swap_pending};
         end
       end
 
@@ -406,8 +433,8 @@ module sunangel_model
     endcase
   endtask
 
-  // A write to stop 15 is performed by every partition that accepts it, and
-  // the response carries an error if any of them refused.
+  // A write to stop 15 goes to every partition. One that runs BIST ignores a
+  // table entry, and the response never carries an error.
   task automatic perform_request(input logic write, input logic [19:0] address, input logic [31:0] wdata,
                                  input int now, output logic [31:0] rdata, output logic error);
     logic [31:0] group_rdata;
@@ -423,8 +450,9 @@ module sunangel_model
       access_group(int'(stop), write, address[15:0], wdata, now, rdata, error);
     end else if (stop == STOP_ALL_GROUPS && write) begin
       for (int g = 0; g < GROUPS; g++) begin
+        if (address[15:0] < 16'(SLOTS) && bist_running[g])
+          continue;
         access_group(g, 1'b1, address[15:0], wdata, now, group_rdata, group_error);
-        error = error | group_error;
       end
     end else begin
       error = 1'b1;
@@ -528,8 +556,9 @@ module sunangel_model
       fifo_memory[link][now % FIFO_DEPTH] = word;
       if (word.marker) begin
         fifo_marker_cycle[link] = now;
-        earlier_marker_cycle[link] = reference_marker_cycle[link];
-        reference_marker_cycle[link] = now;
+        for (int i = MARKER_HISTORY - 1; i > 0; i--)
+          marker_cycle[link][i] = marker_cycle[link][i - 1];
+        marker_cycle[link][0] = now;
       end
     end
   endtask
@@ -558,19 +587,34 @@ module sunangel_model
     active_table = !active_table;
     for (int g = 0; g < GROUPS; g++)
       table_valid[g] = !bist_running[g];
-    swap_next = 1'b0;
+    swap_pending = 1'b0;
+    swap_effect_next = 1'b1;
+  endtask
+
+  task automatic end_swap_settle(input int now);
+    swap_settle = 1'b0;
+    if (now + READ_TO_TX + 1 > settle_until)
+      settle_until = now + READ_TO_TX + 1;
   endtask
 
   task automatic start_frame(input int now);
-    if (swap_next)
-      swap_tables();
-    swap_next = swap_after;
-    swap_after = 1'b0;
-
     started = 1'b1;
     release_cycle = now;
     next_release = now + NOMINAL_FRAME;
     frame_count = frame_count + 32'd1;
+
+    if (swap_settle && frame_count >= swap_settle_end)
+      end_swap_settle(now);
+    if (swap_effect_next) begin
+      swap_effect_next = 1'b0;
+      if (swap_doubt == DOUBT_MODEL_LATE)
+        end_swap_settle(now);
+      if (swap_doubt == DOUBT_MODEL_EARLY) begin
+        swap_settle = 1'b1;
+        swap_settle_end = frame_count + 32'd1;
+      end
+      swap_doubt = DOUBT_NONE;
+    end
 
     hold_frame = hold_next_frame;
     hold_next_frame = 1'b0;
@@ -602,13 +646,17 @@ module sunangel_model
     int age;
     int error;
     int control;
+    int change;
     int distance;
     int justification;
 
     // Markers of the last 12 cycles before the evaluation count at the next one
-    marker = reference_marker_cycle[servo_reference];
-    if (marker > now - MARKER_WINDOW_LAG)
-      marker = earlier_marker_cycle[servo_reference];
+    marker = -1;
+    for (int i = MARKER_HISTORY - 1; i >= 0; i--) begin
+      int written = marker_cycle[servo_reference][i];
+      if (written >= 0 && written <= now - MARKER_WINDOW_LAG)
+        marker = written;
+    end
     marker_seen = marker >= 0 && marker > last_evaluation - MARKER_WINDOW_LAG;
     last_evaluation = now;
     justification = 1;
@@ -623,8 +671,10 @@ module sunangel_model
       last_error = error;
 
       if (!servo_track || error > TRACK_WINDOW || error < -TRACK_WINDOW) begin
-        if (candidate_valid && error - candidate <= CANDIDATE_WINDOW
-            && candidate - error <= CANDIDATE_WINDOW) begin
+        change = wrap_frame(error - candidate);
+        if (change > ERROR_LIMIT)
+          change = change - NOMINAL_FRAME;
+        if (candidate_valid && change <= CANDIDATE_WINDOW && change >= -CANDIDATE_WINDOW) begin
           // Phase load
           distance = wrap_frame(int'(servo_setpoint) - age);
           if (distance == 0)
@@ -731,10 +781,11 @@ module sunangel_model
 
   // One core edge
 
+  // The swap is made at the read of slot 0's entry, phase 4,088, so a frame
+  // that a phase load cuts short passes it on to the next one.
   task automatic swap_point(input int now);
-    logic at_release;
-    at_release = now == next_release;
-    if (swap_next && (at_release || (started && now - release_cycle == SWAP_READ_PHASE)))
+    if (swap_pending && started && now != next_release && now - release_cycle == SWAP_READ_PHASE &&
+        now - swap_request_cycle >= SWAP_LEAD)
       swap_tables();
   endtask
 
@@ -809,7 +860,7 @@ module sunangel_model
       tx_valid <= tx_pipe_valid[(now + 1) % TX_PIPE];
       tx_marker <= tx_pipe_marker[(now + 1) % TX_PIPE];
       frame_pulse <= started && release_cycle == now;
-      model_settling <= now < settle_until || bist_settle;
+      model_settling <= now < settle_until || bist_settle || swap_settle;
       cycle = now + 1;
     end
   end

@@ -41,11 +41,13 @@ package sunangel_model_pkg;
 
   // Sequencer and servo
   localparam int EVALUATION_PHASE = 4080;
-  localparam int SWAP_CUTOFF_PHASE = 4072;
   localparam int SWAP_READ_PHASE = 4088;
+  localparam int SWAP_LEAD = 16;
+  localparam int SWAP_CUTOFF_PHASE = SWAP_READ_PHASE - SWAP_LEAD;
   localparam int ENTRY_READ_WORD = 8;
   localparam int PREDICTION_LEAD = NOMINAL_FRAME - EVALUATION_PHASE;
   localparam int MARKER_WINDOW_LAG = 12;
+  localparam int MARKER_HISTORY = 4;
   localparam int ERROR_LIMIT = 2048;
   localparam int TRACK_WINDOW = 64;
   localparam int CANDIDATE_WINDOW = 2;
@@ -77,12 +79,15 @@ package sunangel_model_pkg;
   localparam int REQUEST_DELAY = 8;
   localparam int REQUEST_QUEUE = 64;
 
-  // The settling window spans the design's later landing of the write (up to
-  // about 13 ring clocks after ours) plus the full skew range and the read to
-  // transmit depth, because a receive-side change shows on tx that late.
+  // The design may perform a request at any time between its acceptance and
+  // its response. We allow it to land up to 13 ring clocks after the model.
+  localparam int LANDING_SPREAD = 184;
+
+  // A LINK_ENABLE or SERVO_CTRL write shows on tx up to the landing spread,
+  // the full skew range and the read to transmit depth later.
   // A SERVO_CTRL write acts only at the next evaluation (phase 4,080), so it
   // must land early in a frame in both the design and the model.
-  localparam int SETTLE_CYCLES = 320;
+  localparam int SETTLE_CYCLES = LANDING_SPREAD + MAX_SKEW + READ_TO_TX + 2;
 
   // March C- makes 10 accesses to each of the 256 table words, with the FIFOs
   // tested alongside. The window after a start runs to the first release at

@@ -20,8 +20,12 @@ package bench_pkg;
   localparam int NOMINAL_FRAME = 4097;
   localparam int RX_TO_WRITE = 6;
   localparam int FIRST_RELEASE = 24;
-  localparam int SWAP_CUTOFF = 4072;
+  localparam int SWAP_READ = 4088;
+  localparam int SWAP_LEAD = 16;
+  localparam int SWAP_CUTOFF = SWAP_READ - SWAP_LEAD;
   localparam int SERVO_EVALUATION = 4080;
+  localparam int TX_RESET_EDGES = 8;
+  localparam int SCOREBOARD_LAG = 512;
   localparam int SKEW_LIMIT = 128;
   localparam int MAX_READ_TO_TX = 12;
   localparam int SETPOINT_RESET = 64;
@@ -86,6 +90,7 @@ package bench_pkg;
   longint master_start [$];
   int master_justification [$];
   int justification_pattern [$];
+  int pending_justification [$];
   int pending_step = 0;
 
   function automatic longint event_key(int link, longint frame, int slot);
@@ -219,7 +224,9 @@ package bench_pkg;
     int last = master_start.size() - 1;
     int index = master_justification.size();
     int justification = 1;
-    if (justification_pattern.size() > 0)
+    if (pending_justification.size() > 0)
+      justification = pending_justification.pop_front();
+    else if (justification_pattern.size() > 0)
       justification = justification_pattern[index % justification_pattern.size()];
     master_justification.push_back(justification);
     master_start.push_back(master_start[last] + FRAME_WORDS + justification + pending_step);

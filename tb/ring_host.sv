@@ -31,6 +31,7 @@ module ring_host (
   bit lost [int];
   bit [31:0] read_data [int];
   bit read_error [int];
+  bit [19:0] request_addr [int];
   longint accept_cycle [int];
   longint response_cycle [int];
 
@@ -106,6 +107,7 @@ module ring_host (
       if (checking && in_reset && reset_fall < rise_time)
         fail($sformatf("%m: request %0d accepted in reset", waiting[0].id));
       accept_cycle[waiting[0].id] = cycle_at_edge;
+      request_addr[waiting[0].id] = waiting[0].addr;
       outstanding.push_back(waiting[0].id);
       void'(waiting.pop_front());
       accepted++;
@@ -128,7 +130,8 @@ module ring_host (
         response_cycle[id] = cycle_at_edge;
         responses++;
         if (rsp_error === 1'bx || ^rsp_rdata === 1'bx)
-          fail($sformatf("%m: unknown response to request %0d", id));
+          fail($sformatf("%m: unknown response to request %0d to %h (error %b, rdata %h)", id,
+                         request_addr[id], rsp_error, rsp_rdata));
       end
     end
 

@@ -284,10 +284,11 @@ module sunangel_tb;
   bit compare_on = 0;
   longint model_mismatches = 0;
 
-  // Only the first few differing cycles are printed. The 32 cycles after rst_n falls are
-  // left out, because the interface gives no latency for the reset to reach the outputs.
+  // Only the first few differing cycles are printed. The edges after rst_n falls are left
+  // out until the outputs must be zero, because the model clears them at once.
   always @(negedge clk) begin
-    if (compare_on && model_settling !== 1'b1 && cycle >= reset_cycle[reset_cycle.size() - 1] + 32) begin
+    if (compare_on && model_settling !== 1'b1 &&
+        cycle >= reset_cycle[reset_cycle.size() - 1] + TX_RESET_EDGES) begin
       if (tx_data !== model_tx_data || tx_valid !== model_tx_valid ||
           tx_marker !== model_tx_marker || frame_pulse !== model_frame_pulse) begin
         model_mismatches++;
@@ -440,8 +441,22 @@ module sunangel_tb;
     wait_cycle(releases[releases.size() - 1] + phase);
   endtask
 
+  // Requests that must land well before the servo evaluation
+  task automatic early_in_frame(input int latest);
+    if (cycle > releases[releases.size() - 1] + latest)
+      wait_phase(50);
+  endtask
+
+  task automatic wait_phase_between(input int first, input int last);
+    if (cycle < releases[releases.size() - 1] + first || cycle > releases[releases.size() - 1] + last)
+      wait_phase(first);
+  endtask
+
   // Slot tables
   bit active_table = 0;
+  longint swap_frame = -1;
+  longint swap_registered = -1;
+  longint swap_point = -1;
   longint swap_effect = -1;
   longint swap_latency = -1;
   int last_swap_phase = -1;
@@ -513,18 +528,48 @@ module sunangel_tb;
     ring_settle();
   endtask
 
+  // The swap is made at the first phase 4,088 read that comes at least 16 cycles
+  // after the request was registered. A frame that a phase load ends before that
+  // read passes the swap on, so the release is settled only once a frame has read it.
+  function automatic void resolve_swap();
+    longint k;
+    if (swap_registered < 0 || swap_effect >= 0)
+      return;
+    for (k = swap_frame; k < releases.size(); k++) begin
+      longint point;
+      bit reached;
+      point = releases[k] + SWAP_READ;
+      reached = k + 1 < releases.size() ? releases[k + 1] > point : cycle > point;
+      if (point - swap_registered >= SWAP_LEAD && reached)
+        break;
+    end
+    if (k >= releases.size())
+      return;
+
+    swap_point = releases[k] + SWAP_READ;
+    swap_effect = k + 1;
+    for (int g = 0; g < groups; g++)
+      table_epoch(g, swap_effect, !active_table, 1);
+    $display("swap requested at phase %0d of release %0d, active from release %0d", last_swap_phase,
+             swap_frame, swap_effect);
+  endfunction
+
+  always @(negedge clk)
+    resolve_swap();
+
   // The swap's release follows from the phase that the sequencer recorded
-  task automatic track_swap(input int id);
+  task automatic track_swap(input int id, input bit single = 1);
     bit [31:0] status;
-    bit error;
     int phase;
+    int status_id;
     longint frame = -1;
     longint first = reset_first_release[reset_first_release.size() - 1];
 
-    ring_read(top_address(REG_SWAP), status, error, 0);
+    status_id = ring_post(0, top_address(REG_SWAP), 0, 0);
+    ring_wait(status_id);
+    status = host_dut.read_data[status_id];
     phase = status[28:16];
-    last_swap_phase = phase;
-    if (error || !host_dut.done.exists(id)) begin
+    if (!host_dut.done.exists(status_id) || host_dut.read_error[status_id] || !host_dut.done.exists(id)) begin
       fail("swap request or its status read failed");
       return;
     end
@@ -540,18 +585,22 @@ module sunangel_tb;
       frame = current_release();
     end
 
-    swap_latency = releases[frame] + phase - host_dut.accept_cycle[id];
-    swap_effect = phase <= SWAP_CUTOFF ? frame + 1 : frame + 2;
-    if (current_release() < swap_effect && status[0] !== 1'b1)
+    last_swap_phase = phase;
+    if (single)
+      swap_latency = releases[frame] + phase - host_dut.accept_cycle[id];
+    swap_frame = frame;
+    swap_registered = releases[frame] + phase;
+    swap_point = -1;
+    swap_effect = -1;
+    resolve_swap();
+    if ((swap_point < 0 || host_dut.response_cycle[status_id] < swap_point) && status[0] !== 1'b1)
       fail($sformatf("SWAP.PENDING clear ahead of the swap (status %h)", status));
-    for (int g = 0; g < groups; g++)
-      table_epoch(g, swap_effect, !active_table, 1);
-    $display("swap requested at phase %0d of release %0d, active from release %0d", phase, frame,
-             swap_effect);
   endtask
 
   task automatic finish_swap();
+    wait (swap_effect >= 0);
     wait_release(swap_effect);
+    swap_registered = -1;
     active_table = !active_table;
     expect_read(top_address(REG_SWAP), {30'h0, active_table, 1'b0}, 32'h3, "SWAP after the swap", 0);
     ring_settle();
@@ -573,10 +622,12 @@ module sunangel_tb;
     first_id = ring_post(1, top_address(REG_SWAP), 1, 1, CHECK_ACCEPTED, 0, '1, "first of two swaps");
     second_id = ring_post(1, top_address(REG_SWAP), 1, 1, CHECK_ACCEPTED, 0, '1, "second of two swaps");
     ring_wait(second_id);
-    track_swap(second_id);
+    track_swap(second_id, 0);
   endtask
 
-  // Lock: TRACK read just after a release puts the phase load at or before that release
+  // Lock: TRACK read just after a release puts the phase load at or before that release.
+  // A read answered by phase 4,000 saw the same evaluation in the design and the
+  // model, so the servo run compares it exactly.
   task automatic wait_lock(input int reference, output longint normal);
     bit [31:0] status;
     int id;
@@ -594,7 +645,12 @@ module sunangel_tb;
       status = host_dut.read_data[id];
       if (earlier < 0 || host_dut.response_cycle[id] > releases[earlier] + 4000)
         continue;
+      if (test_name == "servo" && host_model.done.exists(id) && host_model.read_data[id] != status)
+        fail($sformatf("SERVO_STATUS reads %h, model %h", status, host_model.read_data[id]));
       if (status[0]) begin
+        if (test_name == "servo" && (status[2:1] != 2'b10 || status[9:8] != 2'd1))
+          fail($sformatf("SERVO_STATUS %h after the phase load, expected MARKER, no CANDIDATE, J = 1",
+                         status));
         normal = earlier + 1;
         break;
       end
@@ -624,7 +680,7 @@ module sunangel_tb;
   // Bring-up shared by the runs: table, swap and lock
   longint normal_from = 0;
 
-  task automatic bring_up(input bit workload_table, input bit double_request = 0);
+  task automatic bring_up(input bit workload_table);
     begin_step("loading the first table");
     if (workload_table)
       load_workload_table();
@@ -632,17 +688,14 @@ module sunangel_tb;
       load_table(1);
     if (test_name == "registers")
       write_shadow(2, 0, table_memory[2][!active_table][0] & 32'hFFFF_FF00);
-    if (double_request)
-      request_double_swap();
-    else
-      request_swap();
+    request_swap();
     wait_lock(0, normal_from);
+    finish_swap();
     if (swap_effect > normal_from)
       normal_from = swap_effect;
-    finish_swap();
     strict_from_release(normal_from);
     interval_rule = INTERVAL_NORMAL;
-    wait_phase(1000);
+    wait_phase(100);
     clear_alarms();
     begin_step("traffic");
   endtask
@@ -820,25 +873,19 @@ module sunangel_tb;
       fail($sformatf("throughput %0.1f Gb/s", throughput));
   endtask
 
-  // Receive path: offsets, zero-padded cells, idle cells, uneven justification, then
-  // header errors, sync losses and the counters
+  // Receive path: offsets, zero-padded cells, idle cells and uneven justification
+  // throughout, with header errors, sync losses and the counters on two links
   int error_slots [3] = '{10, 30, 50};
 
   task automatic test_receive();
     longint frame;
     bit [31:0] count;
     bit error;
+    bit [LINKS-1:0] quiet_links = '1;
 
     bring_up(0);
     begin_step("master frames of 0, 1 and 2 justification words");
-    justification_pattern = '{0, 2, 1, 2, 0, 1};
-    wait_release(normal_from + 3);
-    check_link_status('0, '0, 0);
-    for (int link = 0; link < links; link++)
-      expect_counters(link, 0, 0);
-    ring_settle();
-    if (scoreboard.last_words_checked == 0)
-      fail("no valid slot 255 word 15 was checked");
+    justification_pattern = '{0, 2, 1};
 
     // Three separate HEC errors on link 6 and a marker inside a cell of link 11, then
     // seven bad headers in a row on link 6 in the next master frame
@@ -881,9 +928,20 @@ module sunangel_tb;
     expect_counters(6, 0, 0);
     expect_counters(11, 0, 0);
     ring_settle();
-    wait_release(current_release() + 2);
-    expect_read(link_status_address(6), 32'h1, 32'h1, "LINK_STATUS 6 at the end", 0);
-    expect_read(link_status_address(11), 32'h1, 32'h1, "LINK_STATUS 11 at the end", 0);
+
+    // Every other link kept SYNC through the uneven frames, with no error counted
+    wait_master_frame(frame + 3);
+    wait_cycle(master_start[frame + 3] + 200);
+    begin_step("links after the uneven frames");
+    check_link_status('0, '0, 0);
+    quiet_links[6] = 0;
+    quiet_links[11] = 0;
+    for (int link = 0; link < links; link++)
+      if (quiet_links[link])
+        expect_counters(link, 0, 0);
+    ring_settle();
+    if (scoreboard.last_words_checked == 0)
+      fail("no valid slot 255 word 15 was checked");
   endtask
 
   // Skews at one release and the slot 0 alarms
@@ -895,8 +953,7 @@ module sunangel_tb;
     longint last;
 
     begin_step("skews and alarms");
-    wait_release(normal_from + 1);
-    last = current_release();
+    last = normal_from;
     foreach (planned_link[i]) begin
       if (release_skew[last % HISTORY][planned_link[i]] != planned_skew[i])
         fail($sformatf("link %0d skew %0d, planned %0d", planned_link[i],
@@ -905,7 +962,8 @@ module sunangel_tb;
     if (release_in_range[last % HISTORY][27] || release_skew[last % HISTORY][27] != SKEW_LIMIT)
       fail($sformatf("link 27 skew %0d, planned %0d", release_skew[last % HISTORY][27], SKEW_LIMIT));
 
-    wait_release(current_release() + 1);
+    // The alarms were cleared in this frame, so the next release sets them again
+    wait_release(normal_from + 1);
     range_expected[27] = 1;
     for (int out = 0; out < links; out++) begin
       bit [7:0] entry;
@@ -923,7 +981,9 @@ module sunangel_tb;
     int id;
 
     ring_settle();
-    base = current_release() + 1;
+    base = current_release();
+    if (cycle > releases[base] + target - swap_latency - 100)
+      base++;
     wait_release(base);
     goal_cycle = releases[base] + target - swap_latency;
     goal_time = clk_rise_time + real'(goal_cycle - cycle) * period_ns + 0.5 * period_ns;
@@ -941,7 +1001,7 @@ module sunangel_tb;
     bit seen_late = 0;
     int version = 2;
 
-    bring_up(0, 1);
+    bring_up(0);
 
     // Requests aimed at phases 4,072 and 4,073, with slot 0 changed every time
     begin_step("swaps at the cut-off");
@@ -972,7 +1032,6 @@ module sunangel_tb;
     ring_settle();
     strict_pause();
     interval_rule = INTERVAL_ANY;
-    wait_phase(2000);
     away_from_ring_edges();
     core_reset_assert();
     core_reset_release(40);
@@ -983,11 +1042,11 @@ module sunangel_tb;
       if (!table_known[g][1])
         fail("table B unknown at the reset");
     end
-    request_swap();
+    request_double_swap();
     wait_lock(0, normal_from);
+    finish_swap();
     if (swap_effect > normal_from)
       normal_from = swap_effect;
-    finish_swap();
     strict_from_release(normal_from);
     interval_rule = INTERVAL_NORMAL;
   endtask
@@ -1016,23 +1075,30 @@ module sunangel_tb;
     wait_master_frame(frame + 1);
     wait_cycle(master_start[frame + 1] + 200);
     expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0105, 32'hFFFF_0307,
-                "SERVO_STATUS after the false marker", 0);
+                "SERVO_STATUS after the false marker");
     wait_master_frame(frame + 2);
     wait_cycle(master_start[frame + 2] + 200);
     expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0101, 32'h0000_0307,
-                "SERVO_STATUS without a reference marker", 0);
+                "SERVO_STATUS without a reference marker");
+
+    // The master's phase steps by 2,049 cycles at the end of F + 3, which is already
+    // planned, so the reference returns normally first. The first evaluation that sees
+    // the step takes an error of 2,048 as the candidate. F + 4 has no justification
+    // word, so the next error is -2,048, which is within 2 of the candidate modulo 4,097
+    // and loads the phase. No evaluation can load a phase before the second frame from here.
+    begin_step("master phase step");
+    strict_to = current_release() + 2;
+    step_release = current_release();
+    pending_justification = '{1, 0};
+    pending_step = 2049;
     wait_master_frame(frame + 3);
     wait_cycle(master_start[frame + 3] + 200);
     expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0105, 32'hFFFF_0307,
-                "SERVO_STATUS after the reference returned", 0);
+                "SERVO_STATUS after the reference returned");
     ring_settle();
-
-    // Step of the master's phase: relock within a few frames
-    begin_step("master phase step");
-    strict_pause();
     interval_rule = INTERVAL_ANY;
-    step_release = current_release();
-    pending_step = 1500;
+
+    // Relock within a few frames
     while (last_irregular <= step_release && current_release() < step_release + 6)
       wait_next_release();
     if (last_irregular <= step_release)
@@ -1046,13 +1112,27 @@ module sunangel_tb;
       fail($sformatf("reference skew %0d after the step", release_skew[normal_from % HISTORY][0]));
     interval_rule = INTERVAL_NORMAL;
 
-    // New reference link
+    // New reference link 1, by way of link 2, whose markers come one cycle after link 1's.
+    // The candidate taken on link 2 must not confirm a phase load on link 1, and a
+    // rewrite of the same reference keeps the candidate.
     begin_step("reference change");
-    wait_phase(500);
+    early_in_frame(3000);
     strict_pause();
     interval_rule = INTERVAL_ANY;
+    expect_write(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET | 2, "reference change to link 2");
+    expect_read(top_address(REG_SERVO_STATUS), 32'h0, 32'h3, "SERVO_STATUS after a reference change");
+    wait_release(current_release() + 1);
+    expect_read(top_address(REG_SERVO_STATUS), 32'h2, 32'h3, "SERVO_STATUS with a candidate on link 2");
     step_release = current_release();
-    expect_write(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET | 1, "reference change");
+    expect_write(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET | 1, "reference change to link 1");
+    expect_read(top_address(REG_SERVO_STATUS), 32'h0, 32'h3,
+                "SERVO_STATUS after a change that drops a candidate");
+    wait_release(step_release + 1);
+    if (last_irregular > step_release)
+      fail("phase load confirmed by the candidate of the former reference");
+    expect_read(top_address(REG_SERVO_STATUS), 32'h2, 32'h3, "SERVO_STATUS with a candidate on link 1");
+    expect_write(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET | 1, "SERVO_CTRL rewritten");
+    expect_read(top_address(REG_SERVO_STATUS), 32'h2, 32'h3, "SERVO_STATUS after a rewrite of the reference");
     while (last_irregular <= step_release && current_release() < step_release + 6)
       wait_next_release();
     if (last_irregular <= step_release)
@@ -1064,7 +1144,7 @@ module sunangel_tb;
       fail($sformatf("new reference skew %0d", release_skew[normal_from % HISTORY][1]));
     interval_rule = INTERVAL_NORMAL;
     expect_read(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET | 1, 32'h0000_7F1F, "SERVO_CTRL");
-    wait_next_release();
+    wait_phase(1000);
   endtask
 
   // Resets: ring alone, core alone, a short core pulse, each with requests queued
@@ -1087,7 +1167,6 @@ module sunangel_tb;
     for (int i = 0; i < 12; i++)
       write_shadow(3, 200 + i, 32'h0101_0101 * i);
     ring_settle();
-    wait_phase(1000);
     queue_shadow_writes(3, 200, 12, 32'h4242, old_entries, new_entries, ids);
     while (!host_dut.accept_cycle.exists(ids[3]))
       @(posedge ring_clk);
@@ -1103,12 +1182,12 @@ module sunangel_tb;
     ring_wait(first_id);
     check_prefix(3, 200, old_entries, new_entries, answered, "ring reset");
     expect_read(top_address(REG_SWAP), swap_before, 32'h3, "SWAP after the ring reset", 0);
+    ring_settle();
 
     // Core reset in mid-traffic with shadow writes, a reference change and a swap queued.
     // The writes go to table A, the shadow before the reset. After it table B is the
     // shadow, so a replayed write would show there.
     begin_step("core reset");
-    wait_phase(1500);
     queue_shadow_writes(3, 220, 6, 32'h4343, old_entries, new_entries, ids);
     void'(ring_post(1, top_address(REG_SERVO_CTRL), 32'h0000_3005, 0));
     void'(ring_post(1, top_address(REG_SWAP), 1, 0));
@@ -1127,13 +1206,14 @@ module sunangel_tb;
       expect_read(group_address(3, 16'(220 + i)), table_memory[3][1][220 + i], '1,
                   "table B after the core reset");
 
-    // Idle words with markers, exactly, in the two frames before the servo can act
+    // Idle words with markers, exactly, in the first frame
     first = reset_first_release[reset_first_release.size() - 1];
     strict_from = first;
-    strict_to = first + 2;
+    strict_to = first + 1;
     expect_read(top_address(REG_SWAP), 32'h0, 32'h3, "SWAP after the core reset");
+    expect_read(top_address(REG_SERVO_STATUS), 32'h0, '1, "SERVO_STATUS after the core reset");
     expect_read(top_address(REG_FRAME_COUNT), 32'h0, 32'hFFFF_FFF8, "FRAME_COUNT after the core reset", 0);
-    wait_release(first + 2);
+    wait_release(first + 1);
     expect_read(group_address(0, REG_TABLE_STATUS), 32'h0, 32'h3, "TABLE_STATUS after the core reset");
     ring_settle();
 
@@ -1155,8 +1235,8 @@ module sunangel_tb;
     ring_wait(first_id);
     first = reset_first_release[reset_first_release.size() - 1];
     strict_from = first;
-    strict_to = first + 2;
-    wait_release(first + 2);
+    strict_to = first + 1;
+    wait_release(first + 1);
     expect_read(top_address(REG_SWAP), 32'h0, 32'h3, "SWAP after a short core reset");
   endtask
 
@@ -1185,7 +1265,7 @@ module sunangel_tb;
     expect_refused(1, top_address(REG_FRAME_COUNT), "FRAME_COUNT");
     expect_read(top_address(REG_SWAP), {30'h0, active_table, 1'b0}, 32'h3, "SWAP", 0);
     ring_settle();
-    wait_phase(100);
+    early_in_frame(3000);
     frame = current_release();
     expect_read(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET, 32'h0000_7F1F, "SERVO_CTRL");
     expect_write(top_address(REG_SERVO_CTRL), 32'h0000_4200, "SERVO_CTRL");
@@ -1246,11 +1326,18 @@ module sunangel_tb;
     expect_write({STOP_ALL, REG_LINK_ENABLE}, 32'hFF, "broadcast LINK_ENABLE");
     for (int g = 0; g < groups; g++)
       expect_read(group_address(g, REG_LINK_ENABLE), 32'hFF, 32'hFF, "LINK_ENABLE after broadcast");
+
+    // A broadcast write reports no error, even where every partition ignores it
+    expect_write({STOP_ALL, REG_TABLE_STATUS}, 32'h0, "broadcast write to a read-only register");
+    expect_write({STOP_ALL, 16'h0200}, 32'h0, "broadcast write to an unmapped register");
+    expect_read(group_address(6, REG_TABLE_STATUS), {30'h0, 1'b1, active_table}, 32'h3,
+                "TABLE_STATUS after a broadcast write");
     ring_settle();
 
-    // Transmit link 9 and receive link 13 off for a frame
+    // Transmit link 9 and receive link 13 off for a frame, while the reference link's
+    // partition runs BIST across a servo evaluation
     begin_step("links disabled");
-    wait_phase(500);
+    wait_phase_between(1800, 2400);
     frame = current_release();
     loose_from[9] = frame;
     loose_to[9] = frame + 1;
@@ -1262,13 +1349,16 @@ module sunangel_tb;
     ring_wait(id);
     if (current_release() != frame)
       fail("LINK_ENABLE write took a whole frame");
-    wait_release(frame + 2);
+    start_bist();
+    wait_release(frame + 1);
+    expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0101, 32'h0000_0307,
+                "SERVO_STATUS after an evaluation during BIST");
     expect_read(group_address(2, REG_LINK_ENABLE), 32'hDF, 32'hFF, "LINK_ENABLE");
     expect_read(group_address(3, REG_LINK_ENABLE), 32'hFD, 32'hFF, "LINK_ENABLE");
     expect_read(link_status_address(13), 32'h4, 32'h5, "LINK_STATUS with the receive link disabled", 0);
     ring_settle();
 
-    wait_phase(500);
+    wait_release(frame + 2);
     frame = current_release();
     loose_from[9] = frame;
     loose_to[9] = frame + 1;
@@ -1279,36 +1369,48 @@ module sunangel_tb;
     wait_sync(13);
     trust_from[13] = current_release() + 2;
 
-    run_bist();
+    finish_bist();
   endtask
 
-  // BIST on partition 5
-  task automatic run_bist();
-    bit [31:0] data;
-    bit error;
-    longint done_release;
-    int polls = 0;
+  // BIST on partition 0, which holds the servo's reference link. March C- on the
+  // 256-word tables takes at least 2,560 cycles, so a start near phase 2,000 covers the
+  // marker that the evaluation at phase 4,080 would use.
+  localparam int BIST_GROUP = 0;
 
+  task automatic start_bist();
     begin_step("BIST running");
-    wait_phase(500);
-    for (int out = 20; out < 24; out++) begin
+    for (int out = 4 * BIST_GROUP; out < 4 * BIST_GROUP + 4; out++) begin
       loose_from[out] = current_release();
       loose_to[out] = NEVER;
       distrust_from[out] = current_release();
       trust_from[out] = NEVER;
     end
 
-    expect_write(group_address(5, REG_BIST), 32'h1, "BIST start");
-    expect_read(group_address(5, REG_BIST), 32'h1, 32'h3, "BIST running");
-    expect_refused(0, group_address(5, 16'h0000), "shadow read during BIST");
-    expect_refused(1, group_address(5, 16'h0001), "shadow write during BIST");
-    expect_write(group_address(5, REG_BIST), 32'h1, "BIST start while running");
-    void'(ring_post(0, group_address(4, 16'h0000), 0, 0, CHECK_ACCEPTED, 0, '1, "other partition during BIST"));
-    ring_settle();
+    expect_write(group_address(BIST_GROUP, REG_BIST), 32'h1, "BIST start");
+    expect_read(group_address(BIST_GROUP, REG_BIST), 32'h1, 32'h3, "BIST running");
+    expect_refused(0, group_address(BIST_GROUP, 16'h0000), "shadow read during BIST");
+    expect_refused(1, group_address(BIST_GROUP, 16'h0001), "shadow write during BIST");
+    expect_write(group_address(BIST_GROUP, REG_BIST), 32'h1, "BIST start while running");
 
+    // A broadcast entry is taken by the other partitions and answered without an error
+    void'(ring_post(1, {STOP_ALL, 16'd77}, 32'h8585_8585, 1, CHECK_ACCEPTED, 0, '1,
+                    "broadcast entry during BIST"));
+    for (int g = 0; g < groups; g++)
+      table_memory[g][!active_table][77] = 32'h8585_8585;
+    expect_read(group_address(BIST_GROUP + 1, 16'd77), 32'h8585_8585, '1, "broadcast entry beside BIST");
+    ring_settle();
+  endtask
+
+  task automatic finish_bist();
+    bit [31:0] data;
+    bit error;
+    longint done_release;
+    int polls = 0;
+
+    begin_step("waiting for BIST");
     do begin
       wait_cycles(500);
-      ring_read(group_address(5, REG_BIST), data, error, 0);
+      ring_read(group_address(BIST_GROUP, REG_BIST), data, error, 0);
       polls++;
     end while (data[0] === 1'b1 && polls < 400);
     if (data[1:0] !== 2'b10 || data[13:8] !== 6'h0)
@@ -1320,33 +1422,28 @@ module sunangel_tb;
     begin_step("after BIST");
     for (int t = 0; t < 2; t++) begin
       for (int slot = 0; slot < slots; slot++)
-        table_memory[5][t][slot] = 0;
-      table_known[5][t] = 1;
+        table_memory[BIST_GROUP][t][slot] = 0;
+      table_known[BIST_GROUP][t] = 1;
     end
-    table_epoch(5, done_release + 1, active_table, 0);
-    for (int out = 20; out < 24; out++) begin
+    table_epoch(BIST_GROUP, done_release + 1, active_table, 0);
+    for (int out = 4 * BIST_GROUP; out < 4 * BIST_GROUP + 4; out++) begin
       loose_to[out] = done_release + 1;
       trust_from[out] = done_release + 2;
     end
-    expect_read(group_address(5, REG_TABLE_STATUS), 32'h0, 32'h2, "TABLE_STATUS after BIST");
+    expect_read(group_address(BIST_GROUP, REG_TABLE_STATUS), 32'h0, 32'h2, "TABLE_STATUS after BIST");
     for (int slot = 0; slot < slots; slot += 3)
-      expect_read(group_address(5, 16'(slot)), 32'h0, '1, "shadow entry after BIST");
+      expect_read(group_address(BIST_GROUP, 16'(slot)), 32'h0, '1, "shadow entry after BIST");
     ring_settle();
-    wait_release(done_release + 2);
 
-    // A new table for partition 5 alone. The other partitions swap to a shadow that the
-    // bench never filled, so their words are only checked loosely from here on.
-    for (int slot = 0; slot < slots; slot++)
-      write_shadow(5, slot, table_entry(2, slot));
-    for (int g = 0; g < groups; g++)
-      table_known[g][!active_table] = g == 5;
-    ring_settle();
+    // A new table everywhere, swapped in after one whole idle frame
+    wait_release(done_release + 1);
+    load_table(2);
     request_swap();
     finish_swap();
     for (int slot = 0; slot < slots; slot += 17)
-      expect_read(group_address(5, 16'(slot)), 32'h0, '1, "former active table after BIST");
+      expect_read(group_address(BIST_GROUP, 16'(slot)), 32'h0, '1, "former active table after BIST");
     ring_settle();
-    wait_release(swap_effect + 1);
+    wait_phase(1000);
   endtask
 
   // Plans for each run
@@ -1386,6 +1483,7 @@ module sunangel_tb;
         for (int link = 2; link < links; link++)
           link_delay[link] = 40 + int'(link_format::mix(seed, 32'(link), 32'h5E70, 0) % 71);
         link_delay[1] = 94;
+        link_delay[2] = 95;
       end
       default: ;
     endcase
@@ -1496,7 +1594,7 @@ module sunangel_tb;
 
     begin_step("draining");
     ring_settle();
-    wait_cycles(1100);
+    wait_cycles(SCOREBOARD_LAG + 80);
     finish_run();
   end
 

@@ -13,7 +13,7 @@ module tx_checker (
 
   // Words are judged this many cycles late, so that what the bench learns over the
   // ring (the swap phase, a phase load) is known before the words it governs.
-  localparam int LAG = 1024;
+  localparam int LAG = SCOREBOARD_LAG;
 
   logic [1023:0] data_delay [LAG];
   logic [31:0] valid_delay [LAG];
@@ -113,7 +113,7 @@ module tx_checker (
       reset_index++;
     if (reset_cycle.size() == 0 || read_to_tx < 0)
       return;
-    if (sample_cycle < reset_cycle[reset_index] + 32)
+    if (sample_cycle < reset_cycle[reset_index] + TX_RESET_EDGES)
       return;
 
     // Before the first frame after a reset every output is zero
