@@ -43,6 +43,8 @@ module pi_servo (
   logic signed [12:0] candidate;
   logic signed [12:0] candidate_low;
   logic signed [12:0] candidate_high;
+  logic signed [13:0] wrapped_low;
+  logic signed [13:0] wrapped_high;
   logic signed [15:0] integrator;
   logic signed [12:0] balance;
   logic signed [12:0] balance_low;
@@ -127,18 +129,24 @@ module pi_servo (
   end
 
   // compare windows, prepared from the servo state
+  // The candidate also matches an error one frame away, since both are taken
+  // modulo 4,097 and a step of about half a frame can flip the sign.
   // A PI step looks at u = e + floor(I / 16), which is compared here as e
   // against -floor(I / 16).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_low <= 13'sd0;
       candidate_high <= 13'sd0;
+      wrapped_low <= 14'sd0;
+      wrapped_high <= 14'sd0;
       balance <= 13'sd0;
       balance_low <= 13'sd0;
       balance_high <= 13'sd0;
     end else begin
       candidate_low <= candidate - 13'sd2;
       candidate_high <= candidate + 13'sd2;
+      wrapped_low <= 14'(candidate) + (candidate[12] ? 14'sd4095 : -14'sd4099);
+      wrapped_high <= 14'(candidate) + (candidate[12] ? 14'sd4099 : -14'sd4095);
       balance <= ~13'(integrator >>> 4) + 13'sd1;
       balance_low <= ~13'(integrator >>> 4);
       balance_high <= ~13'(integrator >>> 4) + 13'sd2;
@@ -165,7 +173,8 @@ module pi_servo (
       term_flag <= flag_error;
       term_error <= phase_error;
       term_large <= (phase_error > 13'(SERVO_LOCK_RANGE)) | (phase_error < -13'(SERVO_LOCK_RANGE));
-      term_match <= (phase_error >= candidate_low) & (phase_error <= candidate_high);
+      term_match <= ((phase_error >= candidate_low) & (phase_error <= candidate_high))
+                    | ((14'(phase_error) >= wrapped_low) & (14'(phase_error) <= wrapped_high));
       term_early <= phase_error > balance;
       term_late <= phase_error < balance;
       term_integrate <= (phase_error >= balance_low) & (phase_error <= balance_high);
@@ -202,7 +211,7 @@ module pi_servo (
       candidate <= 13'sd0;
       integrator <= 16'sd0;
       marker_seen <= 1'b0;
-      justification <= 2'd1;
+      justification <= 2'd0;
       error <= 16'd0;
     end else begin
       if (evaluate) begin
@@ -221,6 +230,8 @@ module pi_servo (
             frame_last_before <= term_load_before;
             track <= 1'b1;
             integrator <= 16'sd0;
+            candidate_valid <= 1'b0;
+            justification <= 2'd1;
           end else if (term_large | ~track) begin
             candidate_valid <= 1'b1;
             candidate <= term_error;
@@ -244,6 +255,7 @@ module pi_servo (
 
       if (reference_changed) begin
         track <= 1'b0;
+        candidate_valid <= 1'b0;
       end
     end
   end
