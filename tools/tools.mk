@@ -15,13 +15,13 @@ define synthesize
 	$(SYNTH_EXE) $(PROJECT)/tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; false)
 endef
 
-# Layout steps run on the stock flow with the router's own binary
-LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
+# Layout steps run on the stock flow with the router's own binary, and with its hook for per-net layers
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) SPINE_LAYER_HOOK=$(SPINE_LAYER_HOOK)
 
 # run_layout SCRIPT,LOG: one script of our own in the layout tool
 define run_layout
 	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 endef
 
-# The router's own command for per-net layers, sourced by the spine track script
+# The router's own command for per-net layers, sourced by the broadcast scripts
 SPINE_LAYER_HOOK := $(PROJECT)/tools/spine_layers.tcl
