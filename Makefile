@@ -44,8 +44,10 @@ link_group_VIEWS :=
 sunangel_fe_VIEWS := $(GROUP_SLOW_LIB)
 link_group_FLOORPLAN_INPUTS :=
 sunangel_fe_FLOORPLAN_INPUTS := $(GROUP_VIEWS)/link_group.lef $(GROUP_SLOW_LIB)
+# Scripts that the top's placement hooks source
+sunangel_fe_PLACE_INPUTS := $(filter-out %/spine_tracks.tcl,$(wildcard flow/sunangel_fe/*.tcl)) flow/scan_stitch.tcl $(SPINE_LAYER_HOOK)
 
-FLOW_COMMON := flow/common.mk flow/outline.tcl flow/outline_areas.tcl flow/tapcell.tcl flow/scan_swap.tcl
+FLOW_COMMON := flow/common.mk flow/outline.tcl flow/outline_areas.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
 # Content stamps: a stage runs again only when the content of one of its inputs changes.
 # stamp NAME,FILES,WORDS
@@ -78,7 +80,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	mkdir -p $$($(1)_RESULTS)
 	$$(call orfs,$(1),do-yosys do-1_synth do-floorplan) > $(BUILD)/$(1)/floorplan.log 2>&1 || (tail -40 $(BUILD)/$(1)/floorplan.log; false)
 
-$$(eval $$(call stamp,$(BUILD)/$(1)/stamps/place,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk flow/common.mk,$$(DONT_USE)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/stamps/place,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk flow/common.mk $$($(1)_PLACE_INPUTS),$$(DONT_USE)))
 $$($(1)_RESULTS)/3_place.odb: $(BUILD)/$(1)/stamps/place
 	$$(call orfs,$(1),do-place do-3_6_place_repair_timing) > $(BUILD)/$(1)/place.log 2>&1 || (tail -40 $(BUILD)/$(1)/place.log; false)
 	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$@
@@ -99,8 +101,21 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 
-# Partition views for the top, one session a corner
-$(GROUP_VIEWS)/link_group_%.lib: $(link_group_RESULTS)/3_place.odb flow/abstract.tcl constraints/link_group.func.sdc
+# Partition: clock tree, routing, fill and GDS from the placed database
+$(eval $(call stamp,$(BUILD)/link_group/stamps/route,$(link_group_RESULTS)/3_place.odb constraints/link_group.func.sdc tools/clock_tree.tcl,$(DONT_USE)))
+$(link_group_RESULTS)/6_final.odb: $(BUILD)/link_group/stamps/route
+	$(call orfs,link_group,do-cts do-route do-finish) > $(BUILD)/link_group/route.log 2>&1 || (tail -40 $(BUILD)/link_group/route.log; false)
+
+$(link_group_RESULTS)/6_final.gds: $(link_group_RESULTS)/6_final.odb
+	$(call orfs,link_group,do-gds) > $(BUILD)/link_group/gds.log 2>&1 || (tail -40 $(BUILD)/link_group/gds.log; false)
+
+$(BUILD)/link_group/final.def: $(link_group_RESULTS)/6_final.gds
+	cp $(link_group_RESULTS)/6_final.def $@
+
+route-link_group: $(BUILD)/link_group/final.def
+
+# Partition views for the top from the routed database, one session a corner
+$(GROUP_VIEWS)/link_group_%.lib: $(link_group_RESULTS)/6_final.odb flow/abstract.tcl constraints/link_group.func.sdc
 	mkdir -p $(GROUP_VIEWS)
 	VIEW_CORNER=$* VIEWS=$(GROUP_VIEWS) PROJECT=$(PROJECT) RESULTS=$(link_group_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LIBS='$($(shell echo $* | tr a-z A-Z)_LIBS) $(SRAM_LIBS)' \
@@ -121,6 +136,20 @@ $(TOP_GRT)/cuts_%.txt: $(sunangel_fe_RESULTS)/3_place.odb flow/sunangel_fe/spine
 
 top-grt: $(TOP_GRT)/cuts_spine.txt $(TOP_GRT)/cuts_all.txt
 
+# Top: clock tree, routing, fill and GDS with the partition GDS merged in, from the placed database
+sunangel_fe_ROUTE_INPUTS := $(wildcard flow/sunangel_fe/*.tcl) tools/top_clock_tree.tcl
+$(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/route,$(sunangel_fe_RESULTS)/3_place.odb constraints/sunangel_fe.func.sdc $(sunangel_fe_ROUTE_INPUTS) $(GROUP_VIEWS)/link_group_fast.lib,$(DONT_USE)))
+$(sunangel_fe_RESULTS)/6_final.odb: $(BUILD)/sunangel_fe/stamps/route
+	$(call orfs,sunangel_fe,do-cts do-route do-finish) > $(BUILD)/sunangel_fe/route.log 2>&1 || (tail -40 $(BUILD)/sunangel_fe/route.log; false)
+
+$(sunangel_fe_RESULTS)/6_final.gds: $(sunangel_fe_RESULTS)/6_final.odb
+	$(call orfs,sunangel_fe,do-gds) > $(BUILD)/sunangel_fe/gds.log 2>&1 || (tail -40 $(BUILD)/sunangel_fe/gds.log; false)
+
+$(BUILD)/sunangel_fe/final.def: $(sunangel_fe_RESULTS)/6_final.gds
+	cp $(sunangel_fe_RESULTS)/6_final.def $@
+
+route-sunangel_fe: $(BUILD)/sunangel_fe/final.def
+
 # Floorplan and scan targets of the placed levels
 CHECK_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(SRAM_LEFS)
 check-floorplan-link_group: $(BUILD)/link_group/placed.def
@@ -140,4 +169,8 @@ early: early-link_group early-sunangel_fe
 # The flow at full size as far as it goes, at every level
 ci-flow: synth place abstract top-grt check-floorplan early
 
-.PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early
+.PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early route-link_group route-sunangel_fe
+
+# Continuous integration
+include flow/ci.mk
+include checks/checks.mk

@@ -14,9 +14,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
 
 # Test controls
-# Both are held low in use, which parks the scan muxes on D and leaves the clock gates to their enables.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The layout leaves both free (TEST_CONTROLS_FREE), so that scan_en gets a buffer tree and the shift paths
+# get hold repair.
+if {![info exists ::env(TEST_CONTROLS_FREE)]} {
+    # Clock gates follow their enables in use
+    set_case_analysis 0 [get_ports test_mode]
+    # Scan muxes take D in use
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 # Timing views of the partition are written without drivers, since a driver would be counted into every arc.
@@ -54,9 +59,11 @@ set_output_delay {*}$outside -max 450 [get_ports {mon_sync[*] mon_marker[*] mon_
 set_output_delay {*}$outside -min 0 [get_ports {mon_sync[*] mon_marker[*] mon_hec_error[*] mon_range_error[*] mon_marker_mismatch[*]}]
 
 # Register ring
-set_input_delay {*}$outside -max 450 [get_ports {reg_in_valid reg_in_data[*]}]
+# The ring stop decodes a flit before its register, while reg_out_* leave from flops, so the input side
+# takes 50 ps of the output side's share. The top keeps its 191 ps between the two.
+set_input_delay {*}$outside -max 400 [get_ports {reg_in_valid reg_in_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {reg_in_valid reg_in_data[*]}]
-set_output_delay {*}$outside -max 450 [get_ports {reg_out_valid reg_out_data[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {reg_out_valid reg_out_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_out_valid reg_out_data[*]}]
 
 # Reset from the top's pipeline, fanned out to every register here

@@ -68,7 +68,7 @@ set_output_delay {*}$outside -min 0 [get_ports frame_pulse]
 # Scan ports of the core-clock chains 0 to 69, taken like the links beside them
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 68} {incr chain} {
+for {set chain 0} {$chain < 70} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }

@@ -50,7 +50,7 @@ set ring_inputs [get_ports {ring_req_valid ring_req_write ring_req_addr[*] ring_
 set ring_outputs [get_ports {ring_req_ready ring_rsp_valid ring_rsp_rdata[*] ring_rsp_error scan_out[70]}]
 set core_inputs {}
 set core_outputs {}
-for {set chain 0} {$chain < 68} {incr chain} {
+for {set chain 0} {$chain < 70} {incr chain} {
     lappend core_inputs "scan_in\[$chain\]"
     lappend core_outputs "scan_out\[$chain\]"
 }

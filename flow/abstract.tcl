@@ -1,4 +1,4 @@
-# Partition views for the top from the placed partition: one Liberty view for the corner of this session,
+# Partition views for the top from the routed partition: one Liberty view for the corner of this session,
 # and with the slow one the LEF abstract. Views are written from the SDC without port drivers.
 
 set corner $::env(VIEW_CORNER)
@@ -6,11 +6,14 @@ set views $::env(VIEWS)
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
-read_db $::env(RESULTS)/3_place.odb
+read_db $::env(RESULTS)/6_final.odb
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/link_group_$corner.spef
+read_spef $views/link_group_$corner.spef
+
 set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(PROJECT)/constraints/link_group.func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 write_timing_model -library_name link_group_$corner $views/link_group_$corner.lib
 

@@ -13,7 +13,8 @@ FLOW = Path(__file__).resolve().parent
 MAX_CHANNEL_UM = 12.0
 MACRO_HALO_UM = 1.0
 MAX_CHAIN_FLOPS = 1000
-CHAINS = {"link_group": {"clk": 8}, "sunangel_fe": {"clk": 4, "ring_clk": 1}}
+MAX_CHANNEL_FILL = 0.70
+CHAINS = {"link_group": {"clk": 8}, "sunangel_fe": {"clk": 6, "ring_clk": 1}}
 
 failures = []
 
@@ -271,7 +272,84 @@ def check_group(design, sizes, outline, settings, synthesized):
     check(not unswapped, f"every flop but synchronizer first stages is a scan flop ({scan} scan, {len(unswapped)} not)")
 
 
-def check_top(design, sizes, outline, settings):
+def def_nets(path):
+    """Pins of each net, as (instance, pin) with PIN for a port, from a DEF's NETS section."""
+    text = Path(path).read_text()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    nets = {}
+    for entry in section.split(";\n"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if name:
+            nets[name.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                                                    for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+    return nets
+
+
+def check_top_chains(design, def_path):
+    """Each chain traced from its scan_in port: partition chains straight through their partition, the top's
+    own through its flops, one clock each, at most MAX_CHAIN_FLOPS long, ending on its own scan_out."""
+    masters = {c[0]: c[1] for c in design.components}
+    nets = def_nets(def_path)
+    net_of = {pin: net for net, pins in nets.items() for pin in pins}
+
+    def clock_root(flop):
+        net = net_of.get((flop, "CLK"))
+        for _ in range(16):
+            if ("PIN", net) in nets.get(net, []):
+                return net
+            drivers = [(i, p) for i, p in nets.get(net, []) if p in ("GCLK", "Y") and i != "PIN"]
+            if not drivers:
+                return net
+            inst = drivers[0][0]
+            net = net_of.get((inst, "CLK" if masters.get(inst, "").startswith("ICG") else "A"))
+        return net
+
+    def successors(net, depth=0):
+        found = []
+        for inst, pin in nets.get(net, []):
+            master = masters.get(inst, "")
+            if inst == "PIN" and pin.startswith("scan_out"):
+                found.append(("port", pin))
+            elif master.startswith("SDFH") and pin == "SI":
+                found.append(("flop", inst))
+            elif master == "link_group" and pin.startswith("scan_in"):
+                found.append(("group", inst, pin))
+            elif re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A" and depth < 12:
+                # repair buffers a chain link with buffers or pairs of inverters
+                found += successors(net_of.get((inst, "Y")), depth + 1)
+        return found
+
+    for chain in range(64 + CHAINS["sunangel_fe"]["clk"] + CHAINS["sunangel_fe"]["ring_clk"]):
+        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        flops, groups, end, fault = [], [], None, ""
+        while net is not None and end is None and not fault:
+            found = successors(net)
+            if len(found) != 1:
+                fault = f"{len(found)} loads after {flops[-1] if flops else groups[-1] if groups else 'the port'}"
+            elif found[0][0] == "port":
+                end = found[0][1]
+            elif found[0][0] == "flop":
+                flops.append(found[0][1])
+                net = net_of.get((found[0][1], "QN"))
+            else:
+                groups.append(f"{found[0][1]}/{found[0][2]}")
+                net = net_of.get((found[0][1], found[0][2].replace("scan_in", "scan_out")))
+        if net is None and not fault:
+            fault = "open"
+        if chain < 64:
+            wanted = f"u_group{chain // 8}/scan_in[{chain % 8}]"
+            check(not fault and end == f"scan_out[{chain}]" and groups == [wanted] and not flops,
+                  f"scan chain {chain} passes straight through {wanted} ({fault or f'{len(flops)} top flops'})")
+            continue
+        clocks = sorted({clock_root(flop) for flop in flops})
+        wanted = "clk" if chain < 70 else "ring_clk"
+        check(not fault and end == f"scan_out[{chain}]" and not groups and clocks == [wanted]
+              and 0 < len(flops) <= MAX_CHAIN_FLOPS and not any("first_stage" in flop for flop in flops),
+              f"scan chain {chain}: {len(flops)} flops on {' '.join(clocks) or 'no clock'}, "
+              f"ends on {end or fault}{', last ' + flops[-1] if flops else ''}")
+
+
+def check_top(design, sizes, outline, settings, def_path):
     die = design.die
     width, height = die[2] - die[0], die[3] - die[1]
     check(abs(width - outline["die_width_um"]) < 0.01 and abs(height - outline["die_height_um"]) < 0.01,
@@ -329,14 +407,28 @@ def check_top(design, sizes, outline, settings):
           f"routing layers {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}, M2 to M7")
 
     # Cell area by channel
-    regions = {"west": (die[0], die[1], south[0][0], die[3]),
-               "central": (die[0], south[0][3], die[2], north[0][1])}
-    for name in ("west", "central"):
-        region = regions[name]
-        area = sum((min(b[2], region[2]) - max(b[0], region[0])) * (min(b[3], region[3]) - max(b[1], region[1]))
-                   for b in (box_of(c, sizes) for c in cells) if overlaps(b, region))
-        total = (region[2] - region[0]) * (region[3] - region[1])
-        check(area / total <= 0.80, f"{name} channel holds cells on {100 * area / total:.0f}% of its area, at most 80%")
+    # Cells and taps over each channel's area, with the crossings of the column channels counted in the central
+    # channel. The limit leaves room for the clock tree and the hold buffers still to come.
+    left, right = south[0][0], south[3][2]
+    regions = {"west": [(die[0], die[1], left, die[3])],
+               "central": [(left, south[0][3], right, north[0][1])],
+               "east": [(right, die[1], die[2], die[3])],
+               "south strip": [(left, die[1], right, south[0][1])],
+               "north strip": [(left, north[0][3], right, die[3])]}
+    for column in range(3):
+        x1, x2 = south[column][2], south[column + 1][0]
+        regions[f"column {column}-{column + 1}"] = [(x1, south[0][1], x2, south[0][3]), (x1, north[0][1], x2, north[0][3])]
+    boxes_of_cells = [box_of(c, sizes) for c in cells]
+    for name, parts in regions.items():
+        area = 0.0
+        for region in parts:
+            area += sum((min(b[2], region[2]) - max(b[0], region[0])) * (min(b[3], region[3]) - max(b[1], region[1]))
+                        for b in boxes_of_cells if overlaps(b, region))
+        total = sum((r[2] - r[0]) * (r[3] - r[1]) for r in parts)
+        check(area / total <= MAX_CHANNEL_FILL,
+              f"{name} channel holds cells on {100 * area / total:.0f}% of its {total:.0f} um2, at most {100 * MAX_CHANNEL_FILL:.0f}%")
+
+    check_top_chains(design, def_path)
 
     scan, unswapped = scan_counts(design)
     check(not unswapped, f"every flop but synchronizer first stages is a scan flop ({scan} scan, {len(unswapped)} not)")
@@ -355,7 +447,7 @@ def main():
     if level == "link_group":
         check_group(design, sizes, outline, settings, netlist_area(netlist, sizes))
     else:
-        check_top(design, sizes, outline, settings)
+        check_top(design, sizes, outline, settings, def_path)
     check_chains(level, netlist)
     print(f"{level}: {len(failures)} failed")
     sys.exit(1 if failures else 0)

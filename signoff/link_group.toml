@@ -74,16 +74,17 @@ name = ["mon_*"]
 modes = ["func"]
 output_ns = [0.0, 0.45]
 
-# Register ring: one column pitch of wire to the next stop
+# Register ring: one column pitch of wire to the next stop. The stop decodes a flit ahead of its register
+# and sends from flops, so its input takes 50 ps of its output's share. The top keeps 191 ps for the hop.
 [[timing.port]]
 name = ["reg_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = ["reg_out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
 
 # Synchronous reset from the top's pipeline, which fans out to every register here
 [[timing.port]]

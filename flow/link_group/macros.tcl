@@ -26,6 +26,16 @@ proc snap {value step origin} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
 
+# The SRAM pins are on M4, so each macro's y must be a multiple of the M4 track pitch, or the router finds
+# no access to any of its pins.
+set m4_pitch_um 0.048
+
+# A FIFO's pins are 24 nm wide on its west edge. Where an M5 track runs through them, the router takes each
+# pin up on that track and neighbors collide, so every FIFO x keeps one phase against the sites and the M5
+# tracks, with the tracks just beside the pins: 0.594 um plus steps of 8 sites (0.432 um).
+set fifo_x_origin_um 0.594
+set fifo_x_step_um 0.432
+
 # Deskew FIFOs: the link number is the first number in the instance path
 set fifos [instances_of fakeregfile_128x64]
 if {[llength $fifos] != 4} {
@@ -33,8 +43,9 @@ if {[llength $fifos] != 4} {
 }
 foreach fifo $fifos {
     regexp {(\d+)} [$fifo getName] -> link
-    set x [snap [expr {$left + ($link + 1) * $column_width - $fifo_width_um}] $site_um $left]
-    place_macro -macro_name [$fifo getName] -location [list $x $bottom] -orientation R0 -exact
+    set x [snap [expr {$left + ($link + 1) * $column_width - $fifo_width_um}] $fifo_x_step_um $fifo_x_origin_um]
+    set y [expr {ceil($bottom / $m4_pitch_um - 1e-6) * $m4_pitch_um}]
+    place_macro -macro_name [$fifo getName] -location [list $x $y] -orientation R0 -exact
     $fifo setPlacementStatus FIRM
 }
 
@@ -43,7 +54,7 @@ set tables [instances_of fakeram7_256x32]
 if {[llength $tables] != 2} {
     error "expected 2 slot tables, found [llength $tables]"
 }
-set table_y [snap [expr {$top - $table_height_um}] $row_um $bottom]
+set table_y [snap [snap [expr {$top - $table_height_um}] $row_um $bottom] $m4_pitch_um 0.0]
 place_macro -macro_name [[lindex $tables 0] getName] -location [list $left $table_y] -orientation MY -exact
 place_macro -macro_name [[lindex $tables 1] getName] -location [list [snap [expr {$right - $table_width_um}] $site_um $left] $table_y] -orientation R0 -exact
 foreach table $tables {

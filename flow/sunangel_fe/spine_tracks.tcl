@@ -20,7 +20,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Broadcast nets: from each spine register through its repeaters to the partitions' bcast pins, each with
 # the link that it carries
 proc repeater {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 set spine_nets {}
 set frontier {}
@@ -63,26 +63,30 @@ dict for {name link} $spine_nets {
 }
 puts "Broadcast: [dict size $spine_nets] nets reaching $bcast_pins partition pins"
 
-# Router capacity
-# M4, M6 and M7 carry the spine across the columns and keep no reserve. M3 and M5 keep the stock quarter
-# for pin access. M2 keeps none, because a reserve there turned the crowded cell pins in the channel into
-# overflow.
+# Router capacity, as in the flow's global route
 set_routing_layers -signal M2-M7
-set_global_routing_layer_adjustment M2 0.0
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M6-M7 0.0
+source [file join $::env(PROJECT) flow sunangel_fe global_route.tcl]
 
-# Band share
-# The broadcast of the odd links is held to M6 and M7, which over the partitions leaves it only the bands.
-# Left to itself the router keeps nearly every trunk in the central channel, next to the pins.
+# Lanes
+# The repeaters' names give each broadcast net its lane. Their layers are kept in the database already, and
+# the hook sets them again for a database from before.
 set band_nets {}
-dict for {name link} $spine_nets {
-    if {$link % 2} {
-        lappend band_nets $name
+set channel_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spine_(band|channel|strip)} [$inst getName] -> lane]} {
+        continue
+    }
+    if {$lane eq "strip"} {
+        set lane channel
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            lappend ${lane}_nets [[$iterm getNet] getName]
+        }
     }
 }
+set band_nets [lsort -unique $band_nets]
+set channel_nets [lsort -unique $channel_nets]
 if {[info exists ::env(SPINE_LAYER_HOOK)]} {
     source $::env(SPINE_LAYER_HOOK)
 }
@@ -96,7 +100,7 @@ global_route -critical_nets_percentage 0 -congestion_iterations 100 -allow_conge
 # Cuts, just inside the west edge of partition columns 1 to 3
 set cuts {}
 for {set column 1} {$column < 4} {incr column} {
-    lappend cuts [expr {$west_channel_um + $column * ($group_width_um + $column_channel_um) + 1.0}]
+    lappend cuts [expr {double([[[$block findInst u_group$column] getBBox] xMin]) / $dbu + 1.0}]
 }
 set south_top [expr {$link_strip_um + $group_height_um}]
 set north_bottom [expr {$south_top + $central_channel_um}]

@@ -1,0 +1,13 @@
+# Global route capacity, as for the spine track report
+# M4, M6 and M7 carry the broadcast across the columns and keep no reserve. M3 and M5 keep the stock quarter
+# for pin access. M2 keeps none, because a reserve there turned the crowded cell pins in the channels into
+# overflow.
+set_global_routing_layer_adjustment M2 0.0
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
+
+# Clock nets keep to M5 to M7, near the M5 resistance that the tree was built for. Left free they took M2 to
+# M4 in places and the routed clock arrived 100 ps later.
+set_routing_layers -signal M2-M7 -clock M5-M7

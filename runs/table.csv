@@ -1,0 +1,29 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit_or_state,note
+group-fifo-pin-access,link_group,clock tree,-18.9,-421.1,15.0,,,5347,working tree on 3f94afd,flow estimate after the tree; global route stopped on 630 FIFO pins without access (DRT-0073)
+group-fifo-pin-access,link_group,detailed route,-14.9,-370.9,15.0,24,210,5406,working tree on 3f94afd,FIFOs on the M4 grid; column-1 FIFO pins on an M5 track; final report stopped on 45 shorts (RCX-0577)
+group-fifo-pin-access,link_group,gds,-13.6,-254.2,14.9,1,0,5407,working tree on 3f94afd,FIFO x phase fixed; slacks are the flow's at global route
+group-first-signoff,link_group,sign-off,-3.3,-30.7,11.7,1,0,5407,working tree on 3f94afd,SIGNOFF FAIL: setup at SS on reg_in_valid to the ring stop; bench not in the design yet; ir and power not run
+top-baseline,sunangel_fe,place+grt,28.0,0.0,61.6,84467,-,74061,3f94afd,repeaters all in the central channel; broadcast alone 2883 overflow
+top-scan-open,sunangel_fe,place,-15.1,-15.1,3.5,-,-,73978,working tree,SI open until the stitch; broadcast repeaters by lane
+top-repair-dont-use,sunangel_fe,place,-89.2,-1566.2,3.7,-,-,73834,working tree,dont-use list set for the repair after placement
+top-density,sunangel_fe,place,-81.3,-1136.5,0.0,-,-,73613,working tree,placement density 0.80
+top-regions,sunangel_fe,place,-108.5,-2607.1,3.8,-,-,73699,working tree,column regions in the central channel; broadcast timed on average wire
+top-lane-layers,sunangel_fe,place+grt,32.5,0.0,3.6,17117,-,73745,working tree,band nets M6-M7 and channel nets M4-M7; broadcast alone 5
+top-strips-west,sunangel_fe,place+grt,-127.6,-4353.6,3.2,5254,-,74030,working tree,strip lanes; west region; broadcast drivers drifted
+top-west-drivers,sunangel_fe,place+grt,-120.4,-3031.8,3.8,1624,-,73828,working tree,west region cost 120 ps; dropped
+top-lane-quota,sunangel_fe,place+grt,13.2,0.0,0.4,2,-,73581,working tree,lanes 244/150/150/8x68; drivers in regions
+top-grid-corners,sunangel_fe,place+grt,-95.5,-951.4,16.9,0,-,73607,working tree,partitions on 0.144 um grid; slow and fast; test controls free
+top-test-free-repeat,sunangel_fe,place+grt,-150.1,-1315.1,2.9,0,-,73614,working tree,test controls free again: reset path to ring stop
+top-test-held,sunangel_fe,place,-9.5,-13.0,2.8,-,-,73396,working tree,test controls under case analysis
+top-place,sunangel_fe,place+grt,19.8,0.0,17.4,0,-,73524,working tree,west channel 12.10 um (grid rounded up)
+top-grid-round,sunangel_fe,place+grt,-10.6,-17.3,19.9,6,-,73498,working tree,columns rounded to nearest 0.144 um
+group-ring-budget-grid,link_group,gds,18.8,0.0,15.0,1,0,5369,working tree on 3f94afd,flow estimate at global route; sign-off stopped at equiv after the partition was synthesized again from a changed ring_stop.sv
+group-ring-budget-grid,link_group,sign-off,15.9,0.0,12.6,1,0,5413,working tree on b5afc5a,SIGNOFF FAIL: layout and timing pass with IR 0.366%; bench gatesim coverage mutants fail on the RTL's SERVO_STATUS
+top-noise-cures,sunangel_fe,global route,-1045.5,-766566,-,28,-,-,working tree,router's crosstalk cures put 23360 buffers into 19020 nets; turned off
+top-place-final,sunangel_fe,place+grt,20.6,0.0,15.0,0,-,73285,working tree,slow and fast; broadcast alone 0 overflow
+top-clock-tree,sunangel_fe,clock tree,-23.8,-168.3,6.5,-,-,-,working tree,clusters of 12 within 12 um; 1198 hold buffers; latency 245-539 ps
+top-clock-trunk,sunangel_fe,clock tree,-135.0,-20469.8,5.0,-,-,-,working tree,H-tree trunk with a tap per column; west tap 300 ps early; dropped
+top-global-route,sunangel_fe,global route,-233.5,-138996,-,18,-,-,working tree,after repair; clock spread on routed wires; detailed route not started
+top-place-routability,sunangel_fe,place+grt,16.9,0.0,16.0,0,-,73321,working tree,routability mode restored; broadcast alone 0 overflow
+top-clock-tree-routability,sunangel_fe,clock tree,12.8,0.0,9.1,-,-,-,working tree,same tree options; 1895 hold buffers; latency 273-587 ps
+top-global-route-routability,sunangel_fe,global route,-196.2,-48369,0.8,1,-,-,working tree,934 endpoints miss on routed clock spread; detailed route not started
