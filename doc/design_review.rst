@@ -9,13 +9,25 @@ eased. Rows R1 to R12 are that review. Rows S1 to S5 are a second review of the
 fixed plan, and rows P1 to P3 were found while writing the specification. Both
 are fixed in *Sunangel-FE design specification* and *Sunangel-FE interface*.
 
+Rows I1 to I5 came up during implementation and changed the plan or its
+figures. They are listed with the same columns, but they have not been through
+an independent review yet.
+
 A serious finding breaks normal operation or a target, and a minor one only
-weakens a margin or a choice. The last column names the testbench run or the
-layout run that covers the row.
+weakens a margin or a choice. The last column names what covers the row: a
+testbench run (``workload``, ``receive``, ``swap``, ``servo``, ``resets``,
+``registers``), one of our own checks, or a layout run by its name in the runs
+table in runs/.
+
+All six testbench runs pass on the RTL. On netlists they have only run inside
+the partition's sign-off, before the servo fix, where five of them failed on
+the servo status, on the RTL and on both netlists alike. Those items stand in
+the sign-off pending list. The testbench has not run on the top's netlists
+yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 34 18
+   :widths: 5 30 8 29 28
 
    * - Row
      - Failing case
@@ -32,7 +44,8 @@ layout run that covers the row.
      - Each reset is synchronized into the other domain and clears both sides
        of both FIFOs, and queued transfers are discarded. Ready falls at once
        on either reset and rises when both domains are out of reset.
-     - ``core_reset``, ``ring_reset``
+     - ``resets`` (each reset alone in mid-traffic with writes queued, and the
+       first access after each)
    * - R2
      - A BIST engine or ring stop whose clock gate was closed when the
        synchronous reset arrived kept a random state, so BIST could own the
@@ -40,7 +53,10 @@ layout run that covers the row.
      - serious
      - The clock gate wrapper opens the clock while the synchronous reset is
        asserted.
-     - ``core_reset`` from a random start, ``bist``
+     - sign-off's gate-level runs from random starts, which ran on the
+       partition and failed only on the servo status. They have not run on
+       the top. The reset-from-X check passes at every level but cannot show
+       this case.
    * - R3
      - A marker 0 cycles old made the FIFO read and write one address in one
        cycle, which the SRAM leaves undefined, so a word 128 cycles old could
@@ -48,7 +64,7 @@ layout run that covers the row.
      - serious
      - Skew range 0 to 127, with a bypass register at skew 0. The macro model
        returns X for a read of the address being written.
-     - ``skew`` (0, 1, 127 and 128 on different links at one release)
+     - ``registers`` (skews 0, 1, 127 and 128 at one release)
    * - R4
      - The slot-0 entry of the swap frame was read one slot ahead, before
        ``seq_swap`` arrived, so the first cell after each swap followed the
@@ -57,7 +73,7 @@ layout run that covers the row.
      - ``seq_swap`` comes with the slot-0 entry read and switches the read
        table and the ring's write table there. A later request takes the
        following frame, and the cut-off is given in cycles.
-     - ``swap`` (request at the cut-off and one cycle after)
+     - ``swap`` (requests at phases 4,072 and 4,073 with slot 0 changed)
    * - R5
      - After a core reset the phase error could be 2,048 cycles. At one cycle
        a frame that takes 5.95 ms, and integrator windup kept the links out of
@@ -66,7 +82,8 @@ layout run that covers the row.
      - Direct phase load after a reset, on a change of reference link and
        when the error exceeds 64 cycles. The integrator is held while the
        output is saturated.
-     - ``servo``
+     - ``servo`` (lock within four releases, a step of 2,049 cycles, a change
+       of reference)
    * - R6
      - The aligner's window advanced on valid words only, so at any offset
        but 0 the last word before the justification cycle took 8 or more bits
@@ -74,7 +91,7 @@ layout run that covers the row.
      - serious
      - The window shifts every cycle, the justification cycle carries a full
        idle word, and valid and marker travel with each aligned word.
-     - ``align`` (several bit offsets, slot 255 word 15), ``justify``
+     - ``receive`` (offsets 0, 1, 17, 31 and random, every word checked)
    * - R7
      - ``tx_marker`` was copied from the source, so an output that left slot
        0 unused sent no marker and the next element idled that link for the
@@ -82,7 +99,7 @@ layout run that covers the row.
      - serious
      - Each partition sets ``tx_marker`` from its frame counter. The source's
        marker is only compared, and a mismatch goes to the monitor.
-     - ``slot0``
+     - ``registers`` (slot 0 disabled on some outputs, an out-of-range source)
    * - R8
      - One ``seq_hold`` cycle forced the transmit idle and held the read in
        the same cycle, seven stages apart, so slot 255 word 9 was lost and a
@@ -90,56 +107,65 @@ layout run that covers the row.
      - serious
      - The hold mark travels down the pipeline with its read, and every
        control that follows a word is delayed by one depth parameter.
-     - ``justify`` (frames with 0, 1 and 2 justification cycles),
+     - ``receive`` (master frames of 0, 1 and 2 justification words),
        ``workload``
    * - R9
      - At the cut between columns 0 and 1 about 1,348 nets met 1,291 raw
        east-west tracks, 968 after the router's default reserve.
      - serious
-     - Control wires kept local for a demand near 1,150, spine tracks given
-       by a script, and wider link-edge strips as the fallback.
-     - top global route per cut
+     - Control wires kept local, and the broadcast given lanes: repeaters in
+       the column channels at the height of the lane, eight M6 bands of 68
+       nets, 244 nets in the central channel and 150 in each link-edge strip.
+       The strips stay 6 um wide.
+     - top-broadcast-lanes: no overflow with the partition abstracts, at most
+       73% of the free tracks used at any cut. Detailed routing is not run
+       yet (top-clock-tree).
    * - R10
      - The top's logic other than the spine, at least 18,300 cells, filled
        the 12 um west channel to 76% before the clock tree and hold buffers.
      - serious
-     - The monitor's per-link logic moved to the central channel, and each
-       channel's area is budgeted from the first synthesis.
-     - placed top channel utilization
+     - The monitor's per-link logic moved to the central channel, held beside
+       its partition column by a region.
+     - top-channel-regions (no spine or monitor register outside the central
+       channel), and the floorplan check (west channel 18% covered, central
+       channel 54%)
    * - R11
      - VDD bumps in even columns gave VSS 16 bumps and left 83 um unfed at the
        die's ends, for about 2.8 times VDD's drop.
      - serious
      - Bumps in a checkerboard, 18 per rail, with both rails in every column.
        The grid is sized for the worse rail.
-     - per-rail IR reports
+     - per-rail IR of the top: not run yet. The partition reads 0.356% on VDD
+       and 0.366% on VSS (group-ring-budget-grid).
    * - R12
      - At 2 links per partition the eight partitions carry 16 links, 722 Gb/s
        against the 1,440 Gb/s target.
      - minor
      - The sizing parameter stays at 4.
-     - first synthesis cell count, ``workload``
+     - first synthesis (19,053 cells per partition, now 17,735, and about
+       20,300 at the top), and ``workload``, which measures 1,443.9 Gb/s
    * - S1
      - A zero payload word passed the header check (the CRC of zero is zero),
        so an aligner could lock to a wrong offset inside a run of zeros.
      - serious
      - The HEC is the CRC XOR 8'h55, and a marker off the header position
        returns the aligner to HUNT.
-     - ``align``
+     - ``receive`` (two zero-padded links with false matches below the true
+       offset)
    * - S2
      - A core reset alone could put an old or half-written table into
        service.
      - serious
      - After a reset no table is valid, and the outputs send idle words,
        still with markers, until the first swap.
-     - ``swap``
+     - ``swap`` (core reset after half a table)
    * - S3
      - Justification cycles and unused slots could make a good link lose
        sync.
      - serious
      - The word position advances on valid words only, and idle words count
        as neither good nor bad headers.
-     - ``align``, ``justify``
+     - ``receive`` (unused slots, 0 to 2 justification words, SYNC kept)
    * - S4
      - Losing the reference link, or one false marker, could stop all
        outputs.
@@ -147,21 +173,21 @@ layout run that covers the row.
      - Without a reference marker the frame runs freely with one
        justification cycle. A phase load needs two successive markers that
        agree.
-     - ``servo``
+     - ``servo`` (a false marker, the reference lost for a frame)
    * - S5
      - A short reset could clear the two sides of a ring FIFO at different
        times and replay old requests.
      - serious
      - Each FIFO side is held in reset until the other side confirms that its
        pointers are cleared.
-     - ``core_reset``
+     - ``resets`` (a core reset pulse of four cycles)
    * - P1
      - A partition has about 3,900 flops by estimate, so four scan chains
        would hold about 975 flops each, too close to the 1,000-flop limit for
        an estimate.
      - minor
-     - Eight chains per partition, 69 at the top's ports.
-     - first synthesis cell count
+     - Eight chains per partition.
+     - scan shift check: 4,619 flops in eight chains of 577 or 578
    * - P2
      - After a servo phase load the partitions' slot counters only realign at
        the next release, and that frame's slot-0 entry is read on the old
@@ -175,4 +201,48 @@ layout run that covers the row.
        compared with a strap would need eight different layouts.
      - serious
      - Ring stops are addressed by their position on the ring.
-     - ``registers``
+     - ``registers`` (every register read and written)
+   * - I1
+     - The top's own logic has about 4,750 core-clock flops, so four chains
+       would hold about 1,185 each, over the 1,000-flop limit.
+     - serious
+     - Six core-clock chains at the top, so the scan ports are
+       ``scan_*[70:0]`` with the ring chain last.
+     - scan shift check: six chains of about 790 and one of 266
+   * - I2
+     - The ring stop decodes a flit for about 175 ps before its first
+       register, inside the partition's 259 ps behind ``reg_in_*``, and
+       missed setup by 3.3 ps at the slow corner.
+     - serious
+     - ``reg_in_*`` get 400 ps outside and ``reg_out_*`` 500 ps, and the top
+       keeps its 191 ps for the hop.
+     - group-first-signoff, group-ring-budget-grid (+15.9 ps). The top's side
+       of the hop is not signed off yet.
+   * - I3
+     - The plan loaded a full schedule of 2,048 writes in about 2,100 ring
+       clocks, but each partition write holds the ring for 21 core cycles, so
+       it takes about 3,050.
+     - minor
+     - The figure is corrected. Broadcast writes now pass through every stop
+       in 16 core cycles instead of 82, so a schedule common to all
+       partitions loads quickly in 256 writes.
+     - derivation in *Register ring*, section "Throughput". No run measures
+       the load time.
+   * - I4
+     - A servo candidate left over from the former reference link could
+       confirm a phase load one evaluation early, and errors of 2,048 and
+       -2,048, one apart modulo 4,097, did not match, so a step of half a
+       frame relocked one frame late.
+     - serious
+     - A phase load and a change of reference both clear the candidate, and
+       the match is taken modulo 4,097.
+     - ``servo`` (step of 2,049 cycles, reference change by way of a later
+       link, rewrite of the same reference)
+   * - I5
+     - The top's clock tree reaches the channel registers at 273 to 587 ps
+       where about 420 ps would match the partitions, so the broadcast into
+       the far columns misses setup by up to 196 ps on global routes.
+     - serious
+     - None yet. The next step is a clock structure that holds the channel
+       registers within about 40 ps of each other on routed wires.
+     - top-clock-tree

@@ -53,7 +53,10 @@ build/. None of them is committed.
      - static drop per rail at the workload's power
 
 The SRAM timing views are typical-only, so timing figures in these views that
-involve an SRAM are estimates.
+involve an SRAM are estimates. So far the Makefile builds the partition's GDS,
+routed DEF, LEF abstract and Liberty views (slow, typical and fast). The top
+stops after global routing, so its own views, the merged GDS, the SPEF and the
+IR reports are still open.
 
 Instancing the block
 --------------------
@@ -90,8 +93,8 @@ examples.
      .scan_out       (plane0_scan_out)
    );
 
-The planned outline is 454.77 x 185.46 um. It is recomputed from the first
-synthesis, and the LEF view holds the final one. Pins sit on three edges.
+The outline is 457.144 x 187.08 um, derived from the first synthesis in
+*Sunangel-FE design specification*, section "Top". Pins sit on three edges.
 
 =====  ==========================================================================
 Edge   Pins
@@ -100,8 +103,12 @@ South  links 0 to 15 (``rx_*`` and ``tx_*``), ``scan_*[31:0]``
 North  links 16 to 31, ``scan_*[63:32]``
 West   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_req_*``,
        ``ring_rsp_*``, ``frame_pulse``, ``test_mode``, ``scan_en``,
-       ``scan_*[69:64]``
+       ``scan_*[70:64]``
 =====  ==========================================================================
+
+Each link pin and partition scan pin sits straight across the link-edge strip
+from its partition pin, on the same layer (M3 or M5). The west pins alternate
+between M4 and M6 at a 0.384 um step, centered on the central channel.
 
 Place the block unrotated (R0), with its lower-left corner 25 um left of and
 25 um below a VDD bump of the package, so that its 36 pads land on the
@@ -132,7 +139,7 @@ relation to ``clk``, and the two clocks meet only inside the block.
 Either reset can be asserted at any time and for any length, and its release
 is synchronized inside, so it needs no timing relation to its clock. The clock
 must run while the reset is asserted, though, because all flops other than
-the reset synchronizers resets synchronously. After ``rst_n`` is released the
+the reset synchronizers reset synchronously. After ``rst_n`` is released the
 first frame starts at a fixed edge, given in *Sunangel-FE interface*, section
 "Sequencer and servo". What each reset does to traffic and to queued ring
 requests is in the same document, section "Resets". In the test modes both
@@ -202,8 +209,10 @@ its peak power, counted from its pads to its cells. The drop in the package
 and the bumps comes on top and is the chip's to budget. The grid assumes
 2.0 mW per deskew FIFO and 0.3 mW per slot table, 68.8 mW for the block's 48
 SRAMs. The standard cells' power comes from the sustained workload with all
-links at full rate, random payload and the crossbar reconfigured in each slot,
-and is recorded with the IR reports.
+links at full rate, random payload and the crossbar reconfigured in each slot.
+One routed partition draws 69.4 mW in that workload at the typical corner,
+macros included (run group-ring-budget-grid in runs/). The power of the whole
+block is open until the top is routed.
 
 Register ring host
 ------------------
@@ -265,7 +274,11 @@ A write sets all four outputs of a slot, so to change one output the host
 reads the shadow entry first. After a swap the shadow holds the schedule that
 was active before it, so the host brings it up to date before changing
 individual entries again. A full schedule for all eight partitions is 2,048
-writes and loads in about 2,100 ring clocks.
+writes. Each of them holds the block's internal ring for 21 core cycles, so the
+schedule loads in about 3,050 ring clocks (30.5 us), not at one write per ring
+clock. A schedule that is the same in every partition is faster as 256 writes
+to stop 15, about 4,300 core cycles (3.0 us), as *Register ring*, section
+"Throughput", derives.
 
 Memory BIST is started in all partitions by writing 1 to 0xF0101, and each
 partition's result is read from its ``BIST`` register (0x00101 to 0x70101)
@@ -273,21 +286,24 @@ once ``DONE`` is set. A partition sends idle words while its BIST runs and
 until the next swap after it ends, and its memories hold zero afterwards, so a
 schedule must be loaded and swapped in again.
 
-Not yet done
-------------
+Status
+------
 
-The outline above, the cell counts and the channel budgets are the plan's
-until the first synthesis, whose figures go into the runs table in runs/. The
-36 bumps hold for a die between 433 and 483 um wide and between 183 and 233 um
-high (derived from the 16 um pads). An outline outside that range changes the
-bump map and this page with it.
+The outline follows from the first synthesis, and the floorplan check holds
+later netlists within 2% of its area, so we expect it to stay. The 36 bumps
+hold for any die between 433 and 483 um wide and between 183 and 233 um high
+(derived from the 16 um pads), so a small change of the outline would not move
+them.
 
-The read-to-transmit latency is 7 cycles by design and may grow up to 12 if
-timing closure needs more stages. The chip would see that only as a longer
-delay from ``frame_pulse`` to ``tx_marker``.
+The read-to-transmit latency is 7 cycles, as the workload run measures, and
+may grow up to 12 if timing closure needs more stages. The chip would see that
+only as a longer delay from ``frame_pulse`` to ``tx_marker``.
 
-Timing, power and IR figures come from the routed layouts, and the Liberty
-views that the chip team uses are only as good as the typical-only SRAM models
-under them. Until both levels pass sign-off, each open item stands in the
-sign-off configuration's pending list with its figure, and the README says
-whether the block is signed off.
+The partition is routed and has been through sign-off, where every layout,
+timing and IR check passes. The top is placed and has a clock tree, but it
+misses setup by about 196 ps on global routes, and it is not yet detailed
+routed. Timing, power and IR figures of the block therefore come later, and
+the Liberty views that the chip team uses are only as good as the
+typical-only SRAM models under them. Until both levels pass sign-off, each
+open item stands in the sign-off configuration's pending list with its figure,
+and the README says whether the block is signed off.

@@ -249,9 +249,16 @@ Servo
 The PI servo steers the local frame to the master's frame markers. The
 partitions report each marker as it is written into a FIFO (``mon_marker``),
 and the servo follows the reference link chosen in ``SERVO_CTRL``. Once per
-frame, during the frame's last cell, it predicts the reference link's skew at
-the next release and subtracts the set point, which by default is the middle of
-the skew range. The result, taken modulo the nominal frame, is the error e.
+frame, at phase 4,080 in the frame's last cell, it predicts the reference
+link's skew at the next release and subtracts the set point, which by default
+is the middle of the skew range. The result, taken modulo the nominal frame,
+is the error e.
+
+Each evaluation takes the last reference marker written in the window
+D(k-1) - 12 < t_m <= D(k) - 12, where D(k) is the evaluation edge. The 12
+cycles let a marker from the farthest partition reach the servo in the west
+channel before it acts, and since the windows of successive evaluations join
+up, no marker is lost between them.
 
 In TRACK with a small error, a proportional and integral filter picks J, the
 number of justification cycles that end the current frame. J = 0 moves the next
@@ -264,8 +271,14 @@ an empty integrator, the servo gives three frames of 4,096 cycles (e falls to
 A large error is not walked off one cycle a frame, which after a reset could
 take up to 2,048 frames. Instead the servo loads the frame phase directly, but
 only when two successive evaluations agree within two cycles, so one false
-marker cannot move the frame. Without a reference marker the frame runs freely
-with J = 1, so losing the reference link does not stop the outputs.
+marker cannot move the frame. The rule holds in every state. After a phase
+load the servo is in TRACK, and an error above 64 cycles there again needs two
+agreeing evaluations before the next load. A phase load and a change of
+reference link both clear the candidate, so a candidate left over from before
+can never confirm a load. The agreement is taken modulo the nominal frame like
+the error itself, so errors of 2,048 and -2,048, which are one cycle apart,
+match. Without a reference marker the frame runs freely with J = 1, so losing
+the reference link does not stop the outputs.
 
 A phase load cuts the current frame short or lengthens it. The partitions'
 counters only realign at the next release, and the slot-0 entry for that frame
@@ -297,11 +310,19 @@ back west along the north row.
 The partitions are identical hardened copies, so none of them can tell its
 number from a strap. Ring stops are therefore addressed by their position on
 the ring, as *Register ring* describes. Stop 15 writes to all eight partitions
-at once.
+at once. Such a broadcast write passes through every stop, and each partition
+copies it on the way, so it holds the ring for 16 core cycles. A read or write
+of one partition's register holds it for 21 core cycles, because the response
+has to finish the circle.
 
-A full schedule, 256 entries in each of eight partitions, is 2,048 writes, and
-at one request per ring clock it loads in about 2,100 ring clocks (21 us). A
-schedule that is the same in all partitions takes 256 writes to stop 15.
+A full schedule, 256 entries in each of eight partitions, is 2,048 writes.
+Each of them holds the ring for 21 core cycles, which is longer than one ring
+clock (14.1 core cycles), so the ring and not the host port sets the pace. The
+schedule loads in about 43,000 core cycles, which is 3,050 ring clocks or
+30.5 us (derived). The first plan gave 2,100 ring clocks, because it assumed
+one write per ring clock, and that figure was wrong. A schedule that is the
+same in all partitions takes 256 broadcast writes and loads in about 4,300 core
+cycles (3.0 us).
 
 Memory BIST and test
 --------------------
@@ -332,6 +353,9 @@ its own. The top's tree reaches a partition clock pin earlier than the top's
 registers by the partition's insertion delay, which is taken from the partition
 timing view. The registers on both sides of each partition port then see the
 same mean clock arrival. The port budgets in "Partition interface" assume this.
+The partition's own tree has a latency of 183 ps at the slow corner with
+14.2 ps of skew (run group-ring-budget-grid). The top's tree does not meet
+this aim yet, as "Results so far" explains.
 
 The only paths between the two clocks are the ring FIFOs' Gray-coded pointers,
 which pass through two-flop synchronizers (``sync_bit``), and the reset
@@ -351,7 +375,9 @@ Resets
 ``rst_n`` is asserted asynchronously and released through a ``reset_sync`` in
 the west channel. The synchronized reset then travels as a synchronous reset
 through the same number of stages to each partition, so all eight leave reset
-at the same edge. ``ring_rst_n`` does the same in the ring clock domain.
+at the same edge. ``ring_rst_n`` does the same in the ring clock domain. Each
+partition registers ``rst_n`` at its pin like every other input and leaves
+reset one edge later, so the fanout to all of its registers has a whole cycle.
 The reset synchronizers hold the only flops with an asynchronous reset. All
 other flops reset synchronously, because the ASAP7 scan flop has no reset
 pin.
@@ -375,134 +401,194 @@ Partition
 ~~~~~~~~~
 
 We size the partition from its area at 58% utilization, counting standard
-cells and macros over the core.
+cells and macros over the core. The first plan took 33,000 cells and about
+3,100 um2 from an estimate. The first synthesis gave 19,053 cells and 4,619
+flops, and the RTL changes since then have brought the partition to 17,735
+cells with the same flops. The count is little more than half the estimate,
+but the area is close to it, because the cells are larger on average than the
+estimate assumed. The flops alone take about half of the cell area. ``flow/outline.tcl`` derives the outline from
+the synthesized area at the first layout, as below, and the floorplan check
+fails if a later netlist moves more than 2% from that area.
 
-=====================================  ============  =====================
-Item                                   Count         Area (um2)
-=====================================  ============  =====================
-Standard cells (estimate)              33,000        3,100
-Deskew FIFOs, 8.36 x 33.6 um           4             1,123.6
-Slot tables, 8.36 x 42.0 um            2             702.2
-Total                                                4,925.8
-Core at 58% (derived)                                8,493
-=====================================  ============  =====================
+=====================================================  =============
+Item                                                   Area (um2)
+=====================================================  =============
+Synthesized area, macros included                      4,549
+Deskew FIFOs, 4 of 8.36 x 33.6 um                      1,123.6
+Slot tables, 2 of 8.36 x 42.0 um                       702.2
+Standard cells (4,549 - 1,825.8)                       2,723.2
+Scan flops, 4,619 x 0.0729 um2 over the plain flop     336.7
+Cells and macros                                       4,885.7
+Core at 58% (derived)                                  8,423.7
+=====================================================  =============
 
-At 1.3:1 that is 105.1 x 80.8 um. Snapped to whole rows (0.27 um) and sites
-(0.054 um) it becomes 299 rows by 1,948 sites, 105.192 x 80.730 um (1.30:1,
-derived), and the core fills the outline. The cell area is corrected from the
-first synthesis, and the outline is then recomputed the same way so that the
-placed utilization stays at 58%. The first synthesis figures are recorded in
-the runs table in runs/.
+At 1.3:1 that core is 80.50 um high. Snapped to whole rows (0.27 um) and sites
+(0.054 um) it becomes 298 rows by 1,939 sites, 104.706 x 80.460 um (1.30:1,
+derived). The core sits two rows (0.54 um) inside the outline on every side,
+so that no grid shape but the M6 straps reaches the edge, where it would
+become a supply pin. The partition outline is therefore 105.786 x 81.540 um,
+against 105.19 x 80.73 um in the first plan.
+
+The synthesized cells and macros fill 58.0% of the core, and the placed ones
+58.8% (floorplan check). Timing and hold repair add about 6,700 buffers and
+inverters and the clock tree 169 buffers, so the routed partition stands at
+64.3% and still routes without a violation (run group-ring-budget-grid).
 
 The partition is drawn for the south row (R0), with its links on its south
 edge (the link edge) and its north edge (the inner edge) facing the central
-channel. The lower band holds the four link columns side by side, 26.3 um each.
-Each column has its receive and transmit registers at the link edge, its
-aligner, and its FIFO standing on the south edge with its pins facing the link
-logic. The upper band holds the crossbar, with the two slot tables in the
-north-west and north-east corners and their pins facing inward. North-row
-partitions are the same block placed MX, so their links face the die's north
-edge.
+channel. The lower band holds the four link columns side by side, 26.2 um
+each. Each column has its receive and transmit registers at the link edge, its
+aligner, and its FIFO standing on the south edge at the east end of the column,
+with its pins facing west into the column. The upper band holds the crossbar,
+with table A in the north-west corner (MY) and table B in the north-east
+corner (R0), their pins facing inward. North-row partitions are the same block
+placed MX, so their links face the die's north edge.
+
+The SRAM pins are on M4, so each macro's y is a multiple of the 0.048 um M4
+pitch, which puts the FIFOs 0.036 um above the core edge. Each FIFO's x is
+0.594 + 0.432 k um, so that the M5 tracks run beside its 24 nm pins and never
+through them. Off these grids the router found no access to the pins, or
+shorted neighboring pins on one M5 track (run group-fifo-pin-access).
 
 Top
 ~~~
 
-The die is built up from the partition outline and the channels.
+The die is built up from the partition outline and the channels. Each column's
+x is rounded to the nearest multiple of 0.144 um, where the partition's M3
+(0.036 um) and M5 (0.048 um) tracks fall on the top's. Off that grid the
+router found no access point on any partition pin (run
+top-partition-pin-access). The rounding moves each column by less than
+0.08 um, and the channels between columns come out 5.96 to 6.10 um wide.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 16 42
+   :widths: 26 20 20 34
 
    * - Region
      - x (um)
      - y (um)
      - Holds
-   * - West channel, 12 um
-     - 0 to 12
-     - 0 to 185.46
+   * - West channel
+     - 0 to 11.952
+     - 0 to 187.08
      - ring master, servo, sequencer, test controller, reset synchronizers
    * - Column 0
-     - 12 to 117.19
-     - 6 to 86.73, 98.73 to 179.46
+     - 11.952 to 117.738
+     - 6 to 87.54, 99.54 to 181.08
      - ``u_group0`` (R0), ``u_group4`` (MX)
    * - Column 1
-     - 123.19 to 228.38
+     - 123.840 to 229.626
      - as column 0
      - ``u_group1``, ``u_group5``
    * - Column 2
-     - 234.38 to 339.58
+     - 235.584 to 341.370
      - as column 0
      - ``u_group2``, ``u_group6``
    * - Column 3
-     - 345.58 to 450.77
+     - 347.328 to 453.114
      - as column 0
      - ``u_group3``, ``u_group7``
-   * - Channels between columns, 6 um
-     - 117.19 to 123.19, 228.38 to 234.38, 339.58 to 345.58
-     - 6 to 86.73, 98.73 to 179.46
+   * - Channels between columns
+     - 117.738 to 123.840, 229.626 to 235.584, 341.370 to 347.328
+     - 6 to 87.54, 99.54 to 181.08
+     - broadcast repeaters
+   * - East strip
+     - 453.114 to 457.144
+     - 0 to 187.08
      - buffers only
-   * - East strip, 4 um
-     - 450.77 to 454.77
-     - 0 to 185.46
-     - buffers only
-   * - Central channel, 12 um
-     - 12 to 450.77
-     - 86.73 to 98.73
+   * - Central channel
+     - 11.952 to 453.114
+     - 87.54 to 99.54
      - spine registers, monitor per-link logic, sequencer pipeline
-   * - Link-edge strips, 6 um
-     - 12 to 450.77
-     - 0 to 6, 179.46 to 185.46
-     - port buffers
+   * - Link-edge strips
+     - 11.952 to 453.114
+     - 0 to 6, 181.08 to 187.08
+     - port buffers, broadcast lanes
 
-The die is 12 + 4 x 105.19 + 3 x 6 + 4 = 454.77 um wide and
-6 + 2 x 80.73 + 12 + 6 = 185.46 um high, 2.45:1 (derived). Links 0 to 15 leave
-on the south edge and 16 to 31 on the north edge, each beside its partition.
-The ring, frame pulse, clock, reset and test-control ports are on the west
-edge, next to the logic that uses them.
+The die is 12 + 4 x 105.786 + 3 x 6 + 4 = 457.144 um wide and
+6 + 2 x 81.54 + 12 + 6 = 187.08 um high, 2.44:1 (derived). Links 0 to 15
+leave on the south edge and 16 to 31 on the north edge, each beside its
+partition. The ring, frame pulse, clock, reset and test-control ports are on
+the west edge, next to the logic that uses them.
 
-The channels hold 2,226 um2 (west) and 5,265 um2 (central) of placement area
-(derived). Each channel's cell area is budgeted from the first synthesis. For
-scale, the 26,000-cell estimate for the top is about 2,400 um2, and an earlier
-plan with the monitor in the west channel filled it to 76% before the clock
-tree and hold buffers were added.
+The top synthesizes to about 20,300 cells (20,100 to 20,500 over the
+syntheses so far) with about 5,050 flops and 2,870 um2 of cells, against the first plan's 26,000 cells and
+2,400 um2. The layout adds 3,264 broadcast repeaters. The floorplan check
+measures how much of each channel the placed cells cover:
 
-Broadcast tracks and M6 sharing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+=============================  ==============  ==================
+Channel                        Area (um2)      Covered by cells
+=============================  ==============  ==================
+West channel                   2,236           18%
+Central channel                5,294           54%
+Channels between columns       995, 972, 972   31%, 29%, 12%
+East strip                     754             5%
+Link-edge strips               2,647 each      6%
+=============================  ==============  ==================
+
+The spine registers (1,088 flops) and the monitors (2,760 flops) of each
+partition column stay over the central channel beside their partitions. Left
+alone, placement spread them into the column channels and strips, because
+they hang on their partition by a few pins only, and 542 to 584 other nets
+then crossed each cut. Each column therefore gets an inclusive region over
+the central channel, and a gate joins a region when every register that it
+feeds belongs to that column. The broadcast drivers join their spine
+register's region, while the monitors' read-back logic and the repair buffers
+stay free. With the regions no spine or monitor register is placed outside
+the channel, and 186 to 314 other nets cross each cut (run
+top-channel-regions). The west logic has no region, because a region there
+cost up to 120 ps on the reset paths to the far columns and in the servo.
+
+Broadcast lanes
+~~~~~~~~~~~~~~~
 
 Each broadcast net has pins in all four columns, so each vertical cut between
-columns is crossed by all 1,088 of them. They run east and west, on the
-horizontal layers M2, M4 and M6.
+columns is crossed by all 1,088 of them. They run east and west on M2, M4 and
+M6, and each net is given one lane.
 
-======================================  ===========  ==================================
-East-west supply at one cut             Tracks       Derivation
-======================================  ===========  ==================================
-Top's third of M6 over the south row    420          4 bands of 105 tracks (6.72 um)
-Top's third of M6 over the north row    420          as above
-Central channel M4                      250          12 um / 0.048 um
-Central channel M6                      187          12 um / 0.064 um
-Central channel M2                      about 100    what the channel's cells leave
-Total                                   about 1,380
-======================================  ===========  ==================================
+A partition routes its signals on M2 to M6 but leaves four horizontal M6 bands
+to the top, one centered in each quarter of its height. A band is 6.784 um, or
+106 tracks at the 0.064 um pitch, so the bands take 424 of the partition's
+1,274 M6 tracks, one third. They are symmetric about the partition's middle,
+so they line up in both rows whatever the orientation, and the partition's M6
+straps stay out of them. M7 belongs to the top, for the drops to the pins and
+for power.
 
-The demand is the 1,088 broadcast nets plus about 60 control wires (the two
-ring segments of 17 wires each, the sequencer strobes and resets of the
-partitions further east, the monitor's read path and the servo's reference
-marker), near 1,150 or 83% of the raw supply. We keep the other control wires
-from crossing the columns, so the monitor logic stays local, the scan chains
-leave at the link edges and the ring stays narrow. The router's default 25%
-reserve would leave about 1,030 tracks, which is not enough, so the spine gets
-its tracks from a separate script in the M6 bands and the central channel.
-The top's first global route with the partition abstracts must show this
-without overflow. If it does not, the link-edge strips are widened up to 12 um
-and opened to the spine.
+The spine register drives the net's segment over its own column, and one
+repeater (``BUFx6f_ASAP7_75t_L``) in each column channel drives the next column
+outward, so every net has three repeaters. The repeaters of a net stand at the
+height of its lane, so that the trunk runs straight along it. Band nets are
+held to M6 and M7, the others to M4 to M7, and the drops from a band or a strip
+reach the pins on M7 over the partition. The lanes and the free tracks at each
+cut are these:
 
-A partition routes on M1 to M6 but leaves one third of its 1,261 M6 tracks to
-the top, as four horizontal bands of 105 tracks, one centered in each quarter
-of its height. The bands are symmetric about the partition's middle, so they
-line up in both rows whatever the orientation, and the partition's M6 power
-straps sit between them. M7 belongs to the top, for vertical drops and power.
-The broadcast pins are on vertical layers at the inner edge, so each net drops
-from its track to the pins through M7 in the central channel.
+=================================  ======  ===========  ====================  ====================
+Lane                               Nets    Free tracks  Broadcast, cuts 1-3   Every net, cuts 1-3
+=================================  ======  ===========  ====================  ====================
+Eight M6 bands, 68 nets each       544     848          53 to 60%             65 to 70%
+Central channel                    244     701          43 to 52%             68 to 73%
+Two link-edge strips, 150 each     300     688          35 to 51%             33 to 49%
+Total                              1,088   2,237
+=================================  ======  ===========  ====================  ====================
+
+Free tracks are the M2, M4 and M6 tracks that no partition obstruction or
+supply wire covers. The use columns come from the route guides of the global
+route with the partition abstracts on the final placement, and a net whose
+guides cross a cut in two lanes counts in both (run top-broadcast-lanes).
+That route ends with no overflow, both for the broadcast alone and for every
+net. Before the lanes, every repeater stood in the central channel and the
+same route overflowed by 2,883 tracks with the broadcast alone.
+
+The first plan counted about 60 control wires across each cut, while 186 to
+314 other nets cross each cut of the placed top. They still fit. The first plan's fallback was to widen the link-edge strips
+and open them to the spine. The strips now carry lanes at their planned 6 um,
+and widening them was not needed.
+
+Detailed routing of the top has not run yet. The router's own estimate still
+finds 14.5% of the die above what detailed routing can fill, up to 165% in the
+band nearest the channel at (195, 86) um, and after the clock tree the global
+route starts with 1 to 18 tracks of overflow at the pins of crossbar bit 30 in
+column 0, where the drops of every lane meet (run top-clock-tree).
 
 Partition interface
 ~~~~~~~~~~~~~~~~~~~
@@ -510,12 +596,12 @@ Partition interface
 The inner edge has 1,285 pins on M5 and M3: the 1,088 broadcast inputs, the 136
 aligned outputs, 20 monitor outputs, and 41 sequencer, ring, clock, reset and
 test-control pins. The broadcast pins lie between the two slot tables and are
-ordered by bit, not by link, so bit b of all 32 links arrives within about
-2.5 um (84.5 um over 34 bits) and each crossbar bit slice stays local. The
-aligned outputs and the monitor outputs sit above their own link columns. The
-clock, reset, sequencer, ring and test-control pins are in the middle of the
-inner edge, so each ring hop is one column pitch (111 um) in both rows, and
-the turn from ``u_group3`` to ``u_group7`` only crosses the central channel.
+ordered by bit, not by link, so bit b of all 32 links lies within 2.16 um
+(floorplan check) and each crossbar bit slice stays local. The aligned outputs
+and the monitor outputs sit above their own link columns. The clock, reset,
+sequencer, ring and test-control pins are in the middle of the inner edge, so
+each ring hop is one column pitch (about 112 um) in both rows, and the turn
+from ``u_group3`` to ``u_group7`` only crosses the central channel.
 
 The link edge has 288 pins: 272 for the four receive and transmit links,
 grouped by link above their column, and the 16 scan pins, which meet their
@@ -538,15 +624,25 @@ setup uncertainty is charged to the side that captures.
      - Partition
      - Top
      - Outside the block
-   * - ``bcast_*``, ``seq_*``, ``reg_in_*`` (in)
+   * - ``bcast_*``, ``seq_*`` (in)
      - 450 ps
      - 259 ps
      - 450 ps
      -
-   * - ``align_*``, ``mon_*``, ``reg_out_*`` (out)
+   * - ``align_*``, ``mon_*`` (out)
      - 450 ps
      - 259 ps
      - 450 ps
+     -
+   * - ``reg_in_*`` (in)
+     - 400 ps
+     - 309 ps
+     - 400 ps
+     -
+   * - ``reg_out_*`` (out)
+     - 500 ps
+     - 209 ps
+     - 500 ps
      -
    * - ``rst_n`` (in)
      - 300 ps
@@ -570,11 +666,18 @@ setup uncertainty is charged to the side that captures.
      -
 
 The spine register has 450 ps to reach the farthest broadcast pin, about
-425 um away. The reset gets more of the cycle inside the partition because it
-fans out to all registers there. The link ports only cross the top's 6 um
-strip, so the top keeps 50 to 60 ps of them. A ring hop goes from one
-partition's output register to the next partition's input register, which
-leaves 709 - 259 - 259 = 191 ps for the top's 111 um of wire (derived).
+425 um away. The link ports only cross the top's 6 um strip, so the top keeps
+50 to 60 ps of them. ``rst_n`` is registered at the pin, so the partition
+needs little of its 409 ps.
+
+The ring ports are split unevenly because the ring stop decodes the incoming
+flit (header, hop count and field select) before its first register, which
+takes about 175 ps, while ``reg_out_*`` leave a flop through an inverter and a
+port buffer in about 155 ps. With 259 ps on each side the stop missed setup by
+3.3 ps (run group-first-signoff), so the input side now has 50 ps more. A
+ring hop goes from one partition's output register to the next partition's
+input register, which leaves 709 - 209 - 309 = 191 ps for the top's 112 um of
+wire (derived), as before.
 
 The top-level port budgets are in *Sunangel-FE integration notes*, section
 "Port timing".
@@ -582,30 +685,57 @@ The top-level port budgets are in *Sunangel-FE integration notes*, section
 Power grid
 ----------
 
-Grid
-~~~~
+Partition grid
+~~~~~~~~~~~~~~
 
 A partition has M1 and M2 followpin rails, vertical M5 straps and horizontal M6
-straps outside the top's bands, and a macro grid from the SRAMs' M4 power pins
-up to M5 and M6. Its M6 straps are its power pins, so it needs no ring.
+straps outside the top's bands, both at a 2.7 um pitch, and a grid over the
+SRAMs from their M4 power pins, with M5 straps at 1.35 um. Its M6 straps are its
+power pins, so it needs no ring. The straps take 12% of the M5 tracks and a
+quarter of the M6 tracks outside the bands.
+
+We sized the pitches on the routed partition by rebuilding only its grid and
+estimating the drop at the typical corner, with the SRAMs held to the power
+figures in "IR budget" and the cells at an activity of 0.3 (run
+group-first-signoff). These are estimates:
+
+=============  =============  ===============  ==========  ==========
+M5 pitch       M6 pitch       SRAM M5 pitch    VDD         VSS
+=============  =============  ===============  ==========  ==========
+5.4 um         5.4 um         2.7 um           2.07%       1.13%
+2.7 um         5.4 um         2.7 um           1.10%       1.11%
+5.4 um         2.7 um         2.7 um           1.66%       0.77%
+2.7 um         2.7 um         2.7 um           0.66%       0.67%
+2.7 um         2.7 um         1.35 um          0.64%       0.47%
+=============  =============  ===============  ==========  ==========
+
+The stock pitch of 5.4 um also left up to 15.5 um of rows without an M6 strap
+beside the bands. With the last row, sign-off's IR check on the routed
+partition at the workload's power reads 0.356% on VDD and 0.366% on VSS
+(2.49 and 2.56 mV), against the partition's 0.8% (run
+group-ring-budget-grid).
+
+Top grid
+~~~~~~~~
 
 The top carries the supply down from the bumps. M9 (vertical) and M8
-(horizontal) carry power only, as straps alternating VDD and VSS that join the
-pads of the same net. M7 straps take the supply down to the partitions' M6
-pins and to the channels. In the channels the followpin rails are tied to M7
-through via stacks, and no M4 or M6 straps are placed there, so the central
-channel's tracks stay with the spine. Strap widths and pitches are set when
-the grid is sized at the first full pass, for the worse rail, and recorded with
-the IR results.
+(horizontal) carry power only, as straps alternating VDD and VSS. The M8
+straps are 1.6 um wide at a 12.5 um pitch and reach each bump pad of their own
+net through vias. The M9 straps are 1.6 um wide at a 50 um pitch, run between
+the pad columns and tie the M8 straps together. M7 straps 0.544 um wide at
+10.8 um take the supply down to the partitions' M6 pins and to the channels. In the channels M5 straps at 5.4 um tie the followpin
+rails, and M6 straps along the middle of the central channel and of each
+link-edge strip gather them. This is the grid's first form. It has not been
+through an IR analysis, so its widths and pitches are still open.
 
 Bump map
 ~~~~~~~~
 
 The package places the bumps at a 50 um pitch over the whole block, with
 centers at (25 + 50i, 25 + 50j) um from the die's lower-left corner. A bump is
-VDD where i + j is even and VSS where it is odd. On the 454.77 x 185.46 um die
+VDD where i + j is even and VSS where it is odd. On the 457.144 x 187.08 um die
 that is 9 columns (i = 0 to 8) by 4 rows (j = 0 to 3), and the top row's pads
-end 2.5 um inside the die.
+end 4.08 um inside the die.
 
 ============  ====  ====  ====  ====  ====  ====  ====  ====  ====
 y \\ x (um)   25    75    125   175   225   275   325   375   425
@@ -617,12 +747,9 @@ y \\ x (um)   25    75    125   175   225   275   325   375   425
 ============  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 Each rail has 18 bumps, each column has both rails, and each partition has
-at least two bumps of each rail above it. Inside a 16 x 16 um square centered
-on each bump, all M9 straps belong to the bump's net, and together they form
-its pad. The other net's straps stop short of the pad. For the IR analysis the
-sources are points on the pad's straps, one per strap on the bump's center
-line. M9 is thin, so a single point per bump would read a drop that the real
-bump does not have.
+at least two bumps of each rail above it. Each bump lands on a 16 x 16 um M9
+pad of its own net, joined by vias to the M8 straps of that net that pass
+beneath it. The M9 straps touch no pad.
 
 IR budget
 ~~~~~~~~~
@@ -634,21 +761,25 @@ carries the whole block's current from 18 bumps per rail across M9, M8 and M7,
 while a partition carries only one eighth of it over short straps, so the top
 gets two thirds.
 
-=================================  ==============  ================  ====================
-Level                              At 1.25 x peak  At workload peak  At 0.70 V (derived)
-=================================  ==============  ================  ====================
-Top, bumps to partition M6 pins    2.0%            1.6%              11.2 mV
-Partition, M6 pins to cells        1.0%            0.8%              5.6 mV
-Block                              3.0%            2.4%              16.8 mV
-=================================  ==============  ================  ====================
+=================================  ==============  ================  ====================  ===================
+Level                              At 1.25 x peak  At workload peak  At 0.70 V (derived)   Measured
+=================================  ==============  ================  ====================  ===================
+Top, bumps to partition M6 pins    2.0%            1.6%              11.2 mV               open
+Partition, M6 pins to cells        1.0%            0.8%              5.6 mV                0.366% (VSS)
+Block                              3.0%            2.4%              16.8 mV               open
+=================================  ==============  ================  ====================  ===================
+
+The partition uses less than half of its share. We keep the split as it
+stands until the top's drop is known.
 
 The analysis runs at the typical corner (0.70 V) with the power of the
 workload run, in which all links run at full rate with random payload and the
 crossbar reconfigures in each slot. The SRAMs are counted at 2.0 mW per deskew
 FIFO and 0.3 mW per slot table, which is 8.6 mW per partition and 68.8 mW for
 the block. A block power of P mW draws P / 0.7 mA on each rail, or P / 12.6 mA
-per bump. The SRAMs alone draw 98 mA, about 5.5 mA per bump. The standard
-cells' share comes from the workload on the first netlist.
+per bump. The routed partition draws 69.4 mW in that workload at the typical
+corner, 47.4 mW of it in its macros, whose Liberty power is counted on top of
+the figures above (run group-ring-budget-grid). The top's power is open.
 
 Scan
 ----
@@ -657,29 +788,29 @@ Full scan uses the ASAP7 scan flop. Chains do not mix clocks and hold at most
 1,000 flops each. The SRAMs are not scanned, since BIST covers them, and the
 reset synchronizers stay out of the chains.
 
-============================  ==========  ====================================
-Chains                        Count       Ports
-============================  ==========  ====================================
-Partition p, core clock       8           ``scan_*[8p+7:8p]``, link edge
-Top, core clock               6           ``scan_*[69:64]``, west edge
-Top, ring clock               1           ``scan_*[70]``, west edge
-============================  ==========  ====================================
+============================  ==========  ===============  ====================================
+Chains                        Count       Flops a chain    Ports
+============================  ==========  ===============  ====================================
+Partition p, core clock       8           577 or 578       ``scan_*[8p+7:8p]``, link edge
+Top, core clock               6           about 790        ``scan_*[69:64]``, west edge
+Top, ring clock               1           266              ``scan_*[70]``, west edge
+============================  ==========  ===============  ====================================
 
-A partition has about 3,900 flops by estimate. The data path alone accounts for
-2,312 of them (derived): 136 each in the receive, aligned-port, crossbar stage
-2, stamp and transmit registers, 1,088 in the broadcast input register, and
-544 in crossbar stage 1. The aligners, FIFO control, select copies, counters,
-ring stop and BIST engine make up the rest. Four chains would hold about 975
-flops each, within 3% of the limit and inside the estimate's error, so we use
-eight, about 490 each. The top's core-clock chains start from 1,088 spine
-flops and about 1,350 monitor flops (32 links with two 16-bit counters and ten
-status bits, derived), about 610 a chain before the sequencer, servo and ring
-stops. The flop counts of both levels come from the first synthesis.
+The partition has 4,619 flops. We planned eight chains when the estimate was
+3,900 flops, because four would have held about 975 each, too close to the
+limit for an estimate, and eight still leave room. The top's own logic has
+about 4,750 core-clock flops (1,088 spine and 2,760 monitor flops among them).
+Four chains would have held about 1,185 each, over the limit, so the top has
+six, and its scan ports are ``scan_*[70:0]`` with the ring chain last.
 
 The flops are replaced by scan flops after the floorplan and stitched by
-location after the first global placement. A partition's chains start and end
-at its link edge, so no chain wire crosses a column cut. In ``shift`` mode
-``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz.
+location after the first global placement. Until the stitch the scan inputs
+are left open, because a scan-enable net tied to them pulled unrelated flops
+together during placement (run top-channel-regions). A partition's chains
+start and end at its link edge, so no chain wire crosses a column cut. In
+``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+100 MHz. Our scan shift check passes on all 71 chains, on the routed partition
+and the placed top.
 
 Sizing parameter
 ----------------
@@ -687,15 +818,62 @@ Sizing parameter
 The sizing parameter is the number of links per partition (``GROUP_LINKS``),
 set to 4 with eight partitions. The requirements accept 2 to 4, but with eight
 partitions a setting of L carries only 8 x L links. At 2 that is 16 links and
-722 Gb/s, half the throughput target, and 32 memories instead of 48. The
-estimates of 33,000 cells per partition and 26,000 at the top are also well
+722 Gb/s, half the throughput target, and 32 memories instead of 48. A
+partition synthesizes to 17,735 cells and the top to about 20,300, both far
 below what sign-off fits in one level on ASAP7 (about 110,000 cells), so
-nothing calls for a lower setting, and the parameter stays at 4.
+nothing calls for a lower setting, and the parameter stays at 4 (finding R12
+in *Sunangel-FE design review*). The whole
+block flattened would hold about 162,000 cells, more than one level fits, so
+the partitions stay hardened.
 
-Figures still to come
----------------------
+Results so far
+--------------
 
-The cell and flop counts of both levels, the corrected partition outline, the
-channel budgets, timing, power and the per-rail IR drop all come from the first
-synthesis and the layout runs that follow, and are recorded in the runs table
-in runs/. Until then the figures marked as estimates above are the plan's.
+The figures below come from the runs named in the last column, which are
+recorded in runs/ with every other run. Timing that rests on the SRAMs'
+typical-only models, or at the top on the partition's timing views and
+estimated wires, is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Figure
+     - Partition
+     - Top
+     - Record
+   * - Stage reached
+     - GDS, sign-off run
+     - global route after the clock tree
+     - group-ring-budget-grid, top-clock-tree
+   * - Setup slack, slow corner
+     - +15.9 ps (sign-off)
+     - +16.9 ps placed, -196.2 ps at global route
+     - same
+   * - Hold slack, fast corner
+     - +12.6 ps (sign-off)
+     - +0.8 ps at global route
+     - same
+   * - Router violations
+     - 0
+     - open
+     - group-ring-budget-grid
+   * - Static IR drop, VDD and VSS
+     - 0.356% and 0.366%
+     - open
+     - group-ring-budget-grid
+   * - Throughput, read to transmit
+     - 1,443.9 Gb/s and 7 cycles in the workload run
+     -
+     - group-ring-budget-grid, sign-off figures
+
+The partition's last sign-off failed only on its bench items (bench, gate
+simulation, coverage and mutants), all on a servo status that the RTL has
+fixed since. They stand in the sign-off pending list until sign-off runs
+again. At the top the open work is the clock
+tree. It reaches the channel registers at 273 to 587 ps, where about 420 ps
+would match the partitions' insertion delay, and the broadcast into the far
+columns misses setup by up to 196 ps on global routes. The next step is a
+clock structure that holds the channel registers within about 40 ps of each
+other on routed wires (run top-clock-tree). Detailed routing, the GDS merge,
+the top's IR drop and power, and sign-off of the top all follow from it.

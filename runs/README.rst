@@ -1,0 +1,77 @@
+Runs
+====
+
+Every layout and sign-off run of either level gets a row in ``table.csv``,
+shown below. A run that decided something also has a short record of the same
+name, with the failing paths or report lines, the cause, the fix and the
+figures before and after. The other rows are steps inside the work of one of
+those records, and their notes say what changed. For example
+``top-density`` and ``top-regions`` are steps of the channel regions.
+
+Columns
+-------
+
+=========================  ==================================================================
+Column                     Meaning
+=========================  ==================================================================
+``run``                    name of the run, and of its record where it has one
+``level``                  ``link_group`` (partition) or ``sunangel_fe`` (top)
+``stage``                  last stage reached, where ``place+grt`` is placement followed by
+                           the top's global route with the partition abstracts
+``wns_ps``, ``tns_ps``     worst and total negative setup slack at the slow corner, in ps
+``hold_ps``                worst hold slack over the corners that the run timed, in ps
+``overflow``               global route overflow, in tracks
+``drc``                    violations left by detailed routing
+``area_um2``               design area as the flow reports it, macros and partitions
+                           included
+``commit_or_state``        commit the run started from, or the working tree on top of it
+``note``                   what the run changed and what it showed
+=========================  ==================================================================
+
+The slacks are the flow's own, on estimated wires, except in the rows whose
+stage is ``sign-off``. At the top they also rest on the partition's timing
+views, and every slack on a path through an SRAM rests on its typical-only
+model, so all of them are estimates until sign-off. A ``-`` or an empty cell
+marks a figure that the run did not produce.
+
+The sign-off runs also write their own figures (cells, slack, power, the
+bench's throughput) into ``signoff.csv``.
+
+Records
+-------
+
+=============================  ==============================================================
+Record                         What it decided
+=============================  ==============================================================
+group-fifo-pin-access          Each SRAM's y on the M4 pitch and each FIFO's x at 0.594 +
+                               0.432 k um. Routing went from 630 pins without access, then
+                               210 violations, to a clean GDS.
+group-first-signoff            50 ps of the ring hop moved from ``reg_out_*`` to ``reg_in_*``,
+                               and the partition's M5 and M6 straps at 2.7 um with 1.35 um
+                               over the SRAMs, after an IR estimate of 2.07% on the stock grid.
+group-ring-budget-grid         The partition's layout, timing and IR pass sign-off (+15.9 ps
+                               setup, +12.6 ps hold, 0.366% drop). The bench items failed on
+                               the RTL's servo status and went to the pending list.
+top-broadcast-lanes            Broadcast repeaters in the column channels and one lane for
+                               each net (eight bands of 68, 244 in the channel, 150 in each
+                               strip). The global route went from 2,883 tracks of overflow
+                               on the broadcast alone to none.
+top-channel-regions            Scan inputs left open until the stitch, placement density
+                               0.80, and one region per column over the central channel for
+                               the spine and monitor logic. A region for the west logic and
+                               free test controls at the top were tried and dropped.
+top-clock-tree                 The router's crosstalk repair turned off, leaf clusters of 12
+                               within 12 um and the clock held to M5 to M7. The tree still
+                               spreads the channel registers over 300 ps, so setup at global
+                               route is -196 ps, and a new clock structure is the next step.
+top-partition-pin-access       Partition columns at multiples of 0.144 um, so that the
+                               partition pins lie on the top's M3 and M5 tracks. The
+                               abstract is kept as written.
+=============================  ==============================================================
+
+Table
+-----
+
+.. csv-table::
+   :file: table.csv
+   :header-rows: 1
