@@ -137,7 +137,7 @@ $(TOP_GRT)/cuts_%.txt: $(sunangel_fe_RESULTS)/3_place.odb flow/sunangel_fe/spine
 top-grt: $(TOP_GRT)/cuts_spine.txt $(TOP_GRT)/cuts_all.txt
 
 # Top: clock tree, routing, fill and GDS with the partition GDS merged in, from the placed database
-sunangel_fe_ROUTE_INPUTS := $(wildcard flow/sunangel_fe/*.tcl) tools/top_clock_tree.tcl
+sunangel_fe_ROUTE_INPUTS := $(wildcard flow/sunangel_fe/*.tcl) tools/top_clock_tree.tcl tools/top_repair.tcl
 $(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/route,$(sunangel_fe_RESULTS)/3_place.odb constraints/sunangel_fe.func.sdc $(sunangel_fe_ROUTE_INPUTS) $(GROUP_VIEWS)/link_group_fast.lib,$(DONT_USE)))
 $(sunangel_fe_RESULTS)/6_final.odb: $(BUILD)/sunangel_fe/stamps/route
 	$(call orfs,sunangel_fe,do-cts do-route do-finish) > $(BUILD)/sunangel_fe/route.log 2>&1 || (tail -40 $(BUILD)/sunangel_fe/route.log; false)
@@ -149,6 +149,14 @@ $(BUILD)/sunangel_fe/final.def: $(sunangel_fe_RESULTS)/6_final.gds
 	cp $(sunangel_fe_RESULTS)/6_final.def $@
 
 route-sunangel_fe: $(BUILD)/sunangel_fe/final.def
+
+# Picture of the routed top for the README
+doc/layout.png: $(BUILD)/sunangel_fe/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS='$(CELL_LEFS) $(GROUP_VIEWS)/link_group.lef' DEF=$< PICTURE=$@ \
+	openroad -exit -no_init -no_splash -threads 2 flow/picture.tcl > $(BUILD)/sunangel_fe/picture.log 2>&1 \
+	|| (tail -20 $(BUILD)/sunangel_fe/picture.log; false)
+
+picture: doc/layout.png
 
 # Floorplan and scan targets of the placed levels
 CHECK_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(SRAM_LEFS)
@@ -169,7 +177,7 @@ early: early-link_group early-sunangel_fe
 # The flow at full size as far as it goes, at every level
 ci-flow: synth place abstract top-grt check-floorplan early
 
-.PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early route-link_group route-sunangel_fe
+.PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early route-link_group route-sunangel_fe picture
 
 # Continuous integration
 include flow/ci.mk

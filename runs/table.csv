@@ -27,3 +27,8 @@ top-global-route,sunangel_fe,global route,-233.5,-138996,-,18,-,-,working tree,a
 top-place-routability,sunangel_fe,place+grt,16.9,0.0,16.0,0,-,73321,working tree,routability mode restored; broadcast alone 0 overflow
 top-clock-tree-routability,sunangel_fe,clock tree,12.8,0.0,9.1,-,-,-,working tree,same tree options; 1895 hold buffers; latency 273-587 ps
 top-global-route-routability,sunangel_fe,global route,-196.2,-48369,0.8,1,-,-,working tree,934 endpoints miss on routed clock spread; detailed route not started
+group-ring-budget-grid,link_group,sign-off,15.9,0.0,12.6,1,0,5413,1ed43b2,SIGNOFF FAIL on a stale pending row for mutants (removed); bench gatesim coverage open on the top's SERVO_STATUS; IR 0.366%
+top-clock-taps,sunangel_fe,global route,-172.5,-41576,-,1,-,-,working tree,trunk to a tap per column with the column regions dropped before the tree; spine registers 662-691 ps; flow's figure -150.1
+top-broadcast-sizing,sunangel_fe,global route,-91.9,-2789,-,1,-,-,working tree,broadcast repeaters left to the repair at high effort; flow's figure -88.5
+top-end-column-skew,sunangel_fe,global route,-45.0,-141.2,12.5,0,-,-,working tree,end columns' partition clocks 2/2/4 delay cells later; flow's figure +9.4; detailed route started
+top-first-detailed-route,sunangel_fe,detailed route,-,-,-,0,191672,-,working tree,router stopped after one round; 73940 M6 shorts in the central channel; no GDS and no sign-off

@@ -1,8 +1,137 @@
-# Before the clock tree
+# Before the clock tree: a balanced trunk to one tap per partition column
 
 # Clock wires go on M5, whose resistance is far below the platform's estimate for clock nets.
 set_wire_rc -clock -layer M5
 
-# The tree takes the partitions' insertion delay from the max_clock_tree_path of their timing views, so it
-# reaches each partition clock pin that much ahead of the channel registers.
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set ::trunk_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+
+# Column regions off
+# The tree builder legalizes its buffers and ours outside every region, since they are no region's members,
+# so with the column regions kept the whole tree stood in the channels between columns and in the west
+# channel. The regions have served placement by now.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+
+# Partition clock pins by column
+set columns {}
+foreach term [$clock_net getITerms] {
+    set inst [$term getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    dict lappend columns $x $term
+}
+set column_x [lsort -integer [dict keys $columns]]
+if {[llength $column_x] != 4} {
+    error "expected four partition columns on clk, found [llength $column_x]"
+}
+
+# Central channel, between the rows
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+foreach x $column_x {
+    foreach term [dict get $columns $x] {
+        set box [[$term getInst] getBBox]
+        if {[[$term getInst] getOrient] eq "R0"} {
+            set south_top [expr {max($south_top, [$box yMax])}]
+        } else {
+            set north_bottom [expr {min($north_bottom, [$box yMin])}]
+        }
+    }
+}
+set trunk_y [expr {($south_top + $north_bottom) / 2}]
+
+proc trunk_buffer {name x y input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::trunk_master $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block $name]
+    $output_net setSigType CLOCK
+    [$inst findITerm Y] connect $output_net
+    return $output_net
+}
+
+# Buffers every 50 um at most along a straight run, ending on one at the far end
+proc trunk_run {name x0 y0 x1 y1 input_net} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {max(1, int(ceil($length / (50.0 * $::dbu))))}]
+    set net $input_net
+    for {set i 1} {$i <= $steps} {incr i} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
+        set net [trunk_buffer ${name}_$i $x $y $net]
+    }
+    return $net
+}
+
+# Sinks of the top on the clock net, which move below the taps
+set sinks {}
+foreach term [$clock_net getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} continue
+    lappend sinks $term
+}
+
+# Root from the clock port up the west channel and east along the central channel to the middle of the die.
+# The two halves below the middle mirror each other, so every tap is the same number of buffers and microns
+# from the port.
+set port_box [[[$block findBTerm clk] getBPins] getBBox]
+set port_y [expr {([lindex [$port_box ll] 1] + [lindex [$port_box ur] 1]) / 2}]
+set port_x [lindex [$port_box ur] 0]
+set centre_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
+foreach term [$clock_net getITerms] { $term disconnect }
+set net [trunk_run clock_root $port_x $port_y $port_x $trunk_y $clock_net]
+set centre_net [trunk_run clock_spine $port_x $trunk_y $centre_x $trunk_y $net]
+
+# H-tree in one dimension: centre to the quarter points, then to the column taps
+set tap_nets {}
+foreach half {0 1} {
+    set pair [lrange $column_x [expr {2 * $half}] [expr {2 * $half + 1}]]
+    set quarter_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+    set quarter_net [trunk_run clock_half$half $centre_x $trunk_y $quarter_x $trunk_y $centre_net]
+    foreach x $pair {
+        lappend tap_nets [trunk_run clock_column[llength $tap_nets] $quarter_x $trunk_y $x $trunk_y $quarter_net]
+    }
+}
+
+# Each tap drives its column's two partition clock pins through one buffer, and its registers through
+# another, which the tree builder grows a tree below. The delay that the partitions' own trees add is put on
+# the register side after the tree is built.
+set ::register_nets {}
+foreach x $column_x tap_net $tap_nets column {0 1 2 3} {
+    set partition_net [trunk_buffer clock_partitions$column $x $trunk_y $tap_net]
+    foreach term [dict get $columns $x] { $term connect $partition_net }
+    lappend ::register_nets [trunk_buffer clock_registers$column $x $trunk_y $tap_net]
+}
+
+# Registers go to the nearest tap by x. The west channel's logic goes to column 0.
+foreach term $sinks {
+    set box [[$term getInst] getBBox]
+    set x [$box xMin]
+    set nearest 0
+    foreach tap $column_x column {0 1 2 3} {
+        if {abs($x - $tap) < abs($x - [lindex $column_x $nearest])} { set nearest $column }
+    }
+    $term connect [lindex $::register_nets $nearest]
+}
+
+# Clock gates' outputs, which get trees of their own
+set ::gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lappend ::gated_nets [[$inst findITerm GCLK] getNet]
+}
+
+set ::ring_clock_net [[$block findBTerm ring_clk] getNet]
+puts "Clock trunk: taps at x [lmap x $column_x {format %.1f [expr {$x / double($::dbu)}]}] um, y [format %.1f [expr {$trunk_y / double($::dbu)}]] um, [llength $sinks] sinks, [llength $::gated_nets] gated nets"
+
 source $::env(CLOCK_TREE_HOOK)

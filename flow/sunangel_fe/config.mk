@@ -39,6 +39,7 @@ export CLOCK_TREE_HOOK = $(PROJECT)/tools/top_clock_tree.tcl
 export PRE_CTS_TCL = $(PROJECT)/flow/sunangel_fe/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/sunangel_fe/clock_repair.tcl
+export REPAIR_HOOK = $(PROJECT)/tools/top_repair.tcl
 
 # Repair margins, in ps
 export SETUP_SLACK_MARGIN = 10
