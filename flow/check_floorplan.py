@@ -210,8 +210,11 @@ def check_group(design, sizes, outline, settings, synthesized):
     for link, fifo in enumerate(fifos):
         box = box_of(fifo, sizes)
         in_column = core[0] + link * column_width - 0.01 <= box[0] and box[2] <= core[0] + (link + 1) * column_width + 0.01
-        check(abs(box[1] - core[1]) < 0.01 and fifo[4] == "N" and in_column,
-              f"FIFO {fifo[0]} stands on the link edge in column {link}, R0 with its pins west ({fifo[4]})")
+        # The FIFO stands on the first M4 track above the core edge, so it may sit up to one pitch high.
+        on_edge = -0.01 < box[1] - core[1] < 0.049
+        check(on_edge and fifo[4] == "N" and in_column,
+              f"FIFO {fifo[0]} stands on the link edge in column {link}, R0 with its pins west ({fifo[4]}, "
+              f"{box[1] - core[1]:.3f} um above the edge)")
     if len(tables) == 2:
         west, east = (box_of(t, sizes) for t in tables)
         check(abs(west[0] - core[0]) < 0.01 and core[3] - west[3] < 0.3 and tables[0][4] == "FN",
