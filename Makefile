@@ -179,6 +179,16 @@ ci-flow: synth place abstract top-grt check-floorplan early
 
 .PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early route-link_group route-sunangel_fe picture
 
+# Whole sign-off, outside CI: every level to GDS, the partition first because the top's levels check reads its run,
+# then the project's own checks. The top does not route yet, so its part fails until it does.
+signoff: route-link_group
+	signoff run signoff/link_group.toml -j 4
+	$(MAKE) route-sunangel_fe
+	signoff run signoff/sunangel_fe.toml -j 4
+	$(MAKE) checks
+
+.PHONY: signoff
+
 # Continuous integration
 include flow/ci.mk
 include checks/checks.mk

@@ -43,6 +43,10 @@ Records
 =============================  ==============================================================
 Record                         What it decided
 =============================  ==============================================================
+first-synthesis                Both levels well under their cell estimates (17,735 and 20,466
+                               cells against 33,000 and 26,000), so the sizing parameter
+                               stays at four links and the outlines follow the synthesized
+                               area.
 group-fifo-pin-access          Each SRAM's y on the M4 pitch and each FIFO's x at 0.594 +
                                0.432 k um. Routing went from 630 pins without access, then
                                210 violations, to a clean GDS.
@@ -67,6 +71,14 @@ top-clock-tree                 The router's crosstalk repair turned off, leaf cl
 top-partition-pin-access       Partition columns at multiples of 0.144 um, so that the
                                partition pins lie on the top's M3 and M5 tracks. The
                                abstract is kept as written.
+top-clock-taps                 A clock trunk with one tap per column, delay cells that put
+                               the column registers behind the partitions' insertion delay
+                               and a later clock for the end columns: setup at global route
+                               from -196 ps to -45 ps, with no overflow.
+top-first-detailed-route       The top's first detailed route stopped with 191,672
+                               violations, mostly M6 shorts in the central channel, which is
+                               short of tracks at 12 um. Nets must move out of the channel
+                               before the next attempt.
 =============================  ==============================================================
 
 Table

@@ -55,6 +55,5 @@ WNS, flow estimate       -18.9 ps (tree)     -14.9 ps (global)      -13.6 ps (gl
 =======================  ==================  =====================  ==================
 
 The slack figures are the flow's own, on estimated wires, and are not
-sign-off's. Note that the FIFOs now stand 0.036 um above the core edge, so the
-floorplan check's rule that they stand on it needs a tolerance of one M4
-pitch.
+sign-off's. The FIFOs now stand 0.036 um above the core edge, on the first M4
+track, which the floorplan check accepts.

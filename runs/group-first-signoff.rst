@@ -24,8 +24,8 @@ about 155 ps and met with 59 ps to spare (our own timing of the routed
 database, slow corner). We moved 50 ps of the hop from the output side to the
 input side: ``reg_in_*`` now have 400 ps outside and ``reg_out_*`` 500 ps, in
 the functional SDC and in the configuration's port budgets. The top keeps the
-191 ps between the two registers. The budget table of the plan needs the same
-change.
+191 ps between the two registers. The plan's budget table now shows the same
+split.
 
 IR drop
 -------

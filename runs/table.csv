@@ -32,3 +32,6 @@ top-clock-taps,sunangel_fe,global route,-172.5,-41576,-,1,-,-,working tree,trunk
 top-broadcast-sizing,sunangel_fe,global route,-91.9,-2789,-,1,-,-,working tree,broadcast repeaters left to the repair at high effort; flow's figure -88.5
 top-end-column-skew,sunangel_fe,global route,-45.0,-141.2,12.5,0,-,-,working tree,end columns' partition clocks 2/2/4 delay cells later; flow's figure +9.4; detailed route started
 top-first-detailed-route,sunangel_fe,detailed route,-,-,-,0,191672,-,working tree,router stopped after one round; 73940 M6 shorts in the central channel; no GDS and no sign-off
+first-synthesis,both,synthesis,,,,,,4510,d263837 and 279334d (first) / current,partition 17735 cells 4619 regs; top 20466 cells 5056 regs; planned 33000 and 26000
+group-ring-budget-grid,link_group,sign-off,15.9,0.0,12.6,1,0,5413,working tree on 1f514a4,layout unchanged; after the servo fix only the pending rows failed (nothing under them)
+group-ring-budget-grid,link_group,sign-off,15.9,0.0,12.6,1,0,5413,working tree on 1f514a4,SIGNOFF PASS with 28 checks; pending rows removed; IR 0.366%
