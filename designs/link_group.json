@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 32,
+    "seconds": 37,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

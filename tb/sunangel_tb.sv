@@ -696,8 +696,22 @@ module sunangel_tb;
     strict_from_release(normal_from);
     interval_rule = INTERVAL_NORMAL;
     wait_phase(100);
+    if (test_name == "registers")
+      check_alarms_held();
     clear_alarms();
     begin_step("traffic");
+  endtask
+
+  // Every link is out of range at the first releases, so every RANGE alarm is set here.
+  // The counter writes carry the alarm clear bits, which only a LINK_STATUS write may act on.
+  task automatic check_alarms_held();
+    begin_step("alarms across counter writes");
+    for (int link = 0; link < links; link++) begin
+      expect_write(hec_count_address(link), 32'h0000_000C, "HEC_COUNT");
+      expect_write(loss_count_address(link), 32'h0000_000C, "LOSS_COUNT");
+      expect_read(link_status_address(link), 32'h4, 32'h4, "RANGE alarm after counter writes", 0);
+    end
+    ring_settle();
   endtask
 
   task automatic clear_alarms();
@@ -942,6 +956,46 @@ module sunangel_tb;
     ring_settle();
     if (scoreboard.last_words_checked == 0)
       fail("no valid slot 255 word 15 was checked");
+
+    errors_on_every_link();
+  endtask
+
+  // Six bad headers in a row (SYNC kept) and then a stray marker on every link in one
+  // master frame. Each counter is then cleared on its own, after an alarm clear that
+  // must touch neither.
+  task automatic errors_on_every_link();
+    longint frame;
+
+    begin_step("errors and a loss on every link");
+    frame = future_frame(1);
+    for (int link = 0; link < links; link++) begin
+      for (int slot = 20; slot < 26; slot++)
+        add_cell_event(link, frame, slot, CELL_BAD_HEC);
+      add_cell_event(link, frame, 140 + link, CELL_STRAY_MARKER);
+    end
+    wait_master_frame(frame);
+    wait_cycle(master_start[frame] + 16 * 20 - 100);
+    for (int link = 0; link < links; link++) begin
+      distrust_from[link] = current_release();
+      trust_from[link] = NEVER;
+    end
+    wait_cycle(master_start[frame] + 16 * 180 + 200);
+
+    for (int link = 0; link < links; link++)
+      wait_sync(link);
+    for (int link = 0; link < links; link++)
+      trust_from[link] = current_release() + 2;
+
+    begin_step("counters of every link");
+    for (int link = 0; link < links; link++) begin
+      expect_write(link_status_address(link), 32'h0000_000C, "alarm clear");
+      expect_counters(link, 6, 1);
+      expect_write(hec_count_address(link), 32'h0, "HEC_COUNT clear");
+      expect_counters(link, 0, 1);
+      expect_write(loss_count_address(link), 32'h0, "LOSS_COUNT clear");
+      expect_counters(link, 0, 0);
+    end
+    ring_settle();
   endtask
 
   // Skews at one release and the slot 0 alarms
@@ -1370,6 +1424,34 @@ module sunangel_tb;
     trust_from[13] = current_release() + 2;
 
     finish_bist();
+    toggle_receive_links();
+    bist_everywhere();
+  endtask
+
+  // All receive links off for 200 cycles and on again. A disable is not a sync loss.
+  task automatic toggle_receive_links();
+    longint frame;
+
+    begin_step("receive links toggled");
+    wait_phase_between(1800, 2400);
+    frame = current_release();
+    for (int link = 0; link < links; link++) begin
+      distrust_from[link] = frame;
+      trust_from[link] = NEVER;
+    end
+    expect_write({STOP_ALL, REG_LINK_ENABLE}, 32'hF0, "receive links off");
+    ring_settle();
+    wait_cycles(200);
+    expect_write({STOP_ALL, REG_LINK_ENABLE}, 32'hFF, "receive links on");
+    ring_settle();
+
+    for (int link = 0; link < links; link++)
+      wait_sync(link);
+    for (int link = 0; link < links; link++) begin
+      trust_from[link] = current_release() + 2;
+      expect_read(loss_count_address(link), 32'h0, 32'hFFFF, "LOSS_COUNT after a receive disable");
+    end
+    ring_settle();
   endtask
 
   // BIST on partition 0, which holds the servo's reference link. March C- on the
@@ -1444,6 +1526,71 @@ module sunangel_tb;
       expect_read(group_address(BIST_GROUP, 16'(slot)), 32'h0, '1, "former active table after BIST");
     ring_settle();
     wait_phase(1000);
+  endtask
+
+  // BIST in all partitions from one broadcast start
+  task automatic bist_everywhere();
+    bit [31:0] data;
+    bit error;
+    longint done_release;
+    int polls;
+
+    begin_step("BIST in every partition");
+    wait_phase_between(500, 1500);
+    for (int out = 0; out < links; out++) begin
+      loose_from[out] = current_release();
+      loose_to[out] = NEVER;
+      distrust_from[out] = current_release();
+      trust_from[out] = NEVER;
+    end
+    expect_write({STOP_ALL, REG_BIST}, 32'h1, "broadcast BIST start");
+    for (int g = 0; g < groups; g++)
+      expect_read(group_address(g, REG_BIST), 32'h1, 32'h3, "BIST running after a broadcast start");
+    ring_settle();
+
+    begin_step("waiting for BIST everywhere");
+    for (int g = 0; g < groups; g++) begin
+      polls = 0;
+      do begin
+        ring_read(group_address(g, REG_BIST), data, error, 0);
+        if (data[0] === 1'b1)
+          wait_cycles(500);
+        polls++;
+      end while (data[0] === 1'b1 && polls < 400);
+      if (data[1:0] !== 2'b10 || data[13:8] !== 6'h0 || error)
+        fail($sformatf("BIST of partition %0d reads %h at the end", g, data));
+    end
+    done_release = current_release();
+
+    // Both tables of every partition read zero, the shadow at once and the former
+    // active one after a swap, which leaves every output disabled
+    begin_step("memories after BIST everywhere");
+    for (int g = 0; g < groups; g++) begin
+      for (int t = 0; t < 2; t++) begin
+        for (int slot = 0; slot < slots; slot++)
+          table_memory[g][t][slot] = 0;
+        table_known[g][t] = 1;
+      end
+      table_epoch(g, done_release + 1, active_table, 0);
+    end
+    for (int out = 0; out < links; out++) begin
+      loose_to[out] = done_release + 1;
+      trust_from[out] = done_release + 2;
+    end
+    for (int g = 0; g < groups; g++) begin
+      expect_read(group_address(g, REG_TABLE_STATUS), 32'h0, 32'h2, "TABLE_STATUS after BIST");
+      for (int slot = g; slot < slots; slot += 9)
+        expect_read(group_address(g, 16'(slot)), 32'h0, '1, "shadow entry after BIST");
+    end
+    ring_settle();
+
+    wait_release(done_release + 1);
+    request_swap();
+    finish_swap();
+    for (int g = 0; g < groups; g++)
+      for (int slot = 2 * g; slot < slots; slot += 13)
+        expect_read(group_address(g, 16'(slot)), 32'h0, '1, "former active table after BIST");
+    ring_settle();
   endtask
 
   // Plans for each run
