@@ -43,7 +43,7 @@ GROUP_SLOW_LIB := $(GROUP_VIEWS)/link_group_slow.lib
 link_group_VIEWS :=
 sunangel_fe_VIEWS := $(GROUP_SLOW_LIB)
 link_group_FLOORPLAN_INPUTS :=
-sunangel_fe_FLOORPLAN_INPUTS := $(GROUP_VIEWS)/link_group.lef $(GROUP_SLOW_LIB)
+sunangel_fe_FLOORPLAN_INPUTS := $(GROUP_VIEWS)/link_group.lef $(GROUP_SLOW_LIB) $(GROUP_VIEWS)/link_group_fast.lib
 # Scripts that the top's placement hooks source
 sunangel_fe_PLACE_INPUTS := $(filter-out %/spine_tracks.tcl,$(wildcard flow/sunangel_fe/*.tcl)) flow/scan_stitch.tcl $(SPINE_LAYER_HOOK)
 
