@@ -1,6 +1,6 @@
 # Continuous integration at every landing
 
-CI_JOBS ?= 4
+CI_JOBS ?= 8
 CI_SIGNOFF := $(BUILD)/signoff_ci
 
 # Sign-off's front end. The partition's bench is the top's, so the partition gets no run of its own.
