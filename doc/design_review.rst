@@ -9,7 +9,7 @@ eased. Rows R1 to R12 are that review. Rows S1 to S5 are a second review of the
 fixed plan, and rows P1 to P3 were found while writing the specification. Both
 are fixed in *Sunangel-FE design specification* and *Sunangel-FE interface*.
 
-Rows I1 to I5 came up during implementation and changed the plan or its
+Rows I1 to I6 came up during implementation and changed the plan or its
 figures. They are listed with the same columns, but they have not been through
 an independent review yet.
 
@@ -243,6 +243,16 @@ yet.
        where about 420 ps would match the partitions, so the broadcast into
        the far columns misses setup by up to 196 ps on global routes.
      - serious
-     - None yet. The next step is a clock structure that holds the channel
-       registers within about 40 ps of each other on routed wires.
-     - top-clock-tree
+     - A trunk with one tap per column and delay cells behind the partitions'
+       insertion delay took the global route from -196 ps to -45 ps. The
+       central channel is then short of tracks for detailed routing, which is
+       still open.
+     - top-clock-tree, top-clock-taps, top-first-detailed-route
+   * - I6
+     - The mutant check left one survivor: ``packet_write`` stuck at 0 in the
+       ring master's response data. A write response's data is already zero
+       when it is handed over, so the change shows at no port.
+     - minor
+     - None, since no test at the ports can see it. It is listed as a
+       weakness found by reasoning, not proved equivalent.
+     - sign-off's mutant check (29 of 30 and 20 of 20 caught)
