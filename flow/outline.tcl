@@ -30,6 +30,6 @@ set west_channel_um 12.0
 set column_channel_um 6.0
 set east_strip_um 4.0
 set central_channel_um 12.0
-set link_strip_um 6.0
+set link_strip_um 9.0
 set die_width_um [expr {$west_channel_um + 4 * $group_width_um + 3 * $column_channel_um + $east_strip_um}]
 set die_height_um [expr {2 * $link_strip_um + 2 * $group_height_um + $central_channel_um}]

@@ -9,9 +9,9 @@ set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
 # Lanes, as y spans in um, and the nets each one takes
 # A net's repeaters stand at the height of its lane, so its trunk runs straight along the lane, and its drops
 # from a band or a strip reach the pins on M7 over the partitions. The bands are numbered from the central
-# channel outward, in both rows. A band has about 105 M6 tracks, the
-# channel about 430 on M4 and M6 and each link-edge strip about 200. The channel's own logic and the control
-# wires that cross the columns (about 300 at a cut) take much of the channel, so the strips carry a share too.
+# channel outward, in both rows. A band has about 105 M6 tracks and each 9 um link-edge strip about 330 on M4
+# and M6. The channel's own cells and the pins of eight partition edges leave detailed routing few tracks in
+# the channel, so the strips take most of what the bands can't.
 set south_row [expr {$link_strip_um}]
 set north_row [expr {$link_strip_um + $group_height_um + $central_channel_um}]
 set lanes {}
@@ -26,7 +26,7 @@ for {set band 0} {$band < $band_count} {incr band} {
     dict set lanes band_s$order [list [expr {$south_row + $bottom}] [expr {$south_row + $top}]]
     dict set lanes band_n$order [list [expr {$north_row + $group_height_um - $top}] [expr {$north_row + $group_height_um - $bottom}]]
 }
-set quota {channel 244 strip_s 150 strip_n 150}
+set quota {channel 64 strip_s 240 strip_n 240}
 foreach lane [dict keys $lanes] {
     if {[string match band_* $lane]} {
         dict set quota $lane 68
