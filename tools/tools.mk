@@ -25,3 +25,6 @@ endef
 
 # The router's own command for per-net layers, sourced by the broadcast scripts
 SPINE_LAYER_HOOK := $(PROJECT)/tools/spine_layers.tcl
+
+# Timing ECO on a routed database with the router's own repair command
+ROUTED_REPAIR := $(PROJECT)/tools/routed_repair.tcl

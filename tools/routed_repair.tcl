@@ -1,0 +1,22 @@
+# Timing ECO on a routed level: the router's own repair on extracted wires at the slow and fast corners,
+# which routes each round's edits and extracts again, and takes back a round that loses
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ROUTED)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Margins in ps, the same as the flow's repairs
+repair_routed_timing -setup_margin 5 -hold_margin 5 \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_db $::env(REPAIRED)
