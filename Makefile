@@ -17,7 +17,8 @@ LEVELS := link_group sunangel_fe
 all: ci-flow
 
 # Libraries by corner
-corner_libs = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_*)))
+# The kit has a second, later RVT fast SIMPLE library that lacks some arcs of the first, so it is left out.
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_*))))
 SLOW_LIBS := $(call corner_libs,SS)
 TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
@@ -136,19 +137,55 @@ $(TOP_GRT)/cuts_%.txt: $(sunangel_fe_RESULTS)/3_place.odb flow/sunangel_fe/spine
 
 top-grt: $(TOP_GRT)/cuts_spine.txt $(TOP_GRT)/cuts_all.txt
 
-# Top: clock tree, routing, fill and GDS with the partition GDS merged in, from the placed database
+# Top: clock tree and routing from the placed database
 sunangel_fe_ROUTE_INPUTS := $(wildcard flow/sunangel_fe/*.tcl) tools/top_clock_tree.tcl tools/top_repair.tcl
 $(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/route,$(sunangel_fe_RESULTS)/3_place.odb constraints/sunangel_fe.func.sdc $(sunangel_fe_ROUTE_INPUTS) $(GROUP_VIEWS)/link_group_fast.lib,$(DONT_USE)))
-$(sunangel_fe_RESULTS)/6_final.odb: $(BUILD)/sunangel_fe/stamps/route
-	$(call orfs,sunangel_fe,do-cts do-route do-finish) > $(BUILD)/sunangel_fe/route.log 2>&1 || (tail -40 $(BUILD)/sunangel_fe/route.log; false)
+$(sunangel_fe_RESULTS)/5_2_router.odb: $(BUILD)/sunangel_fe/stamps/route
+	$(call orfs,sunangel_fe,do-cts do-5_1_grt do-5_2_route) > $(BUILD)/sunangel_fe/route.log 2>&1 || (tail -40 $(BUILD)/sunangel_fe/route.log; false)
+	mv $(sunangel_fe_RESULTS)/5_2_route.odb $@
 
-$(sunangel_fe_RESULTS)/6_final.gds: $(sunangel_fe_RESULTS)/6_final.odb
+# Timing ECO on the routed top, on extracted wires at both corners. The router's database stays as
+# 5_2_router.odb, and the repaired one takes the name that the fill stage reads.
+$(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/eco,$(sunangel_fe_RESULTS)/5_2_router.odb constraints/sunangel_fe.func.sdc $(ROUTED_REPAIR) $(GROUP_VIEWS)/link_group_slow.lib $(GROUP_VIEWS)/link_group_fast.lib,$(SLOW_LIBS) $(FAST_LIBS)))
+$(sunangel_fe_RESULTS)/5_2_route.odb: $(BUILD)/sunangel_fe/stamps/eco
+	ROUTED=$(sunangel_fe_RESULTS)/5_2_router.odb REPAIRED=$@ SDC=$(PROJECT)/constraints/sunangel_fe.func.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_slow.lib' \
+	FAST_LIBS='$(FAST_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_fast.lib' \
+	$(call run_layout,$(ROUTED_REPAIR),$(BUILD)/sunangel_fe/eco.log)
+	@grep "^worst slack" $(BUILD)/sunangel_fe/eco.log
+
+# Fill and the finished database, then the GDS with the partition's merged in
+$(sunangel_fe_RESULTS)/6_final.odb: $(sunangel_fe_RESULTS)/5_2_route.odb
+	$(call orfs,sunangel_fe,do-5_3_fillcell do-5_route do-5_route.sdc do-finish) > $(BUILD)/sunangel_fe/finish.log 2>&1 || (tail -40 $(BUILD)/sunangel_fe/finish.log; false)
+
+$(sunangel_fe_RESULTS)/6_final.gds: $(sunangel_fe_RESULTS)/6_final.odb $(link_group_RESULTS)/6_final.gds
 	$(call orfs,sunangel_fe,do-gds) > $(BUILD)/sunangel_fe/gds.log 2>&1 || (tail -40 $(BUILD)/sunangel_fe/gds.log; false)
 
 $(BUILD)/sunangel_fe/final.def: $(sunangel_fe_RESULTS)/6_final.gds
 	cp $(sunangel_fe_RESULTS)/6_final.def $@
 
 route-sunangel_fe: $(BUILD)/sunangel_fe/final.def
+
+# Gate after detailed routing: the router's violations and the slack on extracted wires at both corners, each
+# failing unless the pending list names it
+link_group_VIEWS_slow :=
+link_group_VIEWS_fast :=
+sunangel_fe_VIEWS_slow := $(GROUP_VIEWS)/link_group_slow.lib
+sunangel_fe_VIEWS_fast := $(GROUP_VIEWS)/link_group_fast.lib
+
+define gate_rules
+$(BUILD)/$(1)/routed_%.log: $(BUILD)/$(1)/final.def flow/report_routed.tcl constraints/$(1).func.sdc
+	LEVEL=$(1) CORNER=$$* PROJECT=$(PROJECT) RESULTS=$$($(1)_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIBS='$$($$(shell echo $$* | tr a-z A-Z)_LIBS) $$(SRAM_LIBS) $$($(1)_VIEWS_$$*)' \
+	$$(call run_layout,flow/report_routed.tcl,$$@.tmp)
+	mv $$@.tmp $$@
+
+route-gate-$(1): $(BUILD)/$(1)/routed_slow.log $(BUILD)/$(1)/routed_fast.log
+	python3 flow/route_gate.py $(1) $(BUILD)/$(1)/logs/asap7/$(1)/base/5_2_route.json $$^ signoff/pending
+endef
+$(foreach level,$(LEVELS),$(eval $(call gate_rules,$(level))))
+
+route-gate: $(foreach level,$(LEVELS),route-gate-$(level))
 
 # Picture of the routed top for the README
 doc/layout.png: $(BUILD)/sunangel_fe/final.def flow/picture.tcl
@@ -177,7 +214,8 @@ early: early-link_group early-sunangel_fe
 # The flow at full size as far as it goes, at every level
 ci-flow: synth place abstract top-grt check-floorplan early
 
-.PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early route-link_group route-sunangel_fe picture
+.PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early route-link_group route-sunangel_fe picture \
+	route-gate $(foreach level,$(LEVELS),route-gate-$(level))
 
 # Whole sign-off, outside CI: every level to GDS, the partition first because the top's levels check reads its run,
 # then the project's own checks. The top does not route yet, so its part fails until it does.
