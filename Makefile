@@ -230,3 +230,4 @@ signoff: route-link_group
 # Continuous integration
 include flow/ci.mk
 include checks/checks.mk
+include flow/handoff.mk

@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+DESIGN sunangel_fe ;
+END DESIGN
