@@ -175,7 +175,7 @@ sunangel_fe_VIEWS_fast := $(GROUP_VIEWS)/link_group_fast.lib
 
 define gate_rules
 $(BUILD)/$(1)/routed_%.log: $(BUILD)/$(1)/final.def flow/report_routed.tcl constraints/$(1).func.sdc
-	LEVEL=$(1) CORNER=$$* PROJECT=$(PROJECT) RESULTS=$$($(1)_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LEVEL=$(1) CORNER=$$* SPEF=$(PROJECT)/$(BUILD)/$(1)/routed_$$*.spef PROJECT=$(PROJECT) RESULTS=$$($(1)_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LIBS='$$($$(shell echo $$* | tr a-z A-Z)_LIBS) $$(SRAM_LIBS) $$($(1)_VIEWS_$$*)' \
 	$$(call run_layout,flow/report_routed.tcl,$$@.tmp)
 	mv $$@.tmp $$@
@@ -211,14 +211,14 @@ early-%: $(BUILD)/%/placed.def
 
 early: early-link_group early-sunangel_fe
 
-# The flow at full size as far as it goes, at every level
-ci-flow: synth place abstract top-grt check-floorplan early
+# The flow at full size at every level, through routing and the gate
+ci-flow: synth place abstract top-grt check-floorplan early route-sunangel_fe route-gate
 
 .PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early route-link_group route-sunangel_fe picture \
 	route-gate $(foreach level,$(LEVELS),route-gate-$(level))
 
 # Whole sign-off, outside CI: every level to GDS, the partition first because the top's levels check reads its run,
-# then the project's own checks. The top does not route yet, so its part fails until it does.
+# then the project's own checks and reports.
 signoff: route-link_group
 	signoff run signoff/link_group.toml -j 4
 	$(MAKE) route-sunangel_fe
@@ -231,3 +231,4 @@ signoff: route-link_group
 include flow/ci.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/reports.mk

@@ -3,16 +3,17 @@
 CI_JOBS ?= 8
 CI_SIGNOFF := $(BUILD)/signoff_ci
 
-# Sign-off's front end. The partition's bench is the top's, so the partition gets no run of its own.
+# Sign-off's front end, with coverage since the RTL freeze. The partition's bench is the top's, so the partition
+# gets no run of its own.
 ci-signoff-sunangel_fe:
-	signoff run signoff/sunangel_fe.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_SIGNOFF)/sunangel_fe
+	signoff run signoff/sunangel_fe.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)/sunangel_fe
 
 ci-signoff-link_group:
 	signoff run signoff/link_group.toml -j $(CI_JOBS) --only lock,design --out $(CI_SIGNOFF)/link_group
 
 # Last layout stage of the CI flow at each level
 link_group_CI_STAGE := 6_final
-sunangel_fe_CI_STAGE := 3_place
+sunangel_fe_CI_STAGE := 6_final
 
 # Netlist of that stage for the equivalence proof. It is written again at every call and kept only where it
 # changed, so that a proof always follows the database, also when CI marks the database as old.

@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT)/constraints/$level.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF)
+read_spef $::env(SPEF)
 
 puts "Routed $level at the $::env(CORNER) corner"
 report_worst_slack -max -digits 1
@@ -18,3 +20,4 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
