@@ -173,6 +173,34 @@ dict for {lane span} $lanes {
     }
 }
 
+# Strip rows over the middle of each partition column, for the trunk repeaters of the strip lanes
+for {set column 0} {$column < 4} {incr column} {
+    set box [[$block findInst u_group$column] getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set x_span [list [expr {$middle - round(20.0 * $dbu)}] [expr {$middle + round(20.0 * $dbu)}]]
+    foreach lane {strip_s strip_n} {
+        lassign [dict get $lanes $lane] low high
+        set rows {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box xMax] <= [lindex $x_span 0] || [$row_box xMin] >= [lindex $x_span 1]} {
+                continue
+            }
+            if {[$row_box yMin] < $low * $dbu || [$row_box yMax] > $high * $dbu} {
+                continue
+            }
+            set used {}
+            if {[dict exists $occupied [$row_box yMin]]} {
+                set used [dict get $occupied [$row_box yMin]]
+            }
+            lappend rows [dict create y [$row_box yMin] orient [$row getOrient] origin [$row_box xMin] \
+                site [[$row getSite] getWidth] next [$row_box xMin] used $used \
+                span [list [expr {max([$row_box xMin], [lindex $x_span 0])}] [expr {min([$row_box xMax], [lindex $x_span 1])}]]]
+        }
+        dict set slots $lane column$column $rows
+    }
+}
+
 proc take_slot {slots_var lane channel width} {
     upvar $slots_var slots
     set rows [dict get $slots $lane $channel]
@@ -193,13 +221,31 @@ proc take_slot {slots_var lane channel width} {
 # Segments and repeaters
 # A net gets one segment per partition column. Column c of a net whose spine register sits in column p is
 # driven by the register when c = p, and otherwise by the repeater in the column channel on its side towards p,
-# so each net has one repeater in each column channel.
+# so each net has one repeater in each column channel, and a strip net one more over its own column.
 set placed {}
 foreach net $assignment {
     lassign $net slice link name root lane
     set home [expr {($link / 4) % 4}]
 
     set segments [dict create $home $root]
+
+    # A strip net's register sits in the central channel, a partition's height away from its lane. It drives
+    # its own column's pins and a trunk repeater in the strip over that column, which drives the lane both
+    # ways. Driven from the channel, the lane's first segment was about 300 um long and missed the slew limit.
+    if {[string match strip_* $lane]} {
+        set trunk [odb::dbNet_create $block "spine_${lane}_${name}_trunk"]
+        set repeater [odb::dbInst_create $block $repeater_master "spine_${lane}_${name}_trunk"]
+        [$repeater findITerm A] connect $root
+        [$repeater findITerm Y] connect $trunk
+        lassign [take_slot slots $lane column$home $width] x y orient
+        $repeater setOrient $orient
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus FIRM
+        $repeater setDoNotTouch 1
+        dict incr placed $lane
+        dict set segments $home $trunk
+    }
+
     for {set column 0} {$column < 4} {incr column} {
         if {$column == $home} {
             continue
@@ -234,7 +280,7 @@ foreach net $assignment {
         $repeater setDoNotTouch 1
         dict incr placed $lane
     }
-    foreach segment [dict values $segments] {
+    foreach segment [concat $root [dict values $segments]] {
         $segment setDoNotTouch 1
     }
 }
@@ -248,6 +294,9 @@ set channel_nets {}
 foreach net $assignment {
     lassign $net slice link name root lane
     set names [list [$root getName]]
+    if {[$block findNet "spine_${lane}_${name}_trunk"] ne "NULL"} {
+        lappend names "spine_${lane}_${name}_trunk"
+    }
     for {set column 0} {$column < 4} {incr column} {
         if {[$block findNet "spine_${lane}_${name}_column$column"] ne "NULL"} {
             lappend names "spine_${lane}_${name}_column$column"
