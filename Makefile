@@ -219,11 +219,14 @@ ci-flow: synth place abstract top-grt check-floorplan early route-sunangel_fe ro
 
 # Whole sign-off, outside CI: every level to GDS, the partition first because the top's levels check reads its run,
 # then the project's own checks and reports.
+# Every part runs, and the target fails if any did.
 signoff: route-link_group
-	signoff run signoff/link_group.toml -j 4
-	$(MAKE) route-sunangel_fe
-	signoff run signoff/sunangel_fe.toml -j 4
-	$(MAKE) checks
+	status=0; \
+	signoff run signoff/link_group.toml -j 4 || status=1; \
+	$(MAKE) route-sunangel_fe || status=1; \
+	signoff run signoff/sunangel_fe.toml -j 4 || status=1; \
+	$(MAKE) -k checks route-gate flat-timing clock-report ir-report handoff || status=1; \
+	exit $$status
 
 .PHONY: signoff
 

@@ -71,3 +71,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout scripts; the RTL ties the top's own scan_out low"
+
+# IR feed points: 3 x 3 points 5 um apart on the 16 um M9 pad of each bump, at the bump map of the
+# specification, 18 bumps a rail
+[power]
+sources.VDD = [
+    ["M9", 20.0, 20.0], ["M9", 25.0, 20.0], ["M9", 30.0, 20.0], ["M9", 20.0, 25.0], ["M9", 25.0, 25.0], ["M9", 30.0, 25.0], ["M9", 20.0, 30.0], ["M9", 25.0, 30.0], ["M9", 30.0, 30.0],
+    ["M9", 20.0, 120.0], ["M9", 25.0, 120.0], ["M9", 30.0, 120.0], ["M9", 20.0, 125.0], ["M9", 25.0, 125.0], ["M9", 30.0, 125.0], ["M9", 20.0, 130.0], ["M9", 25.0, 130.0], ["M9", 30.0, 130.0],
+    ["M9", 70.0, 70.0], ["M9", 75.0, 70.0], ["M9", 80.0, 70.0], ["M9", 70.0, 75.0], ["M9", 75.0, 75.0], ["M9", 80.0, 75.0], ["M9", 70.0, 80.0], ["M9", 75.0, 80.0], ["M9", 80.0, 80.0],
+    ["M9", 70.0, 170.0], ["M9", 75.0, 170.0], ["M9", 80.0, 170.0], ["M9", 70.0, 175.0], ["M9", 75.0, 175.0], ["M9", 80.0, 175.0], ["M9", 70.0, 180.0], ["M9", 75.0, 180.0], ["M9", 80.0, 180.0],
+    ["M9", 120.0, 20.0], ["M9", 125.0, 20.0], ["M9", 130.0, 20.0], ["M9", 120.0, 25.0], ["M9", 125.0, 25.0], ["M9", 130.0, 25.0], ["M9", 120.0, 30.0], ["M9", 125.0, 30.0], ["M9", 130.0, 30.0],
+    ["M9", 120.0, 120.0], ["M9", 125.0, 120.0], ["M9", 130.0, 120.0], ["M9", 120.0, 125.0], ["M9", 125.0, 125.0], ["M9", 130.0, 125.0], ["M9", 120.0, 130.0], ["M9", 125.0, 130.0], ["M9", 130.0, 130.0],
+    ["M9", 170.0, 70.0], ["M9", 175.0, 70.0], ["M9", 180.0, 70.0], ["M9", 170.0, 75.0], ["M9", 175.0, 75.0], ["M9", 180.0, 75.0], ["M9", 170.0, 80.0], ["M9", 175.0, 80.0], ["M9", 180.0, 80.0],
+    ["M9", 170.0, 170.0], ["M9", 175.0, 170.0], ["M9", 180.0, 170.0], ["M9", 170.0, 175.0], ["M9", 175.0, 175.0], ["M9", 180.0, 175.0], ["M9", 170.0, 180.0], ["M9", 175.0, 180.0], ["M9", 180.0, 180.0],
+    ["M9", 220.0, 20.0], ["M9", 225.0, 20.0], ["M9", 230.0, 20.0], ["M9", 220.0, 25.0], ["M9", 225.0, 25.0], ["M9", 230.0, 25.0], ["M9", 220.0, 30.0], ["M9", 225.0, 30.0], ["M9", 230.0, 30.0],
+    ["M9", 220.0, 120.0], ["M9", 225.0, 120.0], ["M9", 230.0, 120.0], ["M9", 220.0, 125.0], ["M9", 225.0, 125.0], ["M9", 230.0, 125.0], ["M9", 220.0, 130.0], ["M9", 225.0, 130.0], ["M9", 230.0, 130.0],
+    ["M9", 270.0, 70.0], ["M9", 275.0, 70.0], ["M9", 280.0, 70.0], ["M9", 270.0, 75.0], ["M9", 275.0, 75.0], ["M9", 280.0, 75.0], ["M9", 270.0, 80.0], ["M9", 275.0, 80.0], ["M9", 280.0, 80.0],
+    ["M9", 270.0, 170.0], ["M9", 275.0, 170.0], ["M9", 280.0, 170.0], ["M9", 270.0, 175.0], ["M9", 275.0, 175.0], ["M9", 280.0, 175.0], ["M9", 270.0, 180.0], ["M9", 275.0, 180.0], ["M9", 280.0, 180.0],
+    ["M9", 320.0, 20.0], ["M9", 325.0, 20.0], ["M9", 330.0, 20.0], ["M9", 320.0, 25.0], ["M9", 325.0, 25.0], ["M9", 330.0, 25.0], ["M9", 320.0, 30.0], ["M9", 325.0, 30.0], ["M9", 330.0, 30.0],
+    ["M9", 320.0, 120.0], ["M9", 325.0, 120.0], ["M9", 330.0, 120.0], ["M9", 320.0, 125.0], ["M9", 325.0, 125.0], ["M9", 330.0, 125.0], ["M9", 320.0, 130.0], ["M9", 325.0, 130.0], ["M9", 330.0, 130.0],
+    ["M9", 370.0, 70.0], ["M9", 375.0, 70.0], ["M9", 380.0, 70.0], ["M9", 370.0, 75.0], ["M9", 375.0, 75.0], ["M9", 380.0, 75.0], ["M9", 370.0, 80.0], ["M9", 375.0, 80.0], ["M9", 380.0, 80.0],
+    ["M9", 370.0, 170.0], ["M9", 375.0, 170.0], ["M9", 380.0, 170.0], ["M9", 370.0, 175.0], ["M9", 375.0, 175.0], ["M9", 380.0, 175.0], ["M9", 370.0, 180.0], ["M9", 375.0, 180.0], ["M9", 380.0, 180.0],
+    ["M9", 420.0, 20.0], ["M9", 425.0, 20.0], ["M9", 430.0, 20.0], ["M9", 420.0, 25.0], ["M9", 425.0, 25.0], ["M9", 430.0, 25.0], ["M9", 420.0, 30.0], ["M9", 425.0, 30.0], ["M9", 430.0, 30.0],
+    ["M9", 420.0, 120.0], ["M9", 425.0, 120.0], ["M9", 430.0, 120.0], ["M9", 420.0, 125.0], ["M9", 425.0, 125.0], ["M9", 430.0, 125.0], ["M9", 420.0, 130.0], ["M9", 425.0, 130.0], ["M9", 430.0, 130.0]
+]
+sources.VSS = [
+    ["M9", 20.0, 70.0], ["M9", 25.0, 70.0], ["M9", 30.0, 70.0], ["M9", 20.0, 75.0], ["M9", 25.0, 75.0], ["M9", 30.0, 75.0], ["M9", 20.0, 80.0], ["M9", 25.0, 80.0], ["M9", 30.0, 80.0],
+    ["M9", 20.0, 170.0], ["M9", 25.0, 170.0], ["M9", 30.0, 170.0], ["M9", 20.0, 175.0], ["M9", 25.0, 175.0], ["M9", 30.0, 175.0], ["M9", 20.0, 180.0], ["M9", 25.0, 180.0], ["M9", 30.0, 180.0],
+    ["M9", 70.0, 20.0], ["M9", 75.0, 20.0], ["M9", 80.0, 20.0], ["M9", 70.0, 25.0], ["M9", 75.0, 25.0], ["M9", 80.0, 25.0], ["M9", 70.0, 30.0], ["M9", 75.0, 30.0], ["M9", 80.0, 30.0],
+    ["M9", 70.0, 120.0], ["M9", 75.0, 120.0], ["M9", 80.0, 120.0], ["M9", 70.0, 125.0], ["M9", 75.0, 125.0], ["M9", 80.0, 125.0], ["M9", 70.0, 130.0], ["M9", 75.0, 130.0], ["M9", 80.0, 130.0],
+    ["M9", 120.0, 70.0], ["M9", 125.0, 70.0], ["M9", 130.0, 70.0], ["M9", 120.0, 75.0], ["M9", 125.0, 75.0], ["M9", 130.0, 75.0], ["M9", 120.0, 80.0], ["M9", 125.0, 80.0], ["M9", 130.0, 80.0],
+    ["M9", 120.0, 170.0], ["M9", 125.0, 170.0], ["M9", 130.0, 170.0], ["M9", 120.0, 175.0], ["M9", 125.0, 175.0], ["M9", 130.0, 175.0], ["M9", 120.0, 180.0], ["M9", 125.0, 180.0], ["M9", 130.0, 180.0],
+    ["M9", 170.0, 20.0], ["M9", 175.0, 20.0], ["M9", 180.0, 20.0], ["M9", 170.0, 25.0], ["M9", 175.0, 25.0], ["M9", 180.0, 25.0], ["M9", 170.0, 30.0], ["M9", 175.0, 30.0], ["M9", 180.0, 30.0],
+    ["M9", 170.0, 120.0], ["M9", 175.0, 120.0], ["M9", 180.0, 120.0], ["M9", 170.0, 125.0], ["M9", 175.0, 125.0], ["M9", 180.0, 125.0], ["M9", 170.0, 130.0], ["M9", 175.0, 130.0], ["M9", 180.0, 130.0],
+    ["M9", 220.0, 70.0], ["M9", 225.0, 70.0], ["M9", 230.0, 70.0], ["M9", 220.0, 75.0], ["M9", 225.0, 75.0], ["M9", 230.0, 75.0], ["M9", 220.0, 80.0], ["M9", 225.0, 80.0], ["M9", 230.0, 80.0],
+    ["M9", 220.0, 170.0], ["M9", 225.0, 170.0], ["M9", 230.0, 170.0], ["M9", 220.0, 175.0], ["M9", 225.0, 175.0], ["M9", 230.0, 175.0], ["M9", 220.0, 180.0], ["M9", 225.0, 180.0], ["M9", 230.0, 180.0],
+    ["M9", 270.0, 20.0], ["M9", 275.0, 20.0], ["M9", 280.0, 20.0], ["M9", 270.0, 25.0], ["M9", 275.0, 25.0], ["M9", 280.0, 25.0], ["M9", 270.0, 30.0], ["M9", 275.0, 30.0], ["M9", 280.0, 30.0],
+    ["M9", 270.0, 120.0], ["M9", 275.0, 120.0], ["M9", 280.0, 120.0], ["M9", 270.0, 125.0], ["M9", 275.0, 125.0], ["M9", 280.0, 125.0], ["M9", 270.0, 130.0], ["M9", 275.0, 130.0], ["M9", 280.0, 130.0],
+    ["M9", 320.0, 70.0], ["M9", 325.0, 70.0], ["M9", 330.0, 70.0], ["M9", 320.0, 75.0], ["M9", 325.0, 75.0], ["M9", 330.0, 75.0], ["M9", 320.0, 80.0], ["M9", 325.0, 80.0], ["M9", 330.0, 80.0],
+    ["M9", 320.0, 170.0], ["M9", 325.0, 170.0], ["M9", 330.0, 170.0], ["M9", 320.0, 175.0], ["M9", 325.0, 175.0], ["M9", 330.0, 175.0], ["M9", 320.0, 180.0], ["M9", 325.0, 180.0], ["M9", 330.0, 180.0],
+    ["M9", 370.0, 20.0], ["M9", 375.0, 20.0], ["M9", 380.0, 20.0], ["M9", 370.0, 25.0], ["M9", 375.0, 25.0], ["M9", 380.0, 25.0], ["M9", 370.0, 30.0], ["M9", 375.0, 30.0], ["M9", 380.0, 30.0],
+    ["M9", 370.0, 120.0], ["M9", 375.0, 120.0], ["M9", 380.0, 120.0], ["M9", 370.0, 125.0], ["M9", 375.0, 125.0], ["M9", 380.0, 125.0], ["M9", 370.0, 130.0], ["M9", 375.0, 130.0], ["M9", 380.0, 130.0],
+    ["M9", 420.0, 70.0], ["M9", 425.0, 70.0], ["M9", 430.0, 70.0], ["M9", 420.0, 75.0], ["M9", 425.0, 75.0], ["M9", 430.0, 75.0], ["M9", 420.0, 80.0], ["M9", 425.0, 80.0], ["M9", 430.0, 80.0],
+    ["M9", 420.0, 170.0], ["M9", 425.0, 170.0], ["M9", 430.0, 170.0], ["M9", 420.0, 175.0], ["M9", 425.0, 175.0], ["M9", 430.0, 175.0], ["M9", 420.0, 180.0], ["M9", 425.0, 180.0], ["M9", 430.0, 180.0]
+]
