@@ -60,7 +60,7 @@ foreach column {0 1 2 3} {
         puts [format "Column %d: registers %.1f ps after the partition pins, insertion %.1f ps" $column $lead $insertion]
         if {$lead > $insertion - 12} break
         insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clock_registers$column/A] -location $location \
-            -buffer_name clock_delay$column -net_name clock_delay$column
+            -buffer_name clock_delay$column -net_name clock_delay${column}_out
         estimate_parasitics -placement
     }
 }
@@ -75,7 +75,7 @@ foreach column {0 2 3} cells {2 2 4} {
         set location [[[ord::get_db_block] findInst clock_partitions$column] getLocation]
         set location [lmap value $location { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }]
         insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clock_partitions$column/A] -location $location \
-            -buffer_name clock_skew$column -net_name clock_skew$column
+            -buffer_name clock_skew$column -net_name clock_skew${column}_out
     }
 }
 estimate_parasitics -placement

@@ -55,7 +55,7 @@ proc trunk_buffer {name x y input_net} {
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
-    set output_net [odb::dbNet_create $block $name]
+    set output_net [odb::dbNet_create $block ${name}_out]
     $output_net setSigType CLOCK
     [$inst findITerm Y] connect $output_net
     return $output_net

@@ -233,7 +233,7 @@ foreach net $assignment {
     # its own column's pins and a trunk repeater in the strip over that column, which drives the lane both
     # ways. Driven from the channel, the lane's first segment was about 300 um long and missed the slew limit.
     if {[string match strip_* $lane]} {
-        set trunk [odb::dbNet_create $block "spine_${lane}_${name}_trunk"]
+        set trunk [odb::dbNet_create $block "spine_${lane}_${name}_column$home"]
         set repeater [odb::dbInst_create $block $repeater_master "spine_${lane}_${name}_trunk"]
         [$repeater findITerm A] connect $root
         [$repeater findITerm Y] connect $trunk
@@ -294,9 +294,6 @@ set channel_nets {}
 foreach net $assignment {
     lassign $net slice link name root lane
     set names [list [$root getName]]
-    if {[$block findNet "spine_${lane}_${name}_trunk"] ne "NULL"} {
-        lappend names "spine_${lane}_${name}_trunk"
-    }
     for {set column 0} {$column < 4} {incr column} {
         if {[$block findNet "spine_${lane}_${name}_column$column"] ne "NULL"} {
             lappend names "spine_${lane}_${name}_column$column"
