@@ -13,6 +13,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The broadcast lanes' nets and repeaters were held through placement and routing so that nothing moved them
+# out of their lanes. With their routes in place the repair may buffer or size those that miss a limit.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 0
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [string match spine_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # Margins in ps, the same as the flow's repairs
 repair_routed_timing -setup_margin 5 -hold_margin 5 \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
