@@ -181,11 +181,22 @@ $(BUILD)/$(1)/routed_%.log: $(BUILD)/$(1)/final.def flow/report_routed.tcl const
 	mv $$@.tmp $$@
 
 route-gate-$(1): $(BUILD)/$(1)/routed_slow.log $(BUILD)/$(1)/routed_fast.log
-	python3 flow/route_gate.py $(1) $(BUILD)/$(1)/logs/asap7/$(1)/base/5_2_route.json $$^ signoff/pending
+	python3 flow/route_gate.py $(1) $(BUILD)/$(1)/logs/asap7/$(1)/base/5_2_route.json $$^ signoff/pending $$($(1)_ECO_LOG)
 endef
+link_group_ECO_LOG :=
+sunangel_fe_ECO_LOG := $(BUILD)/sunangel_fe/eco.log
 $(foreach level,$(LEVELS),$(eval $(call gate_rules,$(level))))
 
 route-gate: $(foreach level,$(LEVELS),route-gate-$(level))
+
+# The gate on bad inputs: it must fail with an empty pending list and pass once the level's row is there
+GATE_CASE := tests/cases/route_gate
+route-gate-selftest:
+	! python3 flow/route_gate.py sunangel_fe $(GATE_CASE)/route.json $(GATE_CASE)/slow.log $(GATE_CASE)/fast.log \
+		$(GATE_CASE)/empty_pending
+	python3 flow/route_gate.py sunangel_fe $(GATE_CASE)/route.json $(GATE_CASE)/slow.log $(GATE_CASE)/fast.log \
+		$(GATE_CASE)/pending
+	@echo "route-gate-selftest: the gate failed on the bad inputs and passed with their pending row"
 
 # Picture of the routed top for the README
 doc/layout.png: $(BUILD)/sunangel_fe/final.def flow/picture.tcl
@@ -215,7 +226,7 @@ early: early-link_group early-sunangel_fe
 ci-flow: synth place abstract top-grt check-floorplan early route-sunangel_fe route-gate
 
 .PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early route-link_group route-sunangel_fe picture \
-	route-gate $(foreach level,$(LEVELS),route-gate-$(level))
+	route-gate route-gate-selftest $(foreach level,$(LEVELS),route-gate-$(level))
 
 # Whole sign-off, outside CI: every level to GDS, the partition first because the top's levels check reads its run,
 # then the project's own checks and reports.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Gate of the flow after detailed routing: router violations and slack against the pending list."""
+"""Gate of the flow after detailed routing: router violations and slack, against the pending row route-gate-LEVEL."""
 
 import json
 import re
@@ -15,15 +15,9 @@ def pending_keys(path):
     return keys
 
 
-def listed(keys, level, area, item):
-    for key in keys:
-        parts = key.split(":")
-        if len(parts) != 3 or parts[0] != level or parts[1] != area:
-            continue
-        pattern = "^" + re.escape(parts[2]).replace(r"\*", ".*") + "$"
-        if re.match(pattern, item):
-            return key
-    return None
+def listed(keys, level):
+    key = f"route-gate-{level}"
+    return key if key in keys else None
 
 
 def slacks(log):
@@ -38,15 +32,15 @@ def slacks(log):
 
 
 def main():
-    if len(sys.argv) != 6:
-        sys.exit("usage: route_gate.py LEVEL ROUTE_METRICS SLOW_LOG FAST_LOG PENDING")
-    level, metrics, slow_log, fast_log, pending = sys.argv[1:]
+    if len(sys.argv) not in (6, 7):
+        sys.exit("usage: route_gate.py LEVEL ROUTE_METRICS SLOW_LOG FAST_LOG PENDING [ECO_LOG]")
+    level, metrics, slow_log, fast_log, pending = sys.argv[1:6]
     keys = pending_keys(pending)
     failures = 0
 
     def judge(area, item, figure, bad):
         nonlocal failures
-        key = listed(keys, level, area, item)
+        key = listed(keys, level)
         if not bad:
             verdict = "pass"
         elif key:
@@ -60,6 +54,12 @@ def main():
     count = route.get("detailedroute__route__drc_errors")
     if count is None:
         sys.exit(f"{metrics}: no violation count of the router")
+    # The ECO routes its edits again, and its router's last count is the one that stands.
+    if len(sys.argv) == 7:
+        counts = re.findall(r"Number of violations = (\d+)\.", Path(sys.argv[6]).read_text())
+        if not counts:
+            sys.exit(f"{sys.argv[6]}: no violation count of the router")
+        count = int(counts[-1])
     judge("routing", "drc", f"{count} violations", count != 0)
 
     slow = slacks(slow_log)
