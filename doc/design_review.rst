@@ -115,11 +115,11 @@ yet.
      - serious
      - Control wires kept local, and the broadcast given lanes: repeaters in
        the column channels at the height of the lane, eight M6 bands of 68
-       nets, 244 nets in the central channel and 150 in each link-edge strip.
-       The strips stay 6 um wide.
-     - top-broadcast-lanes: no overflow with the partition abstracts, at most
-       73% of the free tracks used at any cut. Detailed routing is not run
-       yet (top-clock-tree).
+       nets, 64 nets in the central channel and 240 in each link-edge strip,
+       which the plan's fallback widened to 9 um after 244 nets in the
+       channel left detailed routing 191,672 violations there.
+     - top-broadcast-lanes and top-strip-lanes: at most 63% of the free
+       tracks used at any cut, and detailed routing with no violation.
    * - R10
      - The top's logic other than the spine, at least 18,300 cells, filled
        the 12 um west channel to 76% before the clock tree and hold buffers.

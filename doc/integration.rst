@@ -93,7 +93,7 @@ examples.
      .scan_out       (plane0_scan_out)
    );
 
-The outline is 457.144 x 187.08 um, derived from the first synthesis in
+The outline is 457.144 x 193.08 um, derived from the first synthesis in
 *Sunangel-FE design specification*, section "Top". Pins sit on three edges.
 
 =====  ==========================================================================

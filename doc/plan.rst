@@ -470,11 +470,11 @@ top-partition-pin-access). The rounding moves each column by less than
      - Holds
    * - West channel
      - 0 to 11.952
-     - 0 to 187.08
+     - 0 to 193.08
      - ring master, servo, sequencer, test controller, reset synchronizers
    * - Column 0
      - 11.952 to 117.738
-     - 6 to 87.54, 99.54 to 181.08
+     - 9 to 90.54, 102.54 to 184.08
      - ``u_group0`` (R0), ``u_group4`` (MX)
    * - Column 1
      - 123.840 to 229.626
@@ -490,23 +490,23 @@ top-partition-pin-access). The rounding moves each column by less than
      - ``u_group3``, ``u_group7``
    * - Channels between columns
      - 117.738 to 123.840, 229.626 to 235.584, 341.370 to 347.328
-     - 6 to 87.54, 99.54 to 181.08
+     - 9 to 90.54, 102.54 to 184.08
      - broadcast repeaters
    * - East strip
      - 453.114 to 457.144
-     - 0 to 187.08
+     - 0 to 193.08
      - buffers only
    * - Central channel
      - 11.952 to 453.114
-     - 87.54 to 99.54
+     - 90.54 to 102.54
      - spine registers, monitor per-link logic, sequencer pipeline
    * - Link-edge strips
      - 11.952 to 453.114
-     - 0 to 6, 181.08 to 187.08
+     - 0 to 9, 184.08 to 193.08
      - port buffers, broadcast lanes
 
 The die is 12 + 4 x 105.786 + 3 x 6 + 4 = 457.144 um wide and
-6 + 2 x 81.54 + 12 + 6 = 187.08 um high, 2.44:1 (derived). Links 0 to 15
+9 + 2 x 81.54 + 12 + 9 = 193.08 um high, 2.37:1 (derived). Links 0 to 15
 leave on the south edge and 16 to 31 on the north edge, each beside its
 partition. The ring, frame pulse, clock, reset and test-control ports are on
 the west edge, next to the logic that uses them.
@@ -565,30 +565,34 @@ cut are these:
 =================================  ======  ===========  ====================  ====================
 Lane                               Nets    Free tracks  Broadcast, cuts 1-3   Every net, cuts 1-3
 =================================  ======  ===========  ====================  ====================
-Eight M6 bands, 68 nets each       544     848          53 to 60%             65 to 70%
-Central channel                    244     701          43 to 52%             68 to 73%
-Two link-edge strips, 150 each     300     688          35 to 51%             33 to 49%
-Total                              1,088   2,237
+Eight M6 bands, 68 nets each       544     844          53 to 57%             59 to 63%
+Central channel                    64      699          19 to 27%             46 to 54%
+Two link-edge strips, 240 each     480     1,044        42 to 50%             40 to 50%
+Total                              1,088   2,587
 =================================  ======  ===========  ====================  ====================
 
 Free tracks are the M2, M4 and M6 tracks that no partition obstruction or
 supply wire covers. The use columns come from the route guides of the global
 route with the partition abstracts on the final placement, and a net whose
-guides cross a cut in two lanes counts in both (run top-broadcast-lanes).
-That route ends with no overflow, both for the broadcast alone and for every
-net. Before the lanes, every repeater stood in the central channel and the
-same route overflowed by 2,883 tracks with the broadcast alone.
+guides cross a cut in two lanes counts in both (``make top-grt``). The
+central channel also carries the spine and monitor logic, the pin access of
+eight partition edges and every drop that crosses it, so the global router
+takes a quarter of its M4 and M6 capacity away. Against that reduced capacity
+the route of every net ends with 85 tracks over on as many gcell edges, each
+of which still has free tracks.
 
-The first plan counted about 60 control wires across each cut, while 186 to
-314 other nets cross each cut of the placed top. They still fit. The first plan's fallback was to widen the link-edge strips
-and open them to the spine. The strips now carry lanes at their planned 6 um,
-and widening them was not needed.
+The first plan put 244 nets in the channel and kept the strips at 6 um. That
+route had no overflow, but detailed routing stopped with 191,672 violations in
+the channel, where M6 was asked for 115% of its tracks (run
+top-first-detailed-route). Following the first plan's fallback, the strips
+were widened to 9 um and took most of the channel's share, and the top then
+routed with no violation (run top-strip-lanes). A strip net's spine register
+drives its own column's pins and a trunk repeater in the strip over that
+column, since a segment driven from the channel up to the strip and along it
+missed the slew limit.
 
-Detailed routing of the top has not run yet. The router's own estimate still
-finds 14.5% of the die above what detailed routing can fill, up to 165% in the
-band nearest the channel at (195, 86) um, and after the clock tree the global
-route starts with 1 to 18 tracks of overflow at the pins of crossbar bit 30 in
-column 0, where the drops of every lane meet (run top-clock-tree).
+The first plan counted about 60 control wires across each cut, while 174 to
+275 other nets cross each cut of the placed top. They still fit.
 
 Partition interface
 ~~~~~~~~~~~~~~~~~~~
@@ -733,9 +737,9 @@ Bump map
 
 The package places the bumps at a 50 um pitch over the whole block, with
 centers at (25 + 50i, 25 + 50j) um from the die's lower-left corner. A bump is
-VDD where i + j is even and VSS where it is odd. On the 457.144 x 187.08 um die
+VDD where i + j is even and VSS where it is odd. On the 457.144 x 193.08 um die
 that is 9 columns (i = 0 to 8) by 4 rows (j = 0 to 3), and the top row's pads
-end 4.08 um inside the die.
+end 10.08 um inside the die.
 
 ============  ====  ====  ====  ====  ====  ====  ====  ====  ====
 y \\ x (um)   25    75    125   175   225   275   325   375   425
