@@ -45,10 +45,11 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "both resets stay released during shift"
 
-# Ring FIFO pointers and the clearing handshake, each bit through a two-flop synchronizer
+# Ring FIFO pointers and the clearing handshake, each bit through a two-flop synchronizer. A side's cleared
+# level is its cleared flag ANDed with its own domain's synchronized resets, all flops of that one domain.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.u_request_fifo.write_gray*", "u_bridge.u_request_fifo.read_gray*", "u_bridge.u_response_fifo.write_gray*", "u_bridge.u_response_fifo.read_gray*", "u_reset.ring_cleared*", "u_reset.core_cleared*"]
+from = ["u_bridge.u_request_fifo.write_gray*", "u_bridge.u_request_fifo.read_gray*", "u_bridge.u_response_fifo.write_gray*", "u_bridge.u_response_fifo.read_gray*", "u_reset.ring_cleared*", "u_reset.core_cleared*", "u_reset.u_core_sync.sync_rst_n", "u_reset.u_ring_in_core_sync.sync_rst_n", "u_reset.u_ring_sync.sync_rst_n", "u_reset.u_core_in_ring_sync.sync_rst_n"]
 gated_by = ["u_reset.u_core_sync.sync_rst_n*", "u_reset.u_ring_in_core_sync.sync_rst_n*", "u_reset.u_ring_sync.sync_rst_n*", "u_reset.u_core_in_ring_sync.sync_rst_n*"]
 reason = "Gray pointers change one bit a write; the cleared flags are levels that the resets drop at once"
 
