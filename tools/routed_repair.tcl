@@ -26,9 +26,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Margins in ps, the same as the flow's repairs
-repair_routed_timing -setup_margin 5 -hold_margin 5 \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+# Margins in ps and in percent of the slew limit. The repair's own extraction read the broadcast about 10 ps
+# better than sign-off did, and one repeater input 0.2% over the slew limit that it saw as met.
+repair_routed_timing -setup_margin 15 -hold_margin 5 \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -design_args [list -slew_margin 5]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
