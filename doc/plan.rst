@@ -354,8 +354,21 @@ registers by the partition's insertion delay, which is taken from the partition
 timing view. The registers on both sides of each partition port then see the
 same mean clock arrival. The port budgets in "Partition interface" assume this.
 The partition's own tree has a latency of 183 ps at the slow corner with
-14.2 ps of skew (run group-ring-budget-grid). The top's tree does not meet
-this aim yet, as "Results so far" explains.
+14.2 ps of skew (run group-ring-budget-grid).
+
+The top's tree is a trunk built by hand from the clock port to one tap per
+partition column, every tap the same number of buffers and microns from the
+port, and the tree builder grows trees only below the taps (run
+top-clock-taps). Delay cells put each column's registers behind its partition
+pins by the partition's insertion delay. The broadcast reaches the end columns
+last, so their partitions get their clock later still, through two delay cells
+at columns 0 and 2 and four at column 3. The clock report
+(``make clock-report``) measures the result: the partitions' port registers
+clock 22, 70, 60 and 105 ps after the top registers across their ports in
+columns 1, 0, 2 and 3 at the slow corner, where the aim above asks for about
+0. The broadcast into the end columns needs that offset, and it costs the
+outputs of the same partitions as much. Each partition's own skew is 12.2 ps
+there.
 
 The only paths between the two clocks are the ring FIFOs' Gray-coded pointers,
 which pass through two-flop synchronizers (``sync_bit``), and the reset
@@ -727,10 +740,15 @@ The top carries the supply down from the bumps. M9 (vertical) and M8
 straps are 1.6 um wide at a 12.5 um pitch and reach each bump pad of their own
 net through vias. The M9 straps are 1.6 um wide at a 50 um pitch, run between
 the pad columns and tie the M8 straps together. M7 straps 0.544 um wide at
-10.8 um take the supply down to the partitions' M6 pins and to the channels. In the channels M5 straps at 5.4 um tie the followpin
-rails, and M6 straps along the middle of the central channel and of each
-link-edge strip gather them. This is the grid's first form. It has not been
-through an IR analysis, so its widths and pitches are still open.
+10.8 um take the supply down to the partitions' M6 pins and to the channels.
+In the channels M5 straps at 5.4 um tie the followpin rails, and M6 straps
+along the middle of the central channel and of each link-edge strip gather
+them. The channels between columns hold the broadcast repeaters, which switch
+at the full clock rate. Each of them gets an M7 strap of each rail of its own,
+and M6 straps at the three quarter boundaries of each partition row join its
+M5 and M7 straps, where the partitions keep M6 and no band runs. Without them
+the repeaters drew their current through up to 40 um of M5, and the drop at
+sign-off was 28%.
 
 Bump map
 ~~~~~~~~
