@@ -364,7 +364,7 @@ pins by the partition's insertion delay. The broadcast reaches the end columns
 last, so their partitions get their clock later still, through two delay cells
 at columns 0 and 2 and four at column 3. The clock report
 (``make clock-report``) measures the result: the partitions' port registers
-clock 22, 70, 60 and 105 ps after the top registers across their ports in
+clock 18, 66, 61 and 106 ps after the top registers across their ports in
 columns 1, 0, 2 and 3 at the slow corner, where the aim above asks for about
 0. The broadcast into the end columns needs that offset, and it costs the
 outputs of the same partitions as much. Each partition's own skew is 12.2 ps
@@ -526,17 +526,17 @@ the west edge, next to the logic that uses them.
 
 The top synthesizes to about 20,300 cells (20,100 to 20,500 over the
 syntheses so far) with about 5,050 flops and 2,870 um2 of cells, against the first plan's 26,000 cells and
-2,400 um2. The layout adds 3,264 broadcast repeaters. The floorplan check
+2,400 um2. The layout adds 3,744 broadcast repeaters (three a net and a trunk repeater for each strip net). The floorplan check
 measures how much of each channel the placed cells cover:
 
 =============================  ==============  ==================
 Channel                        Area (um2)      Covered by cells
 =============================  ==============  ==================
-West channel                   2,236           18%
-Central channel                5,294           54%
-Channels between columns       995, 972, 972   31%, 29%, 12%
-East strip                     754             5%
-Link-edge strips               2,647 each      6%
+West channel                   2,308           17%
+Central channel                5,294           52%
+Channels between columns       995, 972, 972   30%, 28%, 12%
+East strip                     778             5%
+Link-edge strips               3,970 each      6%
 =============================  ==============  ==================
 
 The spine registers (1,088 flops) and the monitors (2,760 flops) of each

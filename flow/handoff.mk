@@ -18,6 +18,7 @@ VIEW_SCRIPT := flow/top_views.tcl
 
 $(TOP_VIEWS)/sunangel_fe_%.lib: $(sunangel_fe_RESULTS)/6_final.odb $(GROUP_VIEWS)/link_group_%.lib \
 		constraints/sunangel_fe.func.sdc $(VIEW_SCRIPT)
+	mkdir -p $(TOP_VIEWS)
 	VIEW_LEVEL=sunangel_fe VIEW_CORNER=$* VIEWS=$(TOP_VIEWS) PROJECT=$(PROJECT) RESULTS=$(sunangel_fe_RESULTS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$($(shell echo $* | tr a-z A-Z)_LIBS) $(GROUP_VIEWS)/link_group_$*.lib' \
 	$(call run_layout,$(VIEW_SCRIPT),$(TOP_VIEWS)/views_$*.log)

@@ -35,3 +35,8 @@ top-first-detailed-route,sunangel_fe,detailed route,-,-,-,0,191672,-,working tre
 first-synthesis,both,synthesis,,,,,,4510,d263837 and 279334d (first) / current,partition 17735 cells 4619 regs; top 20466 cells 5056 regs; planned 33000 and 26000
 group-ring-budget-grid,link_group,sign-off,15.9,0.0,12.6,1,0,5413,working tree on 1f514a4,layout unchanged; after the servo fix only the pending rows failed (nothing under them)
 group-ring-budget-grid,link_group,sign-off,15.9,0.0,12.6,1,0,5413,working tree on 1f514a4,SIGNOFF PASS with 28 checks; pending rows removed; IR 0.366%
+top-strip-lanes,sunangel_fe,detailed route,-5.6,-,38.4,0,0,-,trial on 195d2fd,9 um strips with 240 nets each and 64 in the channel; 56 pins over the slew limit on strip nets; hold +5.6 ps fast
+top-strip-lanes,sunangel_fe,detailed route,-,-,-,0,12,-,trial on 195d2fd,12 um strips with 272 nets each and none in the channel; 12 violations between port pins and the north edge rail
+top-strip-lanes,sunangel_fe,routed ECO,-4.7,-15.5,9.4,0,0,-,746e103,strip trunk repeaters; 3 pins over the slew limit; flow's own timing on extracted wires
+group-rebuild-signoff,link_group,sign-off,15.9,0.0,12.6,-,0,5413,f9ab7c1,partition rebuilt unchanged after the outline file changed; SIGNOFF PASS with 28 checks
+top-first-signoff,sunangel_fe,routed ECO,-8.4,-30.2,9.5,0,0,74141,141b77e,channel straps between columns and ECO margins; flow's own timing on extracted wires
