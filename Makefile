@@ -189,14 +189,14 @@ $(foreach level,$(LEVELS),$(eval $(call gate_rules,$(level))))
 
 route-gate: $(foreach level,$(LEVELS),route-gate-$(level))
 
-# The gate on bad inputs: it must fail with an empty pending list and pass once the level's row is there
+# The gate on bad inputs: it must fail with an empty pending list and pass once their rows are there
 GATE_CASE := tests/cases/route_gate
 route-gate-selftest:
 	! python3 flow/route_gate.py sunangel_fe $(GATE_CASE)/route.json $(GATE_CASE)/slow.log $(GATE_CASE)/fast.log \
 		$(GATE_CASE)/empty_pending
 	python3 flow/route_gate.py sunangel_fe $(GATE_CASE)/route.json $(GATE_CASE)/slow.log $(GATE_CASE)/fast.log \
 		$(GATE_CASE)/pending
-	@echo "route-gate-selftest: the gate failed on the bad inputs and passed with their pending row"
+	@echo "route-gate-selftest: the gate failed on the bad inputs and passed with their pending rows"
 
 # Picture of the routed top for the README
 doc/layout.png: $(BUILD)/sunangel_fe/final.def flow/picture.tcl

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Gate of the flow after detailed routing: router violations and slack, against the pending row route-gate-LEVEL."""
+"""Gate of the flow after detailed routing: router violations and slack, against pending rows route-gate-LEVEL-ITEM."""
 
 import json
 import re
@@ -15,8 +15,8 @@ def pending_keys(path):
     return keys
 
 
-def listed(keys, level):
-    key = f"route-gate-{level}"
+def listed(keys, level, item):
+    key = f"route-gate-{level}-{item.split('/')[0]}"
     return key if key in keys else None
 
 
@@ -40,7 +40,7 @@ def main():
 
     def judge(area, item, figure, bad):
         nonlocal failures
-        key = listed(keys, level)
+        key = listed(keys, level, item)
         if not bad:
             verdict = "pass"
         elif key:
