@@ -9,7 +9,7 @@ eased. Rows R1 to R12 are that review. Rows S1 to S5 are a second review of the
 fixed plan, and rows P1 to P3 were found while writing the specification. Both
 are fixed in *Sunangel-FE design specification* and *Sunangel-FE interface*.
 
-Rows I1 to I6 came up during implementation and changed the plan or its
+Rows I1 to I9 came up during implementation and changed the plan or its
 figures. They are listed with the same columns, but they have not been through
 an independent review yet.
 
@@ -245,8 +245,9 @@ yet.
      - serious
      - A trunk with one tap per column and delay cells behind the partitions'
        insertion delay took the global route from -196 ps to -45 ps. The
-       central channel is then short of tracks for detailed routing, which is
-       still open.
+       end columns' partitions are clocked late for the broadcast into them,
+       so the two sides of their ports differ by up to 106 ps (clock report,
+       open).
      - top-clock-tree, top-clock-taps, top-first-detailed-route
    * - I6
      - The mutant check left one survivor: ``packet_write`` stuck at 0 in the
@@ -256,3 +257,35 @@ yet.
      - None, since no test at the ports can see it. It is listed as a
        weakness found by reasoning, not proved equivalent.
      - sign-off's mutant check (29 of 30 and 20 of 20 caught)
+   * - I7
+     - With 244 broadcast nets, the spine and monitor logic and eight rows of
+       partition pins in the 12 um central channel, detailed routing stopped
+       with 191,672 violations there: M6 was asked for 115% of its tracks.
+     - serious
+     - The plan's fallback: the link-edge strips widened from 6 to 9 um and
+       given 240 broadcast nets each, 64 left in the channel, a quarter of the
+       channel's M4 and M6 capacity held back in global routing, and a trunk
+       repeater in the strip for each strip net. The outline goes from 2.44:1
+       to 2.37:1.
+     - top-strip-lanes (no router violation), top-first-signoff
+   * - I8
+     - Fed from the bumps, the top dropped 28% at the broadcast repeaters in
+       the channels between columns, which drew their current through up to
+       40 um of M5.
+     - serious
+     - An M7 strap of each rail over each such channel, and M6 straps that
+       join its M5 and M7 at the quarter boundaries of each partition row.
+     - top-first-signoff
+   * - I9
+     - The partition's mutant check left four survivors: the column 2 clock
+       gate's test enable inverted (11), the slot table's entry enable loaded
+       every cycle (92), the aligner's header position stuck in its good
+       count (101) and FIFO 0's write address left out of reset (109).
+     - minor
+     - The receive run now puts words with a good HEC into the payload after
+       each stray marker and spreads every link over the outputs, which
+       catches 101. The others show at no port in two-state simulation: an
+       open gate only costs power, the entry register is loaded by every entry
+       read anyway, and the FIFO's write address only moves the origin of the
+       delay line (a four-state run of the bench fails on it).
+     - sign-off's mutant check on the partition (29 of 30 and 18 of 20)

@@ -75,7 +75,8 @@ package bench_pkg;
     CELL_NORMAL = 0,
     CELL_BAD_HEC = 1,
     CELL_HEADER_MARKER = 2,
-    CELL_STRAY_MARKER = 3
+    CELL_STRAY_MARKER = 3,
+    CELL_GOOD_PAYLOAD = 4
   } cell_event_t;
 
   int unsigned seed = 1;
@@ -189,6 +190,20 @@ package bench_pkg;
       return header;
     endfunction
 
+    // A payload word that passes the HEC. On a zero-padded link no shifted copy of it
+    // may pass, so that it offers the aligner no false offset.
+    static function bit [31:0] good_payload(int link, longint frame, int phase);
+      bit [31:0] word = 0;
+      for (int salt = 0; salt < 100000; salt++) begin
+        bit [23:0] field;
+        field = 24'(mix(seed + 32'(salt), 32'(link) + 32'h200, 32'(frame), 32'(phase)));
+        word = {field, hec(field)};
+        if (!zero_padded[link] || header_clean(word))
+          return word;
+      end
+      return word;
+    endfunction
+
     // Word p of master frame n on one link: {marker, valid, data}
     static function bit [33:0] sender_word(int link, longint frame, int phase);
       int slot = phase / 16;
@@ -213,6 +228,8 @@ package bench_pkg;
         data = zero_padded[link] ? 32'h0 : mix(seed, 32'(link), 32'(frame), 32'(phase));
         if (kind == CELL_STRAY_MARKER && word == 5)
           marker = 1;
+        if (kind == CELL_GOOD_PAYLOAD && word == 8)
+          data = good_payload(link, frame, phase);
       end
       return {marker, 1'b1, data};
     endfunction

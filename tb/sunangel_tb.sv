@@ -452,6 +452,12 @@ module sunangel_tb;
       wait_phase(first);
   endtask
 
+  // Relock on every link in the receive run. The last slot leaves the last link's
+  // relock twelve cells to reach SYNC.
+  localparam int RELOCK_FIRST_SLOT = 140;
+  localparam int RELOCK_CELLS = 24;
+  localparam int RELOCK_LAST_SLOT = RELOCK_FIRST_SLOT + LINKS - 1 + RELOCK_CELLS + 12;
+
   // Slot tables
   bit active_table = 0;
   longint swap_frame = -1;
@@ -502,9 +508,9 @@ module sunangel_tb;
     ring_settle();
   endtask
 
-  // Workload table: every slot a different permutation of the 32 links
-  task automatic load_workload_table();
-    for (int slot = 0; slot < slots; slot++) begin
+  // Every slot in the range a different permutation of the 32 links
+  task automatic load_permutations(input int first_slot, input int last_slot);
+    for (int slot = first_slot; slot <= last_slot; slot++) begin
       int order [LINKS];
       for (int i = 0; i < links; i++)
         order[i] = i;
@@ -683,11 +689,16 @@ module sunangel_tb;
   task automatic bring_up(input bit workload_table);
     begin_step("loading the first table");
     if (workload_table)
-      load_workload_table();
+      load_permutations(0, slots - 1);
     else
       load_table(1);
     if (test_name == "registers")
       write_shadow(2, 0, table_memory[2][!active_table][0] & 32'hFFFF_FF00);
+
+    // The receive run puts every link on one output in each slot of its relock, so
+    // that a link reaching SYNC early shows on the outputs
+    if (test_name == "receive")
+      load_permutations(RELOCK_FIRST_SLOT, RELOCK_LAST_SLOT);
     request_swap();
     wait_lock(0, normal_from);
     finish_swap();
@@ -971,7 +982,13 @@ module sunangel_tb;
     for (int link = 0; link < links; link++) begin
       for (int slot = 20; slot < 26; slot++)
         add_cell_event(link, frame, slot, CELL_BAD_HEC);
-      add_cell_event(link, frame, 140 + link, CELL_STRAY_MARKER);
+      add_cell_event(link, frame, RELOCK_FIRST_SLOT + link, CELL_STRAY_MARKER);
+
+      // Word 8 passes the HEC in every other cell of the relock. Only headers count
+      // towards SYNC, so the model and the design must still take six of them. A
+      // false lock on word 8 fails at the next cell, which is why no two are adjacent.
+      for (int later = 1; later < RELOCK_CELLS; later += 2)
+        add_cell_event(link, frame, RELOCK_FIRST_SLOT + link + later, CELL_GOOD_PAYLOAD);
     end
     wait_master_frame(frame);
     wait_cycle(master_start[frame] + 16 * 20 - 100);
