@@ -25,8 +25,11 @@ ITEM_TEXT = re.compile(
     r"\((?P<x>-?[0-9.]+), (?P<y>-?[0-9.]+)\)$"
 )
 
-# The item rounds its drop to 0.01 mV.
-ITEM_MV_TOLERANCE = 0.006
+# The item rounds its drop to the digits that it prints; the voltage file must agree within half a unit of the
+# last one, and a little more for the file's own rounding.
+def item_tolerance(text):
+    digits = len(text.split(".")[1]) if "." in text else 0
+    return 0.5 * 10 ** -digits + 0.001
 
 
 class InputError(Exception):
@@ -118,8 +121,8 @@ def read_level(signoff, root, level):
         except InputError as error:
             problems.append(f"{level}: {error}")
             continue
-        if abs(drop_mv - item_mv) > ITEM_MV_TOLERANCE:
-            problems.append(f"{level}: {rail}.voltage.csv gives {drop_mv:.3f} mV, the item {item_mv:.2f} mV")
+        if abs(drop_mv - item_mv) > item_tolerance(match["mv"]):
+            problems.append(f"{level}: {rail}.voltage.csv gives {drop_mv:.3f} mV, the item {match['mv']} mV")
         result["rails"][rail] = {
             "drop_mv": drop_mv,
             "location": f"{instance} {layer} ({x:.3f}, {y:.3f})",
