@@ -135,8 +135,10 @@ yet.
      - serious
      - Bumps in a checkerboard, 18 per rail, with both rails in every column.
        The grid is sized for the worse rail.
-     - per-rail IR of the top: not run yet. The partition reads 0.356% on VDD
-       and 0.366% on VSS (group-ring-budget-grid).
+     - per-rail IR of the top from the bumps: 11.97% on VDD and 10.26% on VSS
+       against 1.6%, so both rails miss alike and the grid above M7 must grow
+       (top-first-signoff). The partition reads 0.356% on VDD and 0.366% on
+       VSS (group-ring-budget-grid).
    * - R12
      - At 2 links per partition the eight partitions carry 16 links, 722 Gb/s
        against the 1,440 Gb/s target.

@@ -853,8 +853,8 @@ Results so far
 
 The figures below come from the runs named in the last column, which are
 recorded in runs/ with every other run. Timing that rests on the SRAMs'
-typical-only models, or at the top on the partition's timing views and
-estimated wires, is an estimate.
+typical-only models, or at the top on the partition's timing views, is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -865,37 +865,40 @@ estimated wires, is an estimate.
      - Top
      - Record
    * - Stage reached
-     - GDS, sign-off run
-     - global route after the clock tree
-     - group-ring-budget-grid, top-clock-tree
-   * - Setup slack, slow corner
-     - +15.9 ps (sign-off)
-     - +16.9 ps placed, -196.2 ps at global route
+     - GDS, whole sign-off run
+     - GDS, whole sign-off run
+     - group-ring-budget-grid, top-first-signoff
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, on IR and on the M9 width at the bump pads
      - same
-   * - Hold slack, fast corner
-     - +12.6 ps (sign-off)
-     - +0.8 ps at global route
+   * - Setup slack, slow corner
+     - +15.9 ps
+     - +4.8 ps
+     - same
+   * - Hold slack
+     - +12.6 ps
+     - +10.2 ps
      - same
    * - Router violations
      - 0
-     - open
-     - group-ring-budget-grid
-   * - Static IR drop, VDD and VSS
+     - 0
+     - same
+   * - Static IR drop at peak, VDD and VSS
      - 0.356% and 0.366%
-     - open
-     - group-ring-budget-grid
+     - 11.97% and 10.26%
+     - same
+   * - Power at the workload's peak
+     - 69.4 mW
+     - 602.3 mW with the partitions
+     - same
    * - Throughput, read to transmit
      - 1,443.9 Gb/s and 7 cycles in the workload run
      -
-     - group-ring-budget-grid, sign-off figures
+     - sign-off figures
 
-The partition's last sign-off failed only on its bench items (bench, gate
-simulation, coverage and mutants), all on a servo status that the RTL has
-fixed since. They stand in the sign-off pending list until sign-off runs
-again. At the top the open work is the clock
-tree. It reaches the channel registers at 273 to 587 ps, where about 420 ps
-would match the partitions' insertion delay, and the broadcast into the far
-columns misses setup by up to 196 ps on global routes. The next step is a
-clock structure that holds the channel registers within about 40 ps of each
-other on routed wires (run top-clock-tree). Detailed routing, the GDS merge,
-the top's IR drop and power, and sign-off of the top all follow from it.
+Flat timing across the hierarchy meets setup with +6.4 ps at the slow corner
+and hold with +9.2 ps at the fast one. The top's open work is its grid above
+M7: at 6.8 W/mm2 its M8 and M9 straps carry far more current than they can,
+and its M9 bump pads must be built from bars of at most 2 um (run
+top-first-signoff).

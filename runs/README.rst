@@ -35,7 +35,8 @@ model, so all of them are estimates until sign-off. A ``-`` or an empty cell
 marks a figure that the run did not produce.
 
 The sign-off runs also write their own figures (cells, slack, power, the
-bench's throughput) into ``signoff.csv``.
+bench's throughput) into ``signoff.csv``, and ``signoff-LEVEL.txt`` holds the
+check lines of each level's last whole run.
 
 Records
 -------
@@ -79,6 +80,15 @@ top-first-detailed-route       The top's first detailed route stopped with 191,6
                                violations, mostly M6 shorts in the central channel, which is
                                short of tracks at 12 um. Nets must move out of the channel
                                before the next attempt.
+top-strip-lanes                Link-edge strips widened to 9 um with 240 broadcast nets each
+                               and 64 left in the channel, a quarter of the channel's M4 and
+                               M6 held back in global routing, a trunk repeater for each strip
+                               net and a timing ECO on the routed database: the top routes
+                               with no violation.
+top-first-signoff              The top's first whole sign-off runs: net names, reset
+                               crossings, supply straps in the channels between columns and
+                               ECO margins fixed; 27 checks pass, IR (12%) and the M9 width at
+                               the bump pads fail.
 =============================  ==============================================================
 
 Table

@@ -40,3 +40,4 @@ top-strip-lanes,sunangel_fe,detailed route,-,-,-,0,12,-,trial on 195d2fd,12 um s
 top-strip-lanes,sunangel_fe,routed ECO,-4.7,-15.5,9.4,0,0,-,746e103,strip trunk repeaters; 3 pins over the slew limit; flow's own timing on extracted wires
 group-rebuild-signoff,link_group,sign-off,15.9,0.0,12.6,-,0,5413,f9ab7c1,partition rebuilt unchanged after the outline file changed; SIGNOFF PASS with 28 checks
 top-first-signoff,sunangel_fe,routed ECO,-8.4,-30.2,9.5,0,0,74141,141b77e,channel straps between columns and ECO margins; flow's own timing on extracted wires
+top-first-signoff,sunangel_fe,sign-off,4.8,0.0,10.2,0,0,74141,141b77e,27 checks passed; IR 11.97% VDD and 10.26% VSS against 1.6%; DRC M9.W.5 at the 13 bump pads judged; 602.3 mW

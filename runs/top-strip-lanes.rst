@@ -35,15 +35,15 @@ Fix
 
 Two trials from the same placement inputs, each through detailed routing:
 
-==========================  ========  ========  ===============  ===============
-Trial                       Strips    Channel   Router's crowded  Detailed route
+==========================  ========  ========  ==================  ==================
+Trial                       Strips    Channel   Router's crowded    Detailed route
                                       lane      share of the die
-==========================  ========  ========  ===============  ===============
-before                      6 um      244 nets  14%, up to 169%   191,672, stopped
-9 um strips, 240 each       9 um      64 nets   10%, up to 153%   0 after 9 rounds
-12 um strips, 272 each      12 um     none      5%, up to 154%    12 at the die's
-                                                                  north edge
-==========================  ========  ========  ===============  ===============
+==========================  ========  ========  ==================  ==================
+before                      6 um      244 nets  14%, up to 169%     191,672, stopped
+9 um strips, 240 each       9 um      64 nets   10%, up to 153%     0 after 9 rounds
+12 um strips, 272 each      12 um     none      5%, up to 154%      12 at the die's
+                                                                    north edge
+==========================  ========  ========  ==================  ==================
 
 The 9 um strips were kept: they route clean and keep the outline at 2.37:1,
 while 12 um strips give 2.30:1 and left 12 violations between port pins and
