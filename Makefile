@@ -24,6 +24,12 @@ TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
 SRAM_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 SRAM_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeram7_256x32.lef
+
+# Sign-off's SRAM views: the kit's timing without its placeholder power, since the specification sets the SRAMs'
+# power for IR analysis and sign-off adds it to each instance
+SIGNOFF_SRAM_VIEWS := $(patsubst $(LIB_DIR)/%,$(BUILD)/macro_views/%,$(SRAM_LIBS))
+$(BUILD)/macro_views/%.lib: $(LIB_DIR)/%.lib flow/macro_power_view.py
+	python3 flow/macro_power_view.py $< $@
 CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 
@@ -231,7 +237,7 @@ ci-flow: synth place abstract top-grt check-floorplan early route-sunangel_fe ro
 # Whole sign-off, outside CI: every level to GDS, the partition first because the top's levels check reads its run,
 # then the project's own checks and reports.
 # Every part runs, and the target fails if any did.
-signoff: route-link_group
+signoff: route-link_group $(SIGNOFF_SRAM_VIEWS)
 	status=0; \
 	signoff run signoff/link_group.toml -j 4 || status=1; \
 	$(MAKE) route-sunangel_fe || status=1; \

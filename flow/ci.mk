@@ -8,7 +8,7 @@ CI_SIGNOFF := $(BUILD)/signoff_ci
 ci-signoff-sunangel_fe:
 	signoff run signoff/sunangel_fe.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)/sunangel_fe
 
-ci-signoff-link_group:
+ci-signoff-link_group: $(SIGNOFF_SRAM_VIEWS)
 	signoff run signoff/link_group.toml -j $(CI_JOBS) --only lock,design --out $(CI_SIGNOFF)/link_group
 
 # Last layout stage of the CI flow at each level

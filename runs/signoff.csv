@@ -10,7 +10,7 @@ link_group,excepted_endpoints,0
 link_group,exceptions,4
 link_group,hold_slack_ns,0.01257
 link_group,period_ns,0.709
-link_group,power_mw,69.4115
+link_group,power_mw,30.6948
 link_group,setup_slack_ns,0.015857
 link_group,synth_cells,17729
 link_group,timed_endpoints,19938

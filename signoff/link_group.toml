@@ -19,11 +19,13 @@ sdc = ["constraints/link_group.shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+lib = { slow = "build/macro_views/fakeregfile_128x64.lib", typical = "build/macro_views/fakeregfile_128x64.lib", fast = "build/macro_views/fakeregfile_128x64.lib" }
 
 # Slot table
 [[macro]]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.v"]
+lib = { slow = "build/macro_views/fakeram7_256x32.lib", typical = "build/macro_views/fakeram7_256x32.lib", fast = "build/macro_views/fakeram7_256x32.lib" }
 
 # Scan flops are swapped in after the floorplan and stitched after global placement
 [[inserted]]
