@@ -9,7 +9,7 @@ eased. Rows R1 to R12 are that review. Rows S1 to S5 are a second review of the
 fixed plan, and rows P1 to P3 were found while writing the specification. Both
 are fixed in *Sunangel-FE design specification* and *Sunangel-FE interface*.
 
-Rows I1 to I9 came up during implementation and changed the plan or its
+Rows I1 to I10 came up during implementation and changed the plan or its
 figures. They are listed with the same columns, but they have not been through
 an independent review yet.
 
@@ -291,3 +291,14 @@ yet.
        read anyway, and the FIFO's write address only moves the origin of the
        delay line (a four-state run of the bench fails on it).
      - sign-off's mutant check on the partition (29 of 30 and 18 of 20)
+   * - I10
+     - The kit's SRAM views carry placeholder energies (1.345 pJ per clock
+       edge) and leakage, 38.8 mW per partition, and sign-off adds the
+       specification's 2.0 mW per deskew FIFO and 0.3 mW per slot table on
+       top. The partition read 69.4 mW and the block 602 mW, twice the
+       specification's peak.
+     - serious
+     - Sign-off reads each SRAM from a view with the kit's timing and no power
+       groups, which make writes from the kit's view, so the SRAMs count at
+       exactly the specification's figures.
+     - partition sign-off: 30.7 mW, 8.7 mW of it in the SRAMs

@@ -56,7 +56,11 @@ The partition's figures
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed partition's sign-off run analyses its grid at the typical corner
-(0.70 V) with the workload's power of 69.4 mW, 47.4 mW of it in the SRAMs.
+(0.70 V) with the workload's power of 30.7 mW, 8.7 mW of it in the SRAMs. The
+SRAMs count at the specification's 2.0 mW per deskew FIFO and 0.3 mW per slot
+table: sign-off adds these figures to whatever power an SRAM's view holds, and
+it reads the SRAMs from views that keep the kit's timing and drop its
+placeholder energies, which would add 38.8 mW per partition.
 
 ====  =================  ==================  =====  ======================================
 Rail  Drop at peak       Drop at 1.25 x      Share  Worst node

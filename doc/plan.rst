@@ -602,7 +602,9 @@ were widened to 9 um and took most of the channel's share, and the top then
 routed with no violation (run top-strip-lanes). A strip net's spine register
 drives its own column's pins and a trunk repeater in the strip over that
 column, since a segment driven from the channel up to the strip and along it
-missed the slew limit.
+missed the slew limit. A strip's 240 repeaters at each column channel stand in
+four windows of 12 um side by side, 48 um in all, because packed into one
+window they drew about 14 W/mm2 from the strip's two M6 straps.
 
 The first plan counted about 60 control wires across each cut, while 174 to
 275 other nets cross each cut of the placed top. They still fit.
@@ -736,19 +738,26 @@ Top grid
 ~~~~~~~~
 
 The top carries the supply down from the bumps. M9 (vertical) and M8
-(horizontal) carry power only, as straps alternating VDD and VSS. The M8
-straps are 1.6 um wide at a 12.5 um pitch and reach each bump pad of their own
-net through vias. The M9 straps are 1.6 um wide at a 50 um pitch, run between
-the pad columns and tie the M8 straps together. M7 straps 0.544 um wide at
-10.8 um take the supply down to the partitions' M6 pins and to the channels.
-In the channels M5 straps at 5.4 um tie the followpin rails, and M6 straps
-along the middle of the central channel and of each link-edge strip gather
-them. The channels between columns hold the broadcast repeaters, which switch
-at the full clock rate. Each of them gets an M7 strap of each rail of its own,
-and M6 straps at the three quarter boundaries of each partition row join its
-M5 and M7 straps, where the partitions keep M6 and no band runs. Without them
-the repeaters drew their current through up to 40 um of M5, and the drop at
-sign-off was 28%.
+(horizontal) carry power only, as 2 um straps alternating VDD and VSS every
+3.125 um, so that each rail has a strap every 6.25 um on both layers. That is
+as dense as the rules allow: 2 um is the widest M8 and M9 wire, and wide wires
+must stand 1 um apart, where we leave 1.125 um. The strap centers fall on
+25 + 3.125k um in both directions, so every bump sees the same straps beneath
+it. Vias join the M8 and M9 straps of a net at every crossing. M7 straps
+0.544 um wide at 10.8 um take the supply down to the partitions' M6 pins and
+to the channels.
+In the channels M5 straps 0.216 um wide at 2.7 um tie the followpin rails,
+and M6 straps along the middle of the central channel and of each link-edge
+strip gather them. That is twice the platform's M5 density at nearly twice
+its width, because the repeaters in the strips and channels draw up to
+5 W/mm2 and the small vias between M5 and M6 carried over a milliamp each at
+the platform's M5. The channels between columns hold the broadcast repeaters,
+which switch at the full clock rate. Each of them gets an M7 strap of each
+rail of its own, and M6 straps join its M5 and M7 straps at the height of
+each M6 supply pin of the partitions beside it, where no band runs, one strap
+for each pair of pins. With no channel strap the repeaters drew their current
+through up to 40 um of M5, and the drop at sign-off was 28% (run
+top-first-signoff).
 
 Bump map
 ~~~~~~~~
@@ -769,9 +778,13 @@ y \\ x (um)   25    75    125   175   225   275   325   375   425
 ============  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 Each rail has 18 bumps, each column has both rails, and each partition has
-at least two bumps of each rail above it. Each bump lands on a 16 x 16 um M9
-pad of its own net, joined by vias to the M8 straps of that net that pass
-beneath it. The M9 straps touch no pad.
+at least two bumps of each rail above it. Each bump lands on a 20.75 um pad
+made of the seven M9 straps within 10.375 um of its center, which all take the
+bump's net there. The bump's own straps pass through, split at the pad's edges
+so that the pad is a shape of its own. The other net's straps stop 1.05 um
+short of the pad, and a bar of the bump's net takes their place, joined by vias
+to the M8 straps of that net beneath. Sign-off feeds each rail at one point on
+each bar of its pads.
 
 IR budget
 ~~~~~~~~~
@@ -799,9 +812,16 @@ workload run, in which all links run at full rate with random payload and the
 crossbar reconfigures in each slot. The SRAMs are counted at 2.0 mW per deskew
 FIFO and 0.3 mW per slot table, which is 8.6 mW per partition and 68.8 mW for
 the block. A block power of P mW draws P / 0.7 mA on each rail, or P / 12.6 mA
-per bump. The routed partition draws 69.4 mW in that workload at the typical
-corner, 47.4 mW of it in its macros, whose Liberty power is counted on top of
-the figures above (run group-ring-budget-grid). The top's power is open.
+per bump.
+
+The kit's SRAM views carry placeholder energies of their own, 1.345 pJ per
+clock edge, which come to 7.7 mW per deskew FIFO and 3.9 mW per slot table at
+1.41 GHz, and sign-off adds the specification's figure to whatever power a view
+holds. Counted that way the partition drew 69.4 mW, 47.4 mW of it in its
+SRAMs, and the block 602 mW (runs group-ring-budget-grid and
+top-first-signoff). Sign-off therefore reads each SRAM from a view with the
+kit's timing and no power groups, which make writes from the kit's view, so
+that the SRAMs count at exactly the specification's figures.
 
 Scan
 ----

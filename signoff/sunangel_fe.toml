@@ -73,46 +73,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout scripts; the RTL ties the top's own scan_out low"
 
-# IR feed points: 3 x 3 points 5 um apart on the 16 um M9 pad of each bump, at the bump map of the
-# specification, 18 bumps a rail
+# IR feed points: one on each of the seven M9 bars of the 20.75 um pad under each bump, at the bump map
+# of the specification, 18 bumps a rail
 [power]
 sources.VDD = [
-    ["M9", 20.0, 20.0], ["M9", 25.0, 20.0], ["M9", 30.0, 20.0], ["M9", 20.0, 25.0], ["M9", 25.0, 25.0], ["M9", 30.0, 25.0], ["M9", 20.0, 30.0], ["M9", 25.0, 30.0], ["M9", 30.0, 30.0],
-    ["M9", 20.0, 120.0], ["M9", 25.0, 120.0], ["M9", 30.0, 120.0], ["M9", 20.0, 125.0], ["M9", 25.0, 125.0], ["M9", 30.0, 125.0], ["M9", 20.0, 130.0], ["M9", 25.0, 130.0], ["M9", 30.0, 130.0],
-    ["M9", 70.0, 70.0], ["M9", 75.0, 70.0], ["M9", 80.0, 70.0], ["M9", 70.0, 75.0], ["M9", 75.0, 75.0], ["M9", 80.0, 75.0], ["M9", 70.0, 80.0], ["M9", 75.0, 80.0], ["M9", 80.0, 80.0],
-    ["M9", 70.0, 170.0], ["M9", 75.0, 170.0], ["M9", 80.0, 170.0], ["M9", 70.0, 175.0], ["M9", 75.0, 175.0], ["M9", 80.0, 175.0], ["M9", 70.0, 180.0], ["M9", 75.0, 180.0], ["M9", 80.0, 180.0],
-    ["M9", 120.0, 20.0], ["M9", 125.0, 20.0], ["M9", 130.0, 20.0], ["M9", 120.0, 25.0], ["M9", 125.0, 25.0], ["M9", 130.0, 25.0], ["M9", 120.0, 30.0], ["M9", 125.0, 30.0], ["M9", 130.0, 30.0],
-    ["M9", 120.0, 120.0], ["M9", 125.0, 120.0], ["M9", 130.0, 120.0], ["M9", 120.0, 125.0], ["M9", 125.0, 125.0], ["M9", 130.0, 125.0], ["M9", 120.0, 130.0], ["M9", 125.0, 130.0], ["M9", 130.0, 130.0],
-    ["M9", 170.0, 70.0], ["M9", 175.0, 70.0], ["M9", 180.0, 70.0], ["M9", 170.0, 75.0], ["M9", 175.0, 75.0], ["M9", 180.0, 75.0], ["M9", 170.0, 80.0], ["M9", 175.0, 80.0], ["M9", 180.0, 80.0],
-    ["M9", 170.0, 170.0], ["M9", 175.0, 170.0], ["M9", 180.0, 170.0], ["M9", 170.0, 175.0], ["M9", 175.0, 175.0], ["M9", 180.0, 175.0], ["M9", 170.0, 180.0], ["M9", 175.0, 180.0], ["M9", 180.0, 180.0],
-    ["M9", 220.0, 20.0], ["M9", 225.0, 20.0], ["M9", 230.0, 20.0], ["M9", 220.0, 25.0], ["M9", 225.0, 25.0], ["M9", 230.0, 25.0], ["M9", 220.0, 30.0], ["M9", 225.0, 30.0], ["M9", 230.0, 30.0],
-    ["M9", 220.0, 120.0], ["M9", 225.0, 120.0], ["M9", 230.0, 120.0], ["M9", 220.0, 125.0], ["M9", 225.0, 125.0], ["M9", 230.0, 125.0], ["M9", 220.0, 130.0], ["M9", 225.0, 130.0], ["M9", 230.0, 130.0],
-    ["M9", 270.0, 70.0], ["M9", 275.0, 70.0], ["M9", 280.0, 70.0], ["M9", 270.0, 75.0], ["M9", 275.0, 75.0], ["M9", 280.0, 75.0], ["M9", 270.0, 80.0], ["M9", 275.0, 80.0], ["M9", 280.0, 80.0],
-    ["M9", 270.0, 170.0], ["M9", 275.0, 170.0], ["M9", 280.0, 170.0], ["M9", 270.0, 175.0], ["M9", 275.0, 175.0], ["M9", 280.0, 175.0], ["M9", 270.0, 180.0], ["M9", 275.0, 180.0], ["M9", 280.0, 180.0],
-    ["M9", 320.0, 20.0], ["M9", 325.0, 20.0], ["M9", 330.0, 20.0], ["M9", 320.0, 25.0], ["M9", 325.0, 25.0], ["M9", 330.0, 25.0], ["M9", 320.0, 30.0], ["M9", 325.0, 30.0], ["M9", 330.0, 30.0],
-    ["M9", 320.0, 120.0], ["M9", 325.0, 120.0], ["M9", 330.0, 120.0], ["M9", 320.0, 125.0], ["M9", 325.0, 125.0], ["M9", 330.0, 125.0], ["M9", 320.0, 130.0], ["M9", 325.0, 130.0], ["M9", 330.0, 130.0],
-    ["M9", 370.0, 70.0], ["M9", 375.0, 70.0], ["M9", 380.0, 70.0], ["M9", 370.0, 75.0], ["M9", 375.0, 75.0], ["M9", 380.0, 75.0], ["M9", 370.0, 80.0], ["M9", 375.0, 80.0], ["M9", 380.0, 80.0],
-    ["M9", 370.0, 170.0], ["M9", 375.0, 170.0], ["M9", 380.0, 170.0], ["M9", 370.0, 175.0], ["M9", 375.0, 175.0], ["M9", 380.0, 175.0], ["M9", 370.0, 180.0], ["M9", 375.0, 180.0], ["M9", 380.0, 180.0],
-    ["M9", 420.0, 20.0], ["M9", 425.0, 20.0], ["M9", 430.0, 20.0], ["M9", 420.0, 25.0], ["M9", 425.0, 25.0], ["M9", 430.0, 25.0], ["M9", 420.0, 30.0], ["M9", 425.0, 30.0], ["M9", 430.0, 30.0],
-    ["M9", 420.0, 120.0], ["M9", 425.0, 120.0], ["M9", 430.0, 120.0], ["M9", 420.0, 125.0], ["M9", 425.0, 125.0], ["M9", 430.0, 125.0], ["M9", 420.0, 130.0], ["M9", 425.0, 130.0], ["M9", 430.0, 130.0]
+    ["M9", 15.625, 25.0], ["M9", 18.750, 25.0], ["M9", 21.875, 25.0], ["M9", 25.000, 25.0], ["M9", 28.125, 25.0], ["M9", 31.250, 25.0], ["M9", 34.375, 25.0],
+    ["M9", 15.625, 125.0], ["M9", 18.750, 125.0], ["M9", 21.875, 125.0], ["M9", 25.000, 125.0], ["M9", 28.125, 125.0], ["M9", 31.250, 125.0], ["M9", 34.375, 125.0],
+    ["M9", 65.625, 75.0], ["M9", 68.750, 75.0], ["M9", 71.875, 75.0], ["M9", 75.000, 75.0], ["M9", 78.125, 75.0], ["M9", 81.250, 75.0], ["M9", 84.375, 75.0],
+    ["M9", 65.625, 175.0], ["M9", 68.750, 175.0], ["M9", 71.875, 175.0], ["M9", 75.000, 175.0], ["M9", 78.125, 175.0], ["M9", 81.250, 175.0], ["M9", 84.375, 175.0],
+    ["M9", 115.625, 25.0], ["M9", 118.750, 25.0], ["M9", 121.875, 25.0], ["M9", 125.000, 25.0], ["M9", 128.125, 25.0], ["M9", 131.250, 25.0], ["M9", 134.375, 25.0],
+    ["M9", 115.625, 125.0], ["M9", 118.750, 125.0], ["M9", 121.875, 125.0], ["M9", 125.000, 125.0], ["M9", 128.125, 125.0], ["M9", 131.250, 125.0], ["M9", 134.375, 125.0],
+    ["M9", 165.625, 75.0], ["M9", 168.750, 75.0], ["M9", 171.875, 75.0], ["M9", 175.000, 75.0], ["M9", 178.125, 75.0], ["M9", 181.250, 75.0], ["M9", 184.375, 75.0],
+    ["M9", 165.625, 175.0], ["M9", 168.750, 175.0], ["M9", 171.875, 175.0], ["M9", 175.000, 175.0], ["M9", 178.125, 175.0], ["M9", 181.250, 175.0], ["M9", 184.375, 175.0],
+    ["M9", 215.625, 25.0], ["M9", 218.750, 25.0], ["M9", 221.875, 25.0], ["M9", 225.000, 25.0], ["M9", 228.125, 25.0], ["M9", 231.250, 25.0], ["M9", 234.375, 25.0],
+    ["M9", 215.625, 125.0], ["M9", 218.750, 125.0], ["M9", 221.875, 125.0], ["M9", 225.000, 125.0], ["M9", 228.125, 125.0], ["M9", 231.250, 125.0], ["M9", 234.375, 125.0],
+    ["M9", 265.625, 75.0], ["M9", 268.750, 75.0], ["M9", 271.875, 75.0], ["M9", 275.000, 75.0], ["M9", 278.125, 75.0], ["M9", 281.250, 75.0], ["M9", 284.375, 75.0],
+    ["M9", 265.625, 175.0], ["M9", 268.750, 175.0], ["M9", 271.875, 175.0], ["M9", 275.000, 175.0], ["M9", 278.125, 175.0], ["M9", 281.250, 175.0], ["M9", 284.375, 175.0],
+    ["M9", 315.625, 25.0], ["M9", 318.750, 25.0], ["M9", 321.875, 25.0], ["M9", 325.000, 25.0], ["M9", 328.125, 25.0], ["M9", 331.250, 25.0], ["M9", 334.375, 25.0],
+    ["M9", 315.625, 125.0], ["M9", 318.750, 125.0], ["M9", 321.875, 125.0], ["M9", 325.000, 125.0], ["M9", 328.125, 125.0], ["M9", 331.250, 125.0], ["M9", 334.375, 125.0],
+    ["M9", 365.625, 75.0], ["M9", 368.750, 75.0], ["M9", 371.875, 75.0], ["M9", 375.000, 75.0], ["M9", 378.125, 75.0], ["M9", 381.250, 75.0], ["M9", 384.375, 75.0],
+    ["M9", 365.625, 175.0], ["M9", 368.750, 175.0], ["M9", 371.875, 175.0], ["M9", 375.000, 175.0], ["M9", 378.125, 175.0], ["M9", 381.250, 175.0], ["M9", 384.375, 175.0],
+    ["M9", 415.625, 25.0], ["M9", 418.750, 25.0], ["M9", 421.875, 25.0], ["M9", 425.000, 25.0], ["M9", 428.125, 25.0], ["M9", 431.250, 25.0], ["M9", 434.375, 25.0],
+    ["M9", 415.625, 125.0], ["M9", 418.750, 125.0], ["M9", 421.875, 125.0], ["M9", 425.000, 125.0], ["M9", 428.125, 125.0], ["M9", 431.250, 125.0], ["M9", 434.375, 125.0]
 ]
 sources.VSS = [
-    ["M9", 20.0, 70.0], ["M9", 25.0, 70.0], ["M9", 30.0, 70.0], ["M9", 20.0, 75.0], ["M9", 25.0, 75.0], ["M9", 30.0, 75.0], ["M9", 20.0, 80.0], ["M9", 25.0, 80.0], ["M9", 30.0, 80.0],
-    ["M9", 20.0, 170.0], ["M9", 25.0, 170.0], ["M9", 30.0, 170.0], ["M9", 20.0, 175.0], ["M9", 25.0, 175.0], ["M9", 30.0, 175.0], ["M9", 20.0, 180.0], ["M9", 25.0, 180.0], ["M9", 30.0, 180.0],
-    ["M9", 70.0, 20.0], ["M9", 75.0, 20.0], ["M9", 80.0, 20.0], ["M9", 70.0, 25.0], ["M9", 75.0, 25.0], ["M9", 80.0, 25.0], ["M9", 70.0, 30.0], ["M9", 75.0, 30.0], ["M9", 80.0, 30.0],
-    ["M9", 70.0, 120.0], ["M9", 75.0, 120.0], ["M9", 80.0, 120.0], ["M9", 70.0, 125.0], ["M9", 75.0, 125.0], ["M9", 80.0, 125.0], ["M9", 70.0, 130.0], ["M9", 75.0, 130.0], ["M9", 80.0, 130.0],
-    ["M9", 120.0, 70.0], ["M9", 125.0, 70.0], ["M9", 130.0, 70.0], ["M9", 120.0, 75.0], ["M9", 125.0, 75.0], ["M9", 130.0, 75.0], ["M9", 120.0, 80.0], ["M9", 125.0, 80.0], ["M9", 130.0, 80.0],
-    ["M9", 120.0, 170.0], ["M9", 125.0, 170.0], ["M9", 130.0, 170.0], ["M9", 120.0, 175.0], ["M9", 125.0, 175.0], ["M9", 130.0, 175.0], ["M9", 120.0, 180.0], ["M9", 125.0, 180.0], ["M9", 130.0, 180.0],
-    ["M9", 170.0, 20.0], ["M9", 175.0, 20.0], ["M9", 180.0, 20.0], ["M9", 170.0, 25.0], ["M9", 175.0, 25.0], ["M9", 180.0, 25.0], ["M9", 170.0, 30.0], ["M9", 175.0, 30.0], ["M9", 180.0, 30.0],
-    ["M9", 170.0, 120.0], ["M9", 175.0, 120.0], ["M9", 180.0, 120.0], ["M9", 170.0, 125.0], ["M9", 175.0, 125.0], ["M9", 180.0, 125.0], ["M9", 170.0, 130.0], ["M9", 175.0, 130.0], ["M9", 180.0, 130.0],
-    ["M9", 220.0, 70.0], ["M9", 225.0, 70.0], ["M9", 230.0, 70.0], ["M9", 220.0, 75.0], ["M9", 225.0, 75.0], ["M9", 230.0, 75.0], ["M9", 220.0, 80.0], ["M9", 225.0, 80.0], ["M9", 230.0, 80.0],
-    ["M9", 220.0, 170.0], ["M9", 225.0, 170.0], ["M9", 230.0, 170.0], ["M9", 220.0, 175.0], ["M9", 225.0, 175.0], ["M9", 230.0, 175.0], ["M9", 220.0, 180.0], ["M9", 225.0, 180.0], ["M9", 230.0, 180.0],
-    ["M9", 270.0, 20.0], ["M9", 275.0, 20.0], ["M9", 280.0, 20.0], ["M9", 270.0, 25.0], ["M9", 275.0, 25.0], ["M9", 280.0, 25.0], ["M9", 270.0, 30.0], ["M9", 275.0, 30.0], ["M9", 280.0, 30.0],
-    ["M9", 270.0, 120.0], ["M9", 275.0, 120.0], ["M9", 280.0, 120.0], ["M9", 270.0, 125.0], ["M9", 275.0, 125.0], ["M9", 280.0, 125.0], ["M9", 270.0, 130.0], ["M9", 275.0, 130.0], ["M9", 280.0, 130.0],
-    ["M9", 320.0, 70.0], ["M9", 325.0, 70.0], ["M9", 330.0, 70.0], ["M9", 320.0, 75.0], ["M9", 325.0, 75.0], ["M9", 330.0, 75.0], ["M9", 320.0, 80.0], ["M9", 325.0, 80.0], ["M9", 330.0, 80.0],
-    ["M9", 320.0, 170.0], ["M9", 325.0, 170.0], ["M9", 330.0, 170.0], ["M9", 320.0, 175.0], ["M9", 325.0, 175.0], ["M9", 330.0, 175.0], ["M9", 320.0, 180.0], ["M9", 325.0, 180.0], ["M9", 330.0, 180.0],
-    ["M9", 370.0, 20.0], ["M9", 375.0, 20.0], ["M9", 380.0, 20.0], ["M9", 370.0, 25.0], ["M9", 375.0, 25.0], ["M9", 380.0, 25.0], ["M9", 370.0, 30.0], ["M9", 375.0, 30.0], ["M9", 380.0, 30.0],
-    ["M9", 370.0, 120.0], ["M9", 375.0, 120.0], ["M9", 380.0, 120.0], ["M9", 370.0, 125.0], ["M9", 375.0, 125.0], ["M9", 380.0, 125.0], ["M9", 370.0, 130.0], ["M9", 375.0, 130.0], ["M9", 380.0, 130.0],
-    ["M9", 420.0, 70.0], ["M9", 425.0, 70.0], ["M9", 430.0, 70.0], ["M9", 420.0, 75.0], ["M9", 425.0, 75.0], ["M9", 430.0, 75.0], ["M9", 420.0, 80.0], ["M9", 425.0, 80.0], ["M9", 430.0, 80.0],
-    ["M9", 420.0, 170.0], ["M9", 425.0, 170.0], ["M9", 430.0, 170.0], ["M9", 420.0, 175.0], ["M9", 425.0, 175.0], ["M9", 430.0, 175.0], ["M9", 420.0, 180.0], ["M9", 425.0, 180.0], ["M9", 430.0, 180.0]
+    ["M9", 15.625, 75.0], ["M9", 18.750, 75.0], ["M9", 21.875, 75.0], ["M9", 25.000, 75.0], ["M9", 28.125, 75.0], ["M9", 31.250, 75.0], ["M9", 34.375, 75.0],
+    ["M9", 15.625, 175.0], ["M9", 18.750, 175.0], ["M9", 21.875, 175.0], ["M9", 25.000, 175.0], ["M9", 28.125, 175.0], ["M9", 31.250, 175.0], ["M9", 34.375, 175.0],
+    ["M9", 65.625, 25.0], ["M9", 68.750, 25.0], ["M9", 71.875, 25.0], ["M9", 75.000, 25.0], ["M9", 78.125, 25.0], ["M9", 81.250, 25.0], ["M9", 84.375, 25.0],
+    ["M9", 65.625, 125.0], ["M9", 68.750, 125.0], ["M9", 71.875, 125.0], ["M9", 75.000, 125.0], ["M9", 78.125, 125.0], ["M9", 81.250, 125.0], ["M9", 84.375, 125.0],
+    ["M9", 115.625, 75.0], ["M9", 118.750, 75.0], ["M9", 121.875, 75.0], ["M9", 125.000, 75.0], ["M9", 128.125, 75.0], ["M9", 131.250, 75.0], ["M9", 134.375, 75.0],
+    ["M9", 115.625, 175.0], ["M9", 118.750, 175.0], ["M9", 121.875, 175.0], ["M9", 125.000, 175.0], ["M9", 128.125, 175.0], ["M9", 131.250, 175.0], ["M9", 134.375, 175.0],
+    ["M9", 165.625, 25.0], ["M9", 168.750, 25.0], ["M9", 171.875, 25.0], ["M9", 175.000, 25.0], ["M9", 178.125, 25.0], ["M9", 181.250, 25.0], ["M9", 184.375, 25.0],
+    ["M9", 165.625, 125.0], ["M9", 168.750, 125.0], ["M9", 171.875, 125.0], ["M9", 175.000, 125.0], ["M9", 178.125, 125.0], ["M9", 181.250, 125.0], ["M9", 184.375, 125.0],
+    ["M9", 215.625, 75.0], ["M9", 218.750, 75.0], ["M9", 221.875, 75.0], ["M9", 225.000, 75.0], ["M9", 228.125, 75.0], ["M9", 231.250, 75.0], ["M9", 234.375, 75.0],
+    ["M9", 215.625, 175.0], ["M9", 218.750, 175.0], ["M9", 221.875, 175.0], ["M9", 225.000, 175.0], ["M9", 228.125, 175.0], ["M9", 231.250, 175.0], ["M9", 234.375, 175.0],
+    ["M9", 265.625, 25.0], ["M9", 268.750, 25.0], ["M9", 271.875, 25.0], ["M9", 275.000, 25.0], ["M9", 278.125, 25.0], ["M9", 281.250, 25.0], ["M9", 284.375, 25.0],
+    ["M9", 265.625, 125.0], ["M9", 268.750, 125.0], ["M9", 271.875, 125.0], ["M9", 275.000, 125.0], ["M9", 278.125, 125.0], ["M9", 281.250, 125.0], ["M9", 284.375, 125.0],
+    ["M9", 315.625, 75.0], ["M9", 318.750, 75.0], ["M9", 321.875, 75.0], ["M9", 325.000, 75.0], ["M9", 328.125, 75.0], ["M9", 331.250, 75.0], ["M9", 334.375, 75.0],
+    ["M9", 315.625, 175.0], ["M9", 318.750, 175.0], ["M9", 321.875, 175.0], ["M9", 325.000, 175.0], ["M9", 328.125, 175.0], ["M9", 331.250, 175.0], ["M9", 334.375, 175.0],
+    ["M9", 365.625, 25.0], ["M9", 368.750, 25.0], ["M9", 371.875, 25.0], ["M9", 375.000, 25.0], ["M9", 378.125, 25.0], ["M9", 381.250, 25.0], ["M9", 384.375, 25.0],
+    ["M9", 365.625, 125.0], ["M9", 368.750, 125.0], ["M9", 371.875, 125.0], ["M9", 375.000, 125.0], ["M9", 378.125, 125.0], ["M9", 381.250, 125.0], ["M9", 384.375, 125.0],
+    ["M9", 415.625, 75.0], ["M9", 418.750, 75.0], ["M9", 421.875, 75.0], ["M9", 425.000, 75.0], ["M9", 428.125, 75.0], ["M9", 431.250, 75.0], ["M9", 434.375, 75.0],
+    ["M9", 415.625, 175.0], ["M9", 418.750, 175.0], ["M9", 421.875, 175.0], ["M9", 425.000, 175.0], ["M9", 428.125, 175.0], ["M9", 431.250, 175.0], ["M9", 434.375, 175.0]
 ]

@@ -1,6 +1,6 @@
-# Top power grid, first form. Bumps sit at (25 + 50i, 25 + 50j) um, VDD where i + j is even. M9 and M8
-# carry only supply straps, M7 straps take it down to the partitions' M6 pins, and in the channels M6
-# straps in the link-edge strips and the central channel gather the M5 straps over the cell rails.
+# Top power grid. Bumps sit at (25 + 50i, 25 + 50j) um, VDD where i + j is even. M9 and M8 carry only
+# supply straps, M7 straps take it down to the partitions' M6 pins, and in the channels M6 straps in the
+# link-edge strips and the central channel gather the M5 straps over the cell rails.
 
 source [file join $::env(PROJECT) flow outline.tcl]
 
@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+# M5 at twice the platform's density and nearly twice its width: the repeaters in the strips and channels draw
+# up to 5 W/mm2, and the small M5 to M6 vias under them carried over a milliamp each at 0.12 um and 5.4 um.
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.0
 set central_y [expr {$link_strip_um + $group_height_um + $central_channel_um / 2}]
 foreach y [list [expr {$link_strip_um / 2}] $central_y [expr {$die_height_um - $link_strip_um / 2}]] {
     add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch 100 -offset [expr {$y - 0.432}] -number_of_straps 2
@@ -25,16 +27,20 @@ add_pdn_connect -grid top -layers {M5 M6}
 # Upper straps
 # pdngen's own via arrays break the cut spacing above M6, so each connection names its cut pitch.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 16.4 -pitch 50.0 -offset 36.0
+
+# M8 and M9 are as dense as the deck allows: 2 um straps, the widest it takes, 1.125 um apart, where it asks
+# for 1 um. Their centers fall on 25 + 3.125k um, so that every bump sees the same straps under it.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.125
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.125
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.114
 
 # Channels between columns
-# The broadcast repeaters there drew their current through M5 from the strips and the central channel, up to
-# 40 um away, and dropped 28% at sign-off. Each such channel gets an M7 strap of each rail, and M6 straps join
-# its M5 and M7 straps at the boundaries between the quarters of each partition row, where the partitions keep
-# M6 for themselves and no band runs, so the straps stop at the partitions.
+# The broadcast repeaters there switch at the full clock rate, about 5 W/mm2 of channel. Each such channel gets
+# an M7 strap of each rail, and M6 straps join its M5 and M7 straps at the height of every M6 supply pin of the
+# partitions beside it, where no band runs. The partitions trim these straps, so they cross only the channels.
+# With M6 only at the quarter boundaries of each partition row the repeaters drew their current through up to
+# 10 um of M5.
 # The grid's M7 pairs above start with the ground strap: VSS is centered at 2.0 + 10.8 k um, VDD 5.4 um on.
 set m7_pitch 10.8
 set m7_offset(VSS) 2.0
@@ -63,10 +69,48 @@ for {set column 0} {$column < 3} {incr column} {
         unset missing
     }
 }
-set quarter [expr {$group_height_um / 4}]
-foreach row_bottom [list $link_strip_um [expr {$link_strip_um + $group_height_um + $central_channel_um}]] {
-    add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch $quarter -number_of_straps 3 \
-        -offset [expr {$row_bottom + $quarter - 0.432}]
+
+# The partitions pair their VDD and VSS pins 0.096 um apart, where pdngen drops the vias of one strap of each
+# pair, so each pair gives the channels one strap, VDD and VSS in turn.
+foreach group {u_group0 u_group4} {
+    set inst [$block findInst $group]
+    set bottom [[$inst getBBox] yMin]
+    set top [[$inst getBBox] yMax]
+    set flipped [expr {[$inst getOrient] eq "MX"}]
+    set pins {}
+    foreach net {VDD VSS} {
+        foreach pin [[[$inst getMaster] findMTerm $net] getMPins] {
+            foreach box [$pin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M6"} {
+                    continue
+                }
+                set center [expr {([$box yMin] + [$box yMax]) / 2}]
+                lappend pins [list [expr {$flipped ? $top - $center : $bottom + $center}] $net]
+            }
+        }
+    }
+    set pairs {}
+    foreach pin [lsort -integer -index 0 $pins] {
+        if {[llength $pairs] > 0 && [lindex $pin 0] - [lindex $pairs end end 0] < 0.5 * $dbu} {
+            lset pairs end [concat [lindex $pairs end] [list $pin]]
+        } else {
+            lappend pairs [list $pin]
+        }
+    }
+    set turn VDD
+    foreach pair $pairs {
+        foreach pin $pair {
+            lassign $pin y net
+            if {[llength $pair] > 1 && $net ne $turn} {
+                continue
+            }
+            add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 100.0 -offset [expr {double($y) / $dbu}] \
+                -number_of_straps 1 -nets $net
+        }
+        if {[llength $pair] > 1} {
+            set turn [expr {$turn eq "VDD" ? "VSS" : "VDD"}]
+        }
+    }
 }
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -139,37 +139,52 @@ proc free_slot {row_var span width} {
 
 set width [$repeater_master getWidth]
 set slots {}
+set windows {}
 dict for {lane span} $lanes {
     lassign $span low high
     set middle [expr {($low + $high) / 2 * $dbu}]
     set margin [expr {[string match band_* $lane] ? 2.0 : 0.0}]
     foreach channel_span $column_channels {
         lassign $channel_span left right
-        if {![string match band_* $lane]} {
-            set left [expr {($left + $right) / 2 - 6.0}]
-            set right [expr {$left + 12.0}]
+        set center [expr {($left + $right) / 2}]
+
+        # A strip's 240 repeaters at one channel, packed in 12 um, drew 14 W/mm2 from the strip's two M6 straps
+        # and dropped 2% there, so in the strips they spread over four windows of 12 um.
+        if {[string match strip_* $lane]} {
+            set spans [list [list [expr {$center - 24.0}] [expr {$center - 12.0}]] \
+                [list [expr {$center - 12.0}] $center] [list $center [expr {$center + 12.0}]] \
+                [list [expr {$center + 12.0}] [expr {$center + 24.0}]]]
+        } elseif {[string match band_* $lane]} {
+            set spans [list $channel_span]
+        } else {
+            set spans [list [list [expr {$center - 6.0}] [expr {$center + 6.0}]]]
         }
-        set x_span [list [expr {round($left * $dbu)}] [expr {round($right * $dbu)}]]
-        set rows {}
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            if {[$box xMax] <= [lindex $x_span 0] || [$box xMin] >= [lindex $x_span 1]} {
-                continue
+        dict set windows $lane [llength $spans]
+        set window 0
+        foreach window_span $spans {
+            set x_span [list [expr {round([lindex $window_span 0] * $dbu)}] [expr {round([lindex $window_span 1] * $dbu)}]]
+            set rows {}
+            foreach row [$block getRows] {
+                set box [$row getBBox]
+                if {[$box xMax] <= [lindex $x_span 0] || [$box xMin] >= [lindex $x_span 1]} {
+                    continue
+                }
+                if {[$box yMin] < ($low - $margin) * $dbu || [$box yMax] > ($high + $margin) * $dbu} {
+                    continue
+                }
+                set used {}
+                if {[dict exists $occupied [$box yMin]]} {
+                    set used [dict get $occupied [$box yMin]]
+                }
+                lappend rows [dict create y [$box yMin] orient [$row getOrient] origin [$box xMin] \
+                    site [[$row getSite] getWidth] next [$box xMin] used $used \
+                    span [list [expr {max([$box xMin], [lindex $x_span 0])}] [expr {min([$box xMax], [lindex $x_span 1])}]] \
+                    distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $middle)}]]
             }
-            if {[$box yMin] < ($low - $margin) * $dbu || [$box yMax] > ($high + $margin) * $dbu} {
-                continue
-            }
-            set used {}
-            if {[dict exists $occupied [$box yMin]]} {
-                set used [dict get $occupied [$box yMin]]
-            }
-            lappend rows [dict create y [$box yMin] orient [$row getOrient] origin [$box xMin] \
-                site [[$row getSite] getWidth] next [$box xMin] used $used \
-                span [list [expr {max([$box xMin], [lindex $x_span 0])}] [expr {min([$box xMax], [lindex $x_span 1])}]] \
-                distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $middle)}]]
+            dict set slots $lane "[lindex $channel_span 0]/$window" [lsort -real -command {apply {{a b} {
+                expr {[dict get $a distance] < [dict get $b distance] ? -1 : 1}}}} $rows]
+            incr window
         }
-        dict set slots $lane [lindex $channel_span 0] [lsort -real -command {apply {{a b} {
-            expr {[dict get $a distance] < [dict get $b distance] ? -1 : 1}}}} $rows]
     }
 }
 
@@ -223,8 +238,10 @@ proc take_slot {slots_var lane channel width} {
 # driven by the register when c = p, and otherwise by the repeater in the column channel on its side towards p,
 # so each net has one repeater in each column channel, and a strip net one more over its own column.
 set placed {}
+set lane_nets {}
 foreach net $assignment {
     lassign $net slice link name root lane
+    dict incr lane_nets $lane
     set home [expr {($link / 4) % 4}]
 
     set segments [dict create $home $root]
@@ -273,7 +290,8 @@ foreach net $assignment {
         set repeater [odb::dbInst_create $block $repeater_master "spine_${lane}_${name}_gap$gap"]
         [$repeater findITerm A] connect [dict get $segments $from]
         [$repeater findITerm Y] connect [dict get $segments $to]
-        lassign [take_slot slots $lane [lindex $column_channels $gap 0] $width] x y orient
+        set window [expr {[dict get $lane_nets $lane] % [dict get $windows $lane]}]
+        lassign [take_slot slots $lane "[lindex $column_channels $gap 0]/$window" $width] x y orient
         $repeater setOrient $orient
         $repeater setLocation $x $y
         $repeater setPlacementStatus FIRM
