@@ -28,8 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Margins in ps and in percent of the slew limit. The repair's own extraction read the broadcast about 10 ps
 # better than sign-off did, and one repeater input 0.2% over the slew limit that it saw as met.
+# Every net is extracted exactly. With the quick extraction of most nets the repair read the routed top at
+# -125 ps where a full extraction read -10 ps, and it spent its rounds on paths that meet.
 repair_routed_timing -setup_margin 15 -hold_margin 5 \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -extract_args [list -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -design_args [list -slew_margin 5]
 
 report_worst_slack -max -digits 1
