@@ -70,22 +70,6 @@ for {set column 0} {$column < 3} {incr column} {
     }
 }
 
-# Partition middles
-# Sign-off draws each partition's current at the middle of each of its M6 supply pins, and the M6 pin carried
-# it up to 5 um to the next M7 strap of its net, 8 to 10 mV on 0.288 um of M6. Each partition column gets a
-# VDD and a VSS strap side by side over its middle, unless the grid already has one within 0.5 um there.
-for {set column 0} {$column < 4} {incr column} {
-    set box [[$block findInst u_group$column] getBBox]
-    set middle [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-    foreach net {VDD VSS} side {-1 1} {
-        set k [expr {round(($middle - $m7_offset($net)) / $m7_pitch)}]
-        if {abs($m7_offset($net) + $k * $m7_pitch - $middle) > 0.5} {
-            add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 100.0 -offset [expr {$middle + $side * 0.5}] \
-                -number_of_straps 1 -nets $net
-        }
-    }
-}
-
 # The partitions pair their VDD and VSS pins 0.096 um apart, where pdngen drops the vias of one strap of each
 # pair, so each pair gives the channels one strap, VDD and VSS in turn.
 foreach group {u_group0 u_group4} {
