@@ -28,11 +28,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Margins in ps and in percent of the slew limit. The repair's own extraction read the broadcast about 10 ps
 # better than sign-off did, and one repeater input 0.2% over the slew limit that it saw as met.
-# Every net is extracted in full, as sign-off extracts them. The routed top starts about 125 ps short on the
-# strip nets' drops, which the repair took as beyond reach and left, so it routes a round for any gain and may
-# spend area on period as the channels have room.
-set_opt_config -area_per_period 20
-repair_routed_timing -setup_margin 15 -hold_margin 5 -all_gains \
+# Every net is extracted in full, as sign-off extracts them.
+repair_routed_timing -setup_margin 15 -hold_margin 5 \
     -extract_args [list -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -design_args [list -slew_margin 5]
 
