@@ -89,6 +89,10 @@ top-first-signoff              The top's first whole sign-off runs: net names, r
                                crossings, supply straps in the channels between columns and
                                ECO margins fixed; 27 checks pass, IR (12%) and the M9 width at
                                the bump pads fail.
+top-bump-grid                  SRAM power at the specification's figures, M8 and M9 at the
+                               deck's densest, bump pads of M9 bars, denser M5, channel M6 at
+                               the partition pins and spread strip repeaters: IR 2.3%, pad
+                               width clean, setup -90 ps on the broadcast into column 0.
 =============================  ==============================================================
 
 Table

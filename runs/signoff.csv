@@ -19,16 +19,16 @@ sunangel_fe,bench_activity_from_ns,32008.9
 sunangel_fe,bench_activity_to_ns,37818.4
 sunangel_fe,bench_read_to_transmit_cycles,7
 sunangel_fe,bench_throughput_gbps,1443.9
-sunangel_fe,cell_area_um2,4936.76
+sunangel_fe,cell_area_um2,5016.58
 sunangel_fe,core_area_um2,88245.1
 sunangel_fe,die_area_um2,88265.4
 sunangel_fe,excepted_endpoints,508
 sunangel_fe,exceptions,18
-sunangel_fe,hold_slack_ns,0.010223
+sunangel_fe,hold_slack_ns,0.009757
 sunangel_fe,max_delays_ns,12.127
 sunangel_fe,period_ns,0.709
-sunangel_fe,power_mw,602.308
-sunangel_fe,setup_slack_ns,0.004803
+sunangel_fe,power_mw,294.158
+sunangel_fe,setup_slack_ns,-0.09008
 sunangel_fe,synth_cells,20458
 sunangel_fe,timed_endpoints,42690
-sunangel_fe,wire_length_um,927004
+sunangel_fe,wire_length_um,932927

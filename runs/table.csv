@@ -41,3 +41,6 @@ top-strip-lanes,sunangel_fe,routed ECO,-4.7,-15.5,9.4,0,0,-,746e103,strip trunk 
 group-rebuild-signoff,link_group,sign-off,15.9,0.0,12.6,-,0,5413,f9ab7c1,partition rebuilt unchanged after the outline file changed; SIGNOFF PASS with 28 checks
 top-first-signoff,sunangel_fe,routed ECO,-8.4,-30.2,9.5,0,0,74141,141b77e,channel straps between columns and ECO margins; flow's own timing on extracted wires
 top-first-signoff,sunangel_fe,sign-off,4.8,0.0,10.2,0,0,74141,141b77e,27 checks passed; IR 11.97% VDD and 10.26% VSS against 1.6%; DRC M9.W.5 at the 13 bump pads judged; 602.3 mW
+top-bump-grid,sunangel_fe,sign-off (IR only),,,,,,,working tree on 195f21e,M8 and M9 2 um every 3.125 um and bar pads on the old M5 and channel M6: IR 4.30% VDD and 4.62% VSS at the channel repeaters; 294 mW
+top-bump-grid,sunangel_fe,routed ECO,-91.4,-1799.8,10.1,0,0,74236,759fa6c,flow's own timing; strip nets into column 0 about 50 ps per segment slower than before
+top-bump-grid,sunangel_fe,sign-off,-90.1,-1613,9.8,0,0,74236,759fa6c,26 checks passed; IR 2.29% VDD and 2.26% VSS at the partition middles; DRC clean but for the stale M9.W.5 row; 294.2 mW
