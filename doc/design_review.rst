@@ -9,7 +9,7 @@ eased. Rows R1 to R12 are that review. Rows S1 to S5 are a second review of the
 fixed plan, and rows P1 to P3 were found while writing the specification. Both
 are fixed in *Sunangel-FE design specification* and *Sunangel-FE interface*.
 
-Rows I1 to I10 came up during implementation and changed the plan or its
+Rows I1 to I11 came up during implementation and changed the plan or its
 figures. They are listed with the same columns, but they have not been through
 an independent review yet.
 
@@ -135,9 +135,9 @@ yet.
      - serious
      - Bumps in a checkerboard, 18 per rail, with both rails in every column.
        The grid is sized for the worse rail.
-     - per-rail IR of the top from the bumps: 11.97% on VDD and 10.26% on VSS
-       against 1.6%, so both rails miss alike and the grid above M7 must grow
-       (top-first-signoff). The partition reads 0.356% on VDD and 0.366% on
+     - per-rail IR of the top from the bumps: 2.29% on VDD and 2.26% on VSS
+       against 1.6%, so both rails miss alike (top-bump-grid; 11.97% and
+       10.26% on the first grid, top-first-signoff). The partition reads 0.356% on VDD and 0.366% on
        VSS (group-ring-budget-grid).
    * - R12
      - At 2 links per partition the eight partitions carry 16 links, 722 Gb/s
@@ -302,3 +302,14 @@ yet.
        groups, which make writes from the kit's view, so the SRAMs count at
        exactly the specification's figures.
      - partition sign-off: 30.7 mW, 8.7 mW of it in the SRAMs
+   * - I11
+     - The first top grid dropped 11.97% at the bumps' M8 straps, one of which
+       carried 32 mA, and its 16 um M9 pads broke the 2 um M9 width. With a
+       dense M8 and M9 the channel repeaters dropped 4.3 to 4.6%, where 240
+       strip repeaters in one 12 um window drew about 14 W/mm2.
+     - serious
+     - M8 and M9 at 2 um every 3.125 um, pads of seven M9 bars, M5 at 0.216 um
+       every 2.7 um, M6 in the column channels at the partition pin pairs and
+       the strip repeaters in four windows. Still open: the partitions'
+       middles (2.29%), and the broadcast into column 0 lost 90 ps of setup.
+     - top-bump-grid

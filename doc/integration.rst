@@ -200,9 +200,9 @@ Power
 The block assumes the package's bumps at a 50 um pitch in a checkerboard, 9
 columns by 4 rows, with 18 VDD and 18 VSS bumps. *Sunangel-FE design
 specification*, section "Bump map", gives all positions. Each bump lands on a
-16 x 16 um M9 pad of the same net, and the block's grid runs from these pads
-down through M8, M7 and the partitions' M6 straps. The block has no other
-supply pins.
+20.75 um pad of seven 2 um M9 bars of the same net, and the block's grid runs
+from these pads down through M8, M7 and the partitions' M6 straps. The block
+has no other supply pins.
 
 The block's static IR drop is held to 3% of the supply per rail at 1.25 times
 its peak power, counted from its pads to its cells. The drop in the package
@@ -210,9 +210,10 @@ and the bumps comes on top and is the chip's to budget. The grid assumes
 2.0 mW per deskew FIFO and 0.3 mW per slot table, 68.8 mW for the block's 48
 SRAMs. The standard cells' power comes from the sustained workload with all
 links at full rate, random payload and the crossbar reconfigured in each slot.
-One routed partition draws 69.4 mW in that workload at the typical corner,
-macros included (run group-ring-budget-grid in runs/). The power of the whole
-block is open until the top is routed.
+One routed partition draws 30.7 mW in that workload at the typical corner,
+its SRAMs at the figures above, and the whole block 294.2 mW (run
+top-bump-grid in runs/). The kit's SRAM views carry placeholder energies of
+their own, which sign-off leaves out.
 
 Register ring host
 ------------------

@@ -70,8 +70,28 @@ VSS   2.559 mV, 0.366%   3.199 mV, 0.457%    1.0%   ``clkbuf_leaf_41_clk``, (12.
 ====  =================  ==================  =====  ======================================
 
 On VSS, for example, 2.559 mV of 700 mV is 0.366% at peak, and 1.25 times that
-is 0.457%, less than half of the partition's share. The top has not been
-through sign-off yet, so the block's sum is still open.
+is 0.457%, less than half of the partition's share.
+
+The top's figures
+~~~~~~~~~~~~~~~~~
+
+The top's sign-off run feeds each rail at one point on each of the seven M9
+bars of its 18 bump pads, and draws each partition's 30.7 mW at the
+partition's M6 supply pins, at the middle of each pin (run top-bump-grid,
+block power 294.2 mW).
+
+====  =================  ==================  =====  ================================
+Rail  Drop at peak       Drop at 1.25 x      Share  Worst node
+====  =================  ==================  =====  ================================
+VDD   16.0 mV, 2.29%     20.1 mV, 2.87%      2.0%   ``u_group7``, (400.221, 143.493)
+VSS   15.8 mV, 2.26%     19.8 mV, 2.83%      2.0%   ``u_group2``, (288.477, 47.853)
+====  =================  ==================  =====  ================================
+
+Both worst nodes lie at the middles of partitions, where each M6 pin carries
+its share up to 5 um to the next M7 strap of its net. The cells in the
+channels and strips read about 9.4 mV on VDD and 10.2 mV on VSS. With the
+partition's drop added, the block reaches 3.3% on VDD and 3.3% on VSS at 1.25
+times peak against 3.0%, so the block's sum is open too.
 
 The report
 ----------

@@ -799,13 +799,14 @@ gets two thirds.
 =================================  ==============  ================  ====================  ===================
 Level                              At 1.25 x peak  At workload peak  At 0.70 V (derived)   Measured
 =================================  ==============  ================  ====================  ===================
-Top, bumps to partition M6 pins    2.0%            1.6%              11.2 mV               open
+Top, bumps to partition M6 pins    2.0%            1.6%              11.2 mV               2.29% (VDD)
 Partition, M6 pins to cells        1.0%            0.8%              5.6 mV                0.366% (VSS)
-Block                              3.0%            2.4%              16.8 mV               open
+Block                              3.0%            2.4%              16.8 mV               2.65% (VDD)
 =================================  ==============  ================  ====================  ===================
 
-The partition uses less than half of its share. We keep the split as it
-stands until the top's drop is known.
+The partition uses less than half of its share and the top more than its
+own. Moving the split would not close the block, which reads 2.65% on VDD at
+peak against 2.4% (run top-bump-grid), so the split stays.
 
 The analysis runs at the typical corner (0.70 V) with the power of the
 workload run, in which all links run at full rate with random payload and the
@@ -887,18 +888,18 @@ estimate.
    * - Stage reached
      - GDS, whole sign-off run
      - GDS, whole sign-off run
-     - group-ring-budget-grid, top-first-signoff
+     - group-ring-budget-grid, top-bump-grid
    * - Sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, on IR and on the M9 width at the bump pads
+     - SIGNOFF FAIL, on IR and setup
      - same
    * - Setup slack, slow corner
      - +15.9 ps
-     - +4.8 ps
+     - -90.1 ps
      - same
    * - Hold slack
      - +12.6 ps
-     - +10.2 ps
+     - +9.8 ps
      - same
    * - Router violations
      - 0
@@ -906,19 +907,19 @@ estimate.
      - same
    * - Static IR drop at peak, VDD and VSS
      - 0.356% and 0.366%
-     - 11.97% and 10.26%
+     - 2.29% and 2.26%
      - same
    * - Power at the workload's peak
-     - 69.4 mW
-     - 602.3 mW with the partitions
+     - 30.7 mW
+     - 294.2 mW with the partitions
      - same
    * - Throughput, read to transmit
      - 1,443.9 Gb/s and 7 cycles in the workload run
      -
      - sign-off figures
 
-Flat timing across the hierarchy meets setup with +6.4 ps at the slow corner
-and hold with +9.2 ps at the fast one. The top's open work is its grid above
-M7: at 6.8 W/mm2 its M8 and M9 straps carry far more current than they can,
-and its M9 bump pads must be built from bars of at most 2 um (run
-top-first-signoff).
+The top's open work is at the partitions' middles, which drop 2.29% because
+sign-off draws each partition's current at the middle of its M6 pins, and in
+the broadcast from column 3 into column 0 through the north strip, whose
+segments lost about 50 ps each with the denser M5 and the dense M8 above M7
+(run top-bump-grid).
