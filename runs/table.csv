@@ -44,3 +44,4 @@ top-first-signoff,sunangel_fe,sign-off,4.8,0.0,10.2,0,0,74141,141b77e,27 checks 
 top-bump-grid,sunangel_fe,sign-off (IR only),,,,,,,working tree on 195f21e,M8 and M9 2 um every 3.125 um and bar pads on the old M5 and channel M6: IR 4.30% VDD and 4.62% VSS at the channel repeaters; 294 mW
 top-bump-grid,sunangel_fe,routed ECO,-91.4,-1799.8,10.1,0,0,74236,759fa6c,flow's own timing; strip nets into column 0 about 50 ps per segment slower than before
 top-bump-grid,sunangel_fe,sign-off,-90.1,-1613,9.8,0,0,74236,759fa6c,26 checks passed; IR 2.29% VDD and 2.26% VSS at the partition middles; DRC clean but for the stale M9.W.5 row; 294.2 mW
+top-bump-grid,sunangel_fe,sign-off (ir and slack),-2.6,-4.5,7.4,0,,,working tree on d89c380,trial with the platform's M5 (0.12 um at 5.4 um): IR 2.29% VDD at the partition middles and 2.40% VSS at a channel repeater

@@ -91,3 +91,9 @@ What failed or went unchecked
   about 50 ps per strip segment: the routes took more M5 and more vias, and
   the dense M8 above adds about 14 ps on the worst path (measured by taking
   M8 and M9 out of a copy of the database and extracting again).
+- A trial with the platform's M5 (0.12 um at 5.4 um) and all else as here
+  started the routed timing repair at -51.7 ps instead of -125 ps. Sign-off's
+  slack and IR checks on that layout (``--only ir,slack``, not kept) read
+  -2.6 ps of setup on 2 endpoints, +7.4 ps of hold, and 2.29% on VDD at the
+  partitions' middles and 2.40% on VSS at a channel repeater (230.526,
+  112.86). The M5 width is the trade between the two misses.
