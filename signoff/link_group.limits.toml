@@ -28,3 +28,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Partition outline at RTL freeze: 105.786 x 81.540 um, 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8630

@@ -78,3 +78,8 @@ min = 1440.0
 [[goal]]
 figure = "bench_read_to_transmit_cycles"
 max = 12
+
+# Block outline at RTL freeze: 457.144 x 193.080 um, from the partitions at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 88300
