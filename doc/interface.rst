@@ -18,66 +18,78 @@ Ports
 Top level (``sunangel_fe``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============================  =====  ===========  ==================================================
-Port                          Dir    Clock        Function
-============================  =====  ===========  ==================================================
-``clk``                       in                  core clock, 1.41 GHz (709 ps)
-``rst_n``                     in     async        core reset, active low, asserted asynchronously
-``rx_data[1023:0]``           in     ``clk``      receive word of link L in bits [32L+31:32L]
-``rx_valid[31:0]``            in     ``clk``      receive valid, one bit a link
-``rx_marker[31:0]``           in     ``clk``      receive frame marker, one bit a link
-``tx_data[1023:0]``           out    ``clk``      transmit word of link L in bits [32L+31:32L]
-``tx_valid[31:0]``            out    ``clk``      transmit valid
-``tx_marker[31:0]``           out    ``clk``      transmit frame marker
-``frame_pulse``               out    ``clk``      one-cycle pulse at every local frame release
-``ring_clk``                  in                  register-ring clock, 100 MHz, asynchronous to ``clk``
-``ring_rst_n``                in     async        ring reset, active low, asserted asynchronously
-``ring_req_valid``            in     ``ring_clk`` host request valid
-``ring_req_ready``            out    ``ring_clk`` request accepted in a cycle with valid and ready high
-``ring_req_write``            in     ``ring_clk`` 1 for a write, 0 for a read
-``ring_req_addr[19:0]``       in     ``ring_clk`` stop [19:16] and register [15:0]
-``ring_req_wdata[31:0]``      in     ``ring_clk`` write data
-``ring_rsp_valid``            out    ``ring_clk`` one-cycle response strobe; the host can't stall it
-``ring_rsp_rdata[31:0]``      out    ``ring_clk`` read data, 0 for writes and errors
-``ring_rsp_error``            out    ``ring_clk`` request refused (unmapped, read-only, busy)
-``test_mode``                 in     static       1 in every test mode; clock gates open, held 0 in use
-``scan_en``                   in     static       scan shift enable (``shift`` mode)
-``scan_in[70:0]``             in     both         scan chain inputs
-``scan_out[70:0]``            out    both         scan chain outputs
-============================  =====  ===========  ==================================================
+============================  =====  ============  ==================================================
+Port                          Dir    Clock         Function
+============================  =====  ============  ==================================================
+``clk``                       in                   core clock, 1.41 GHz (709 ps)
+``rst_n``                     in     async         core reset, active low, asserted asynchronously
+``rx_data[1023:0]``           in     ``clk``       receive word of link L in bits [32L+31:32L]
+``rx_valid[31:0]``            in     ``clk``       receive valid, one bit a link
+``rx_marker[31:0]``           in     ``clk``       receive frame marker, one bit a link
+``tx_data[1023:0]``           out    ``clk``       transmit word of link L in bits [32L+31:32L]
+``tx_valid[31:0]``            out    ``clk``       transmit valid
+``tx_marker[31:0]``           out    ``clk``       transmit frame marker
+``frame_pulse``               out    ``clk``       one-cycle pulse at every local frame release
+``ring_clk``                  in                   register-ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``                in     async         ring reset, active low, asserted asynchronously
+``ring_req_valid``            in     ``ring_clk``  host request valid
+``ring_req_ready``            out    ``ring_clk``  request accepted in a cycle with valid and ready high
+``ring_req_write``            in     ``ring_clk``  1 for a write, 0 for a read
+``ring_req_addr[19:0]``       in     ``ring_clk``  stop [19:16] and register [15:0]
+``ring_req_wdata[31:0]``      in     ``ring_clk``  write data
+``ring_rsp_valid``            out    ``ring_clk``  one-cycle response strobe; the host can't stall it
+``ring_rsp_rdata[31:0]``      out    ``ring_clk``  read data, 0 for writes and errors
+``ring_rsp_error``            out    ``ring_clk``  request refused (unmapped, read-only, busy)
+``test_mode``                 in     static        1 in every test mode; clock gates open, held 0 in use
+``scan_en``                   in     static        scan shift enable (``shift`` mode)
+``scan_in[72:0]``             in     both          scan chain inputs, one bit a chain
+``scan_out[72:0]``            out    both          scan chain outputs, one bit a chain
+============================  =====  ============  ==================================================
 
 Links 0 to 15 leave on the south edge and 16 to 31 on the north edge. Link L
 belongs to partition L / 4 (instance ``u_group0`` to ``u_group7``) as its local
-link L % 4. Scan chains 8p to 8p + 7 belong to partition p, chains 64 to 69 to
-the top's core-clock logic and chain 70 to its ring-clock logic.
+link L % 4.
+
+Scan chain c runs from ``scan_in[c]`` to ``scan_out[c]``. Chains never mix
+clocks and hold at most 1,000 flops each. They shift while ``test_mode`` and
+``scan_en`` are 1, with both clocks at 100 MHz.
+
+===========  ============  ====================================================
+Chains       Clock         Flops
+===========  ============  ====================================================
+8p to 8p+7   ``clk``       partition p (``u_group0`` to ``u_group7``), whose
+                           chain i is chain 8p + i
+64 to 71     ``clk``       the top's core-clock logic
+72           ``ring_clk``  the top's ring-clock logic
+===========  ============  ====================================================
 
 Partition (``link_group``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================================  =====  ======================================================
-Port                                       Dir    Function
-=========================================  =====  ======================================================
-``clk``                                    in     core clock
-``rst_n``                                  in     synchronous reset, active low, from the top's synchronizer
-``rx_data[127:0]``, ``rx_valid[3:0]``,     in     receive links, local link l in bits [32l+31:32l] and l
+================================================  =====  ======================================================
+Port                                              Dir    Function
+================================================  =====  ======================================================
+``clk``                                           in     core clock
+``rst_n``                                         in     synchronous reset, active low, from the top's synchronizer
+``rx_data[127:0]``, ``rx_valid[3:0]``,            in     receive links, local link l in bits [32l+31:32l] and l
 ``rx_marker[3:0]``
-``tx_data[127:0]``, ``tx_valid[3:0]``,     out    transmit links
+``tx_data[127:0]``, ``tx_valid[3:0]``,            out    transmit links
 ``tx_marker[3:0]``
-``align_data[127:0]``, ``align_valid[3:0]``, out  aligned port: FIFO output of each local link
+``align_data[127:0]``, ``align_valid[3:0]``,      out    aligned port: FIFO output of each local link
 ``align_marker[3:0]``
-``bcast_data[1023:0]``, ``bcast_valid[31:0]``, in broadcast: aligned words of all 32 links
+``bcast_data[1023:0]``, ``bcast_valid[31:0]``,    in     broadcast: aligned words of all 32 links
 ``bcast_marker[31:0]``
-``seq_frame``, ``seq_hold``, ``seq_swap``  in     sequencer strobes
-``mon_sync[3:0]``                          out    receive link l in SYNC
-``mon_marker[3:0]``                        out    marker written into FIFO l
-``mon_hec_error[3:0]``                     out    header CRC error on link l in SYNC
-``mon_range_error[3:0]``                   out    link l out of range at a release
-``mon_marker_mismatch[3:0]``               out    marker mismatch on transmit link l
-``reg_in_valid``, ``reg_in_data[15:0]``    in     register ring, upstream
-``reg_out_valid``, ``reg_out_data[15:0]``  out    register ring, downstream
-``test_mode``, ``scan_en``                 in     test controls
-``scan_in[7:0]``, ``scan_out[7:0]``        both   scan chains
-=========================================  =====  ======================================================
+``seq_frame``, ``seq_hold``, ``seq_swap``         in     sequencer strobes
+``mon_sync[3:0]``                                 out    receive link l in SYNC
+``mon_marker[3:0]``                               out    marker written into FIFO l
+``mon_hec_error[3:0]``                            out    header CRC error on link l in SYNC
+``mon_range_error[3:0]``                          out    link l out of range at a release
+``mon_marker_mismatch[3:0]``                      out    marker mismatch on transmit link l
+``reg_in_valid``, ``reg_in_data[15:0]``           in     register ring, upstream
+``reg_out_valid``, ``reg_out_data[15:0]``         out    register ring, downstream
+``test_mode``, ``scan_en``                        in     test controls
+``scan_in[7:0]``, ``scan_out[7:0]``               both   scan chains
+================================================  =====  ======================================================
 
 The partition ports are internal to the block. Their timing is given in
 "Partition interface timing" below.
@@ -202,10 +214,13 @@ Reads at p = 4,096 to 4,095 + J(k) are justification cycles, where J(k) is 0,
 
 ``frame_pulse`` changes to 1 at edge R(k) and back to 0 at edge R(k) + 1.
 
-The word read at edge t leaves on ``tx_*``, changed at edge t + 7
-(``READ_TO_TX``). The testbench measures this as the distance from the
-``frame_pulse`` edge to the ``tx_marker`` edge. The depth can grow to 12 cycles
-without changing anything else in this document.
+The word read at edge t leaves on ``tx_*``, changed at edge
+t + ``READ_TO_TX`` (t + 8). Slot 0 word 0 is read at R(k), so in a frame
+that is not held the ``tx_marker`` of each enabled transmit link changes to 1
+at edge R(k) + 8. The testbench therefore sees 8 cycles from the rising edge
+of ``frame_pulse`` to that of ``tx_marker``. The depth can grow to 12 cycles if
+timing closure needs it. Every time in this document that depends on it is
+given in terms of ``READ_TO_TX``, with its present value in parentheses.
 
 Transmit word
 ~~~~~~~~~~~~~
@@ -233,8 +248,9 @@ HEC incrementally, so a header that arrived with a bad HEC leaves with one::
    data[31:8] = { X.data[31:13], S }
    data[7:0]  = X.data[7:0] XOR CRC8(X.data[31:8] XOR data[31:8])
 
-Between the end of a core reset and edge R(0) + 7 the transmit links send
-zero.
+Between the end of a core reset and edge R(0) + ``READ_TO_TX`` (R(0) + 8) the
+transmit links send zero. The word read at R(0) is the first to leave, at that
+edge.
 
 For an enabled output with valid tables and a read that is not held, a marker
 mismatch (``mon_marker_mismatch``, sticky alarm ``MISMATCH``) is reported in
@@ -264,14 +280,14 @@ the reference link also clears the candidate at once, so every phase load is
 confirmed by two evaluations of the same link. A write that keeps the reference
 link changes only the set point. At each evaluation:
 
-===============================  ======================================================================
-Condition                        Action
-===============================  ======================================================================
-no reference marker              J = 1; the candidate is cleared; the integrator holds
-ACQUIRE, or TRACK with |e| > 64  if a candidate c exists and |e - c| <= 2: phase load; else c = e and J = 1;
-                                 e - c is taken modulo 4,097 like e
-TRACK with |e| <= 64             candidate cleared; proportional and integral step below
-===============================  ======================================================================
+===================================  ======================================================================
+Condition                            Action
+===================================  ======================================================================
+no reference marker                  J = 1; the candidate is cleared; the integrator holds
+ACQUIRE, or TRACK with ``|e| > 64``  if a candidate c exists and ``|e - c| <= 2``: phase load; else c = e and J = 1;
+                                     e - c is taken modulo 4,097 like e
+TRACK with ``|e| <= 64``             candidate cleared; proportional and integral step below
+===================================  ======================================================================
 
 The proportional and integral step uses a 16-bit signed integrator I (0 after
 every phase load)::
@@ -326,23 +342,23 @@ and a table access while BIST runs give ``ring_rsp_error`` = 1 and do nothing.
 Top (stop 8)
 ~~~~~~~~~~~~
 
-==========================  ======  =========  ============================================================
-Address                     Access  Reset      Fields
-==========================  ======  =========  ============================================================
-0x0000 ``ID``               R       0x53464531 fixed
-0x0001 ``SERVO_CTRL``       RW      0x00004000 [4:0] REF reference link, [14:8] SETPOINT
-0x0002 ``SWAP``             RW      0          write [0] REQUEST; read [0] PENDING, [1] ACTIVE (0 = A),
-                                               [28:16] PHASE of the last request
-0x0003 ``SERVO_STATUS``     R       0          [0] TRACK, [1] CANDIDATE, [2] MARKER seen at the last
-                                               evaluation, [9:8] last J, [31:16] last error e
-0x0004 ``FRAME_COUNT``      R       0          releases since reset
-0x0005 ``TEST``             R       0          [0] ``test_mode``
-0x0100 + 4L ``LINK_STATUS`` RW      0          [0] SYNC, [2] RANGE alarm, [3] MISMATCH alarm of output L,
-                                               [14:8] SKEW at the last release in range; write 1 to
-                                               clear [2] and [3]
-0x0101 + 4L ``HEC_COUNT``   RW      0          [15:0] HEC errors on link L, saturating; a write clears
-0x0102 + 4L ``LOSS_COUNT``  RW      0          [15:0] sync losses on link L, saturating; a write clears
-==========================  ======  =========  ============================================================
+===========================  ======  ==========  ============================================================
+Address                      Access  Reset       Fields
+===========================  ======  ==========  ============================================================
+0x0000 ``ID``                R       0x53464531  fixed
+0x0001 ``SERVO_CTRL``        RW      0x00004000  [4:0] REF reference link, [14:8] SETPOINT
+0x0002 ``SWAP``              RW      0           write [0] REQUEST; read [0] PENDING, [1] ACTIVE (0 = A),
+                                                 [28:16] PHASE of the last request
+0x0003 ``SERVO_STATUS``      R       0           [0] TRACK, [1] CANDIDATE, [2] MARKER seen at the last
+                                                 evaluation, [9:8] last J, [31:16] last error e
+0x0004 ``FRAME_COUNT``       R       0           releases since reset
+0x0005 ``TEST``              R       0           [0] ``test_mode``
+0x0100 + 4L ``LINK_STATUS``  RW      0           [0] SYNC, [2] RANGE alarm, [3] MISMATCH alarm of output L,
+                                                 [14:8] SKEW at the last release in range; write 1 to
+                                                 clear [2] and [3]
+0x0101 + 4L ``HEC_COUNT``    RW      0           [15:0] HEC errors on link L, saturating; a write clears
+0x0102 + 4L ``LOSS_COUNT``   RW      0           [15:0] sync losses on link L, saturating; a write clears
+===========================  ======  ==========  ============================================================
 
 Alarms set by an event in the same cycle as a clearing write stay set. A
 counter that counts in the same cycle as its clearing write ends at 1.
@@ -434,9 +450,10 @@ Signal                                 Timing
 ``seq_swap``                           sampled high at edge t - 1 for the read at phase 4,088, which
                                        reads slot 0's entry of the next frame from the new active table
 ``align_*``                            changes at edge t + 1 with the word read at edge t
-``bcast_*``                            driven by the top's spine register, which changes at edge t + 2;
-                                       sampled by the partition at edge t + 3
-``tx_*``                               changes at edge t + 7
+``bcast_*``                            driven by the top's relay register, which changes at edge
+                                       t + ``READ_TO_TX`` - 5 (t + 3), and sampled by the partition at
+                                       edge t + ``READ_TO_TX`` - 4 (t + 4)
+``tx_*``                               changes at edge t + ``READ_TO_TX`` (t + 8)
 ``mon_marker[l]``                      high from edge t_m + 1 to t_m + 2 for a marker written at t_m
 ``mon_range_error[l]``                 high from edge R + 1 to R + 2 for a link out of range at R
 ``mon_sync[l]``                        level, the aligner's state after the word written at edge w,

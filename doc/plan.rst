@@ -127,9 +127,13 @@ Broadcast and crossbar
 
 The FIFO output is registered at the partition's inner edge and leaves on the
 136-bit aligned port (``align_*``). The top registers each partition's aligned
-port once in the central channel (the spine register) and broadcasts all 32
-links, 1,088 bits, back into all eight partitions on ``bcast_*``, where they are
-registered again at the inner edge.
+port in the central channel beside the partition (the spine register) and
+again near the middle of the die (the relay register), and broadcasts all 32
+links, 1,088 bits, from the relays back into all eight partitions on
+``bcast_*``, where they are registered again at the inner edge. Each source
+passes one spine register and one relay whichever partition it goes to, so all
+32 sources reach every partition at the same latency and the crossbar can
+choose among them in one cycle.
 
 The crossbar slice gives each of the partition's four transmit links its
 source, a 32:1 multiplexer of 34 bits in two registered stages. The first stage
@@ -158,34 +162,38 @@ Pipeline and latency budget
 
 The architecture allows at most 12 cycles from the edge at which a FIFO takes
 its read address to the edge that puts the word on ``tx_*``, because the
-schedule assumes that each cell leaves on its slot. The pipeline uses 7
+schedule assumes that each cell leaves on its slot. The pipeline uses 8
 (``READ_TO_TX``).
 
-=====  ===================================  ===============================
+=====  ===================================  ==============================================
 Edge   Stage                                Place
-=====  ===================================  ===============================
+=====  ===================================  ==============================================
 0      FIFO takes the read address          partition, link column
 1      aligned-port register                partition, inner edge
-2      spine register                       top, central channel
-3      broadcast input register             partition, inner edge
-4      crossbar stage 1 (8:1)               partition, crossbar band
-5      crossbar stage 2 (4:1)               partition, crossbar band
-6      header stamp and HEC update          partition, crossbar band
-7      transmit register                    partition, link edge
-=====  ===================================  ===============================
+2      spine register                       top, central channel beside the source partition
+3      relay register                       top, near the middle of the die at its lane's height
+4      broadcast input register             partition, inner edge
+5      crossbar stage 1 (8:1)               partition, crossbar band
+6      crossbar stage 2 (4:1)               partition, crossbar band
+7      header stamp and HEC update          partition, crossbar band
+8      transmit register                    partition, link edge
+=====  ===================================  ==============================================
 
-That leaves five cycles for stages that timing closure proves necessary. Each
+That leaves four cycles for stages that timing closure proves necessary. Each
 control that follows a word (the justification idle, the select, the transmit
 marker) is delayed by the same depth parameter, so adding a stage moves them
-all together. *Sunangel-FE interface* defines the latency from ``frame_pulse``
-to ``tx_marker``, so the testbench measures it at the ports.
+all together. The relay stage was added that way, and it made the latency from
+``frame_pulse`` to ``tx_marker`` one cycle longer, 8 cycles instead of 7.
+*Sunangel-FE interface* defines that latency and the broadcast's edges in terms
+of the depth, so the testbench measures it at the ports.
 
 The timing-critical paths are these:
 
 - SRAM read to the aligned-port register, 50 to 80 um from the FIFO's pins
   near the link edge to the inner edge
-- spine register to the farthest broadcast input register, about 425 um
-  (from link 0's spine register to the east end of column 3)
+- the broadcast's two top hops, spine register to relay and relay to the
+  farthest broadcast input register, each up to about 260 um along its lane
+  and held to the hop limit in "Broadcast relay"
 - the two crossbar stages
 - the select fanout at each cell boundary, which drives 34 multiplexer
   slices
@@ -360,15 +368,18 @@ The top's tree is a trunk built by hand from the clock port to one tap per
 partition column, every tap the same number of buffers and microns from the
 port, and the tree builder grows trees only below the taps (run
 top-clock-taps). Delay cells put each column's registers behind its partition
-pins by the partition's insertion delay. The broadcast reaches the end columns
-last, so their partitions get their clock later still, through two delay cells
-at columns 0 and 2 and four at column 3. The clock report
-(``make clock-report``) measures the result: the partitions' port registers
-clock 18, 66, 61 and 106 ps after the top registers across their ports in
-columns 1, 0, 2 and 3 at the slow corner, where the aim above asks for about
-0. The broadcast into the end columns needs that offset, and it costs the
-outputs of the same partitions as much. Each partition's own skew is 12.2 ps
-there.
+pins by the partition's insertion delay. The partitions' port registers must
+then clock within 25 ps of the top registers across each of their ports, at
+both the slow and the fast corner, and the clock report
+(``make clock-report``) measures that offset.
+
+No partition is clocked late on purpose. The first full pass did so, with two
+more delay cells ahead of the partition pins at columns 0 and 2 and four at
+column 3, because its single broadcast hop could not reach the end columns in
+time (run top-clock-taps). That left up to about 100 ps between the two sides
+of those partitions' ports and cost their outputs as much as it gave their
+inputs. The relay stage shortens the broadcast's longest hop to about half,
+so the offset is no longer needed.
 
 The only paths between the two clocks are the ring FIFOs' Gray-coded pointers,
 which pass through two-flop synchronizers (``sync_bit``), and the reset
@@ -504,7 +515,8 @@ top-partition-pin-access). The rounding moves each column by less than
    * - Channels between columns
      - 117.738 to 123.840, 229.626 to 235.584, 341.370 to 347.328
      - 9 to 90.54, 102.54 to 184.08
-     - broadcast repeaters
+     - broadcast repeaters, and the band nets' relays between columns 1
+       and 2
    * - East strip
      - 453.114 to 457.144
      - 0 to 193.08
@@ -512,11 +524,13 @@ top-partition-pin-access). The rounding moves each column by less than
    * - Central channel
      - 11.952 to 453.114
      - 90.54 to 102.54
-     - spine registers, monitor per-link logic, sequencer pipeline
+     - spine registers, monitor per-link logic, sequencer pipeline, the
+       channel nets' relays at the middle
    * - Link-edge strips
      - 11.952 to 453.114
      - 0 to 9, 184.08 to 193.08
-     - port buffers, broadcast lanes
+     - port buffers, broadcast lanes, the strip nets' relays near the
+       middle
 
 The die is 12 + 4 x 105.786 + 3 x 6 + 4 = 457.144 um wide and
 9 + 2 x 81.54 + 12 + 9 = 193.08 um high, 2.37:1 (derived). Links 0 to 15
@@ -524,20 +538,24 @@ leave on the south edge and 16 to 31 on the north edge, each beside its
 partition. The ring, frame pulse, clock, reset and test-control ports are on
 the west edge, next to the logic that uses them.
 
-The top synthesizes to about 20,300 cells (20,100 to 20,500 over the
-syntheses so far) with about 5,050 flops and 2,870 um2 of cells, against the first plan's 26,000 cells and
-2,400 um2. The layout adds 3,744 broadcast repeaters (three a net and a trunk repeater for each strip net). The floorplan check
-measures how much of each channel the placed cells cover:
+The top's own logic synthesized to 20,466 cells with 5,056 registers at the
+first synthesis, and to 20,100 to 20,500 cells over the syntheses since, with
+about 2,870 um2 of cells, against the first plan's 26,000 cells and
+2,400 um2. The relay stage adds 1,088 registers, and the top synthesis with
+it gives 6,144. The planned size is in "Sizing parameter". The layout adds
+4,960 broadcast drivers and repeaters ("Broadcast relay"). The floorplan check
+measures how much of each channel the placed cells cover, here on the
+placement of run top-relay-placement, with the first full pass beside it:
 
-=============================  ==============  ==================
-Channel                        Area (um2)      Covered by cells
-=============================  ==============  ==================
-West channel                   2,308           17%
-Central channel                5,294           52%
-Channels between columns       995, 972, 972   30%, 28%, 12%
-East strip                     778             5%
-Link-edge strips               3,970 each      6%
-=============================  ==============  ==================
+=============================  ==============  ==================  ===================
+Channel                        Area (um2)      Covered, relays     First full pass
+=============================  ==============  ==================  ===================
+West channel                   2,308           17%                 17%
+Central channel                5,294           51%                 52%
+Channels between columns       995, 972, 972   26%, 61%, 13%       30%, 28%, 12%
+East strip                     778             5%                  5%
+Link-edge strips               3,970 each      14%                 6%
+=============================  ==============  ==================  ===================
 
 The spine registers (1,088 flops) and the monitors (2,760 flops) of each
 partition column stay over the central channel beside their partitions. Left
@@ -551,13 +569,16 @@ stay free. With the regions no spine or monitor register is placed outside
 the channel, and 186 to 314 other nets cross each cut (run
 top-channel-regions). The west logic has no region, because a region there
 cost up to 120 ps on the reset paths to the far columns and in the servo.
+The relays (``g_channel[p].u_relay``) sit in the same hierarchy as their
+spine registers, but they are kept out of the column regions and placed by
+lane, as "Broadcast relay" describes.
 
 Broadcast lanes
 ~~~~~~~~~~~~~~~
 
 Each broadcast net has pins in all four columns, so each vertical cut between
 columns is crossed by all 1,088 of them. They run east and west on M2, M4 and
-M6, and each net is given one lane.
+M6, and each net is given one lane, which it keeps on both of its top hops.
 
 A partition routes its signals on M2 to M6 but leaves four horizontal M6 bands
 to the top, one centered in each quarter of its height. A band is 6.784 um, or
@@ -567,32 +588,32 @@ so they line up in both rows whatever the orientation, and the partition's M6
 straps stay out of them. M7 belongs to the top, for the drops to the pins and
 for power.
 
-The spine register drives the net's segment over its own column, and one
-repeater (``BUFx6f_ASAP7_75t_L``) in each column channel drives the next column
-outward, so every net has three repeaters. The repeaters of a net stand at the
-height of its lane, so that the trunk runs straight along it. Band nets are
-held to M6 and M7, the others to M4 to M7, and the drops from a band or a strip
-reach the pins on M7 over the partition. The lanes and the free tracks at each
-cut are these:
+Band nets are held to M6 and M7 and strip nets to M2 to M7, and the drops from
+a band or a strip reach the pins on M7 over the partition. A net's relay,
+drivers and repeaters stand at the height of its lane, so that its trunk runs
+straight along it ("Broadcast relay"). With the relays every lane carries
+more than its own nets across a cut, since the first hops of the nets from
+the far columns run along it too, so the lanes are sized again:
 
-=================================  ======  ===========  ====================  ====================
-Lane                               Nets    Free tracks  Broadcast, cuts 1-3   Every net, cuts 1-3
-=================================  ======  ===========  ====================  ====================
-Eight M6 bands, 68 nets each       544     844          53 to 57%             59 to 63%
-Central channel                    64      699          19 to 27%             46 to 54%
-Two link-edge strips, 240 each     480     1,044        42 to 50%             40 to 50%
+=================================  ======  ===========  =================================
+Lane                               Nets    Free tracks  First full pass (single hop)
+=================================  ======  ===========  =================================
+Eight M6 bands, 64 nets each       512     844          544 nets, 53 to 57% at cuts 1-3
+Central channel                    0       699          64 nets, 19 to 27%
+Two link-edge strips, 288 each     576     1,044        480 nets, 42 to 50%
 Total                              1,088   2,587
-=================================  ======  ===========  ====================  ====================
+=================================  ======  ===========  =================================
 
 Free tracks are the M2, M4 and M6 tracks that no partition obstruction or
-supply wire covers. The use columns come from the route guides of the global
-route with the partition abstracts on the final placement, and a net whose
-guides cross a cut in two lanes counts in both (``make top-grt``). The
-central channel also carries the spine and monitor logic, the pin access of
-eight partition edges and every drop that crosses it, so the global router
-takes a quarter of its M4 and M6 capacity away. Against that reduced capacity
-the route of every net ends with 85 tracks over on as many gcell edges, each
-of which still has free tracks.
+supply wire covers. The central channel also carries the spine and monitor
+logic, the pin access of eight partition edges, every drop that crosses it,
+the monitors' read-back, which meets near the middle of the die, and the
+first hops of the band nets from columns 1 and 2. With 64 and then 16 nets of
+its own the global route overflowed there by several thousand tracks, so the
+channel no longer carries broadcast nets of its own (run
+top-relay-placement). The global router takes a tenth of the channel's M4 and
+half of its M6 away, since the band nets may use only M6 there and left their
+bands for the channel's M6 when they had more of it.
 
 The first plan put 244 nets in the channel and kept the strips at 6 um. That
 route had no overflow, but detailed routing stopped with 191,672 violations in
@@ -600,14 +621,132 @@ the channel, where M6 was asked for 115% of its tracks (run
 top-first-detailed-route). Following the first plan's fallback, the strips
 were widened to 9 um and took most of the channel's share, and the top then
 routed with no violation (run top-strip-lanes). A strip net's spine register
-drives its own column's pins and a trunk repeater in the strip over that
-column, since a segment driven from the channel up to the strip and along it
-missed the slew limit. A strip's 240 repeaters at each column channel stand in
+drives a trunk repeater in the strip over its own column, since a segment
+driven from the channel up to the strip and along it missed the slew limit.
+In the first full pass a strip's 240 repeaters at each column channel stood in
 four windows of 12 um side by side, 48 um in all, because packed into one
 window they drew about 14 W/mm2 from the strip's two M6 straps.
 
 The first plan counted about 60 control wires across each cut, while 174 to
 275 other nets cross each cut of the placed top. They still fit.
+
+Broadcast relay
+~~~~~~~~~~~~~~~
+
+In the first full pass the broadcast had one top stage, so a spine register
+drove its net across the die, about 425 um from link 0's spine register to
+the east end of column 3. The best routed layout kept +4.8 ps of setup on a
+grid that dropped 11.97% (run top-first-signoff), and the grid that the IR
+drop needs took it to -90.1 ps (run top-bump-grid). Each broadcast net
+therefore gets one relay register near the middle of the die, which halves
+its longest hop. The eight ``broadcast_relay`` instances
+(``g_channel[p].u_relay``) hold the 136 relays of partition p's aligned port,
+1,088 flops in all. Each instance is reset synchronously by the same reset
+copy as its partition's spine register, from the stage beside the partition
+(``group_feed``).
+
+We rejected a relay for each direction at the middle of its span. Such a relay
+must also serve the columns that its first hop passed, so its second hop runs
+back over the same cuts. That puts 1,632, 2,176 and 1,632 broadcast nets
+across cuts 1 to 3, 119 to 126% of the M4 and M6 tracks at the middle cut.
+
+Every top hop of the broadcast, from the spine register to the relay and from
+the relay to a partition pin, must reach its pin within 400 ps of the
+launching clock pin at the slow corner as placed. That is 50 ps inside the
+partition's 450 ps input budget ("Partition interface"), which leaves room for
+the detour and coupling of the final route. The limit is a delay and not a
+length, because the strip lanes' vertical runs (about 92 um from the central
+channel to a strip and 98 um from a strip to the far row's inner edge) make
+route length a poor guide.
+
+Each relay stands at its lane's height with its synchronous-reset gate beside
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Lane
+     - Relay
+     - Spine register to relay
+     - Relay to partitions
+   * - M6 band
+     - In the channel between columns 1 and 2 (x 229.626 to 235.584 um),
+       within 6 um above or below its band.
+     - Nets from columns 0 and 3 pass one repeater in the channel between
+       columns 0 and 1 or 2 and 3 at the band's height. Nets from columns 1
+       and 2 reach it along their band or along the central channel, as the
+       router chooses.
+     - One inverting driver beside the relay drives columns 1 and 2 and one
+       repeater in each of the channels between columns 0 and 1 and
+       between 2 and 3, which drive columns 0 and 3.
+   * - Link-edge strip
+     - In its strip, in ten windows of 12 um, 120 um in all, centred on the
+       channel between columns 1 and 2. Nets from columns 0 and 1 take the
+       western half and nets from columns 2 and 3 the eastern half.
+     - The spine register drives a trunk repeater in the strip over its own
+       column, over the middle of columns 0 and 3 and between the repeater
+       and relay windows over columns 1 and 2. Nets from columns 0 and 3
+       pass one more repeater in the strip at the channel between columns 0
+       and 1 or 2 and 3.
+     - Two inverting drivers beside the relay, one for each direction.
+
+Every spine register is the largest scan flop (``SDFHx4``) and drives its
+first hop unbuffered, because that net is held to its lane like the others.
+Left free, it pulled the spine registers of columns 1 and 2 towards the relays
+at the middle and crowded the central channel there. The relays' drivers are
+``INVx11`` in place of the inverter that synthesis put after each relay, the
+band repeaters ``BUFx6f`` and the strip repeaters ``BUFx12f``. A band net has
+three drivers and repeaters after its relay and a strip net four, with a trunk
+repeater, and each net from columns 0 and 3 has one more on its first hop:
+1,792 in the bands and 3,168 in the strips, 4,960 in all.
+
+A band relay takes an ``SDFHx1`` (1.35 um wide), a ``NOR2x1`` reset gate
+(0.324 um) and an ``INVx11`` driver (0.702 um) on a 0.27 um row, about
+2.4 um of row. The 512 of them cover about 327 um2 of the 972 um2 between
+columns 1 and 2, where that channel held 544 band repeaters (``BUFx6f``,
+0.54 um wide, 79 um2) before. A strip relay with its gate and two drivers
+takes about 3.1 um of row, so a strip's 288 fill about 23% of the rows in
+the 120 um of relay windows (derived). The floorplan check measures 61% of
+the channel between columns 1 and 2 and 14% of each strip covered on the
+placement of run top-relay-placement.
+
+The relay's two branches take all 1,088 nets across every cut between
+columns. The first hop adds the nets whose spine register and relay lie on
+opposite sides of a cut: at cut 1 (column 1's west edge) the nets from
+column 0, at cut 3 those from column 3, and at cut 2 the band nets from
+columns 2 and 3, whose relays stand west of it. The global route with the
+relays placed (``make top-grt``, run top-relay-placement) gives, at the three
+cuts, just inside the west edge of columns 1, 2 and 3:
+
+======  =======  ==============  =================  ==============
+Cut     Layer    Bands           Central channel    Strips
+======  =======  ==============  =================  ==============
+1       M2       no tracks       116 of 271         326 of 403
+1       M4       no tracks       127 of 249         256 of 376
+1       M6       629 of 844      76 of 179          192 of 265
+2       M2       2, no tracks    172 of 271         275 of 403
+2       M4       no tracks       190 of 249         256 of 376
+2       M6       620 of 844      82 of 179          168 of 265
+3       M2       1, no tracks    126 of 271         262 of 403
+3       M4       no tracks       138 of 249         249 of 376
+3       M6       585 of 844      89 of 179          156 of 265
+======  =======  ==============  =================  ==============
+
+Each entry is the nets whose guides cross the cut in that region and layer
+(broadcast and other nets together) against the free tracks there, and a net
+whose guides cross a cut on two layers counts on both. The broadcast alone
+takes 1,432 to 1,526 of these crossings. Against the router's reduced channel
+capacity that route ends with 2,163 tracks of overflow on 1,852 gcell edges
+(555 for the broadcast alone), in the central channel over the east end of
+column 1 and the west end of column 2 and in the strips beside the relay
+windows, so the relay placement does not yet meet its aim of no overflow.
+
+On that placement every top hop of the broadcast meets the hop limit: the
+worst hop from a spine register to its relay takes 185 ps (a strip net) and
+the worst hop from a relay to a partition pin 320 ps (a strip net), with the
+band nets' worst at 129 and 193 ps. On the global route's detoured wires 86
+of the 9,792 hops are over 400 ps, the worst at 509 ps.
 
 Partition interface
 ~~~~~~~~~~~~~~~~~~~
@@ -684,9 +823,10 @@ setup uncertainty is charged to the side that captures.
      -
      -
 
-The spine register has 450 ps to reach the farthest broadcast pin, about
-425 um away. The link ports only cross the top's 6 um strip, so the top keeps
-50 to 60 ps of them. ``rst_n`` is registered at the pin, so the partition
+The relay register has 450 ps to reach the farthest broadcast pin, up to
+about 260 um along its lane, and the top holds itself to 400 ps of that
+("Broadcast relay"). The link ports only cross the top's 6 um strip, so the
+top keeps 50 to 60 ps of them. ``rst_n`` is registered at the pin, so the partition
 needs little of its 409 ps.
 
 The ring ports are split unevenly because the ring stop decodes the incoming
@@ -752,8 +892,8 @@ strip gather them. That is twice the platform's M5 density at nearly twice
 its width, because the repeaters in the strips and channels draw up to
 5 W/mm2 and the small vias between M5 and M6 carried over a milliamp each at
 the platform's M5. The channels between columns hold the broadcast repeaters,
-which switch at the full clock rate. Each of them gets an M7 strap of each
-rail of its own, and M6 straps join its M5 and M7 straps at the height of
+and the band relays between columns 1 and 2, all of which switch at the full
+clock rate. Each channel gets an M7 strap of each rail of its own, and M6 straps join its M5 and M7 straps at the height of
 each M6 supply pin of the partitions beside it, where no band runs, one strap
 for each pair of pins. With no channel strap the repeaters drew their current
 through up to 40 um of M5, and the drop at sign-off was 28% (run
@@ -835,16 +975,19 @@ reset synchronizers stay out of the chains.
 Chains                        Count       Flops a chain    Ports
 ============================  ==========  ===============  ====================================
 Partition p, core clock       8           577 or 578       ``scan_*[8p+7:8p]``, link edge
-Top, core clock               6           about 790        ``scan_*[69:64]``, west edge
-Top, ring clock               1           266              ``scan_*[70]``, west edge
+Top, core clock               8           about 730        ``scan_*[71:64]``, west edge
+Top, ring clock               1           266              ``scan_*[72]``, west edge
 ============================  ==========  ===============  ====================================
 
 The partition has 4,619 flops. We planned eight chains when the estimate was
 3,900 flops, because four would have held about 975 each, too close to the
 limit for an estimate, and eight still leave room. The top's own logic has
-about 4,750 core-clock flops (1,088 spine and 2,760 monitor flops among them).
-Four chains would have held about 1,185 each, over the limit, so the top has
-six, and its scan ports are ``scan_*[70:0]`` with the ring chain last.
+about 5,830 core-clock flops, among them 1,088 spine registers, 1,088 relays
+and 2,760 monitor flops. The six chains that served before the relays would
+hold about 973 each, too close to the limit, so the top has eight of about
+730. Its scan ports are ``scan_*[72:0]``, with the partitions' chains 0 to 63
+first, the top's core-clock chains 64 to 71 next and the ring chain 72
+last.
 
 The flops are replaced by scan flops after the floorplan and stitched by
 location after the first global placement. Until the stitch the scan inputs
@@ -852,8 +995,9 @@ are left open, because a scan-enable net tied to them pulled unrelated flops
 together during placement (run top-channel-regions). A partition's chains
 start and end at its link edge, so no chain wire crosses a column cut. In
 ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-100 MHz. Our scan shift check passes on all 71 chains, on the routed partition
-and the placed top.
+100 MHz. Our scan shift check passed on all 71 chains of the first full pass,
+on the routed partition and the placed top. The top's 73 chains with the
+relays must pass it again on the next placed top.
 
 Sizing parameter
 ----------------
@@ -861,13 +1005,19 @@ Sizing parameter
 The sizing parameter is the number of links per partition (``GROUP_LINKS``),
 set to 4 with eight partitions. The requirements accept 2 to 4, but with eight
 partitions a setting of L carries only 8 x L links. At 2 that is 16 links and
-722 Gb/s, half the throughput target, and 32 memories instead of 48. A
-partition synthesizes to 17,735 cells and the top to about 20,300, both far
-below what sign-off fits in one level on ASAP7 (about 110,000 cells), so
-nothing calls for a lower setting, and the parameter stays at 4 (finding R12
-in *Sunangel-FE design review*). The whole
-block flattened would hold about 162,000 cells, more than one level fits, so
-the partitions stay hardened.
+722 Gb/s, half the throughput target, and 32 memories instead of 48. The
+parameter therefore stays at its maximum of 4 (finding R12 in *Sunangel-FE
+design review*).
+
+The planned size follows the first synthesis plus the relays. A partition is
+planned at about 17,700 cells (17,735 synthesized) and the top at about
+20,500 cells of its own logic plus the 1,088 relays, about 163,000 cells for
+the whole block. The first estimate of about 290,000 cells was high. We add
+nothing to reach it and cut nothing, and the cell ceilings stay at 66,000 for
+a partition and 52,000 for the top. Both levels are far below what sign-off
+fits in one level on ASAP7 (about 110,000 cells), so nothing calls for a lower
+setting. The whole block flattened would exceed that, so the partitions stay
+hardened.
 
 Results so far
 --------------
@@ -914,7 +1064,8 @@ estimate.
      - 294.2 mW with the partitions
      - same
    * - Throughput, read to transmit
-     - 1,443.9 Gb/s and 7 cycles in the workload run
+     - 1,443.9 Gb/s and 7 cycles in the workload run, before the relay
+       stage
      -
      - sign-off figures
 
@@ -922,4 +1073,5 @@ The top's open work is at the partitions' middles, which drop 2.29% because
 sign-off draws each partition's current at the middle of its M6 pins, and in
 the broadcast from column 3 into column 0 through the north strip, whose
 segments lost about 50 ps each with the denser M5 and the dense M8 above M7
-(run top-bump-grid).
+(run top-bump-grid). The relay stage in "Broadcast relay" is our answer to
+the second.
