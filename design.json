@@ -28,6 +28,7 @@
     "rtl/top/pi_servo.sv",
     "rtl/top/group_feed.sv",
     "rtl/top/spine_slice.sv",
+    "rtl/top/broadcast_relay.sv",
     "rtl/top/link_monitor.sv",
     "rtl/top/group_monitor.sv",
     "rtl/top/sunangel_fe.sv"

@@ -21,7 +21,7 @@ package sunangel_pkg;
 
   // pipeline depths, in core clock cycles
   localparam int RX_TO_WRITE = 6;
-  localparam int READ_TO_TX = 7;
+  localparam int READ_TO_TX = 8;
   localparam int FIRST_RELEASE = 24;
 
   // sequencer phases, counted from the release
@@ -33,7 +33,7 @@ package sunangel_pkg;
 
   // scan
   localparam int GROUP_SCAN_CHAINS = 8;
-  localparam int TOP_CORE_SCAN_CHAINS = 6;
+  localparam int TOP_CORE_SCAN_CHAINS = 8;
   localparam int TOP_RING_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = GROUPS * GROUP_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_RING_SCAN_CHAINS;
 

@@ -25,9 +25,9 @@ module sunangel_fe (
   // verilator lint_off UNUSEDSIGNAL
   // The top's own chains are stitched after synthesis, so their inputs have
   // no load in the RTL and their outputs are tied off.
-  input  logic [70:0]   scan_in,
+  input  logic [72:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [70:0]   scan_out
+  output logic [72:0]   scan_out
 );
 
   import sunangel_pkg::*;
@@ -122,6 +122,9 @@ module sunangel_fe (
   logic [GROUPS-1:0][127:0] spine_data;
   logic [GROUPS-1:0][3:0]   spine_valid;
   logic [GROUPS-1:0][3:0]   spine_marker;
+  logic [GROUPS-1:0][127:0] relay_data;
+  logic [GROUPS-1:0][3:0]   relay_valid;
+  logic [GROUPS-1:0][3:0]   relay_marker;
   logic [GROUPS-1:0][3:0]   mon_sync;
   logic [GROUPS-1:0][3:0]   mon_marker;
   logic [GROUPS-1:0][3:0]   mon_hec_error;
@@ -331,6 +334,17 @@ module sunangel_fe (
       .spine_marker(spine_marker[p])
     );
 
+    broadcast_relay u_relay (
+      .clk(clk),
+      .rst_n(spine_rst_n[p]),
+      .spine_data(spine_data[p]),
+      .spine_valid(spine_valid[p]),
+      .spine_marker(spine_marker[p]),
+      .relay_data(relay_data[p]),
+      .relay_valid(relay_valid[p]),
+      .relay_marker(relay_marker[p])
+    );
+
     group_monitor #(
       .GROUP(p)
     ) u_monitor (
@@ -386,9 +400,9 @@ module sunangel_fe (
     .align_data(align_data[0]),
     .align_valid(align_valid[0]),
     .align_marker(align_marker[0]),
-    .bcast_data(spine_data),
-    .bcast_valid(spine_valid),
-    .bcast_marker(spine_marker),
+    .bcast_data(relay_data),
+    .bcast_valid(relay_valid),
+    .bcast_marker(relay_marker),
     .seq_frame(seq_frame[0]),
     .seq_hold(seq_hold[0]),
     .seq_swap(seq_swap[0]),
@@ -419,9 +433,9 @@ module sunangel_fe (
     .align_data(align_data[1]),
     .align_valid(align_valid[1]),
     .align_marker(align_marker[1]),
-    .bcast_data(spine_data),
-    .bcast_valid(spine_valid),
-    .bcast_marker(spine_marker),
+    .bcast_data(relay_data),
+    .bcast_valid(relay_valid),
+    .bcast_marker(relay_marker),
     .seq_frame(seq_frame[1]),
     .seq_hold(seq_hold[1]),
     .seq_swap(seq_swap[1]),
@@ -452,9 +466,9 @@ module sunangel_fe (
     .align_data(align_data[2]),
     .align_valid(align_valid[2]),
     .align_marker(align_marker[2]),
-    .bcast_data(spine_data),
-    .bcast_valid(spine_valid),
-    .bcast_marker(spine_marker),
+    .bcast_data(relay_data),
+    .bcast_valid(relay_valid),
+    .bcast_marker(relay_marker),
     .seq_frame(seq_frame[2]),
     .seq_hold(seq_hold[2]),
     .seq_swap(seq_swap[2]),
@@ -485,9 +499,9 @@ module sunangel_fe (
     .align_data(align_data[3]),
     .align_valid(align_valid[3]),
     .align_marker(align_marker[3]),
-    .bcast_data(spine_data),
-    .bcast_valid(spine_valid),
-    .bcast_marker(spine_marker),
+    .bcast_data(relay_data),
+    .bcast_valid(relay_valid),
+    .bcast_marker(relay_marker),
     .seq_frame(seq_frame[3]),
     .seq_hold(seq_hold[3]),
     .seq_swap(seq_swap[3]),
@@ -518,9 +532,9 @@ module sunangel_fe (
     .align_data(align_data[4]),
     .align_valid(align_valid[4]),
     .align_marker(align_marker[4]),
-    .bcast_data(spine_data),
-    .bcast_valid(spine_valid),
-    .bcast_marker(spine_marker),
+    .bcast_data(relay_data),
+    .bcast_valid(relay_valid),
+    .bcast_marker(relay_marker),
     .seq_frame(seq_frame[4]),
     .seq_hold(seq_hold[4]),
     .seq_swap(seq_swap[4]),
@@ -551,9 +565,9 @@ module sunangel_fe (
     .align_data(align_data[5]),
     .align_valid(align_valid[5]),
     .align_marker(align_marker[5]),
-    .bcast_data(spine_data),
-    .bcast_valid(spine_valid),
-    .bcast_marker(spine_marker),
+    .bcast_data(relay_data),
+    .bcast_valid(relay_valid),
+    .bcast_marker(relay_marker),
     .seq_frame(seq_frame[5]),
     .seq_hold(seq_hold[5]),
     .seq_swap(seq_swap[5]),
@@ -584,9 +598,9 @@ module sunangel_fe (
     .align_data(align_data[6]),
     .align_valid(align_valid[6]),
     .align_marker(align_marker[6]),
-    .bcast_data(spine_data),
-    .bcast_valid(spine_valid),
-    .bcast_marker(spine_marker),
+    .bcast_data(relay_data),
+    .bcast_valid(relay_valid),
+    .bcast_marker(relay_marker),
     .seq_frame(seq_frame[6]),
     .seq_hold(seq_hold[6]),
     .seq_swap(seq_swap[6]),
@@ -617,9 +631,9 @@ module sunangel_fe (
     .align_data(align_data[7]),
     .align_valid(align_valid[7]),
     .align_marker(align_marker[7]),
-    .bcast_data(spine_data),
-    .bcast_valid(spine_valid),
-    .bcast_marker(spine_marker),
+    .bcast_data(relay_data),
+    .bcast_valid(relay_valid),
+    .bcast_marker(relay_marker),
     .seq_frame(seq_frame[7]),
     .seq_hold(seq_hold[7]),
     .seq_swap(seq_swap[7]),
