@@ -29,7 +29,7 @@ module reset_x_tb;
   logic ring_rsp_valid;
   logic [31:0] ring_rsp_rdata;
   logic ring_rsp_error;
-  logic [70:0] scan_out;
+  logic [72:0] scan_out;
 
   sunangel_fe dut (
     .clk            (clk),
@@ -53,7 +53,7 @@ module reset_x_tb;
     .ring_rsp_error (ring_rsp_error),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (71'b0),
+    .scan_in        (73'b0),
     .scan_out       (scan_out)
   );
 

@@ -744,7 +744,8 @@ module sunangel_model
       else
         aligned_word[link] = IDLE_WORD;
 
-    // Reads before the first release are held, so tx stays zero up to edge 31
+    // Reads before the first release are held, so tx stays zero up to edge
+    // FIRST_RELEASE + READ_TO_TX - 1
     held = !started || hold_frame || hold_rest || phase >= FRAME_WORDS;
     slot = phase / CELL_WORDS;
     word = phase % CELL_WORDS;

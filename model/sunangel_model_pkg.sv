@@ -18,7 +18,7 @@ package sunangel_model_pkg;
   // Port timing
   localparam int FIRST_RELEASE = 24;
   localparam int RX_TO_WRITE = 6;
-  localparam int READ_TO_TX = 7;
+  localparam int READ_TO_TX = 8;
 
   // Aligner
   localparam int PRESYNC_HEADERS = 6;

@@ -20,6 +20,7 @@ package bench_pkg;
   localparam int NOMINAL_FRAME = 4097;
   localparam int RX_TO_WRITE = 6;
   localparam int FIRST_RELEASE = 24;
+  localparam int READ_TO_TX = 8;
   localparam int SWAP_READ = 4088;
   localparam int SWAP_LEAD = 16;
   localparam int SWAP_CUTOFF = SWAP_READ - SWAP_LEAD;
@@ -256,7 +257,7 @@ package bench_pkg;
   longint release_frame [HISTORY][LINKS];
   int release_skew [HISTORY][LINKS];
   bit release_in_range [HISTORY][LINKS];
-  int read_to_tx = -1;
+  int measured_read_to_tx = -1;
 
   // Markers as sampled, per link: {sample edge, master frame}
   longint marker_edge [LINKS][$];

@@ -270,12 +270,12 @@ module sunangel_tb;
       end
       pulse_before = frame_pulse === 1'b1;
 
-      if (read_to_tx < 0 && releases.size() > reset_first_release[reset_first_release.size() - 1] &&
+      if (measured_read_to_tx < 0 && releases.size() > reset_first_release[reset_first_release.size() - 1] &&
           tx_marker !== '0) begin
-        read_to_tx = int'(cycle - releases[releases.size() - 1]);
-        $display("read to transmit: %0d cycles", read_to_tx);
-        if (read_to_tx < 1 || read_to_tx > MAX_READ_TO_TX)
-          fail($sformatf("read to transmit %0d cycles", read_to_tx));
+        measured_read_to_tx = int'(cycle - releases[releases.size() - 1]);
+        $display("read to transmit: %0d cycles", measured_read_to_tx);
+        if (measured_read_to_tx != READ_TO_TX || measured_read_to_tx > MAX_READ_TO_TX)
+          fail($sformatf("read to transmit %0d cycles, expected %0d", measured_read_to_tx, READ_TO_TX));
       end
     end
   end
@@ -868,7 +868,7 @@ module sunangel_tb;
   longint valid_bits_at [longint];
 
   always @(negedge clk) begin
-    if (read_to_tx >= 0 && release_count > 0 && cycle == releases[release_count - 1] + read_to_tx)
+    if (release_count > 0 && cycle == releases[release_count - 1] + READ_TO_TX)
       valid_bits_at[release_count - 1] = valid_bits;
     valid_bits += 32 * $countones(tx_valid);
   end
@@ -891,7 +891,7 @@ module sunangel_tb;
     measured_period = (release_time[first + 2] - release_time[first]) / cycles;
     throughput = real'(valid_bits_at[first + 2] - valid_bits_at[first]) / (cycles * measured_period);
     $display("FIGURE throughput_gbps %0.1f", throughput);
-    $display("FIGURE read_to_transmit_cycles %0d", read_to_tx);
+    $display("FIGURE read_to_transmit_cycles %0d", measured_read_to_tx);
     $display("FIGURE activity_from_ns %0.1f", release_time[first]);
     $display("FIGURE activity_to_ns %0.1f", release_time[first + 2]);
     if (throughput < 1440.0)

@@ -111,13 +111,13 @@ module tx_checker (
 
     while (reset_index + 1 < reset_cycle.size() && reset_cycle[reset_index + 1] <= sample_cycle)
       reset_index++;
-    if (reset_cycle.size() == 0 || read_to_tx < 0)
+    if (reset_cycle.size() == 0)
       return;
     if (sample_cycle < reset_cycle[reset_index] + TX_RESET_EDGES)
       return;
 
     // Before the first frame after a reset every output is zero
-    read_cycle = sample_cycle - read_to_tx;
+    read_cycle = sample_cycle - READ_TO_TX;
     first = reset_first_release[reset_index];
     if (first >= releases.size() || releases[first] > read_cycle) begin
       if (data !== '0 || valid !== '0 || marker !== '0)
