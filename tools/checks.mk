@@ -18,6 +18,7 @@ endef
 # Gate-level runs take neither cell delays nor timing checks
 GATE_SIM_OPTIONS := -nospecify
 sim_include = -I $(1)
+sim_option_file = -f $(1)
 sim_second_top = --top $(1)
 
 # write_netlist DATABASE,NETLIST,LOG
