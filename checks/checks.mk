@@ -1,4 +1,4 @@
-# Checks beside sign-off: reset from X, scan shift through every chain and the SLVT share
+# Checks beside sign-off: reset from X, scan shift through every chain, the SLVT share and memory BIST
 
 include tools/checks.mk
 
@@ -16,14 +16,19 @@ CHECK_STAGE_sunangel_fe ?= 3_place
 link_group_CHECK_NETLIST := $(CHECK_NETLISTS)/link_group_$(CHECK_STAGE_link_group).v
 sunangel_fe_CHECK_NETLIST := $(CHECK_NETLISTS)/sunangel_fe_$(CHECK_STAGE_sunangel_fe).v
 
+# Layout stage of the memory BIST run, the finished database of both levels
+BIST_STAGE_link_group ?= 6_final
+BIST_STAGE_sunangel_fe ?= 6_final
+BIST_NETLISTS := $(CHECK_NETLISTS)/sunangel_fe_$(BIST_STAGE_sunangel_fe).v $(CHECK_NETLISTS)/link_group_$(BIST_STAGE_link_group).v
+
 # file_list FILE,FILES: one source a line
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
 
 .PHONY: checks check-reset-x check-reset-x-rtl check-reset-x-link_group-rtl check-reset-x-link_group-synth \
 	check-reset-x-layout check-reset-x-link_group-layout check-reset-x-sunangel_fe-layout check-scan-shift check-scan-shift-link_group \
-	check-scan-shift-sunangel_fe check-slvt check-selftest
+	check-scan-shift-sunangel_fe check-slvt check-bist-final check-bist-final-fault check-bist-final-selftest check-selftest
 
-checks: check-reset-x check-reset-x-layout check-scan-shift check-slvt
+checks: check-reset-x check-reset-x-layout check-scan-shift check-slvt check-bist-final check-bist-final-fault
 
 # Cell models
 # The kit has RVT models only, so a run-time library gives every flavor the same function.
@@ -100,6 +105,22 @@ check-slvt: $(link_group_SYNTH) $(sunangel_fe_SYNTH) $(CHECK_NETLISTS)/link_grou
 		"sunangel_fe synthesized, top alone=$(sunangel_fe_SYNTH)" \
 		"sunangel_fe placed, with partitions=$(CHECK_NETLISTS)/sunangel_fe_3_place.v,$(CHECK_NETLISTS)/link_group_3_place.v"
 
+# Memory BIST of all 48 SRAMs, started by one broadcast write and read back from every partition
+BIST_SOURCES := $(GATE_MODELS) $(BIST_NETLISTS) checks/bist_final_tb.sv
+BIST_CASE := tests/cases/bist
+
+check-bist-final: $(BIST_SOURCES)
+	@$(call file_list,$(CHECKS)/bist_final/files.f,$(BIST_SOURCES))
+	$(call simulate,bist_final_tb,$(CHECKS)/bist_final/files.f,$(CHECKS)/bist_final/sim.log,$(GATE_SIM_OPTIONS))
+	@grep '^bist_final:' $(CHECKS)/bist_final/sim.log
+
+# A stuck cell in one deskew FIFO and one slot table, in two partitions. Only those two may fail.
+check-bist-final-fault: $(BIST_SOURCES) $(BIST_CASE)/stuck_cells.f $(BIST_CASE)/stuck_cells_expected.f
+	@$(call file_list,$(CHECKS)/bist_final_fault/files.f,$(BIST_SOURCES))
+	$(call simulate,bist_final_tb,$(CHECKS)/bist_final_fault/files.f,$(CHECKS)/bist_final_fault/sim.log,$(GATE_SIM_OPTIONS) \
+		$(call sim_option_file,$(BIST_CASE)/stuck_cells.f) $(call sim_option_file,$(BIST_CASE)/stuck_cells_expected.f))
+	@grep 'stuck-at-\|^bist_final:' $(CHECKS)/bist_final_fault/sim.log
+
 # Every check on an input that must fail it
 SELFTEST := $(CHECKS)/selftest
 SELFTEST_CASES := tests/cases
@@ -122,3 +143,12 @@ check-selftest: $(GATE_MODELS) $(link_group_SYNTH) $(link_group_CHECK_NETLIST) $
 	@echo "SLVT share, a netlist with 37.5% SLVT cells"
 	! $(CHECK_PYTHON) checks/slvt_share.py "SLVT-heavy case=$(SELFTEST_CASES)/slvt/slvt_heavy.v"
 	@echo "check-selftest: every check failed on its bad input"
+
+# The plain BIST check on the same stuck cells, with no failure expected. It reads the top's finished
+# database, which check-selftest does not need, so it is a target of its own.
+check-bist-final-selftest: $(BIST_SOURCES) $(BIST_CASE)/stuck_cells.f
+	@echo "memory BIST, final netlists with a stuck cell in two memories"
+	@$(call file_list,$(SELFTEST)/bist_final/files.f,$(BIST_SOURCES))
+	$(call simulate_fails,bist_final_tb,$(SELFTEST)/bist_final/files.f,$(SELFTEST)/bist_final/sim.log,$(GATE_SIM_OPTIONS) \
+		$(call sim_option_file,$(BIST_CASE)/stuck_cells.f))
+	@echo "check-bist-final-selftest: the BIST check failed on the stuck cells"

@@ -93,6 +93,10 @@ top-bump-grid                  SRAM power at the specification's figures, M8 and
                                deck's densest, bump pads of M9 bars, denser M5, channel M6 at
                                the partition pins and spread strip repeaters: IR 2.3%, pad
                                width clean, setup -90 ps on the broadcast into column 0.
+bist-final-netlist             Memory BIST on the routed netlists of both levels: every
+                               partition reports DONE and no failure, and a stuck cell in one
+                               FIFO and one slot table fails exactly those two memories. The
+                               top's netlist was still from the previous RTL.
 =============================  ==============================================================
 
 Table
