@@ -52,7 +52,7 @@ sunangel_fe_VIEWS := $(GROUP_SLOW_LIB)
 link_group_FLOORPLAN_INPUTS :=
 sunangel_fe_FLOORPLAN_INPUTS := $(GROUP_VIEWS)/link_group.lef $(GROUP_SLOW_LIB) $(GROUP_VIEWS)/link_group_fast.lib
 # Scripts that the top's placement hooks source
-sunangel_fe_PLACE_INPUTS := $(filter-out %/spine_tracks.tcl,$(wildcard flow/sunangel_fe/*.tcl)) flow/scan_stitch.tcl $(SPINE_LAYER_HOOK)
+sunangel_fe_PLACE_INPUTS := $(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl,$(wildcard flow/sunangel_fe/*.tcl)) flow/scan_stitch.tcl $(SPINE_LAYER_HOOK)
 
 FLOW_COMMON := flow/common.mk flow/outline.tcl flow/outline_areas.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
@@ -82,7 +82,7 @@ $$($(1)_SYNTH): $(BUILD)/$(1)/stamps/synth
 	$$(call synthesize,$(1),$(PROJECT)/$(BUILD)/$(1)/synth,$$($(1)_FILES),constraints/$(1).func.sdc,$$(SLOW_LIBS) $$(SRAM_LIBS),$$(CELL_LEFS) $$(SRAM_LEFS),$$($(1)_BLACKBOXES))
 	@grep -i "^cells\|^registers\|^area\|slack" $(BUILD)/$(1)/synth/results.txt
 
-$$(eval $$(call stamp,$(BUILD)/$(1)/stamps/floorplan,$$($(1)_SYNTH) constraints/$(1).func.sdc $$(FLOW_COMMON) $$(filter-out %/spine_tracks.tcl,$$(wildcard flow/$(1)/*)) $$($(1)_FLOORPLAN_INPUTS),$$(DONT_USE)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/stamps/floorplan,$$($(1)_SYNTH) constraints/$(1).func.sdc $$(FLOW_COMMON) $$(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl,$$(wildcard flow/$(1)/*)) $$($(1)_FLOORPLAN_INPUTS),$$(DONT_USE)))
 $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	mkdir -p $$($(1)_RESULTS)
 	$$(call orfs,$(1),do-yosys do-1_synth do-floorplan) > $(BUILD)/$(1)/floorplan.log 2>&1 || (tail -40 $(BUILD)/$(1)/floorplan.log; false)
@@ -134,7 +134,7 @@ abstract: $(GROUP_VIEWS)/link_group.lef $(foreach corner,slow typical fast,$(GRO
 
 # The top's global route with the partition abstracts: the broadcast alone, then every net
 TOP_GRT := $(PROJECT)/$(BUILD)/sunangel_fe/grt
-$(TOP_GRT)/cuts_%.txt: $(sunangel_fe_RESULTS)/3_place.odb flow/sunangel_fe/spine_tracks.tcl
+$(TOP_GRT)/cuts_%.txt: $(sunangel_fe_RESULTS)/3_place.odb flow/sunangel_fe/spine_tracks.tcl flow/sunangel_fe/broadcast_hops.tcl
 	mkdir -p $(TOP_GRT)
 	SPINE_PASS=$* SPINE_LAYER_HOOK=$(SPINE_LAYER_HOOK) OUT=$(TOP_GRT) PROJECT=$(PROJECT) RESULTS=$(sunangel_fe_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LIBS='$(SLOW_LIBS) $(GROUP_SLOW_LIB)' $(call run_layout,flow/sunangel_fe/spine_tracks.tcl,$(TOP_GRT)/grt_$*.log)
