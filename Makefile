@@ -204,10 +204,10 @@ route-gate-selftest:
 		$(GATE_CASE)/pending
 	@echo "route-gate-selftest: the gate failed on the bad inputs and passed with their pending rows"
 
-# Picture of the routed top for the README
-doc/layout.png: $(BUILD)/sunangel_fe/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS='$(CELL_LEFS) $(GROUP_VIEWS)/link_group.lef' DEF=$< PICTURE=$@ \
-	openroad -exit -no_init -no_splash -threads 2 flow/picture.tcl > $(BUILD)/sunangel_fe/picture.log 2>&1 \
+# Floorplan picture of the routed top for the README, with the SRAMs from the routed partition
+doc/layout.png: $(BUILD)/sunangel_fe/final.def $(BUILD)/link_group/final.def flow/picture.py
+	TOP_DEF=$< GROUP_DEF=$(word 2,$^) LEFS='$(CELL_LEFS) $(SRAM_LEFS)' PICTURE=$@ \
+	klayout -zz -r flow/picture.py > $(BUILD)/sunangel_fe/picture.log 2>&1 \
 	|| (tail -20 $(BUILD)/sunangel_fe/picture.log; false)
 
 picture: doc/layout.png
@@ -223,8 +223,9 @@ check-floorplan-sunangel_fe: $(BUILD)/sunangel_fe/placed.def
 check-floorplan: check-floorplan-link_group check-floorplan-sunangel_fe
 
 # Sign-off's early checks on each placed level: constraints, exceptions and taps
+EARLY_JOBS ?= 4
 early-%: $(BUILD)/%/placed.def
-	signoff run signoff/$*.toml -j 4 --early $< --out $(BUILD)/signoff_early/$*
+	signoff run signoff/$*.toml -j $(EARLY_JOBS) --early $< --out $(BUILD)/signoff_early/$*
 
 early: early-link_group early-sunangel_fe
 

@@ -65,10 +65,10 @@ set_output_delay {*}$outside -min 0 [get_ports {tx_data[*] tx_valid[*] tx_marker
 set_output_delay {*}$outside -max 390 [get_ports frame_pulse]
 set_output_delay {*}$outside -min 0 [get_ports frame_pulse]
 
-# Scan ports of the core-clock chains 0 to 69, taken like the links beside them
+# Scan ports of the core-clock chains 0 to 71, taken like the links beside them
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 70} {incr chain} {
+for {set chain 0} {$chain < 72} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -81,7 +81,7 @@ set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
 
 # Register-ring host port
 set ring_side [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_side -max 5000 [get_ports {ring_req_valid ring_req_write ring_req_addr[*] ring_req_wdata[*] scan_in[70]}]
-set_input_delay {*}$ring_side -min 0 [get_ports {ring_req_valid ring_req_write ring_req_addr[*] ring_req_wdata[*] scan_in[70]}]
-set_output_delay {*}$ring_side -max 5000 [get_ports {ring_req_ready ring_rsp_valid ring_rsp_rdata[*] ring_rsp_error scan_out[70]}]
-set_output_delay {*}$ring_side -min 0 [get_ports {ring_req_ready ring_rsp_valid ring_rsp_rdata[*] ring_rsp_error scan_out[70]}]
+set_input_delay {*}$ring_side -max 5000 [get_ports {ring_req_valid ring_req_write ring_req_addr[*] ring_req_wdata[*] scan_in[72]}]
+set_input_delay {*}$ring_side -min 0 [get_ports {ring_req_valid ring_req_write ring_req_addr[*] ring_req_wdata[*] scan_in[72]}]
+set_output_delay {*}$ring_side -max 5000 [get_ports {ring_req_ready ring_rsp_valid ring_rsp_rdata[*] ring_rsp_error scan_out[72]}]
+set_output_delay {*}$ring_side -min 0 [get_ports {ring_req_ready ring_rsp_valid ring_rsp_rdata[*] ring_rsp_error scan_out[72]}]

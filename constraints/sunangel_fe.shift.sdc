@@ -46,11 +46,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_side [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_req_valid ring_req_write ring_req_addr[*] ring_req_wdata[*] scan_in[70]}]
-set ring_outputs [get_ports {ring_req_ready ring_rsp_valid ring_rsp_rdata[*] ring_rsp_error scan_out[70]}]
+set ring_inputs [get_ports {ring_req_valid ring_req_write ring_req_addr[*] ring_req_wdata[*] scan_in[72]}]
+set ring_outputs [get_ports {ring_req_ready ring_rsp_valid ring_rsp_rdata[*] ring_rsp_error scan_out[72]}]
 set core_inputs {}
 set core_outputs {}
-for {set chain 0} {$chain < 70} {incr chain} {
+for {set chain 0} {$chain < 72} {incr chain} {
     lappend core_inputs "scan_in\[$chain\]"
     lappend core_outputs "scan_out\[$chain\]"
 }

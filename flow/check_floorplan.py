@@ -14,7 +14,7 @@ MAX_CHANNEL_UM = 12.0
 MACRO_HALO_UM = 1.0
 MAX_CHAIN_FLOPS = 1000
 MAX_CHANNEL_FILL = 0.70
-CHAINS = {"link_group": {"clk": 8}, "sunangel_fe": {"clk": 6, "ring_clk": 1}}
+CHAINS = {"link_group": {"clk": 8}, "sunangel_fe": {"clk": 8, "ring_clk": 1}}
 
 failures = []
 
@@ -345,7 +345,7 @@ def check_top_chains(design, def_path):
                   f"scan chain {chain} passes straight through {wanted} ({fault or f'{len(flops)} top flops'})")
             continue
         clocks = sorted({clock_root(flop) for flop in flops})
-        wanted = "clk" if chain < 70 else "ring_clk"
+        wanted = "clk" if chain < 72 else "ring_clk"
         check(not fault and end == f"scan_out[{chain}]" and not groups and clocks == [wanted]
               and 0 < len(flops) <= MAX_CHAIN_FLOPS and not any("first_stage" in flop for flop in flops),
               f"scan chain {chain}: {len(flops)} flops on {' '.join(clocks) or 'no clock'}, "

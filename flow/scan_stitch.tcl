@@ -3,7 +3,7 @@
 # Chain port bits of each level, by the clock port at the root of their flops
 set ::scan_chains {
     link_group  {clk {0 1 2 3 4 5 6 7}}
-    sunangel_fe {clk {64 65 66 67 68 69} ring_clk {70}}
+    sunangel_fe {clk {64 65 66 67 68 69 70 71} ring_clk {72}}
 }
 set ::scan_chain_limit 1000
 set ::scan_band_um 1.08
@@ -45,6 +45,14 @@ proc scan_clock_root {iterm} {
             return ""
         }
     }
+}
+
+# A held broadcast net takes its scan load like any other
+proc scan_connect {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
 }
 
 proc scan_stitch {level} {
@@ -141,7 +149,7 @@ proc scan_stitch {level} {
                 set inst [lindex $flop 0]
                 set scan_input [$inst findITerm SI]
                 $scan_input disconnect
-                $scan_input connect $previous
+                scan_connect $scan_input $previous
                 set output [$inst findITerm QN]
                 set previous [$output getNet]
                 if {$previous eq "NULL"} {
@@ -162,7 +170,7 @@ proc scan_stitch {level} {
             set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
             $buffer setLocation {*}$location
             $buffer setPlacementStatus PLACED
-            [$buffer findITerm A] connect $previous
+            scan_connect [$buffer findITerm A] $previous
             [$buffer findITerm Y] connect $port_net
             puts [format "Scan chain %d: %d flops, %s edge, clock %s" $chain [llength $order] $edge $clock]
         }

@@ -11,6 +11,9 @@ set dbu [$block getDbUnitsPerMicron]
 set ::register_masters {^(SDF|DFF|ICG|DHL|DLL)}
 set columns {}
 foreach inst [$block getInsts] {
+    if {[string match *u_relay.* [$inst getName]]} {
+        continue
+    }
     if {[regexp {^g_channel\\?\[(\d)\\?\]\.} [$inst getName] -> group]} {
         dict set columns [$inst getName] [expr {$group % 4}]
     }

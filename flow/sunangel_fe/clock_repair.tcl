@@ -65,21 +65,6 @@ foreach column {0 1 2 3} {
     }
 }
 
-# Later clock for the end columns' partitions
-# The broadcast reaches the end columns last. On global-route wires, with the partitions balanced to their
-# columns, their inputs missed by up to 57 ps (column 0), 31 ps (column 2) and 79 ps (column 3) while their
-# outputs to the spine kept 70, 46 and 38 ps. Delay cells of about 25 ps each ahead of those partition pins
-# share the slack out between the two directions.
-foreach column {0 2 3} cells {2 2 4} {
-    for {set i 0} {$i < $cells} {incr i} {
-        set location [[[ord::get_db_block] findInst clock_partitions$column] getLocation]
-        set location [lmap value $location { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }]
-        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clock_partitions$column/A] -location $location \
-            -buffer_name clock_skew$column -net_name clock_skew${column}_out
-    }
-}
-estimate_parasitics -placement
-
 set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC)
 source $::env(REPAIR_HOOK)
@@ -93,12 +78,11 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Broadcast drivers free for the repair at global route
-# The lanes' repeaters and nets were held through placement and the tree so that nothing moved them out of
-# their lanes. On global-route wires the far columns' broadcast missed by up to 120 ps with BUFx6f repeaters
-# and the registers' own inverters, so from here the repair may size them. Their nets stay held: buffering
-# them at global route took up to 1,165 buffers, and the detours around those left setup worse.
+# The lanes' repeaters, drivers and nets were held through placement and the tree so that nothing moved them
+# out of their lanes. From here the repair may size the cells. Their nets stay held: buffering them at global
+# route took up to 1,165 buffers, and the detours around those left setup worse.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spine_*_gap* [$inst getName]]} {
+    if {[string match spine_* [$inst getName]]} {
         $inst setDoNotTouch 0
         $inst setPlacementStatus PLACED
     }

@@ -13,9 +13,39 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-# M5 at twice the platform's density and nearly twice its width: the repeaters in the strips and channels draw
-# up to 5 W/mm2, and the small M5 to M6 vias under them carried over a milliamp each at 0.12 um and 5.4 um.
-add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.0
+# M5 pairs of 0.216 um every 5.4 um, and every 2.7 um where the broadcast's repeaters, drivers and relays
+# stand: from the channel between columns 0 and 1 to the one between columns 2 and 3 with the strips' repeater
+# windows beside them, over the middle of the outer columns and in the west channel. The repeaters draw up to
+# 5 W/mm2 there, and the small M5 to M6 vias under them carried over a milliamp each at 0.12 um every 5.4 um.
+# Elsewhere the denser M5 only takes tracks from the broadcast's jogs.
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 1.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gap_center {}
+for {set column 0} {$column < 3} {incr column} {
+    set right [[[$block findInst u_group$column] getBBox] xMax]
+    set left [[[$block findInst u_group[expr {$column + 1}]] getBBox] xMin]
+    lappend gap_center [expr {($right + $left) / 2.0 / $dbu}]
+}
+set dense_spans [list [list 0.0 $west_channel_um] [list [expr {[lindex $gap_center 0] - 24.0}] [expr {[lindex $gap_center 2] + 24.0}]]]
+foreach column {0 3} {
+    set box [[$block findInst u_group$column] getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend dense_spans [list [expr {$middle - 18.0}] [expr {$middle + 18.0}]]
+}
+set dense_pairs 0
+for {set x 3.7} {$x < $die_width_um - 0.5} {set x [expr {$x + 5.4}]} {
+    foreach span $dense_spans {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+            add_pdn_stripe -grid top -layer M5 -width 0.216 -pitch 100.0 -offset $x -number_of_straps 1 -nets VDD
+            add_pdn_stripe -grid top -layer M5 -width 0.216 -pitch 100.0 -offset [expr {$x + 0.288}] \
+                -number_of_straps 1 -nets VSS
+            incr dense_pairs
+            break
+        }
+    }
+}
+puts "Top M5: [llength $dense_spans] dense spans, $dense_pairs extra pairs"
 set central_y [expr {$link_strip_um + $group_height_um + $central_channel_um / 2}]
 foreach y [list [expr {$link_strip_um / 2}] $central_y [expr {$die_height_um - $link_strip_um / 2}]] {
     add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.288 -pitch 100 -offset [expr {$y - 0.432}] -number_of_straps 2
@@ -45,8 +75,6 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.114
 set m7_pitch 10.8
 set m7_offset(VSS) 2.0
 set m7_offset(VDD) 7.4
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 for {set column 0} {$column < 3} {incr column} {
     set left [expr {double([[[$block findInst u_group$column] getBBox] xMax]) / $dbu}]
     set right [expr {double([[[$block findInst u_group[expr {$column + 1}]] getBBox] xMin]) / $dbu}]
@@ -113,6 +141,48 @@ foreach group {u_group0 u_group4} {
     }
 }
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partition middles
+# Sign-off draws each partition's current at the middles of its M6 supply pins, which line up over the
+# partition's middle. A strap of each rail goes there unless the grid already has one of that rail within
+# 1.5 um, and each keeps 0.4 um from every other M7 strap.
+set m7_straps {}
+for {set k -1} {$k * $m7_pitch < $die_width_um} {incr k} {
+    foreach net {VDD VSS} {
+        lappend m7_straps [list [expr {$m7_offset($net) + $k * $m7_pitch}] $net]
+    }
+}
+for {set column 0} {$column < 4} {incr column} {
+    set box [[$block findInst u_group$column] getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    foreach net {VDD VSS} side {-1 1} {
+        set near 0
+        foreach strap $m7_straps {
+            if {[lindex $strap 1] eq $net && abs([lindex $strap 0] - $middle) < 1.5} {
+                set near 1
+            }
+        }
+        if {$near} {
+            continue
+        }
+        for {set step 0} {$step < 40} {incr step} {
+            set x [expr {$middle + $side * (0.5 + 0.05 * $step)}]
+            set clear 1
+            foreach strap $m7_straps {
+                if {abs([lindex $strap 0] - $x) < 0.944} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                break
+            }
+        }
+        set x [expr {round($x * 1000) / 1000.0}]
+        add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 100.0 -offset $x -number_of_straps 1 -nets $net
+        lappend m7_straps [list $x $net]
+        puts [format "Partition column %d: M7 %s strap at %.3f um, middle %.3f um" $column $net $x $middle]
+    }
+}
 
 # Partitions, joined from M7 to their M6 supply pins
 define_pdn_grid -name groups -voltage_domains CORE -macro -cells link_group

@@ -52,7 +52,7 @@ for {set bit 0} {$bit < 20} {incr bit} {
 for {set bit 0} {$bit < 32} {incr bit} {
     lappend names "ring_req_wdata\[$bit\]" "ring_rsp_rdata\[$bit\]"
 }
-for {set chain 64} {$chain <= 70} {incr chain} {
+for {set chain 64} {$chain <= 72} {incr chain} {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set step 0.384

@@ -9,9 +9,10 @@ set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
 # Lanes, as y spans in um, and the nets each one takes
 # A net's repeaters stand at the height of its lane, so its trunk runs straight along the lane, and its drops
 # from a band or a strip reach the pins on M7 over the partitions. The bands are numbered from the central
-# channel outward, in both rows. A band has about 105 M6 tracks and each 9 um link-edge strip about 330 on M4
-# and M6. The channel's own cells and the pins of eight partition edges leave detailed routing few tracks in
-# the channel, so the strips take most of what the bands can't.
+# channel outward, in both rows. A band has about 105 M6 tracks and each 9 um link-edge strip about 520 on M2,
+# M4 and M6. Beside the relays' branches every lane carries first hops, up to half its nets again, so a band
+# takes 64 nets and a strip 288. The central channel, with its own cells, the pins of eight partition edges
+# and the monitors' read-back, has no room for nets of its own.
 set south_row [expr {$link_strip_um}]
 set north_row [expr {$link_strip_um + $group_height_um + $central_channel_um}]
 set lanes {}
@@ -26,10 +27,10 @@ for {set band 0} {$band < $band_count} {incr band} {
     dict set lanes band_s$order [list [expr {$south_row + $bottom}] [expr {$south_row + $top}]]
     dict set lanes band_n$order [list [expr {$north_row + $group_height_um - $top}] [expr {$north_row + $group_height_um - $bottom}]]
 }
-set quota {channel 64 strip_s 240 strip_n 240}
+set quota {channel 0 strip_s 288 strip_n 288}
 foreach lane [dict keys $lanes] {
     if {[string match band_* $lane]} {
-        dict set quota $lane 68
+        dict set quota $lane 64
     }
 }
 
@@ -72,6 +73,43 @@ if {[llength $nets] != 1088} {
     error "expected 1088 broadcast nets, found [llength $nets]"
 }
 
+# Driver of a net, as an iterm
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+# Relay cells of each net
+# Synthesis leaves each relay as its flop, a NOR2 that clears it in reset and takes the spine register's QN,
+# and an inverter from its QN to the partition pins. The layout replaces the inverter by its own drivers.
+set relays {}
+foreach net $nets {
+    lassign $net slice link name root
+    set output [[net_driver $root] getInst]
+    set relay [[net_driver [[$output findITerm A] getNet]] getInst]
+    set clear [[net_driver [[$relay findITerm D] getNet]] getInst]
+    if {![string match *u_relay.relay_* [$relay getName]] || ![string match INV* [[$output getMaster] getName]]} {
+        error "broadcast net [$root getName]: expected relay QN and an inverter, found [$relay getName] and [$output getName]"
+    }
+    set spine_pin ""
+    foreach pin [$clear getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            set from [[net_driver [$pin getNet]] getInst]
+            if {[string match *u_spine.spine_* [$from getName]]} {
+                set spine_pin $pin
+            }
+        }
+    }
+    if {$spine_pin eq ""} {
+        error "relay [$relay getName]: no spine register at its clear gate [$clear getName]"
+    }
+    dict set relays $name [list $relay $clear $output $spine_pin]
+}
+
 # Lane of each net
 # Each net goes to the lane furthest behind its share, so the 32 nets of a slice spread over all lanes and
 # the drops of one slice don't crowd its M7 tracks.
@@ -97,15 +135,15 @@ foreach net $nets {
 }
 
 # Free sites
-# Rows are filled one repeater at a time in turn, nearest the lane's middle first, each from the left of the
-# span with one site between neighbours. Taps and repeaters already placed are kept clear of.
-set occupied {}
+# Rows are filled one cell group at a time in turn, nearest the lane's middle first, each from the left of the
+# span with one site between neighbours. Taps and cells already placed are kept clear of.
+set ::spine_occupied {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
         continue
     }
     set box [$inst getBBox]
-    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend ::spine_occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
 proc free_slot {row_var span width} {
@@ -137,88 +175,110 @@ proc free_slot {row_var span width} {
     return ""
 }
 
-set width [$repeater_master getWidth]
+# Rows of a window, as x and y spans in um, nearest the middle of the y span first
+proc window_rows {x_low x_high y_low y_high} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    upvar #0 ::spine_occupied occupied
+    set middle [expr {($y_low + $y_high) / 2 * $dbu}]
+    set x_span [list [expr {round($x_low * $dbu)}] [expr {round($x_high * $dbu)}]]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= [lindex $x_span 0] || [$box xMin] >= [lindex $x_span 1]} {
+            continue
+        }
+        if {[$box yMin] < $y_low * $dbu || [$box yMax] > $y_high * $dbu} {
+            continue
+        }
+        set used {}
+        if {[dict exists $occupied [$box yMin]]} {
+            set used [dict get $occupied [$box yMin]]
+        }
+        lappend rows [dict create y [$box yMin] orient [$row getOrient] origin [$box xMin] \
+            site [[$row getSite] getWidth] next [$box xMin] used $used \
+            span [list [expr {max([$box xMin], [lindex $x_span 0])}] [expr {min([$box xMax], [lindex $x_span 1])}]] \
+            distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $middle)}]]
+    }
+    return [lsort -real -command {apply {{a b} {
+        expr {[dict get $a distance] < [dict get $b distance] ? -1 : 1}}}} $rows]
+}
+
+# Windows of 12 um side by side, centred on x
+proc windows_at {center count} {
+    set spans {}
+    for {set i 0} {$i < $count} {incr i} {
+        set left [expr {$center + ($i - $count / 2.0) * 12.0}]
+        lappend spans [list $left [expr {$left + 12.0}]]
+    }
+    return $spans
+}
+
+# Windows in the column channels
+# A band's relays stand in the channel between columns 0 and 1 for nets from columns 0 and 1, and between 2
+# and 3 for nets from columns 2 and 3, each with the repeaters of the other half of the band's nets. They
+# spread 6 um above and below the band. A strip's repeaters at a column channel spread over four windows of
+# 12 um, since a strip's 240 repeaters in one window drew 14 W/mm2 from its two M6 straps and dropped 2%.
 set slots {}
 set windows {}
 dict for {lane span} $lanes {
     lassign $span low high
-    set middle [expr {($low + $high) / 2 * $dbu}]
-    set margin [expr {[string match band_* $lane] ? 2.0 : 0.0}]
-    foreach channel_span $column_channels {
-        lassign $channel_span left right
+    set band [string match band_* $lane]
+    foreach gap {0 1 2} {
+        lassign [lindex $column_channels $gap] left right
         set center [expr {($left + $right) / 2}]
-
-        # A strip's 240 repeaters at one channel, packed in 12 um, drew 14 W/mm2 from the strip's two M6 straps
-        # and dropped 2% there, so in the strips they spread over four windows of 12 um.
-        if {[string match strip_* $lane]} {
-            set spans [list [list [expr {$center - 24.0}] [expr {$center - 12.0}]] \
-                [list [expr {$center - 12.0}] $center] [list $center [expr {$center + 12.0}]] \
-                [list [expr {$center + 12.0}] [expr {$center + 24.0}]]]
-        } elseif {[string match band_* $lane]} {
-            set spans [list $channel_span]
+        if {$band} {
+            set spans [list [list $left $right]]
+            set margin 6.0
+        } elseif {$gap == 1} {
+            continue
         } else {
-            set spans [list [list [expr {$center - 6.0}] [expr {$center + 6.0}]]]
+            set spans [windows_at $center 4]
+            set margin 0.0
         }
         dict set windows $lane [llength $spans]
         set window 0
         foreach window_span $spans {
-            set x_span [list [expr {round([lindex $window_span 0] * $dbu)}] [expr {round([lindex $window_span 1] * $dbu)}]]
-            set rows {}
-            foreach row [$block getRows] {
-                set box [$row getBBox]
-                if {[$box xMax] <= [lindex $x_span 0] || [$box xMin] >= [lindex $x_span 1]} {
-                    continue
-                }
-                if {[$box yMin] < ($low - $margin) * $dbu || [$box yMax] > ($high + $margin) * $dbu} {
-                    continue
-                }
-                set used {}
-                if {[dict exists $occupied [$box yMin]]} {
-                    set used [dict get $occupied [$box yMin]]
-                }
-                lappend rows [dict create y [$box yMin] orient [$row getOrient] origin [$box xMin] \
-                    site [[$row getSite] getWidth] next [$box xMin] used $used \
-                    span [list [expr {max([$box xMin], [lindex $x_span 0])}] [expr {min([$box xMax], [lindex $x_span 1])}]] \
-                    distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $middle)}]]
-            }
-            dict set slots $lane "[lindex $channel_span 0]/$window" [lsort -real -command {apply {{a b} {
-                expr {[dict get $a distance] < [dict get $b distance] ? -1 : 1}}}} $rows]
+            dict set slots $lane gap$gap/$window [window_rows {*}$window_span [expr {$low - $margin}] [expr {$high + $margin}]]
             incr window
         }
     }
 }
 
-# Strip rows over the middle of each partition column, for the trunk repeaters of the strip lanes
-for {set column 0} {$column < 4} {incr column} {
-    set box [[$block findInst u_group$column] getBBox]
-    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-    set x_span [list [expr {$middle - round(20.0 * $dbu)}] [expr {$middle + round(20.0 * $dbu)}]]
-    foreach lane {strip_s strip_n} {
-        lassign [dict get $lanes $lane] low high
-        set rows {}
-        foreach row [$block getRows] {
-            set row_box [$row getBBox]
-            if {[$row_box xMax] <= [lindex $x_span 0] || [$row_box xMin] >= [lindex $x_span 1]} {
-                continue
-            }
-            if {[$row_box yMin] < $low * $dbu || [$row_box yMax] > $high * $dbu} {
-                continue
-            }
-            set used {}
-            if {[dict exists $occupied [$row_box yMin]]} {
-                set used [dict get $occupied [$row_box yMin]]
-            }
-            lappend rows [dict create y [$row_box yMin] orient [$row getOrient] origin [$row_box xMin] \
-                site [[$row getSite] getWidth] next [$row_box xMin] used $used \
-                span [list [expr {max([$row_box xMin], [lindex $x_span 0])}] [expr {min([$row_box xMax], [lindex $x_span 1])}]]]
-        }
-        dict set slots $lane column$column $rows
+# Relay windows of the strips in the middle
+# A strip's 288 relays, each with its clear gate and two drivers, and the trunk repeaters of its nets from
+# columns 1 and 2 take twelve windows of 12 um: the western half for nets from columns 0 and 1, the eastern
+# half for columns 2 and 3, so that no hop crosses the middle twice.
+set relay_windows 12
+set middle_x [expr {([lindex $column_channels 1 0] + [lindex $column_channels 1 1]) / 2}]
+foreach lane {strip_s strip_n} {
+    lassign [dict get $lanes $lane] low high
+    set window 0
+    foreach window_span [windows_at $middle_x $relay_windows] {
+        dict set slots $lane relay/$window [window_rows {*}$window_span $low $high]
+        incr window
     }
 }
 
-proc take_slot {slots_var lane channel width} {
+# Strip rows over the middle of columns 0 and 3, for the trunk repeaters of their strip nets
+foreach column {0 3} {
+    set box [[$block findInst u_group$column] getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    foreach lane {strip_s strip_n} {
+        lassign [dict get $lanes $lane] low high
+        dict set slots $lane column$column [window_rows [expr {$middle - 18.0}] [expr {$middle + 18.0}] $low $high]
+    }
+}
+
+# Places a group of cells side by side in the first row of the window that has room
+proc take_slot {slots_var lane window cells} {
     upvar $slots_var slots
-    set rows [dict get $slots $lane $channel]
+    set site 54
+    set width [expr {-$site}]
+    foreach cell $cells {
+        set width [expr {$width + [[$cell getMaster] getWidth] + $site}]
+    }
+    set rows [dict get $slots $lane $window]
     set count [llength $rows]
     for {set tried 0} {$tried < $count} {incr tried} {
         set row [lindex $rows 0]
@@ -226,107 +286,178 @@ proc take_slot {slots_var lane channel width} {
         set x [free_slot row [dict get $row span] $width]
         lappend rows $row
         if {$x ne ""} {
-            dict set slots $lane $channel $rows
-            return [list $x [dict get $row y] [dict get $row orient]]
+            dict set slots $lane $window $rows
+            foreach cell $cells {
+                $cell setOrient [dict get $row orient]
+                $cell setLocation $x [dict get $row y]
+                $cell setPlacementStatus FIRM
+                set x [expr {$x + [[$cell getMaster] getWidth] + $site}]
+            }
+            return
         }
     }
-    error "no room left for a $lane repeater in the column channel at $channel um"
+    error "no room left for a $lane cell group in window $window"
 }
 
-# Segments and repeaters
-# A net gets one segment per partition column. Column c of a net whose spine register sits in column p is
-# driven by the register when c = p, and otherwise by the repeater in the column channel on its side towards p,
-# so each net has one repeater in each column channel, and a strip net one more over its own column.
+proc repeater {name master input output} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setDoNotTouch 1
+    return $inst
+}
+
+proc new_net {name} {
+    return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# Masters by role
+# A relay's drivers invert, in place of the synthesized inverter after its QN, one for each direction. A band
+# net's relay at an outer column channel reaches the far column through two more repeaters, and with one
+# driver for both directions its hop to the far column took 504 ps on global-route wires. The repeaters in the
+# column channels are BUFx12f.
+set launcher_master [$db findMaster INVx11_ASAP7_75t_L]
+set gap_master [$db findMaster BUFx12f_ASAP7_75t_L]
+
+# Segments, relays and repeaters
+# A strip net's relay stands in its strip in the middle, between columns 1 and 2, and a band net's in the
+# column channel on its source's side, between columns 0 and 1 or between 2 and 3. Hop 2 leaves the relay
+# through its drivers to the two columns beside it, and one repeater in each further column channel drives the
+# next column outward. Hop 1 runs from the spine register of the source column to the relay: a strip net's
+# through a trunk repeater in its strip, over its own column for columns 0 and 3 and beside its relay for
+# columns 1 and 2, and for columns 0 and 3 through one more repeater at the next column channel. A band net's
+# spine register drives its relay directly. Every partition gets each word on the same edge.
 set placed {}
 set lane_nets {}
+set band_nets {}
+set channel_nets {}
+set strip_nets {}
+set strong_spines 0
 foreach net $assignment {
     lassign $net slice link name root lane
+    lassign [dict get $relays $name] relay clear output spine_pin
     dict incr lane_nets $lane
+    set count [dict get $lane_nets $lane]
     set home [expr {($link / 4) % 4}]
+    set strip [string match strip_* $lane]
+    set prefix "spine_${lane}_${name}"
+    set lane_list [expr {$strip ? "strip_nets" : "band_nets"}]
+    set relay_gap [expr {$strip ? 1 : ($home < 2 ? 0 : 2)}]
+    set west $relay_gap
+    set east [expr {$relay_gap + 1}]
 
-    set segments [dict create $home $root]
-
-    # A strip net's register sits in the central channel, a partition's height away from its lane. It drives
-    # its own column's pins and a trunk repeater in the strip over that column, which drives the lane both
-    # ways. Driven from the channel, the lane's first segment was about 300 um long and missed the slew limit.
-    if {[string match strip_* $lane]} {
-        set trunk [odb::dbNet_create $block "spine_${lane}_${name}_column$home"]
-        set repeater [odb::dbInst_create $block $repeater_master "spine_${lane}_${name}_trunk"]
-        [$repeater findITerm A] connect $root
-        [$repeater findITerm Y] connect $trunk
-        lassign [take_slot slots $lane column$home $width] x y orient
-        $repeater setOrient $orient
-        $repeater setLocation $x $y
-        $repeater setPlacementStatus FIRM
-        $repeater setDoNotTouch 1
-        dict incr placed $lane
-        dict set segments $home $trunk
-    }
-
-    for {set column 0} {$column < 4} {incr column} {
-        if {$column == $home} {
-            continue
+    # Hop 2: the synthesized inverter and its net give way to the drivers. The relay takes the largest scan
+    # flop, since its two drivers load a small one's QN with about 15 fF.
+    regexp {_ASAP7_75t_([LRS]+)$} [[$relay getMaster] getName] -> flavor
+    $relay swapMaster [$db findMaster SDFHx4_ASAP7_75t_$flavor]
+    set relay_out [[$relay findITerm QN] getNet]
+    set pins {}
+    foreach iterm [$root getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins $iterm
         }
-        set segment [odb::dbNet_create $block "spine_${lane}_${name}_column$column"]
-        foreach group [list $column [expr {$column + 4}]] {
-            foreach iterm [$root getITerms] {
-                if {[[$iterm getInst] getName] eq "u_group$group"} {
-                    $iterm disconnect
-                    $iterm connect $segment
-                }
-            }
-        }
-        dict set segments $column $segment
     }
-
-    for {set gap 0} {$gap < 3} {incr gap} {
-        if {$gap >= $home} {
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $output
+    if {[llength [$root getITerms]] == 0 && [llength [$root getBTerms]] == 0} {
+        odb::dbNet_destroy $root
+    }
+    set segments {}
+    dict set segments $west [new_net ${prefix}_column$west]
+    dict set segments $east [new_net ${prefix}_column$east]
+    set drivers [list [repeater ${prefix}_west $launcher_master $relay_out [dict get $segments $west]] \
+        [repeater ${prefix}_east $launcher_master $relay_out [dict get $segments $east]]]
+    set outward {}
+    for {set gap [expr {$relay_gap - 1}]} {$gap >= 0} {incr gap -1} {
+        lappend outward $gap
+    }
+    for {set gap [expr {$relay_gap + 1}]} {$gap <= 2} {incr gap} {
+        lappend outward $gap
+    }
+    foreach gap $outward {
+        if {$gap < $relay_gap} {
+            set from [expr {$gap + 1}]
+            set to $gap
+        } elseif {$gap > $relay_gap} {
             set from $gap
             set to [expr {$gap + 1}]
         } else {
-            set from [expr {$gap + 1}]
-            set to $gap
+            continue
         }
-        set repeater [odb::dbInst_create $block $repeater_master "spine_${lane}_${name}_gap$gap"]
-        [$repeater findITerm A] connect [dict get $segments $from]
-        [$repeater findITerm Y] connect [dict get $segments $to]
-        set window [expr {[dict get $lane_nets $lane] % [dict get $windows $lane]}]
-        lassign [take_slot slots $lane "[lindex $column_channels $gap 0]/$window" $width] x y orient
-        $repeater setOrient $orient
-        $repeater setLocation $x $y
-        $repeater setPlacementStatus FIRM
-        $repeater setDoNotTouch 1
+        dict set segments $to [new_net ${prefix}_column$to]
+        set gap_repeater [repeater ${prefix}_gap$gap $gap_master [dict get $segments $from] [dict get $segments $to]]
+        take_slot slots $lane gap$gap/[expr {$count % [dict get $windows $lane]}] [list $gap_repeater]
         dict incr placed $lane
     }
-    foreach segment [concat $root [dict values $segments]] {
-        $segment setDoNotTouch 1
+    foreach iterm $pins {
+        regexp {u_group(\d)} [[$iterm getInst] getName] -> group
+        $iterm connect [dict get $segments [expr {$group % 4}]]
     }
+    if {$strip} {
+        set half [expr {$relay_windows / 2}]
+        set relay_window relay/[expr {($home < 2 ? 0 : $half) + $count % $half}]
+    } else {
+        set relay_window gap$relay_gap/0
+    }
+    set relay_cells [concat [list $clear $relay] $drivers]
+    foreach segment [lsort -unique [dict values $segments]] {
+        $segment setDoNotTouch 1
+        lappend $lane_list [$segment getName]
+    }
+    dict incr placed $lane [llength $drivers]
+
+    # Hop 1, held to the lane
+    set spine_net [$spine_pin getNet]
+    set hop_net $spine_net
+    if {$strip} {
+        $spine_pin disconnect
+        set trunk_net [new_net ${prefix}_trunk_out]
+        set trunk [repeater ${prefix}_trunk $repeater_master $hop_net $trunk_net]
+        if {$home == 1 || $home == 2} {
+            lappend relay_cells $trunk
+        } else {
+            take_slot slots $lane column$home [list $trunk]
+        }
+        dict incr placed $lane
+        set hop_net $trunk_net
+        if {$home == 0 || $home == 3} {
+            set gap [expr {$home == 0 ? 0 : 2}]
+            set in_net [new_net ${prefix}_in_gap$gap]
+            set in_repeater [repeater ${prefix}_in_gap$gap $gap_master $hop_net $in_net]
+            take_slot slots $lane gap$gap/[expr {$count % [dict get $windows $lane]}] [list $in_repeater]
+            dict incr placed $lane
+            set hop_net $in_net
+        }
+        $spine_pin connect $hop_net
+        $hop_net setDoNotTouch 1
+        lappend strip_nets [$hop_net getName]
+    }
+    take_slot slots $lane $relay_window $relay_cells
+
+    # The spine register's own net is held too, so placement keeps the register by its partition's aligned
+    # port instead of pulling it towards the middle, and it takes the largest scan flop, since nothing may
+    # buffer the held net. Out of the central channel it may take M4 as well as M6.
+    set spine [[net_driver $spine_net] getInst]
+    regexp {_ASAP7_75t_([LRS]+)$} [[$spine getMaster] getName] -> flavor
+    $spine swapMaster [$db findMaster SDFHx4_ASAP7_75t_$flavor]
+    $spine_net setDoNotTouch 1
+    lappend [expr {$strip ? "strip_nets" : "channel_nets"}] [$spine_net getName]
+    incr strong_spines
 }
+puts "Broadcast: $strong_spines spine registers drive held first hops"
 global_connect
 
 # Layers
-# Band nets keep to M6 and M7, and the nets of the channel and the strips to M4 to M7, where the router has a
-# command for it.
-set band_nets {}
-set channel_nets {}
-foreach net $assignment {
-    lassign $net slice link name root lane
-    set names [list [$root getName]]
-    for {set column 0} {$column < 4} {incr column} {
-        if {[$block findNet "spine_${lane}_${name}_column$column"] ne "NULL"} {
-            lappend names "spine_${lane}_${name}_column$column"
-        }
-    }
-    if {[string match band_* $lane]} {
-        lappend band_nets {*}$names
-    } else {
-        lappend channel_nets {*}$names
-    }
-}
+# Band nets keep to M6 and M7, the channel's nets to M4 to M7, and the strips' nets to M2 to M7, since the strips
+# hold few cells and their M4 and M6 alone can't take the relays' branches beside the first hops. The router
+# has a command for it.
 if {[info exists ::env(SPINE_LAYER_HOOK)]} {
     source $::env(SPINE_LAYER_HOOK)
 }
 
 dict for {lane count} $placed {
-    puts [format "Broadcast lane %-8s %4d nets, %4d repeaters" $lane [dict get $taken $lane] $count]
+    puts [format "Broadcast lane %-8s %4d nets, %4d relays, %4d repeaters and drivers" $lane [dict get $taken $lane] \
+        [dict get $taken $lane] $count]
 }

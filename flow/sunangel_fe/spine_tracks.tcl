@@ -1,7 +1,7 @@
 # Spine tracks and the top's first global route with the partition abstracts. The broadcast crosses every
-# cut between partition columns in the M6 bands that the partitions leave free and in the central channel.
-# The first pass routes the broadcast alone and the second every net. Each reports the broadcast's demand and
-# the free tracks at each cut, and the router's overflow.
+# cut between partition columns in the M6 bands that the partitions leave free, in the central channel and in
+# the link-edge strips. The first pass routes the broadcast alone and the second every net. Each reports the
+# broadcast's demand and the free tracks at each cut by region and layer, and the router's overflow.
 
 source [file join $::env(PROJECT) flow outline.tcl]
 set pass $::env(SPINE_PASS)
@@ -17,15 +17,15 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Broadcast nets: from each spine register through its repeaters to the partitions' bcast pins, each with
-# the link that it carries
+# Broadcast nets: from each spine register through its repeaters to the relay's clear gate, and from each
+# relay through its drivers and repeaters to the partitions' bcast pins, each with the link that it carries
 proc repeater {inst} {
     regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 set spine_nets {}
 set frontier {}
 foreach inst [$block getInsts] {
-    if {![regexp {^g_channel\\?\[(\d)\\?\]\.u_spine\.spine_(data|valid|marker)\\?\[(\d+)\\?\]} [$inst getName] -> group field bit]} {
+    if {![regexp {^g_channel\\?\[(\d)\\?\]\.u_(?:spine|relay)\.(?:spine|relay)_(data|valid|marker)\\?\[(\d+)\\?\]} [$inst getName] -> group field bit]} {
         continue
     }
     set link [expr {4 * $group + ($field eq "data" ? $bit / 32 : $bit)}]
@@ -68,25 +68,24 @@ set_routing_layers -signal M2-M7
 source [file join $::env(PROJECT) flow sunangel_fe global_route.tcl]
 
 # Lanes
-# The repeaters' names give each broadcast net its lane. Their layers are kept in the database already, and
+# The repeaters' names give each held broadcast net its lane. Their layers are kept in the database already, and
 # the hook sets them again for a database from before.
 set band_nets {}
 set channel_nets {}
+set strip_nets {}
 foreach inst [$block getInsts] {
     if {![regexp {^spine_(band|channel|strip)} [$inst getName] -> lane]} {
         continue
     }
-    if {$lane eq "strip"} {
-        set lane channel
-    }
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getNet] isDoNotTouch]} {
             lappend ${lane}_nets [[$iterm getNet] getName]
         }
     }
 }
 set band_nets [lsort -unique $band_nets]
 set channel_nets [lsort -unique $channel_nets]
+set strip_nets [lsort -unique $strip_nets]
 if {[info exists ::env(SPINE_LAYER_HOOK)]} {
     source $::env(SPINE_LAYER_HOOK)
 }
@@ -96,6 +95,15 @@ if {$pass eq "spine"} {
 }
 global_route -critical_nets_percentage 0 -congestion_iterations 100 -allow_congestion -congestion_report_file $out/congestion_$pass.rpt \
     -guide_file $out/$pass.guide -verbose
+
+# Broadcast hops on placement and on global-route wires
+if {$pass eq "all"} {
+    source [file join $::env(PROJECT) flow sunangel_fe broadcast_hops.tcl]
+    estimate_parasitics -placement
+    report_broadcast_hops $out/hops_placed.txt "Broadcast hops at SS, as placed"
+    estimate_parasitics -global_routing
+    report_broadcast_hops $out/hops_$pass.txt "Broadcast hops at SS, on global-route wires"
+}
 
 # Cuts, just inside the west edge of partition columns 1 to 3
 set cuts {}
@@ -212,7 +220,7 @@ proc read_guides_file {file} {
 set guides [read_guides_file $out/$pass.guide]
 
 set report [open $out/cuts_$pass.txt w]
-puts $report [format "%-8s %-8s %8s %8s %8s %8s" cut region spine other supply use]
+puts $report [format "%-5s %-8s %-6s %8s %8s %8s %8s" cut region layer spine other supply use]
 set index 1
 foreach x $cuts {
     set xd [expr {round($x * $dbu)}]
@@ -223,32 +231,49 @@ foreach x $cuts {
         foreach box $boxes {
             lassign $box x1 y1 x2 y2 layer
             if {$x1 < $xd && $x2 > $xd} {
-                dict set seen [region_of [expr {($y1 + $y2) / 2.0 / $dbu}]] 1
+                dict set seen "[region_of [expr {($y1 + $y2) / 2.0 / $dbu}]],$layer" 1
             }
         }
-        foreach region [dict keys $seen] {
-            dict incr demand "$kind,$region"
+        foreach key [dict keys $seen] {
+            dict incr demand "$kind,$key"
         }
     }
-    set supply {strips 0 channel 0 bands 0}
+    set supply {}
     foreach layer {M2 M4 M6} {
         dict for {region count} [free_tracks $layer $x] {
-            dict incr supply $region $count
+            dict set supply "$region,$layer" $count
         }
     }
-    set totals {spine 0 other 0 supply 0}
+    set totals {}
     foreach region {bands channel strips} {
-        set spine [expr {[dict exists $demand spine,$region] ? [dict get $demand spine,$region] : 0}]
-        set other [expr {[dict exists $demand other,$region] ? [dict get $demand other,$region] : 0}]
-        set free [dict get $supply $region]
-        dict incr totals spine $spine
-        dict incr totals other $other
-        dict incr totals supply $free
-        puts $report [format "%-8s %-8s %8d %8d %8d %7.0f%%" $index $region $spine $other $free \
+        foreach layer {M2 M4 M6 all} {
+            set spine 0
+            set other 0
+            set free 0
+            foreach one [expr {$layer eq "all" ? {M2 M4 M6} : [list $layer]}] {
+                foreach kind {spine other} {
+                    if {[dict exists $demand "$kind,$region,$one"]} {
+                        incr $kind [dict get $demand "$kind,$region,$one"]
+                    }
+                }
+                incr free [dict get $supply "$region,$one"]
+            }
+            if {$layer ne "all"} {
+                dict incr totals "spine,$layer" $spine
+                dict incr totals "other,$layer" $other
+                dict incr totals "supply,$layer" $free
+            }
+            puts $report [format "%-5s %-8s %-6s %8d %8d %8d %7.0f%%" $index $region $layer $spine $other $free \
+                [expr {$free ? 100.0 * ($spine + $other) / $free : 0}]]
+        }
+    }
+    foreach layer {M2 M4 M6} {
+        set spine [dict get $totals "spine,$layer"]
+        set other [dict get $totals "other,$layer"]
+        set free [dict get $totals "supply,$layer"]
+        puts $report [format "%-5s %-8s %-6s %8d %8d %8d %7.0f%%" $index all $layer $spine $other $free \
             [expr {$free ? 100.0 * ($spine + $other) / $free : 0}]]
     }
-    puts $report [format "%-8s %-8s %8d %8d %8d %7.0f%%" $index all [dict get $totals spine] [dict get $totals other] \
-        [dict get $totals supply] [expr {100.0 * ([dict get $totals spine] + [dict get $totals other]) / [dict get $totals supply]}]]
     incr index
 }
 close $report
