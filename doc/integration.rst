@@ -10,6 +10,11 @@ and test controls, and 36 power bumps over its footprint. Its behavior at the
 ports is specified in *Sunangel-FE interface*, and its internals in
 *Sunangel-FE design specification*.
 
+Measured figures below name the run that produced them, and the runs are
+recorded in runs/. The latest records of both levels were made before the
+relay register was added to the broadcast, and the top is being laid out
+again with it, so the measured figures of the top will change.
+
 Views
 -----
 
@@ -52,11 +57,60 @@ build/. None of them is committed.
      - both levels
      - static drop per rail at the workload's power
 
+``make handoff`` writes these views to build/handoff, one folder a level, and
+the files below with them. A level's folder is written only when its layout,
+constraints and other build inputs are the ones that its last sign-off run
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - File
+     - Folder
+     - Contents
+   * - ``LEVEL.odb``
+     - each level
+     - routed database after fill (at the top also after the routed timing
+       ECO), which writes the DEF that sign-off read
+   * - ``LEVEL_pdn.tcl``
+     - each level
+     - power grid script, as the commit holds it
+   * - ``sunangel_fe_bumps.tcl``, ``sunangel_fe_outline.tcl``
+     - ``sunangel_fe``
+     - bump pad script, and the outline figures that the top's grid scripts
+       read
+   * - ``sunangel_fe_bump_map.csv``
+     - ``sunangel_fe``
+     - one line a bump with its index, column, row, rail, center and pad size
+       in um, written by the bump pad script
+   * - ``LEVEL_ir_RAIL.log``, ``.voltage.csv``, ``.current.csv``
+     - each level
+     - sign-off's static IR analysis of each rail at the workload's peak
+   * - ``LEVEL_signoff.txt``
+     - each level
+     - the sign-off run that the views were checked against, with its verdict
+       and the hashes of the files it read
+   * - ``macro_power.csv``
+     - build/handoff
+     - SRAM power per instance as sign-off takes it, and over the block's 48
+       SRAMs
+   * - ``ir_report.txt``
+     - build/handoff
+     - drop per rail of each level at peak and at 1.25 times peak, and the
+       block's sum
+   * - ``MANIFEST``
+     - every folder
+     - the commit, the tracked files that differ from it, and the size and
+       SHA-256 of every file below the folder
+
 The SRAM timing views are typical-only, so timing figures in these views that
-involve an SRAM are estimates. So far the Makefile builds the partition's GDS,
-routed DEF, LEF abstract and Liberty views (slow, typical and fast). The top
-stops after global routing, so its own views, the merged GDS, the SPEF and the
-IR reports are still open.
+involve an SRAM are estimates. The relay stage also lengthened the
+partition's control pipeline. The partition has been rebuilt from that RTL
+and the top is being laid out again, so neither folder can be written until a
+sign-off run has read the new layout. The sign-off file in a folder gives that
+run's verdict, so until the top is signed off its views are handed over from
+the best routed layout with a failing verdict beside them.
 
 Instancing the block
 --------------------
@@ -93,22 +147,53 @@ examples.
      .scan_out       (plane0_scan_out)
    );
 
-The outline is 457.144 x 193.08 um, derived from the first synthesis in
-*Sunangel-FE design specification*, section "Top". Pins sit on three edges.
+Outline and pins
+----------------
 
-=====  ==========================================================================
-Edge   Pins
-=====  ==========================================================================
-South  links 0 to 15 (``rx_*`` and ``tx_*``), ``scan_*[31:0]``
-North  links 16 to 31, ``scan_*[63:32]``
-West   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_req_*``,
-       ``ring_rsp_*``, ``frame_pulse``, ``test_mode``, ``scan_en``,
-       ``scan_*[70:64]``
-=====  ==========================================================================
+The die is 457.144 x 193.080 um (2.37:1), built up from the partitions at 58%
+utilization and the channels between them, as *Sunangel-FE design
+specification*, section "Top", derives. Pins sit on three edges, and the east
+edge has none.
 
-Each link pin and partition scan pin sits straight across the link-edge strip
-from its partition pin, on the same layer (M3 or M5). The west pins alternate
-between M4 and M6 at a 0.384 um step, centered on the central channel.
+=====  ====================================================  ==============================
+Edge   Ports                                                 Layer
+=====  ====================================================  ==============================
+South  links 0 to 15 (``rx_*`` and ``tx_*``),                M3 or M5, as the partition pin
+       ``scan_*[31:0]``                                      across the strip
+North  links 16 to 31, ``scan_*[63:32]``                     M3 or M5, as above
+West   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,     M4 and M6 in turn
+       ``frame_pulse``, ``test_mode``, ``scan_en``,
+       ``ring_req_*``, ``ring_rsp_*``, ``scan_*[72:64]``
+=====  ====================================================  ==============================
+
+Each link pin and partition scan pin sits straight across the 9 um link-edge
+strip from its partition pin, on the same layer, so the pins of a link lie
+within the x range of its partition's column. The 114 west pins are placed
+at a 0.384 um step over a 43.8 um stretch centered at y = 96.54 um, the middle
+of the central channel (derived from the pin script). From the bottom they are
+``clk`` (on M4), ``rst_n`` (on M6), ``ring_clk``, ``ring_rst_n``,
+``frame_pulse``, ``test_mode``, ``scan_en``, ``ring_req_valid``,
+``ring_req_ready``, ``ring_req_write``, ``ring_rsp_valid``, ``ring_rsp_error``,
+``ring_req_addr[0]`` to ``[19]``, the pairs ``ring_req_wdata[b]`` and
+``ring_rsp_rdata[b]`` for b = 0 to 31, and the pairs ``scan_in[c]`` and
+``scan_out[c]`` for c = 64 to 72.
+
+The partitions are placed in four columns and two rows. For reference, a
+partition outline is 105.786 x 81.540 um with its core 0.54 um inside it. It
+routes on M1 to M6 and leaves four M6 bands to the top.
+
+======  =====================  ===================================  ===================================
+Column  x (um)                 South row, y 9 to 90.54 um, R0       North row, y 102.54 to 184.08 um, MX
+======  =====================  ===================================  ===================================
+0       11.952 to 117.738      ``u_group0``, links 0 to 3,          ``u_group4``, links 16 to 19,
+                               chains 0 to 7                        chains 32 to 39
+1       123.840 to 229.626     ``u_group1``, links 4 to 7,          ``u_group5``, links 20 to 23,
+                               chains 8 to 15                       chains 40 to 47
+2       235.584 to 341.370     ``u_group2``, links 8 to 11,         ``u_group6``, links 24 to 27,
+                               chains 16 to 23                      chains 48 to 55
+3       347.328 to 453.114     ``u_group3``, links 12 to 15,        ``u_group7``, links 28 to 31,
+                               chains 24 to 31                      chains 56 to 63
+======  =====================  ===================================  ===================================
 
 Place the block unrotated (R0), with its lower-left corner 25 um left of and
 25 um below a VDD bump of the package, so that its 36 pads land on the
@@ -116,104 +201,258 @@ package's bumps (see "Power" below). A mirrored or rotated copy does not line
 up with them. The block uses M1 to M9 over its whole footprint, so the chip
 routes nothing across it.
 
-Clocks and resets
------------------
+Clocks
+------
 
-=================  =============================================================
-Port               At the boundary
-=================  =============================================================
-``clk``            709 ps in ``func``, 10 ns in ``shift``
-``ring_clk``       10 ns, asynchronous to ``clk`` in both modes
-``rst_n``          asserted asynchronously, released inside through a synchronizer
-``ring_rst_n``     as ``rst_n``, in the ring clock domain
-``test_mode``      0 in functional use, 1 in every test mode, static
-``scan_en``        0 in functional use, 1 while shifting
-=================  =============================================================
+===============  ==========  ==========  ========================================================
+Clock            ``func``    ``shift``   Reaches
+===============  ==========  ==========  ========================================================
+``clk``          709 ps      10 ns       the partitions, the logic in the channels and the core
+                                         side of both ring FIFOs
+``ring_clk``     10 ns       10 ns       the ring master and the ring side of both ring FIFOs,
+                                         in the west channel only
+===============  ==========  ==========  ========================================================
+
+Both clocks carry 21 ps of setup and 8 ps of hold uncertainty in both modes,
+and the constraints derate all delays by 5% each way for OCV. ``ring_clk``
+has no phase relation to ``clk``, and the two clocks meet only inside the
+block, in the ring FIFOs and the reset handshake. In ``shift`` the two clocks
+come from separate tester channels and stay asynchronous.
+
+``clk`` enters on the west edge. A trunk built by hand carries it to one tap
+per partition column, every tap the same number of buffers and microns from the
+pin, and each tap drives its two partition clock pins and the column's
+registers. The partitions have trees of their own, and delay cells put each
+column's registers behind its partition pins by the partition's insertion
+delay, so that both sides of each partition port see the same mean arrival.
+The link port registers are inside the partitions, so the insertion delay that
+the chip sees at them is the top's trunk plus the partition's tree.
 
 The block's Liberty view carries the insertion delay from ``clk`` to its port
 registers. The port budgets below count from the mean arrival at those
 registers, so the chip's tree must deliver ``clk`` to the block's pin early by
-that delay, as it would for any other hard block. ``ring_clk`` has no phase
-relation to ``clk``, and the two clocks meet only inside the block.
+that delay, as it would for any other hard block. The table below gives the
+latest figures, all at the slow corner.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Delay
+     - Record
+   * - partition clock pin to its registers, routed partition
+     - 183 ps, with 14.2 ps of skew
+     - run group-ring-budget-grid
+   * - partition insertion in its slow timing view, at the pin's slew
+     - 192.1 ps
+     - run top-clock-taps
+   * - partition skew inside the routed top
+     - 12.2 ps
+     - clock report on the layout of run top-bump-grid
+   * - ``clk`` pin to the partition clock pins, global-route wires
+     - 482 to 496 ps
+     - run top-clock-taps
+   * - the same, with the later clock of the end columns
+     - 534, 484, 527 and 579 ps in columns 0 to 3
+     - run top-clock-taps
+   * - ``clk`` pin to the spine registers, global-route wires
+     - 662 to 691 ps
+     - run top-clock-taps
+   * - ``clk`` pin to the link port registers
+     - about 665 to 690 ps (derived, the two trees added)
+     - runs top-clock-taps and group-ring-budget-grid
+
+No record gives the insertion delay of the routed top, and none gives the
+latency of ``ring_clk``. The figures of the top come from the global route of
+the first full pass, and they rest on the partition's timing views, so they
+are estimates. Note that the delay to the link port registers is nearly one
+period of ``clk``, so the chip's tree must reach the block's clock pin about a
+whole period ahead of the chip registers that talk to the block.
+
+All layouts of the top so far, that of run top-bump-grid included, gave the
+end columns' partitions the later clock. The layout with the relay builds
+none, because the relay halves the broadcast's longest hop. The figure to use
+is the one in the top's Liberty view of the handed-off layout.
+
+Resets
+------
+
+``rst_n`` is the core reset and ``ring_rst_n`` the ring reset, both active low.
 Either reset can be asserted at any time and for any length, and its release
 is synchronized inside, so it needs no timing relation to its clock. The clock
 must run while the reset is asserted, though, because all flops other than
-the reset synchronizers reset synchronously. After ``rst_n`` is released the
-first frame starts at a fixed edge, given in *Sunangel-FE interface*, section
-"Sequencer and servo". What each reset does to traffic and to queued ring
-requests is in the same document, section "Resets". In the test modes both
-resets are held high, so that the reset synchronizers, which are not on the
-scan chains, keep the logic out of reset.
+the reset synchronizers reset synchronously. In the test modes both resets
+are held high, so that the reset synchronizers, which are not on the scan
+chains, keep the logic out of reset.
+
+What each reset does at the ports is given in *Sunangel-FE interface*, section
+"Resets", and the table below sums it up.
+
+=================================  ===============================================================
+Event                              Outcome
+=================================  ===============================================================
+``rst_n`` low                      All core registers return to reset and receive words are
+                                   ignored. The transmit links send zero from the 8th edge after
+                                   ``rst_n`` falls at the latest. Both ring FIFOs are emptied,
+                                   so queued requests are dropped without a response, and
+                                   ``ring_req_ready`` falls at once.
+``ring_rst_n`` low                 The ring-clock logic returns to reset and both ring FIFOs are
+                                   emptied. Traffic, tables and core registers are unchanged. A
+                                   request already in the core is still performed, without a
+                                   response.
+end of either reset                ``ring_req_ready`` rises when both domains are out of reset
+                                   and both sides of both FIFOs are cleared, four to five ring
+                                   clocks after the later reset ends. The first request accepted
+                                   then is performed and answered normally.
+release of ``rst_n``               The first frame release comes at edge 24, where edge 0 is the
+                                   first rising edge of ``clk`` that samples ``rst_n`` high, and
+                                   ``frame_pulse`` is high from edge 24 to edge 25. The transmit
+                                   links send zero until edge 32, where the word read at that
+                                   release leaves.
+=================================  ===============================================================
+
+After a core reset table A is active and neither slot table is valid, so all
+transmit links send idle words with markers until the host has loaded a
+schedule and requested a swap. A core reset also resets the ring master and
+every ring stop, so a broadcast write cut off by it may have reached only some
+of the partitions. The chip's reset control knows when it resets a core, so
+the host should drop its outstanding requests at that point and wait for
+``ring_req_ready`` before it starts again.
 
 Port timing
 -----------
 
-The budgets below are what the block leaves to the chip at the slow corner,
-counted from the mean clock arrival at the block's port registers. The minimum
-delay is 0 for all ports. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and
-each output sees 10 fF.
+The budgets below are what the block leaves to the chip at the slow corner
+(SS, 0.63 V, 100 C) for setup, counted from the mean clock arrival at the
+block's port registers, with the uncertainty and derating of "Clocks". Hold
+is timed at the slow and the fast corner with a minimum delay of 0 on all
+ports. Each input is driven by a
+``BUFx2_ASAP7_75t_R`` and each output sees 10 fF. In ``func`` the constraints
+hold ``test_mode`` and ``scan_en`` at 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 15 15 25
+   :widths: 50 16 17 17
 
-   * - Ports
+   * - Ports in ``func``
      - Clock
-     - Mode
-     - Delay outside the block
-   * - ``rx_*``, ``scan_in[69:0]``, ``test_mode``, ``scan_en``
+     - Input delay
+     - Output delay
+   * - ``rx_data``, ``rx_valid``, ``rx_marker``
      - ``clk``
-     - ``func``
-     - 280 ps in
-   * - ``tx_*``, ``scan_out[69:0]``
+     - 280 ps
+     -
+   * - ``scan_in[71:0]``, ``test_mode``, ``scan_en``
      - ``clk``
-     - ``func``
-     - 320 ps out
+     - 280 ps
+     -
+   * - ``tx_data``, ``tx_valid``, ``tx_marker``, ``scan_out[71:0]``
+     - ``clk``
+     -
+     - 320 ps
    * - ``frame_pulse``
      - ``clk``
-     - ``func``
-     - 390 ps out
-   * - ``ring_req_*`` inputs, ``scan_in[70]``
+     -
+     - 390 ps
+   * - ``ring_req_valid``, ``ring_req_write``, ``ring_req_addr``,
+       ``ring_req_wdata``, ``scan_in[72]``
      - ``ring_clk``
-     - ``func``
-     - 5 ns in
-   * - ``ring_req_ready``, ``ring_rsp_*``, ``scan_out[70]``
+     - 5 ns
+     -
+   * - ``ring_req_ready``, ``ring_rsp_valid``, ``ring_rsp_rdata``,
+       ``ring_rsp_error``, ``scan_out[72]``
      - ``ring_clk``
-     - ``func``
-     - 5 ns out
-   * - every port
-     - both
-     - ``shift``
-     - 5 ns in and out
+     -
+     - 5 ns
 
 For example, a chip register that drives ``rx_data`` may use up to 280 ps of
 the 709 ps cycle from its clock edge to the block's pin, and the chip's path
 from ``tx_data`` to its capturing register, setup included, may use up to
 320 ps. ``frame_pulse`` is a registered one-cycle pulse at each local frame
-release, meant for the neighboring cores. ``rst_n`` and ``ring_rst_n`` are
-asynchronous and carry no budget.
+release, meant for the neighboring cores, which get 390 ps of the cycle for
+it. ``rst_n`` and ``ring_rst_n`` are asynchronous and carry no budget, and
+inside the block their paths to the reset synchronizers are held to one core
+period.
 
-Power
------
+In ``shift`` the constraints hold ``test_mode`` and ``scan_en`` at 1, and each
+port gets half the 10 ns shift period.
 
-The block assumes the package's bumps at a 50 um pitch in a checkerboard, 9
-columns by 4 rows, with 18 VDD and 18 VSS bumps. *Sunangel-FE design
-specification*, section "Bump map", gives all positions. Each bump lands on a
-20.75 um pad of seven 2 um M9 bars of the same net, and the block's grid runs
-from these pads down through M8, M7 and the partitions' M6 straps. The block
-has no other supply pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 17 17
 
-The block's static IR drop is held to 3% of the supply per rail at 1.25 times
-its peak power, counted from its pads to its cells. The drop in the package
-and the bumps comes on top and is the chip's to budget. The grid assumes
-2.0 mW per deskew FIFO and 0.3 mW per slot table, 68.8 mW for the block's 48
-SRAMs. The standard cells' power comes from the sustained workload with all
-links at full rate, random payload and the crossbar reconfigured in each slot.
-One routed partition draws 30.7 mW in that workload at the typical corner,
-its SRAMs at the figures above, and the whole block 294.2 mW (run
-top-bump-grid in runs/). The kit's SRAM views carry placeholder energies of
-their own, which sign-off leaves out.
+   * - Ports in ``shift``
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``scan_in[71:0]``, ``rx_*``, ``test_mode``, ``scan_en``
+     - ``clk``
+     - 5 ns
+     -
+   * - ``scan_out[71:0]``, ``tx_*``, ``frame_pulse``
+     - ``clk``
+     -
+     - 5 ns
+   * - ``ring_req_*`` inputs, ``scan_in[72]``
+     - ``ring_clk``
+     - 5 ns
+     -
+   * - ``ring_req_ready``, ``ring_rsp_*``, ``scan_out[72]``
+     - ``ring_clk``
+     -
+     - 5 ns
+
+The block is constrained in these two modes only, and no capture mode is timed.
+
+Scan
+----
+
+The block has 73 scan chains of the ASAP7 scan flop. Chain c runs from
+``scan_in[c]`` to ``scan_out[c]``, and no chain mixes clocks or holds more than
+1,000 flops. The SRAMs are not scanned, because memory BIST covers them, and
+the reset synchronizers stay out of the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 22 24
+
+   * - Chains
+     - Clock
+     - Flops
+     - Ports
+     - Flops a chain
+   * - 8p to 8p+7
+     - ``clk``
+     - partition p, whose chain i is chain 8p + i
+     - link edge, south for p = 0 to 3 and north for p = 4 to 7
+     - 577 or 578, the longest 578 (run group-ring-budget-grid)
+   * - 64 to 71
+     - ``clk``
+     - the top's core-clock logic
+     - west edge
+     - about 730, planned
+   * - 72
+     - ``ring_clk``
+     - the top's ring-clock logic
+     - west edge
+     - 266, planned
+
+``test_mode`` and ``scan_en`` are static controls, both 0 in functional use.
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets high, and run
+both clocks at 100 MHz. ``test_mode`` opens all clock gates. The scan flop
+(``SDFH``) has only an inverting output, so each flop inverts the bit it
+passes on, and a chain delivers its input inverted when it holds an odd number
+of inversions. The length and polarity of each chain follow from the handed-off
+netlist, where the scan shift check (``make check-scan-shift-sunangel_fe``)
+traces them before it shifts a random pattern through every chain.
+
+That check passed on the 71 chains of the first full pass, on the routed
+partition and the placed top, where the longest top chain held 795 flops
+(table of targets in the README). The relays brought the top to eight
+core-clock chains and moved its ring chain to 72. Their flop counts above are
+the specification's plan, so the check must pass again on the first placed
+top with the relays.
 
 Register ring host
 ------------------
@@ -230,13 +469,9 @@ BIST runs).
 
 The address holds the stop in bits [19:16] and the register in bits [15:0].
 Stops 0 to 7 are the partitions ``u_group0`` to ``u_group7``, stop 8 is the
-top, and stop 15 writes to all eight partitions at once. The registers are
-listed in *Sunangel-FE interface*, section "Registers".
-
-A core reset discards the requests still queued in the block, and those
-requests get no response. The chip's reset control knows when it resets a
-core, so the host should drop its outstanding requests at that point and wait
-for ``ring_req_ready`` before it starts again.
+top, and stop 15 writes to all eight partitions at once. A read of stop 15 and
+any access to stops 9 to 14 are refused. The registers are listed in
+*Sunangel-FE interface*, section "Registers".
 
 The table below brings a plane into service. Transmit link O is local output
 O % 4 of partition O / 4, and byte o of a slot entry belongs to local output o.
@@ -281,30 +516,220 @@ clock. A schedule that is the same in every partition is faster as 256 writes
 to stop 15, about 4,300 core cycles (3.0 us), as *Register ring*, section
 "Throughput", derives.
 
-Memory BIST is started in all partitions by writing 1 to 0xF0101, and each
-partition's result is read from its ``BIST`` register (0x00101 to 0x70101)
-once ``DONE`` is set. A partition sends idle words while its BIST runs and
-until the next swap after it ends, and its memories hold zero afterwards, so a
-schedule must be loaded and swapped in again.
+Memory BIST and test controller
+-------------------------------
 
-Status
-------
+Each partition has one BIST engine, which runs March C- on its six memories
+(the four deskew FIFOs through both ports, and slot tables A and B). It is
+started and read through the partition's ``BIST`` register at 0x0101, and a
+write to stop 15 starts it in all eight partitions at once. BIST runs on
+``clk`` in functional mode, with ``test_mode`` and ``scan_en`` at 0 as in run
+bist-final-netlist.
+
+==========  =========  =====  ============================================================
+Bits        Field      Reset  Meaning
+==========  =========  =====  ============================================================
+[0]         START      0      write 1 to start, ignored while BIST runs
+[0]         RUNNING    0      read, BIST is running
+[1]         DONE       0      read, BIST has ended
+[11:8]      FAIL       0      read, FIFO of local link 0 to 3 failed (bit 8 is link 0)
+[12]        FAIL       0      read, slot table A failed
+[13]        FAIL       0      read, slot table B failed
+==========  =========  =====  ============================================================
+
+The steps below run BIST in all partitions and read the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - Step
+     - Address
+     - Data
+     - Result
+   * - start BIST in all partitions
+     - 0xF0101
+     - 0x00000001
+     - a response with ``ring_rsp_error`` at 0, whether or not a partition
+       started
+   * - poll each partition's ``BIST``
+     - 0x00101 to 0x70101
+     -
+     - bit 0 set while it runs, 0x00000002 once it has ended with no failure
+   * - example of a failure
+     - 0x20101
+     -
+     - 0x00000202, ``u_group2`` is done and FIFO 1 (link 9) failed
+   * - load a schedule and swap
+     - as above
+     -
+     - traffic resumes at the release after the swap
+
+The host must see ``DONE`` in the ``BIST`` register of each partition,
+because the broadcast's response reports nothing about the partitions. On the
+routed netlists all partitions were done 3,216 core cycles (about 2.3 us)
+after the start, of which March C- takes 2,560 memory cycles (run
+bist-final-netlist). In the same run a stuck cell in FIFO 1 of ``u_group2``
+read 0x00000202 and one in table B of ``u_group5`` read 0x00002002.
+
+While its BIST runs, a partition sends idle words on its transmit links and
+its aligned port, its tables are not valid, and a table access through the
+ring is refused with ``ring_rsp_error``. A broadcast write to the tables is
+ignored there while the other partitions take it. When BIST ends all six
+memories hold zero and the outputs stay idle until the next swap. Note that
+the other table then also holds zero, so the host writes the whole next
+schedule before the swap after that.
+
+The top's test controller reports ``test_mode`` in its read-only ``TEST``
+register (0x80005, bit 0). Reading it back is a simple check that the chip's
+test control reaches the block, since it must read 0 in functional use.
+
+Power
+-----
+
+The block assumes the package's bumps at a 50 um pitch over its whole
+footprint, with centers at (25 + 50i, 25 + 50j) um from the die's lower-left
+corner. A bump is VDD where i + j is even and VSS where it is odd. On this die
+that is 9 columns by 4 rows, 18 VDD and 18 VSS bumps, and each partition has
+at least two bumps of each rail above it. *Sunangel-FE design
+specification*, section "Bump map", draws the map. ``make handoff`` writes it
+as ``sunangel_fe_bump_map.csv`` in the top's folder, one line a bump with its
+index, column, row, rail, center and pad size in um. The block has no other
+supply pins.
+
+Each bump lands on a 20.75 um pad made of the seven 2 um M9 bars within
+10.375 um of its center, all of the bump's net. M9 (vertical) and M8
+(horizontal) carry power only, as 2 um straps that alternate VDD and VSS every
+3.125 um with centers on 25 + 3.125k um, so each bump sees the same straps
+beneath it. The straps of the other net stop 1.05 um short of a pad, and vias
+join the M8 and M9 straps of a net at every crossing. M7 straps 0.544 um
+wide, each rail every 10.8 um, take the supply down to the partitions' M6
+straps, which are their supply pins, and to the grid of the channels. The grid scripts in
+the hand-off build the straps and pads from the same rule, and the bump pad
+script writes the bump map.
+
+The grid is sized for the power figures below. The SRAM figures are the
+specification's, and sign-off counts each SRAM at that figure, from views
+without the kit's placeholder power. The workload is the testbench's
+sustained run with all links at full rate, random payload and the crossbar
+reconfigured in each slot, analysed at the typical corner (0.70 V).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 24 32
+
+   * - Figure
+     - Value
+     - Record
+   * - deskew FIFO, 32 in the block
+     - 2.0 mW each
+     - *Sunangel-FE design specification*, section "IR budget"
+   * - slot table, 16 in the block
+     - 0.3 mW each
+     - the same
+   * - SRAMs of one partition, of the block
+     - 8.6 mW, 68.8 mW
+     - derived
+   * - one routed partition at the workload's peak
+     - 30.7 mW
+     - the partition's last whole sign-off run (run top-bump-grid)
+   * - the block at the workload's peak
+     - 294.2 mW
+     - top sign-off, run top-bump-grid
+   * - current per rail, and per bump
+     - 420 mA, about 23 mA (29 mA at 1.25 times peak)
+     - derived from the block's 294.2 mW
+
+The static drop is held to 3% of the supply per rail at 1.25 times peak
+power, counted from the pads to the cells, which is 2.4% at the workload's
+peak. *Static IR drop* shares it out between the levels. The drop in the
+package and the bumps comes on top and is the chip's to budget.
+
+=========================================  ======  ========================  ===========================
+Drop                                       Limit   Measured, VDD and VSS     Record
+=========================================  ======  ========================  ===========================
+top at peak, bump pads to partition pins   1.6%    2.29% and 2.26%           run top-bump-grid
+partition at peak, M6 pins to the cells    0.8%    0.356% and 0.366%         run group-ring-budget-grid
+block at 1.25 times peak, pads to cells    3.0%    3.31% and 3.29%           ``make ir-report`` on the
+                                                                             same layouts
+=========================================  ======  ========================  ===========================
+
+The grid of the top being built now differs from that of run top-bump-grid
+below M8. It has denser M5 only where the broadcast's repeaters and relays
+stand, and an M7 strap of each rail over the middle of each partition column,
+so its figures will change.
+
+Open items
+----------
+
+The block is not signed off. The items below are the open rows of the
+sign-off configuration's pending list and of the section "Open" of the
+README, with their figures as of the latest records. Those records predate
+the relay stage, and the top was laid out with the later end-column clock
+described under "Clocks".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Item
+     - Figure
+     - Record
+   * - top setup at the slow corner, sign-off
+     - -90.1 ps on the broadcast from column 3 into column 0 through the north
+       strip, 70 endpoints and -1.6 ns in all, against 0
+     - run top-bump-grid
+   * - top setup in the flow's own timing after the routed ECO
+     - -91.4 ps, TNS -1.8 ns, on the same paths
+     - run top-bump-grid
+   * - flat timing across the hierarchy
+     - -92.6 ps of setup at the slow corner on the same broadcast, hold
+       +10.5 ps fast and +34.9 ps slow
+     - ``make flat-timing`` on the same layouts
+   * - clock arrival at both sides of the partition ports
+     - 60, 10, 57 and 103 ps in columns 0 to 3 at the slow corner (33, 7, 30
+       and 53 ps fast), against 25 ps, with the end columns clocked late on
+       purpose
+     - ``make clock-report`` on the same layouts
+   * - top static IR drop at the workload's peak
+     - 2.29% on VDD and 2.26% on VSS at 294 mW, against 1.6%, worst at the
+       partitions' middles
+     - run top-bump-grid
+   * - IR drop at 1.25 times peak
+     - top 2.87% and 2.83% against 2.0%, block 3.31% and 3.29% against 3.0%,
+       partition 0.445% and 0.457% within its 1.0%
+     - ``make ir-report`` on the same layouts
+   * - mutant survivors
+     - three in the partition and one at the top, none seen at a port in
+       two-state simulation
+     - README, with *Sunangel-FE design review*, rows I6 and I9
+   * - full slot-table load
+     - about 3,050 ring clocks, where the first plan had 2,100
+     - README, with *Sunangel-FE design review*, row I3
+   * - CI time
+     - about 50 minutes, against an aim of 30
+     - README, from a clean clone of commit b912a2c, which took 52 minutes
+
+A trial with the platform's M5 met setup but for 2.6 ps and dropped 2.40% at
+a channel repeater (run top-bump-grid), so on that layout the M5 width traded
+one miss for the other.
+
+The records also leave these points open for the relay layout:
+
+- The read-to-transmit latency is now 8 cycles, one more than the 7 cycles
+  that the latest sign-off records of the workload run. The chip sees it as
+  8 cycles from the rising edge of ``frame_pulse`` to that of ``tx_marker``,
+  and no other functional timing at the ports changes. It may grow up to 12
+  cycles if timing closure needs more stages, which the chip would again see
+  only in that delay.
+- Memory BIST on the final netlists passed with the top's netlist from the
+  RTL before the relay (run bist-final-netlist), so it must be run again on
+  the relay layout.
+- The scan shift check must pass on the 73 chains of the relay layout, as
+  "Scan" describes.
 
 The outline follows from the first synthesis, and the floorplan check holds
 later netlists within 2% of its area, so we expect it to stay. The 36 bumps
-hold for any die between 433 and 483 um wide and between 183 and 233 um high
-(derived from the 16 um pads), so a small change of the outline would not move
-them.
-
-The read-to-transmit latency is 7 cycles, as the workload run measures, and
-may grow up to 12 if timing closure needs more stages. The chip would see that
-only as a longer delay from ``frame_pulse`` to ``tx_marker``.
-
-The partition is routed and has been through sign-off, where every layout,
-timing and IR check passes. The top is placed and has a clock tree, but it
-misses setup by about 196 ps on global routes, and it is not yet detailed
-routed. Timing, power and IR figures of the block therefore come later, and
-the Liberty views that the chip team uses are only as good as the
-typical-only SRAM models under them. Until both levels pass sign-off, each
-open item stands in the sign-off configuration's pending list with its figure,
-and the README says whether the block is signed off.
+stay as they are for any die from 435.4 to 475 um wide and from 185.4 to
+225 um high (derived from the bump rule and the 20.75 um pads), so a small
+change of the outline would not move them.

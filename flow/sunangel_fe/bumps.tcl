@@ -41,6 +41,7 @@ foreach name {VDD VSS} {
 
 set bumps 0
 set bars 0
+set bump_map {}
 for {set i 0} {25 + 50 * $i < $die_width_um} {incr i} {
     for {set j 0} {25 + 50 * $j < $die_height_um} {incr j} {
         set name [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
@@ -106,7 +107,18 @@ for {set i 0} {25 + 50 * $i < $die_width_um} {incr i} {
                 incr bars
             }
         }
+        lappend bump_map [list $bumps $i $j $name $x $y]
         incr bumps
     }
 }
 puts "Bump pads: $bumps, with $bars bars in place of the other net's straps"
+
+# Bump map
+set map_file [open [file join $::env(RESULTS_DIR) bump_map.csv] w]
+puts $map_file "bump,column,row,rail,x_um,y_um,pad_um"
+foreach bump $bump_map {
+    lassign $bump index i j name x y
+    puts $map_file [format "%d,%d,%d,%s,%.3f,%.3f,%.3f" $index $i $j $name \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {2.0 * $half_pad / $dbu}]]
+}
+close $map_file

@@ -1,0 +1,1 @@
+create_clock -name clk -period 0.709 [get_ports clk]
