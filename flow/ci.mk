@@ -1,7 +1,12 @@
 # Continuous integration at every landing
 
-CI_JOBS ?= 8
+# Cores of the CI machine, by lane. The layout keeps LAYOUT_THREADS, because its results repeat exactly only at a
+# fixed thread count. Sign-off's front end takes CI_JOBS and the checks beside the layout take the rest.
+CI_CORES := 15
+CI_JOBS ?= 5
+CI_CHECK_THREADS ?= 2
 CI_SIGNOFF := $(BUILD)/signoff_ci
+CI_LOGS := $(BUILD)/ci
 
 # Sign-off's front end, with coverage since the RTL freeze. The partition's bench is the top's, so the partition
 # gets no run of its own.
@@ -39,26 +44,116 @@ EQUIV_DROPPED_OUTPUTS := scan_out
 
 include tools/equiv.mk
 
-# The proofs in CI take the databases that the flow part left, so that a failed stage does not run twice.
-CI_EQUIV_OLD := $(foreach level,$(LEVELS),-o $($(level)_CI_DATABASE) -o $($(level)_SYNTH))
+# Parts
+# Each part is a make of its own goals, one goal at a time unless its options say otherwise. The parts of a lane
+# run one after another and the three lanes run side by side, so at most LAYOUT_THREADS + CI_JOBS +
+# CI_CHECK_THREADS cores are busy. A part starts once its lane's previous part has ended and the parts that it
+# needs have passed.
+# ci_part NAME,LANE,NEEDS,GOALS,OPTIONS
+define ci_part
+CI_PARTS += $(1)
+CI_LANE_$(1) := $(2)
+CI_NEEDS_$(1) := $(3)
+CI_GOALS_$(1) := $(4)
+CI_OPTIONS_$(1) := $(5)
+ci-part-$(1): $(addprefix ci-part-,$(3) $(lastword $(CI_LANE_PARTS_$(2))))
+CI_LANE_PARTS_$(2) += $(1)
+endef
+CI_PARTS :=
 
-# Every part runs, even after another one failed, and CI fails if any did
-CI_PARTS := ci-signoff-sunangel_fe ci-signoff-link_group ci-flow $(foreach level,$(LEVELS),equiv-$(level))
-ci:
-	@passed=0; failed=0; failures=""; \
-	for part in $(CI_PARTS); do \
-		start=$$(date +%s); \
-		case $$part in equiv-*) old='$(CI_EQUIV_OLD)' ;; *) old= ;; esac; \
-		echo "=== $$part"; \
-		if $(MAKE) --no-print-directory -k $$part $$old; then \
-			passed=$$((passed + 1)); result=passed; \
-		else \
-			failed=$$((failed + 1)); result=FAILED; failures="$$failures $$part"; \
-		fi; \
-		echo "=== $$part $$result after $$(( $$(date +%s) - start )) s"; \
+CI_THREADS_layout = $(LAYOUT_THREADS)
+CI_THREADS_signoff = $(CI_JOBS)
+CI_THREADS_checks = $(CI_CHECK_THREADS)
+
+# Layout lane
+$(eval $(call ci_part,placement-link_group,layout,,synth-link_group $(link_group_RESULTS)/3_place.odb))
+$(eval $(call ci_part,routing-link_group,layout,placement-link_group,$(link_group_RESULTS)/6_final.odb))
+$(eval $(call ci_part,views-link_group,layout,routing-link_group,abstract))
+$(eval $(call ci_part,gds-link_group,layout,routing-link_group,route-link_group))
+$(eval $(call ci_part,placement-sunangel_fe,layout,views-link_group,synth-sunangel_fe $(sunangel_fe_RESULTS)/3_place.odb))
+$(eval $(call ci_part,routing-sunangel_fe,layout,placement-sunangel_fe,route-sunangel_fe))
+
+# The gate's two corners run side by side on half of the layout's threads each. It reads the routed database
+# only, marked old like the checks' inputs.
+$(eval $(call ci_part,gate-sunangel_fe,layout,routing-sunangel_fe,route-gate-sunangel_fe, \
+	-j2 LAYOUT_THREADS=$(shell echo $$(( $(LAYOUT_THREADS) / 2 ))) -o $(BUILD)/sunangel_fe/final.def))
+
+# Sign-off lane
+$(eval $(call ci_part,signoff-sunangel_fe,signoff,,ci-signoff-sunangel_fe))
+$(eval $(call ci_part,signoff-link_group,signoff,,ci-signoff-link_group))
+
+# Checks lane
+# The checks take the databases that the layout lane left, marked old, so that none of them runs a layout stage
+# again at the checks' thread count.
+CI_CHECK_OPTIONS := LAYOUT_THREADS=$(CI_CHECK_THREADS) EARLY_JOBS=$(CI_CHECK_THREADS) EQUIV_THREADS=$(CI_CHECK_THREADS)
+$(eval $(call ci_part,floorplan-link_group,checks,placement-link_group,place-link_group check-floorplan-link_group, \
+	$(CI_CHECK_OPTIONS) -o $(link_group_RESULTS)/3_place.odb))
+$(eval $(call ci_part,early-link_group,checks,placement-link_group,early-link_group, \
+	$(CI_CHECK_OPTIONS) -o $(link_group_RESULTS)/3_place.odb))
+$(eval $(call ci_part,gate-link_group,checks,gds-link_group,route-gate-link_group, \
+	$(CI_CHECK_OPTIONS) -o $(BUILD)/link_group/final.def))
+$(eval $(call ci_part,equiv-link_group,checks,routing-link_group,equiv-link_group, \
+	$(CI_CHECK_OPTIONS) -o $(link_group_CI_DATABASE) -o $(link_group_SYNTH)))
+$(eval $(call ci_part,grt-sunangel_fe,checks,placement-sunangel_fe,top-grt, \
+	$(CI_CHECK_OPTIONS) -o $(sunangel_fe_RESULTS)/3_place.odb))
+$(eval $(call ci_part,floorplan-sunangel_fe,checks,placement-sunangel_fe,place-sunangel_fe check-floorplan-sunangel_fe, \
+	$(CI_CHECK_OPTIONS) -o $(sunangel_fe_RESULTS)/3_place.odb))
+$(eval $(call ci_part,early-sunangel_fe,checks,placement-sunangel_fe,early-sunangel_fe, \
+	$(CI_CHECK_OPTIONS) -o $(sunangel_fe_RESULTS)/3_place.odb))
+$(eval $(call ci_part,equiv-sunangel_fe,checks,routing-sunangel_fe,equiv-sunangel_fe, \
+	$(CI_CHECK_OPTIONS) -o $(sunangel_fe_CI_DATABASE) -o $(sunangel_fe_SYNTH)))
+
+# One part, with its result and time in CI_LOGS/NAME.result and its log printed whole at its end. The part always
+# ends well for make, so that its lane goes on, and the summary judges the results.
+$(addprefix ci-part-,$(CI_PARTS)): ci-part-%:
+	@start=$$(date +%s); \
+	missing=; \
+	for need in $(CI_NEEDS_$*); do \
+		grep -q '^passed' $(CI_LOGS)/$$need.result 2>/dev/null || missing="$$missing $$need"; \
 	done; \
-	test -z "$$failures" || echo "CI failed in:$$failures"; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	if [ -n "$$missing" ]; then \
+		echo "not-run 0 needs$$missing" > $(CI_LOGS)/$*.result; \
+		echo "=== $* not run: it needs$$missing"; \
+		exit 0; \
+	fi; \
+	echo "=== $* started in the $(CI_LANE_$*) lane with $(CI_THREADS_$(CI_LANE_$*)) threads"; \
+	if $(MAKE) --no-print-directory -k -j1 $(CI_OPTIONS_$*) $(CI_GOALS_$*) > $(CI_LOGS)/$*.log 2>&1; then \
+		result=passed; \
+	else \
+		result=FAILED; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(CI_LOGS)/$*.result; \
+	{ echo "=== $* log"; cat $(CI_LOGS)/$*.log; echo "=== $* $$result after $$seconds s"; } > $(CI_LOGS)/$*.out; \
+	cat $(CI_LOGS)/$*.out
 
-.PHONY: ci ci-signoff-sunangel_fe ci-signoff-link_group
+# Every part runs unless a part that it needs failed, and CI fails if any part failed or did not run
+ci:
+	@if [ $$(( $(LAYOUT_THREADS) + $(CI_JOBS) + $(CI_CHECK_THREADS) )) -gt $(CI_CORES) ]; then \
+		echo "ci: $(LAYOUT_THREADS) + $(CI_JOBS) + $(CI_CHECK_THREADS) threads exceed $(CI_CORES) cores"; \
+		exit 1; \
+	fi
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix ci-part-,$(CI_PARTS)); \
+	echo "=== summary after $$(( $$(date +%s) - start )) s"; \
+	printf '%-24s %-8s %8s %8s  %s\n' part lane threads seconds result; \
+	failures=; skipped=; \
+	for entry in $(foreach part,$(CI_PARTS),$(part):$(CI_LANE_$(part)):$(CI_THREADS_$(CI_LANE_$(part)))); do \
+		part=$${entry%%:*}; lane=$${entry#*:}; threads=$${lane#*:}; lane=$${lane%:*}; \
+		set -- $$(cat $(CI_LOGS)/$$part.result 2>/dev/null || echo "no-result 0"); \
+		result=$$1; seconds=$$2; shift 2; \
+		printf '%-24s %-8s %8s %8s  %s\n' $$part $$lane $$threads $$seconds "$$result $$*"; \
+		case $$result in \
+		passed) ;; \
+		not-run) skipped="$$skipped $$part" ;; \
+		*) failures="$$failures $$part" ;; \
+		esac; \
+	done; \
+	if [ -n "$$failures$$skipped" ]; then \
+		echo "CI failed in:$${failures:- none}, not run:$${skipped:- none}"; \
+		exit 1; \
+	fi; \
+	echo "ci: every part passed"
+
+.PHONY: ci ci-signoff-sunangel_fe ci-signoff-link_group $(addprefix ci-part-,$(CI_PARTS))
