@@ -28,8 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Margins in ps and in percent of the slew limit. The repair's own extraction read the broadcast about 10 ps
 # better than sign-off did, and one repeater input 0.2% over the slew limit that it saw as met.
-# Every net is extracted in full, as sign-off extracts them.
-repair_routed_timing -setup_margin 15 -hold_margin 5 \
+# Every net is extracted in full, as sign-off extracts them. The repair first routes late long nets again on
+# faster layers, which on the relayed top took the broadcast out of its lanes and left 4,412 violations and
+# 1,587 open connections before the first round, so that step is skipped.
+repair_routed_timing -setup_margin 15 -hold_margin 5 -skip_layers \
     -extract_args [list -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -design_args [list -slew_margin 5]
 
