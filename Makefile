@@ -29,7 +29,7 @@ SRAM_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeram7_256x32.lef
 # power for IR analysis and sign-off adds it to each instance
 SIGNOFF_SRAM_VIEWS := $(patsubst $(LIB_DIR)/%,$(BUILD)/macro_views/%,$(SRAM_LIBS))
 $(BUILD)/macro_views/%.lib: $(LIB_DIR)/%.lib flow/macro_power_view.py
-	python3 flow/macro_power_view.py $< $@
+	python3 flow/macro_power_view.py $< $@.$$$$ && mv $@.$$$$ $@
 CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 
@@ -224,7 +224,7 @@ check-floorplan: check-floorplan-link_group check-floorplan-sunangel_fe
 
 # Sign-off's early checks on each placed level: constraints, exceptions and taps
 EARLY_JOBS ?= 4
-early-%: $(BUILD)/%/placed.def
+early-%: $(BUILD)/%/placed.def $(SIGNOFF_SRAM_VIEWS)
 	signoff run signoff/$*.toml -j $(EARLY_JOBS) --early $< --out $(BUILD)/signoff_early/$*
 
 early: early-link_group early-sunangel_fe

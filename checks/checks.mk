@@ -12,7 +12,7 @@ CHECK_PYTHON := python3 -B
 
 # Layout stage whose database each level's gate-level checks read
 CHECK_STAGE_link_group ?= 6_final
-CHECK_STAGE_sunangel_fe ?= 3_place
+CHECK_STAGE_sunangel_fe ?= 6_final
 link_group_CHECK_NETLIST := $(CHECK_NETLISTS)/link_group_$(CHECK_STAGE_link_group).v
 sunangel_fe_CHECK_NETLIST := $(CHECK_NETLISTS)/sunangel_fe_$(CHECK_STAGE_sunangel_fe).v
 
