@@ -13,6 +13,11 @@ Rows I1 to I11 came up during implementation and changed the plan or its
 figures. They are listed with the same columns, but they have not been through
 an independent review yet.
 
+Rows R13 to R17 are the review of the plan's revision after the first full
+pass, which added the broadcast relay. Rows T1 to T6 are a review of the
+specification with that revision written in, by a reviewer who was given only
+the requirements and the changed specification.
+
 A serious finding breaks normal operation or a target, and a minor one only
 weakens a margin or a choice. The last column names what covers the row: a
 testbench run (``workload``, ``receive``, ``swap``, ``servo``, ``resets``,
@@ -313,3 +318,106 @@ yet.
        the strip repeaters in four windows. Still open: the partitions'
        middles (2.29%), and the broadcast into column 0 lost 90 ps of setup.
      - top-bump-grid
+   * - R13
+     - A relay for each direction at the middle of its span must also serve
+       the destinations that it passed, so its second hop runs back over the
+       same cuts: 1,632, 2,176 and 1,632 broadcast crossings at cuts 1 to 3
+       against 1,088, 119 to 126% of the M4 and M6 tracks at the middle cut,
+       and twice the repeaters between columns 1 and 2.
+     - serious
+     - One relay per net. Its count of 1,088 crossings at the middle cut
+       holds only at the relays themselves, since just beside them a lane
+       also carries the first hops from that side (T1).
+     - top-relay-placement: demand and supply by layer at each cut from the
+       top's global route with the relays placed
+   * - R14
+     - A hop limit of 240 um of route cannot be met by strip nets: the path
+       from column 3's spine register to ``u_group0`` needs at least 589 um
+       through the north strip, so two such hops leave about +28 ps.
+     - serious
+     - The hop limit is a delay, at most 400 ps from the launching clock pin
+       to the pin at the slow corner as placed, and strip relays stand in
+       their strip.
+     - top-relay-placement: every hop at SS as placed (worst 293 ps, a strip
+       net from its relay to the far row) and on global-route wires, worst
+       strip and band net listed
+   * - R15
+     - 1,088 or 2,176 relays on the top's six core-clock chains give 973 or
+       1,154 flops a chain, at or over the 1,000 limit.
+     - serious
+     - Eight top core-clock chains of 732 flops and the ring chain of 266,
+       ports ``scan_*[72:0]``.
+     - floorplan check (8 chains of at most 732 traced in the placed top);
+       scan shift check on the routed top
+   * - R16
+     - 2,176 relays in the central channel take it from about 58% to 82%
+       covered and add about 1,088 M7 risers a column.
+     - minor
+     - Relays at their lane's height in the strips and the column channels;
+       none in the central channel.
+     - floorplan check: central channel 51%, column channels 35%, 54% and 35%,
+       strips 15% covered
+   * - R17
+     - The interface gave the broadcast's edges for the 7-cycle pipeline
+       (``bcast_*`` changes at t + 2, sampled at t + 3, first valid word at
+       R(0) + 7), so a partition bench written from it expects the broadcast
+       a cycle early.
+     - minor
+     - The interface states these edges relative to the read-to-transmit
+       depth: ``bcast_*`` changes at t + 3 and is sampled at t + 4, and the
+       first word leaves at R(0) + 8.
+     - every testbench run holds read to transmit at exactly 8 cycles
+       (``workload``: FIGURE read_to_transmit_cycles 8); all six fail on the
+       RTL with a depth of 7
+   * - T1
+     - With every band relay between columns 1 and 2, the bands just west of
+       that channel carry all 512 branches and the first hops of columns 0
+       and 1, 768 nets on 844 tracks, and just beside the strips' relay
+       windows a strip carries 432 of its 522 tracks before the relays' own
+       pin access. The cut table measured neither place.
+     - serious
+     - Band relays in the channel between columns 0 and 1 for nets from
+       columns 0 and 1 and between 2 and 3 for columns 2 and 3; the strips'
+       trunk repeaters for columns 1 and 2 beside their relays.
+     - top-relay-placement: the middle placement left 4,968 violations after
+       detailed routing, the split one routed with none
+   * - T2
+     - The hop limit counts from the launching clock pin, the partition's
+       budget from the mean clock at its port registers, which may differ by
+       25 ps, and 86 hops were over 400 ps on global-route wires.
+     - serious
+     - The hop report measures each hop with the 5% derate, as placed and on
+       global-route wires, and lists the worst of each kind. The partition
+       budget itself is checked by sign-off's setup at SS on the routed top.
+     - top-relay-placement hop report; top sign-off setup at SS
+   * - T3
+     - The broadcast's edges and the select are tied to the read-to-transmit
+       depth, which is right only while new stages go ahead of the broadcast
+       input register. A stage added after the header stamp would move the
+       interface's broadcast edges by a cycle that the RTL does not.
+     - minor
+     - None in this revision: the only stage added is the relay, ahead of the
+       broadcast input register. A later stage after it needs a depth of its
+       own.
+     - every testbench run (read to transmit exactly 8)
+   * - T4
+     - The planned size counted 1,088 cells for the relays, while each relay
+       brings a reset gate and an inverter too.
+     - minor
+     - The specification gives the synthesized top with the relays, 22,530
+       cells, about 165,000 for the block.
+     - first-synthesis figures in the specification's "Sizing parameter"
+   * - T5
+     - The top's region table still listed broadcast relays in the central
+       channel after the channel had lost its broadcast nets.
+     - minor
+     - The central channel's row lists no relays.
+     - floorplan check: no relay outside the column channels and strips
+   * - T6
+     - The relays and their drivers add current in the channels where they
+       stand, about 5 W/mm2 in the channel between columns 1 and 2 by
+       estimate, and the top already missed its IR share before them.
+     - minor
+     - The band relays are split over the two outer column channels, whose M5
+       is twice as dense, and sign-off's IR check judges the placed grid.
+     - top sign-off IR on the routed top with the relays

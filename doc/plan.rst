@@ -171,7 +171,7 @@ Edge   Stage                                Place
 0      FIFO takes the read address          partition, link column
 1      aligned-port register                partition, inner edge
 2      spine register                       top, central channel beside the source partition
-3      relay register                       top, near the middle of the die at its lane's height
+3      relay register                       top, at its lane's height ("Broadcast relay")
 4      broadcast input register             partition, inner edge
 5      crossbar stage 1 (8:1)               partition, crossbar band
 6      crossbar stage 2 (4:1)               partition, crossbar band
@@ -515,8 +515,8 @@ top-partition-pin-access). The rounding moves each column by less than
    * - Channels between columns
      - 117.738 to 123.840, 229.626 to 235.584, 341.370 to 347.328
      - 9 to 90.54, 102.54 to 184.08
-     - broadcast repeaters, and the band nets' relays between columns 1
-       and 2
+     - broadcast repeaters, and the band nets' relays between columns 0
+       and 1 and between columns 2 and 3
    * - East strip
      - 453.114 to 457.144
      - 0 to 193.08
@@ -524,8 +524,7 @@ top-partition-pin-access). The rounding moves each column by less than
    * - Central channel
      - 11.952 to 453.114
      - 90.54 to 102.54
-     - spine registers, monitor per-link logic, sequencer pipeline, the
-       channel nets' relays at the middle
+     - spine registers, monitor per-link logic, sequencer pipeline
    * - Link-edge strips
      - 11.952 to 453.114
      - 0 to 9, 184.08 to 193.08
@@ -542,8 +541,9 @@ The top's own logic synthesized to 20,466 cells with 5,056 registers at the
 first synthesis, and to 20,100 to 20,500 cells over the syntheses since, with
 about 2,870 um2 of cells, against the first plan's 26,000 cells and
 2,400 um2. The relay stage adds 1,088 registers, and the top synthesis with
-it gives 6,144. The planned size is in "Sizing parameter". The layout adds
-4,960 broadcast drivers and repeaters ("Broadcast relay"). The floorplan check
+it gives 6,144 registers in 22,530 cells, since each relay brings its reset
+gate and an inverter. The planned size is in "Sizing parameter". The layout
+adds 5,216 broadcast drivers and repeaters ("Broadcast relay"). The floorplan check
 measures how much of each channel the placed cells cover, here on the
 placement of run top-relay-placement, with the first full pass beside it:
 
@@ -552,9 +552,9 @@ Channel                        Area (um2)      Covered, relays     First full pa
 =============================  ==============  ==================  ===================
 West channel                   2,308           17%                 17%
 Central channel                5,294           51%                 52%
-Channels between columns       995, 972, 972   26%, 61%, 13%       30%, 28%, 12%
+Channels between columns       995, 972, 972   35%, 54%, 35%       30%, 28%, 12%
 East strip                     778             5%                  5%
-Link-edge strips               3,970 each      14%                 6%
+Link-edge strips               3,970 each      15%                 6%
 =============================  ==============  ==================  ===================
 
 The spine registers (1,088 flops) and the monitors (2,760 flops) of each
@@ -638,8 +638,8 @@ drove its net across the die, about 425 um from link 0's spine register to
 the east end of column 3. The best routed layout kept +4.8 ps of setup on a
 grid that dropped 11.97% (run top-first-signoff), and the grid that the IR
 drop needs took it to -90.1 ps (run top-bump-grid). Each broadcast net
-therefore gets one relay register near the middle of the die, which halves
-its longest hop. The eight ``broadcast_relay`` instances
+therefore gets one relay register part way along, which splits its longest
+hop in two. The eight ``broadcast_relay`` instances
 (``g_channel[p].u_relay``) hold the 136 relays of partition p's aligned port,
 1,088 flops in all. Each instance is reset synchronously by the same reset
 copy as its partition's spine register, from the stage beside the partition
@@ -654,13 +654,16 @@ Every top hop of the broadcast, from the spine register to the relay and from
 the relay to a partition pin, must reach its pin within 400 ps of the
 launching clock pin at the slow corner as placed. That is 50 ps inside the
 partition's 450 ps input budget ("Partition interface"), which leaves room for
-the detour and coupling of the final route. The limit is a delay and not a
+the detour and coupling of the final route. The hop report of ``make top-grt``
+measures it from each launching clock pin with the 5% derate, as placed and on
+the global route's wires. The limit is a delay and not a
 length, because the strip lanes' vertical runs (about 92 um from the central
 channel to a strip and 98 um from a strip to the far row's inner edge) make
 route length a poor guide.
 
-Each relay stands at its lane's height with its synchronous-reset gate beside
-it:
+A band net's relay stands in the column channel on its source's side, and a
+strip net's in its strip in the middle, each with its synchronous-reset gate
+beside it:
 
 .. list-table::
    :header-rows: 1
@@ -671,82 +674,86 @@ it:
      - Spine register to relay
      - Relay to partitions
    * - M6 band
-     - In the channel between columns 1 and 2 (x 229.626 to 235.584 um),
-       within 6 um above or below its band.
-     - Nets from columns 0 and 3 pass one repeater in the channel between
-       columns 0 and 1 or 2 and 3 at the band's height. Nets from columns 1
-       and 2 reach it along their band or along the central channel, as the
-       router chooses.
-     - One inverting driver beside the relay drives columns 1 and 2 and one
-       repeater in each of the channels between columns 0 and 1 and
-       between 2 and 3, which drive columns 0 and 3.
+     - Nets from columns 0 and 1 in the channel between columns 0 and 1,
+       nets from columns 2 and 3 in the channel between columns 2 and 3,
+       within 6 um above or below the band.
+     - The spine register drives the relay directly.
+     - Two inverting drivers beside the relay drive the columns on either
+       side, and one repeater in each further column channel drives the next
+       column outward.
    * - Link-edge strip
-     - In its strip, in ten windows of 12 um, 120 um in all, centred on the
-       channel between columns 1 and 2. Nets from columns 0 and 1 take the
-       western half and nets from columns 2 and 3 the eastern half.
-     - The spine register drives a trunk repeater in the strip over its own
-       column, over the middle of columns 0 and 3 and between the repeater
-       and relay windows over columns 1 and 2. Nets from columns 0 and 3
-       pass one more repeater in the strip at the channel between columns 0
-       and 1 or 2 and 3.
-     - Two inverting drivers beside the relay, one for each direction.
+     - In its strip, in twelve windows of 12 um, 144 um in all, centred on
+       the channel between columns 1 and 2. Nets from columns 0 and 1 take
+       the western half and nets from columns 2 and 3 the eastern half.
+     - The spine register drives a trunk repeater in the strip, over the
+       middle of its own column for columns 0 and 3 and beside the relay for
+       columns 1 and 2. Nets from columns 0 and 3 pass one more repeater in
+       the strip at the channel between columns 0 and 1 or 2 and 3.
+     - Two inverting drivers beside the relay, one for each direction, and
+       one repeater in each outer column channel.
 
-Every spine register is the largest scan flop (``SDFHx4``) and drives its
-first hop unbuffered, because that net is held to its lane like the others.
-Left free, it pulled the spine registers of columns 1 and 2 towards the relays
-at the middle and crowded the central channel there. The relays' drivers are
-``INVx11`` in place of the inverter that synthesis put after each relay, the
-band repeaters ``BUFx6f`` and the strip repeaters ``BUFx12f``. A band net has
-three drivers and repeaters after its relay and a strip net four, with a trunk
-repeater, and each net from columns 0 and 3 has one more on its first hop:
-1,792 in the bands and 3,168 in the strips, 4,960 in all.
+The revised plan put every band relay between columns 1 and 2. That placement
+did not route: beside the middle channel each band carried all its branches
+and the first hops of two columns, up to 91% of its tracks, and the router
+left 4,968 violations there and beside the strip windows (run
+top-relay-placement, review row T1). With the band relays in the outer column
+channels the longest band hop runs about 330 um of band instead of about
+220 um, and still meets the hop limit.
 
-A band relay takes an ``SDFHx1`` (1.35 um wide), a ``NOR2x1`` reset gate
-(0.324 um) and an ``INVx11`` driver (0.702 um) on a 0.27 um row, about
-2.4 um of row. The 512 of them cover about 327 um2 of the 972 um2 between
-columns 1 and 2, where that channel held 544 band repeaters (``BUFx6f``,
-0.54 um wide, 79 um2) before. A strip relay with its gate and two drivers
-takes about 3.1 um of row, so a strip's 288 fill about 23% of the rows in
-the 120 um of relay windows (derived). The floorplan check measures 61% of
-the channel between columns 1 and 2 and 14% of each strip covered on the
-placement of run top-relay-placement.
+Every spine register and relay is the largest scan flop (``SDFHx4``). A spine
+register drives its first hop unbuffered, because that net is held to its lane
+like the others. Left free, it pulled the spine registers of columns 1 and 2
+towards the relays and crowded the central channel there. A relay's two
+drivers load a small flop's QN with about 15 fF. The drivers are ``INVx11``, in
+place of the inverter that synthesis put after each relay, the repeaters in
+the column channels ``BUFx12f`` and the strips' trunk repeaters ``BUFx6f``. A
+band net has two drivers and two repeaters, a strip net two drivers, two
+repeaters and a trunk repeater, and each strip net from columns 0 and 3 one
+more repeater on its first hop: 2,048 in the bands and 3,168 in the strips,
+5,216 in all.
 
-The relay's two branches take all 1,088 nets across every cut between
-columns. The first hop adds the nets whose spine register and relay lie on
-opposite sides of a cut: at cut 1 (column 1's west edge) the nets from
-column 0, at cut 3 those from column 3, and at cut 2 the band nets from
-columns 2 and 3, whose relays stand west of it. The global route with the
-relays placed (``make top-grt``, run top-relay-placement) gives, at the three
-cuts, just inside the west edge of columns 1, 2 and 3:
+A band relay group (``SDFHx4``, 1.674 um wide, a ``NOR2x1`` reset gate and two
+``INVx11`` drivers) takes about 3.6 um of row. The 256 in each outer column
+channel cover about 250 um2 of its 972 or 995 um2, beside the 256 repeaters
+of the other half of the band nets. A strip relay group takes about the same,
+so a strip's 288 fill about 24% of the rows in its 144 um of relay windows
+(derived). The floorplan check measures 35%, 54% and 35% of the three column
+channels and 15% of each strip covered on the placement of run
+top-relay-placement.
+
+The relays' branches take all 1,088 nets across every cut between columns.
+The first hop adds the nets whose spine register and relay lie on opposite
+sides of a cut, and next to a relay a lane also carries the first hops that
+arrive from that side. The global route with the relays placed
+(``make top-grt``, run top-relay-placement) gives, at the three cuts, just
+inside the west edge of columns 1, 2 and 3:
 
 ======  =======  ==============  =================  ==============
 Cut     Layer    Bands           Central channel    Strips
 ======  =======  ==============  =================  ==============
-1       M2       no tracks       116 of 271         326 of 403
-1       M4       no tracks       127 of 249         256 of 376
-1       M6       629 of 844      76 of 179          192 of 265
-2       M2       2, no tracks    172 of 271         275 of 403
-2       M4       no tracks       190 of 249         256 of 376
-2       M6       620 of 844      82 of 179          168 of 265
-3       M2       1, no tracks    126 of 271         262 of 403
-3       M4       no tracks       138 of 249         249 of 376
-3       M6       585 of 844      89 of 179          156 of 265
+1       M2       no tracks       155 of 271         328 of 403
+1       M4       no tracks       147 of 249         260 of 376
+1       M6       518 of 844      78 of 179          196 of 265
+2       M2       no tracks       112 of 271         286 of 403
+2       M4       no tracks       138 of 249         274 of 376
+2       M6       483 of 844      76 of 179          173 of 265
+3       M2       2, no tracks    147 of 271         261 of 403
+3       M4       no tracks       168 of 249         251 of 376
+3       M6       560 of 844      83 of 179          159 of 265
 ======  =======  ==============  =================  ==============
 
 Each entry is the nets whose guides cross the cut in that region and layer
 (broadcast and other nets together) against the free tracks there, and a net
-whose guides cross a cut on two layers counts on both. The broadcast alone
-takes 1,432 to 1,526 of these crossings. Against the router's reduced channel
-capacity that route ends with 2,163 tracks of overflow on 1,852 gcell edges
-(555 for the broadcast alone), in the central channel over the east end of
-column 1 and the west end of column 2 and in the strips beside the relay
-windows, so the relay placement does not yet meet its aim of no overflow.
+whose guides cross a cut on two layers counts on both. That route ends with
+140 tracks over on 139 gcell edges, 19 of them short of free tracks, against
+85 on the first full pass, which routed clean.
 
 On that placement every top hop of the broadcast meets the hop limit: the
-worst hop from a spine register to its relay takes 185 ps (a strip net) and
-the worst hop from a relay to a partition pin 320 ps (a strip net), with the
-band nets' worst at 129 and 193 ps. On the global route's detoured wires 86
-of the 9,792 hops are over 400 ps, the worst at 509 ps.
+worst hop from a spine register to its relay takes 188 ps (a strip net) and
+the worst hop from a relay to a partition pin 293 ps (a strip net), with the
+band nets' worst at 101 and 212 ps. On the global route's wires 34 of the
+9,792 hops are over 400 ps, the worst at 473 ps, all of them strip nets from
+a relay to the far row.
 
 Partition interface
 ~~~~~~~~~~~~~~~~~~~
@@ -1010,9 +1017,11 @@ parameter therefore stays at its maximum of 4 (finding R12 in *Sunangel-FE
 design review*).
 
 The planned size follows the first synthesis plus the relays. A partition is
-planned at about 17,700 cells (17,735 synthesized) and the top at about
-20,500 cells of its own logic plus the 1,088 relays, about 163,000 cells for
-the whole block. The first estimate of about 290,000 cells was high. We add
+planned at about 17,700 cells (17,735 synthesized, 17,817 with the relay
+stage's longer control taps) and the top at about 20,500 cells of its own
+logic plus the 1,088 relays. Each relay brings its reset gate and an
+inverter, so the top synthesizes to 22,530 cells, about 165,000 for the
+whole block. The first estimate of about 290,000 cells was high. We add
 nothing to reach it and cut nothing, and the cell ceilings stay at 66,000 for
 a partition and 52,000 for the top. Both levels are far below what sign-off
 fits in one level on ASAP7 (about 110,000 cells), so nothing calls for a lower

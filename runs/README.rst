@@ -80,6 +80,10 @@ top-first-detailed-route       The top's first detailed route stopped with 191,6
                                violations, mostly M6 shorts in the central channel, which is
                                short of tracks at 12 um. Nets must move out of the channel
                                before the next attempt.
+top-relay-placement            Band relays at the outer column channels and strip relays in the
+                               middle with their trunk repeaters beside them, every first hop
+                               held: the top routes with no violation (2,163 tracks of
+                               overflow and 4,968 violations with every relay in the middle).
 top-strip-lanes                Link-edge strips widened to 9 um with 240 broadcast nets each
                                and 64 left in the channel, a quarter of the channel's M4 and
                                M6 held back in global routing, a trunk repeater for each strip

@@ -45,3 +45,10 @@ top-bump-grid,sunangel_fe,sign-off (IR only),,,,,,,working tree on 195f21e,M8 an
 top-bump-grid,sunangel_fe,routed ECO,-91.4,-1799.8,10.1,0,0,74236,759fa6c,flow's own timing; strip nets into column 0 about 50 ps per segment slower than before
 top-bump-grid,sunangel_fe,sign-off,-90.1,-1613,9.8,0,0,74236,759fa6c,26 checks passed; IR 2.29% VDD and 2.26% VSS at the partition middles; DRC clean but for the stale M9.W.5 row; 294.2 mW
 top-bump-grid,sunangel_fe,sign-off (ir and slack),-2.6,-4.5,7.4,0,,,working tree on d89c380,trial with the platform's M5 (0.12 um at 5.4 um): IR 2.29% VDD at the partition middles and 2.40% VSS at a channel repeater
+top-relay-placement,sunangel_fe,place+grt,,,,16686,,,working tree on 7829e1e,relays in the middle as planned; 68 per band; 64 channel; 240 per strip; first hops free
+top-relay-placement,sunangel_fe,place+grt,,,,8858,,,working tree on 7829e1e,every spine register's first hop held; spine registers SDFHx4
+top-relay-placement,sunangel_fe,place+grt,,,,2163,,,working tree on 7829e1e,no channel nets; 64 per band; 288 per strip; strip relays over 120 um
+top-relay-placement,sunangel_fe,detailed route,,,,2163,4968,,working tree on 7829e1e,the middle placement; the router stopped with 4968 violations beside the relay windows and the middle channel
+top-relay-placement,sunangel_fe,place+grt,18.5,0.0,16.4,140,,74518,112dd81,band relays at the outer column channels; strip trunks beside the relays; relays SDFHx4; every hop within 400 ps as placed
+top-relay-placement,sunangel_fe,routed ECO,15.5,0.0,5.1,140,0,,e9adbea,routed with no violation; repair without its pass onto faster layers
+signoff-link_group,link_group,sign-off,26.8,0.0,12.7,,0,8626,e9adbea,SIGNOFF PASS; 28 checks passed; relay stage's depth of 8; IR 0.387% VDD and 0.388% VSS; 30.2 mW
