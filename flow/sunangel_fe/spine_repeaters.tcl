@@ -424,7 +424,7 @@ foreach net $assignment {
         set hop_net $trunk_net
         if {$home == 0 || $home == 3} {
             set gap [expr {$home == 0 ? 0 : 2}]
-            set in_net [new_net ${prefix}_in_gap$gap]
+            set in_net [new_net ${prefix}_in_gap${gap}_out]
             set in_repeater [repeater ${prefix}_in_gap$gap $gap_master $hop_net $in_net]
             take_slot slots $lane gap$gap/[expr {$count % [dict get $windows $lane]}] [list $in_repeater]
             dict incr placed $lane
