@@ -13,6 +13,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Under case analysis the repair leaves the test-mode tree alone, and sign-off read ten of its pins over the
+# slew limit (0.41 ns against 0.32). Here the port is free but its paths are false, so that only the design
+# rules see its tree.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+
 # The broadcast lanes' nets and repeaters were held through placement and routing so that nothing moved them
 # out of their lanes. With their routes in place the repair may buffer or size those that miss a limit.
 foreach net [[ord::get_db_block] getNets] {
