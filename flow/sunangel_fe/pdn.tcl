@@ -72,6 +72,7 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.114
 # With M6 only at the quarter boundaries of each partition row the repeaters drew their current through up to
 # 10 um of M5.
 # The grid's M7 pairs above start with the ground strap: VSS is centered at 2.0 + 10.8 k um, VDD 5.4 um on.
+set channel_m7 {}
 set m7_pitch 10.8
 set m7_offset(VSS) 2.0
 set m7_offset(VDD) 7.4
@@ -94,6 +95,7 @@ for {set column 0} {$column < 3} {incr column} {
             set x [expr {$right - 1.3}]
         }
         add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 100.0 -offset $x -number_of_straps 1 -nets $missing
+        lappend channel_m7 $x
         unset missing
     }
 }
@@ -141,6 +143,37 @@ foreach group {u_group0 u_group4} {
     }
 }
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Relay channels
+# The band relays and their repeaters stand in the channels between columns 0 and 1 and between 2 and 3, and
+# with one strap of each rail there VSS dropped 1.99% at a repeater 3.5 um from its strap. Those channels get
+# straps of both rails every 1.4 um, wherever they keep 0.4 um from the others.
+set relay_straps $channel_m7
+for {set k -1} {$k * $m7_pitch < $die_width_um} {incr k} {
+    foreach net {VDD VSS} {
+        lappend relay_straps [expr {$m7_offset($net) + $k * $m7_pitch}]
+    }
+}
+foreach column {0 2} {
+    set left [expr {double([[[$block findInst u_group$column] getBBox] xMax]) / $dbu}]
+    set right [expr {double([[[$block findInst u_group[expr {$column + 1}]] getBBox] xMin]) / $dbu}]
+    set net VSS
+    for {set x [expr {$left + 0.6}]} {$x <= $right - 0.6} {set x [expr {$x + 0.1}]} {
+        set clear 1
+        foreach other $relay_straps {
+            if {abs($other - $x) < 0.944} {
+                set clear 0
+            }
+        }
+        if {!$clear} {
+            continue
+        }
+        add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 100.0 -offset $x -number_of_straps 1 -nets $net
+        lappend relay_straps $x
+        puts [format "Relay channel %d: M7 %s strap at %.3f um" $column $net $x]
+        set net [expr {$net eq "VSS" ? "VDD" : "VSS"}]
+    }
+}
 
 # Partition middles
 # Sign-off draws each partition's current at the middles of its M6 supply pins, which line up over the
