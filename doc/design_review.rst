@@ -419,5 +419,7 @@ yet.
        estimate, and the top already missed its IR share before them.
      - minor
      - The band relays are split over the two outer column channels, whose M5
-       is twice as dense, and sign-off's IR check judges the placed grid.
-     - top sign-off IR on the routed top with the relays
+       is twice as dense and which got M7 straps of both rails across their
+       width. Open: VSS still reads 1.91% at a repeater there and 1.98% at a
+       partition's middle against 1.6%.
+     - top sign-off IR on the routed top with the relays (signoff-sunangel_fe)

@@ -11,9 +11,8 @@ ports is specified in *Sunangel-FE interface*, and its internals in
 *Sunangel-FE design specification*.
 
 Measured figures below name the run that produced them, and the runs are
-recorded in runs/. The latest records of both levels were made before the
-relay register was added to the broadcast, and the top is being laid out
-again with it, so the measured figures of the top will change.
+recorded in runs/. They come from the layouts with the broadcast relay: the
+partition of commit e9adbea and the top of commit 1c519c9.
 
 Views
 -----
@@ -105,12 +104,10 @@ read.
        SHA-256 of every file below the folder
 
 The SRAM timing views are typical-only, so timing figures in these views that
-involve an SRAM are estimates. The relay stage also lengthened the
-partition's control pipeline. The partition has been rebuilt from that RTL
-and the top is being laid out again, so neither folder can be written until a
-sign-off run has read the new layout. The sign-off file in a folder gives that
-run's verdict, so until the top is signed off its views are handed over from
-the best routed layout with a failing verdict beside them.
+involve an SRAM are estimates. The sign-off file in each folder gives the
+verdict of the sign-off run that read that layout, so until the top is signed
+off its views are handed over from the best routed layout with its failing
+verdict beside them.
 
 Instancing the block
 --------------------
@@ -232,7 +229,7 @@ The block's Liberty view carries the insertion delay from ``clk`` to its port
 registers. The port budgets below count from the mean arrival at those
 registers, so the chip's tree must deliver ``clk`` to the block's pin early by
 that delay, as it would for any other hard block. The table below gives the
-latest figures, all at the slow corner.
+figures at the slow and the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -241,39 +238,27 @@ latest figures, all at the slow corner.
    * - Path
      - Delay
      - Record
-   * - partition clock pin to its registers, routed partition
-     - 183 ps, with 14.2 ps of skew
-     - run group-ring-budget-grid
-   * - partition insertion in its slow timing view, at the pin's slew
-     - 192.1 ps
-     - run top-clock-taps
+   * - ``clk`` pin to the partition clock pins
+     - 420 to 431 ps slow, 251 to 258 ps fast
+     - ``make clock-report`` on the routed top
+   * - ``clk`` pin to the partitions' port registers (mean)
+     - 595 to 606 ps slow, 355 to 363 ps fast
+     - ``make clock-report``
+   * - ``clk`` pin to the top's registers
+     - 575 to 750 ps slow (mean 607 ps), 337 to 441 ps fast (mean 359 ps)
+     - ``make clock-report``
+   * - mean arrival on the two sides of a partition port
+     - 9.0 to 17.5 ps apart slow and 5.5 to 10.6 ps fast, against 25 ps
+     - ``make clock-report``
    * - partition skew inside the routed top
-     - 12.2 ps
-     - clock report on the layout of run top-bump-grid
-   * - ``clk`` pin to the partition clock pins, global-route wires
-     - 482 to 496 ps
-     - run top-clock-taps
-   * - the same, with the later clock of the end columns
-     - 534, 484, 527 and 579 ps in columns 0 to 3
-     - run top-clock-taps
-   * - ``clk`` pin to the spine registers, global-route wires
-     - 662 to 691 ps
-     - run top-clock-taps
-   * - ``clk`` pin to the link port registers
-     - about 665 to 690 ps (derived, the two trees added)
-     - runs top-clock-taps and group-ring-budget-grid
+     - 12.3 ps slow, 13.3 ps fast
+     - ``make clock-report``
 
-No record gives the insertion delay of the routed top, and none gives the
-latency of ``ring_clk``. The figures of the top come from the global route of
-the first full pass, and they rest on the partition's timing views, so they
-are estimates. Note that the delay to the link port registers is nearly one
-period of ``clk``, so the chip's tree must reach the block's clock pin about a
-whole period ahead of the chip registers that talk to the block.
-
-All layouts of the top so far, that of run top-bump-grid included, gave the
-end columns' partitions the later clock. The layout with the relay builds
-none, because the relay halves the broadcast's longest hop. The figure to use
-is the one in the top's Liberty view of the handed-off layout.
+The figures rest on the partition's timing views and the top's extracted
+wires. Note that the delay to the link port registers is nearly one period of
+``clk``, so the chip's tree must reach the block's clock pin about a whole
+period ahead of the chip registers that talk to the block. No partition is
+clocked late on purpose.
 
 Resets
 ------
@@ -447,12 +432,9 @@ of inversions. The length and polarity of each chain follow from the handed-off
 netlist, where the scan shift check (``make check-scan-shift-sunangel_fe``)
 traces them before it shifts a random pattern through every chain.
 
-That check passed on the 71 chains of the first full pass, on the routed
-partition and the placed top, where the longest top chain held 795 flops
-(table of targets in the README). The relays brought the top to eight
-core-clock chains and moved its ring chain to 72. Their flop counts above are
-the specification's plan, so the check must pass again on the first placed
-top with the relays.
+That check passes on all 73 chains of the finished netlists of both levels
+(``make checks``): eight of 579 flops or fewer in each partition, eight of
+732 at the top and the ring chain of 266.
 
 Register ring host
 ------------------
@@ -631,14 +613,14 @@ reconfigured in each slot, analysed at the typical corner (0.70 V).
      - 8.6 mW, 68.8 mW
      - derived
    * - one routed partition at the workload's peak
-     - 30.7 mW
-     - the partition's last whole sign-off run (run top-bump-grid)
+     - 30.2 mW
+     - partition sign-off (run signoff-link_group)
    * - the block at the workload's peak
-     - 294.2 mW
-     - top sign-off, run top-bump-grid
+     - 304 mW
+     - top sign-off (run signoff-sunangel_fe)
    * - current per rail, and per bump
-     - 420 mA, about 23 mA (29 mA at 1.25 times peak)
-     - derived from the block's 294.2 mW
+     - 434 mA, about 24 mA (30 mA at 1.25 times peak)
+     - derived from the block's 304 mW
 
 The static drop is held to 3% of the supply per rail at 1.25 times peak
 power, counted from the pads to the cells, which is 2.4% at the workload's
@@ -648,25 +630,23 @@ package and the bumps comes on top and is the chip's to budget.
 =========================================  ======  ========================  ===========================
 Drop                                       Limit   Measured, VDD and VSS     Record
 =========================================  ======  ========================  ===========================
-top at peak, bump pads to partition pins   1.6%    2.29% and 2.26%           run top-bump-grid
-partition at peak, M6 pins to the cells    0.8%    0.356% and 0.366%         run group-ring-budget-grid
-block at 1.25 times peak, pads to cells    3.0%    3.31% and 3.29%           ``make ir-report`` on the
+top at peak, bump pads to partition pins   1.6%    1.50% and 1.98%           run signoff-sunangel_fe
+partition at peak, M6 pins to the cells    0.8%    0.387% and 0.388%         run signoff-link_group
+block at 1.25 times peak, pads to cells    3.0%    2.36% and 2.96%           ``make ir-report`` on the
                                                                              same layouts
 =========================================  ======  ========================  ===========================
 
-The grid of the top being built now differs from that of run top-bump-grid
-below M8. It has denser M5 only where the broadcast's repeaters and relays
-stand, and an M7 strap of each rail over the middle of each partition column,
-so its figures will change.
+M7 straps of both rails also stand over every partition's middle and across
+the two relay channels, and M5 is twice as dense where the broadcast's
+repeaters and relays stand (*Sunangel-FE design specification*, section
+"Top grid"). The top misses its share on VSS (listed below).
 
 Open items
 ----------
 
 The block is not signed off. The items below are the open rows of the
 sign-off configuration's pending list and of the section "Open" of the
-README, with their figures as of the latest records. Those records predate
-the relay stage, and the top was laid out with the later end-column clock
-described under "Clocks".
+README, with their figures from the layouts named at the top of these notes.
 
 .. list-table::
    :header-rows: 1
@@ -675,29 +655,14 @@ described under "Clocks".
    * - Item
      - Figure
      - Record
-   * - top setup at the slow corner, sign-off
-     - -90.1 ps on the broadcast from column 3 into column 0 through the north
-       strip, 70 endpoints and -1.6 ns in all, against 0
-     - run top-bump-grid
-   * - top setup in the flow's own timing after the routed ECO
-     - -91.4 ps, TNS -1.8 ns, on the same paths
-     - run top-bump-grid
-   * - flat timing across the hierarchy
-     - -92.6 ps of setup at the slow corner on the same broadcast, hold
-       +10.5 ps fast and +34.9 ps slow
-     - ``make flat-timing`` on the same layouts
-   * - clock arrival at both sides of the partition ports
-     - 60, 10, 57 and 103 ps in columns 0 to 3 at the slow corner (33, 7, 30
-       and 53 ps fast), against 25 ps, with the end columns clocked late on
-       purpose
-     - ``make clock-report`` on the same layouts
    * - top static IR drop at the workload's peak
-     - 2.29% on VDD and 2.26% on VSS at 294 mW, against 1.6%, worst at the
-       partitions' middles
-     - run top-bump-grid
+     - 1.98% on VSS at 304 mW against 1.6%, at the middle of ``u_group3``;
+       VDD passes with 1.50%
+     - run signoff-sunangel_fe
    * - IR drop at 1.25 times peak
-     - top 2.87% and 2.83% against 2.0%, block 3.31% and 3.29% against 3.0%,
-       partition 0.445% and 0.457% within its 1.0%
+     - the top's share 2.48% on VSS against 2.0%; the block's sum 2.96% on
+       VSS and 2.36% on VDD within 3.0%; the partition 0.485% and 0.484%
+       within its 1.0%
      - ``make ir-report`` on the same layouts
    * - mutant survivors
      - three in the partition and one at the top, none seen at a port in
@@ -706,27 +671,16 @@ described under "Clocks".
    * - full slot-table load
      - about 3,050 ring clocks, where the first plan had 2,100
      - README, with *Sunangel-FE design review*, row I3
-   * - CI time
-     - about 50 minutes, against an aim of 30
-     - README, from a clean clone of commit b912a2c, which took 52 minutes
+   * - release
+     - ``make signoff`` from a clean checkout has not been run on these
+       layouts, and release 1.0 is not made
+     - README
 
-A trial with the platform's M5 met setup but for 2.6 ps and dropped 2.40% at
-a channel repeater (run top-bump-grid), so on that layout the M5 width traded
-one miss for the other.
-
-The records also leave these points open for the relay layout:
-
-- The read-to-transmit latency is now 8 cycles, one more than the 7 cycles
-  that the latest sign-off records of the workload run. The chip sees it as
-  8 cycles from the rising edge of ``frame_pulse`` to that of ``tx_marker``,
-  and no other functional timing at the ports changes. It may grow up to 12
-  cycles if timing closure needs more stages, which the chip would again see
-  only in that delay.
-- Memory BIST on the final netlists passed with the top's netlist from the
-  RTL before the relay (run bist-final-netlist), so it must be run again on
-  the relay layout.
-- The scan shift check must pass on the 73 chains of the relay layout, as
-  "Scan" describes.
+The read-to-transmit latency is 8 cycles, one more than before the relay
+stage. The chip sees it as 8 cycles from the rising edge of ``frame_pulse`` to
+that of ``tx_marker``, and no other functional timing at the ports changes.
+It may grow up to 12 cycles if timing closure needs more stages, which the
+chip would again see only in that delay.
 
 The outline follows from the first synthesis, and the floorplan check holds
 later netlists within 2% of its area, so we expect it to stay. The 36 bumps

@@ -56,7 +56,7 @@ The partition's figures
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed partition's sign-off run analyses its grid at the typical corner
-(0.70 V) with the workload's power of 30.7 mW, 8.7 mW of it in the SRAMs. The
+(0.70 V) with the workload's power of 30.2 mW (run signoff-link_group). The
 SRAMs count at the specification's 2.0 mW per deskew FIFO and 0.3 mW per slot
 table: sign-off adds these figures to whatever power an SRAM's view holds, and
 it reads the SRAMs from views that keep the kit's timing and drop its
@@ -65,33 +65,80 @@ placeholder energies, which would add 38.8 mW per partition.
 ====  =================  ==================  =====  ======================================
 Rail  Drop at peak       Drop at 1.25 x      Share  Worst node
 ====  =================  ==================  =====  ======================================
-VDD   2.491 mV, 0.356%   3.114 mV, 0.445%    1.0%   ``clkbuf_leaf_41_clk``, (12.312, 70.47)
-VSS   2.559 mV, 0.366%   3.199 mV, 0.457%    1.0%   ``clkbuf_leaf_41_clk``, (12.312, 70.74)
+VDD   2.71 mV, 0.387%    3.39 mV, 0.484%     1.0%   ``clkbuf_leaf_27_clk``, (75.6, 72.63)
+VSS   2.71 mV, 0.388%    3.39 mV, 0.485%     1.0%   ``clkbuf_leaf_27_clk``, (75.6, 72.36)
 ====  =================  ==================  =====  ======================================
 
-On VSS, for example, 2.559 mV of 700 mV is 0.366% at peak, and 1.25 times that
-is 0.457%, less than half of the partition's share.
+On VSS, for example, 2.71 mV of 700 mV is 0.388% at peak, and 1.25 times that
+is 0.485%, less than half of the partition's share.
 
 The top's figures
 ~~~~~~~~~~~~~~~~~
 
 The top's sign-off run feeds each rail at one point on each of the seven M9
-bars of its 18 bump pads, and draws each partition's 30.7 mW at the
-partition's M6 supply pins, at the middle of each pin (run top-bump-grid,
-block power 294.2 mW).
+bars of its 18 bump pads, and draws each partition's 30.2 mW at the
+partition's M6 supply pins, at the middle of each pin (run
+signoff-sunangel_fe, block power 304 mW).
 
 ====  =================  ==================  =====  ================================
 Rail  Drop at peak       Drop at 1.25 x      Share  Worst node
 ====  =================  ==================  =====  ================================
-VDD   16.0 mV, 2.29%     20.1 mV, 2.87%      2.0%   ``u_group7``, (400.221, 143.493)
-VSS   15.8 mV, 2.26%     19.8 mV, 2.83%      2.0%   ``u_group2``, (288.477, 47.853)
+VDD   10.5 mV, 1.50%     13.1 mV, 1.88%      2.0%   ``u_group7``, (400.221, 143.493)
+VSS   13.9 mV, 1.98%     17.4 mV, 2.48%      2.0%   ``u_group3``, (400.221, 47.853)
 ====  =================  ==================  =====  ================================
 
-Both worst nodes lie at the middles of partitions, where each M6 pin carries
-its share up to 5 um to the next M7 strap of its net. The cells in the
-channels and strips read about 9.4 mV on VDD and 10.2 mV on VSS. With the
-partition's drop added, the block reaches 3.3% on VDD and 3.3% on VSS at 1.25
-times peak against 3.0%, so the block's sum is open too.
+Both worst nodes lie at the middles of partitions in column 3, where sign-off
+draws the partitions' current. The worst cells of the channels read 9.5 mV on
+VDD and 13.4 mV on VSS, the latter at a band repeater in the channel between
+columns 2 and 3 (342.198, 36.72). With the partition's drop added, the block
+reaches 2.36% on VDD and 2.96% on VSS at 1.25 times peak against 3.0%, so the
+block's sum holds, but the top misses its share on VSS.
+
+The M7 straps over the partitions' middles took VDD from 2.29% to 1.50% and
+VSS only from 2.26% to 1.99%, where its worst node moved to that band
+repeater. M7 straps across the two relay channels then left VSS at 1.98%,
+back at a partition's middle (run top-relay-placement). We have not found why
+VSS drops a third more than VDD over the same straps; the bumps of the two
+rails alternate, and the partition has 20 VSS pin shapes on M6 to VDD's 18.
+
+The top's grid
+~~~~~~~~~~~~~~
+
+Each level of the top's grid was sized from the current that it carries at
+the workload's peak. The block draws 304 mW, 434 mA per rail at 0.70 V,
+from 18 bumps of each rail, so a bump carries about 24 mA and each of its
+seven bars about a seventh of that.
+
+=============  =====================================  ==================================================
+Layer          Straps                                 Sized by
+=============  =====================================  ==================================================
+M9             2 um every 3.125 um, rails             a bump's current spreads over the straps under its
+               alternating, and bump pads of seven    pad; one feed point a bump read 2.7% of drop, the
+               2 um bars                              bars and a point on each 1.3% (first full pass)
+M8             the same, centred on the bump grid     the partitions' current, about 43 mA each, crosses
+                                                      up to 50 um of M8 and M9 to the nearest bumps of
+                                                      its rail; the rules' widest strap at their
+                                                      closest spacing (1.125 um) is the densest that
+                                                      fits
+M7             0.544 um, a pair every 10.8 um, one    each partition M6 pin carries a few milliamps to
+               of each rail over every partition's    the next M7 strap of its rail; the straps over the
+               middle and in every column channel     middles take the current that sign-off draws there
+M6             0.288 um across the column channels    the channel cells' current reaches an M7 strap
+               at every partition pin pair, two       through M5 and at most a few um of M6
+               in each strip and in the central
+               channel
+M5             0.216 um pairs every 5.4 um, every     the repeaters, drivers and relays draw up to
+               2.7 um from 24 um west of the          5 W/mm2; at 0.12 um every 5.4 um the small M5 to
+               channel between columns 0 and 1 to     M6 vias under them carried over a milliamp each
+               24 um east of the one between 2 and
+               3, over the middles of the outer
+               columns and in the west channel
+=============  =====================================  ==================================================
+
+M8 stays as dense as the rules allow. A sparser M8 would ease the coupling to
+the broadcast on M7 below it, but the relay stage gave the broadcast the
+margin that M8 cost it (about 14 ps on the first grid), and no trial with a
+sparser M8 was run on the relayed top.
 
 The report
 ----------

@@ -725,8 +725,9 @@ The relays' branches take all 1,088 nets across every cut between columns.
 The first hop adds the nets whose spine register and relay lie on opposite
 sides of a cut, and next to a relay a lane also carries the first hops that
 arrive from that side. The global route with the relays placed
-(``make top-grt``, run top-relay-placement) gives, at the three cuts, just
-inside the west edge of columns 1, 2 and 3:
+(``make top-grt``, run top-relay-placement, on the placement of commit
+45ef0a0) gives, at the three cuts, just inside the west edge of columns 1, 2
+and 3:
 
 ======  =======  ==============  =================  ==============
 Cut     Layer    Bands           Central channel    Strips
@@ -745,8 +746,9 @@ Cut     Layer    Bands           Central channel    Strips
 Each entry is the nets whose guides cross the cut in that region and layer
 (broadcast and other nets together) against the free tracks there, and a net
 whose guides cross a cut on two layers counts on both. That route ends with
-140 tracks over on 139 gcell edges, 19 of them short of free tracks, against
-85 on the first full pass, which routed clean.
+140 tracks over on 139 gcell edges, 19 of them short of free tracks, and the
+final placement, with the relay channels' M7 straps, with 120 on 118, against
+85 on the first full pass. Both routed with no violation.
 
 On that placement every top hop of the broadcast meets the hop limit: the
 worst hop from a spine register to its relay takes 188 ps (a strip net) and
@@ -892,19 +894,27 @@ must stand 1 um apart, where we leave 1.125 um. The strap centers fall on
 25 + 3.125k um in both directions, so every bump sees the same straps beneath
 it. Vias join the M8 and M9 straps of a net at every crossing. M7 straps
 0.544 um wide at 10.8 um take the supply down to the partitions' M6 pins and
-to the channels.
-In the channels M5 straps 0.216 um wide at 2.7 um tie the followpin rails,
-and M6 straps along the middle of the central channel and of each link-edge
-strip gather them. That is twice the platform's M5 density at nearly twice
-its width, because the repeaters in the strips and channels draw up to
-5 W/mm2 and the small vias between M5 and M6 carried over a milliamp each at
-the platform's M5. The channels between columns hold the broadcast repeaters,
-and the band relays between columns 1 and 2, all of which switch at the full
-clock rate. Each channel gets an M7 strap of each rail of its own, and M6 straps join its M5 and M7 straps at the height of
-each M6 supply pin of the partitions beside it, where no band runs, one strap
-for each pair of pins. With no channel strap the repeaters drew their current
-through up to 40 um of M5, and the drop at sign-off was 28% (run
-top-first-signoff).
+to the channels, and one strap of each rail stands over every partition's
+middle, where sign-off draws each partition's current from its M6 pins.
+
+M5 straps 0.216 um wide tie the followpin rails in the channels: a pair every
+5.4 um, and every 2.7 um from 24 um west of the channel between columns 0 and
+1 to 24 um east of the one between columns 2 and 3, over the middles of the
+outer columns and in the west channel, where the broadcast's repeaters,
+drivers and relays draw up to 5 W/mm2. There the small vias between M5 and M6
+carried over a milliamp each at the platform's M5. M6 straps along the middle
+of the central channel and of each link-edge strip gather the M5 straps.
+
+The channels between columns hold the broadcast repeaters, and those between
+columns 0 and 1 and between 2 and 3 the band relays too. Each channel gets M7
+straps of both rails of its own, and M6 straps join its M5 and M7 straps at
+the height of each M6 supply pin of the partitions beside it, where no band
+runs, one strap for each pair of pins. The two relay channels get M7 straps of
+both rails every 1.4 um or so, four in each: with one of each rail, VSS
+dropped 1.99% at a band repeater 3.5 um from its strap (run
+top-relay-placement). With no channel strap at all the repeaters drew their
+current through up to 40 um of M5, and the drop at sign-off was 28% (run
+top-first-signoff). *Static IR drop* gives the currents behind each layer.
 
 Bump map
 ~~~~~~~~
@@ -1002,9 +1012,8 @@ are left open, because a scan-enable net tied to them pulled unrelated flops
 together during placement (run top-channel-regions). A partition's chains
 start and end at its link edge, so no chain wire crosses a column cut. In
 ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-100 MHz. Our scan shift check passed on all 71 chains of the first full pass,
-on the routed partition and the placed top. The top's 73 chains with the
-relays must pass it again on the next placed top.
+100 MHz. Our scan shift check passes on all 73 chains of the finished
+netlists of both levels, the longest top chain with 732 flops.
 
 Sizing parameter
 ----------------

@@ -86,11 +86,28 @@ Target                          Stuck cells                  Failing memories   
 The first figure includes writing both netlists. Each run used two threads and
 about 0.6 GB. The same bench on the RTL gives the same cycle numbers.
 
+Final netlists
+--------------
+
+Both runs were repeated with ``make checks`` on the finished databases of the
+layouts that sign-off judged, the partition of commit e9adbea and the top of
+commit 45ef0a0, whose broadcast has its relay stage. They read the same lines
+as above: every partition DONE with no FAIL bit in the plain run, exactly FIFO
+1 of ``u_group2`` and table B of ``u_group5`` failing in the fault run, both
+ending ``bist_final: PASS``::
+
+   bist_final: every partition done by cycle 4716, 3216 cycles after START, 5 rounds of reads
+   bist_final: 8 partitions, 48 memories, 0 failing
+   bist_final: PASS
+   bist_final: u_group2 BIST 0x00000202: running 0, done 1, fail 000010, expected fail 000010
+   bist_final: u_group5 BIST 0x00002002: running 0, done 1, fail 100000, expected fail 100000
+   bist_final: 8 partitions, 48 memories, 2 failing
+   bist_final: PASS
+
 Not checked
 -----------
 
-The top's netlist from the current RTL has not been simulated, since its
-database did not exist yet. The SRAMs are behavioral models, so the runs
-cover the test logic and the ring path of the routed netlists and not the
-macros themselves. With the stuck-cell plusargs added, the models were linted
-in Verilator, but sign-off's bench, which also reads them, was not run again.
+The SRAMs are behavioral models, so the runs cover the test logic and the ring
+path of the routed netlists and not the macros themselves. Sign-off's bench,
+which also reads the models with their stuck-cell plusargs, passed on the RTL
+with them (bench, coverage and mutants, run on the relay stage's RTL).

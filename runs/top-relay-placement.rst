@@ -142,7 +142,39 @@ Flow hold after the ECO        +10.1 ps            not reached            +5.1 p
 =============================  ==================  =====================  ==================
 
 The slacks are the repair's own, on its extraction at the slow and fast
-corners. Sign-off's figures on this layout are in run signoff-sunangel_fe.
+corners.
 
-Not checked in this run: the IR drop and the power of the placed relays,
-which sign-off measures on the routed top.
+Sign-off
+--------
+
+The first whole sign-off run of this layout stopped at once: 288 first-hop
+nets bore the names of their repeaters, and sign-off's netlist reader refuses
+a net named like a cell. They were renamed, and the layout came out the same.
+The second run (layout of commit 45ef0a0) passed every slack item, and failed
+the slew limit
+on ten pins of the test-mode tree (0.41 ns against 0.32), which the timing
+repair left alone while ``test_mode`` was under case analysis. The repair
+now sees that tree, with its paths false, and the next layout (commit e4c451b)
+passed the electrical check, with +32.6 ps of setup at the slow corner and
++3.9 ps of hold at the fast corner. Its run was stopped after these checks, with
+this line from the IR check::
+
+   fail drop/VSS: 1.994 % (at most 1.6), 14 mV at spine_band_s3_link18_data6_gap2 (342.522, 37.8)
+
+VDD passed with 1.50% at the middle of ``u_group7``. The worst VSS node is a
+band repeater in the channel between columns 2 and 3, 3.5 um from the only VSS
+strap on M7 in that channel, where the band relays and their repeaters now
+stand. The two relay channels got M7 straps of both rails across their width,
+four in each, and sign-off's IR check on that layout read 1.02% on VDD and
+1.43% on VSS (``--only ir``, its own output folder). The repair then reached
++41.1 ps of setup and +5.1 ps of hold, and the layout went to a whole sign-off
+run (run signoff-sunangel_fe).
+
+==================================  ====================  ==================  ====================
+Figure                              Layout of 45ef0a0     Layout of e4c451b   Layout of 1c519c9
+==================================  ====================  ==================  ====================
+Setup at SS, sign-off               pass                  +32.6 ps            see signoff-sunangel_fe
+Hold at FF, sign-off                pass                  +3.9 ps             see signoff-sunangel_fe
+Slew and load                       10 pins over          pass                see signoff-sunangel_fe
+IR drop, VDD and VSS                not reached           1.50% and 1.99%     1.02% and 1.43%
+==================================  ====================  ==================  ====================
