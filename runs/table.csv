@@ -52,3 +52,7 @@ top-relay-placement,sunangel_fe,detailed route,,,,2163,4968,,working tree on 782
 top-relay-placement,sunangel_fe,place+grt,18.5,0.0,16.4,140,,74518,112dd81,band relays at the outer column channels; strip trunks beside the relays; relays SDFHx4; every hop within 400 ps as placed
 top-relay-placement,sunangel_fe,routed ECO,15.5,0.0,5.1,140,0,,e9adbea,routed with no violation; repair without its pass onto faster layers
 signoff-link_group,link_group,sign-off,26.8,0.0,12.7,,0,8626,e9adbea,SIGNOFF PASS; 28 checks passed; relay stage's depth of 8; IR 0.387% VDD and 0.388% VSS; 30.2 mW
+top-relay-placement,sunangel_fe,sign-off (stopped),,,,,,,45ef0a0,every slack item passed; 10 pins of the test-mode tree over the slew limit (0.41 ns against 0.32); stopped after those checks
+top-relay-placement,sunangel_fe,sign-off (stopped),32.6,0.0,3.9,,,,e4c451b,electrical passes; IR 1.50% VDD and 1.99% VSS at a band repeater between columns 2 and 3; stopped before DRC
+top-relay-placement,sunangel_fe,routed ECO,41.1,0.0,5.1,120,0,,1c519c9,M7 straps of both rails across the relay channels; flow's own timing
+signoff-sunangel_fe,sunangel_fe,sign-off,45.4,0.0,5.2,120,0,88265,1c519c9,SIGNOFF FAIL; 28 checks passed; IR 1.50% VDD and 1.98% VSS at the middle of u_group3 against 1.6%; DRC and LVS clean; 304.4 mW
