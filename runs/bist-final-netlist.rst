@@ -91,7 +91,7 @@ Final netlists
 
 Both runs were repeated with ``make checks`` on the finished databases of the
 layouts that sign-off judged, the partition of commit e9adbea and the top of
-commit 45ef0a0, whose broadcast has its relay stage. They read the same lines
+commit 1c519c9, whose broadcast has its relay stage. They read the same lines
 as above: every partition DONE with no FAIL bit in the plain run, exactly FIFO
 1 of ``u_group2`` and table B of ``u_group5`` failing in the fault run, both
 ending ``bist_final: PASS``::
