@@ -17,7 +17,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # stand: from the channel between columns 0 and 1 to the one between columns 2 and 3 with the strips' repeater
 # windows beside them, over the middle of the outer columns and in the west channel. The repeaters draw up to
 # 5 W/mm2 there, and the small M5 to M6 vias under them carried over a milliamp each at 0.12 um every 5.4 um.
-# Elsewhere the denser M5 only takes tracks from the broadcast's jogs.
+# Elsewhere the denser M5 only takes tracks from the broadcast's jogs. Each extra pair is one two-net strap:
+# given as two one-net straps 0.288 um apart, the VSS one was left out without a message, and VSS dropped
+# 1.9% at the repeaters in the channel between columns 2 and 3 with a single M5 strap there.
 add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 1.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,9 +39,7 @@ set dense_pairs 0
 for {set x 3.7} {$x < $die_width_um - 0.5} {set x [expr {$x + 5.4}]} {
     foreach span $dense_spans {
         if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
-            add_pdn_stripe -grid top -layer M5 -width 0.216 -pitch 100.0 -offset $x -number_of_straps 1 -nets VDD
-            add_pdn_stripe -grid top -layer M5 -width 0.216 -pitch 100.0 -offset [expr {$x + 0.288}] \
-                -number_of_straps 1 -nets VSS
+            add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 100.0 -offset $x -number_of_straps 1
             incr dense_pairs
             break
         }
@@ -58,9 +58,15 @@ add_pdn_connect -grid top -layers {M5 M6}
 # pdngen's own via arrays break the cut spacing above M6, so each connection names its cut pitch.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# M8 and M9 are as dense as the deck allows: 2 um straps, the widest it takes, 1.125 um apart, where it asks
-# for 1 um. Their centers fall on 25 + 3.125k um, so that every bump sees the same straps under it.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.125
+# M9 is as dense as the deck allows: 2 um straps, the widest it takes, 1.125 um apart, where it asks for 1 um.
+# Its centers fall on 25 + 3.125k um, so that every bump sees the same straps under it: the middle one and
+# two more of VSS, and four of VDD.
+# M8 straps of 1.9 um stand 1.041 um apart at a 5.882 um pitch, 8.5 pitches to the 50 um between bump rows,
+# so that each bump has four straps of each rail under its pad, the nearest 1.4 to 1.5 um from its center.
+# With M8 laid out like M9, each pad had four VDD straps and three VSS ones, and VSS dropped a third more than
+# VDD at the partitions' middles (1.98% against 1.50%); with these, both rails read 1.4% when the routed
+# layout was given this grid (Static IR drop).
+add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.041 -pitch 5.882 -offset 0.0637
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.125
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.114
@@ -176,46 +182,109 @@ foreach column {0 2} {
 }
 
 # Partition middles
-# Sign-off draws each partition's current at the middles of its M6 supply pins, which line up over the
-# partition's middle. A strap of each rail goes there unless the grid already has one of that rail within
-# 1.5 um, and each keeps 0.4 um from every other M7 strap.
+# Sign-off draws each partition's current at the middle of every M6 supply pin, all at the partition's middle
+# x, and each pin carries it along M6 (1.3 ohm/um) to the nearest M7 strap of its rail. So each middle gets a
+# strap of each rail as close to it as the 0.4 um spacing allows, one on either side, and each rail a second
+# strap on the other side, within 2.4 um, so that every pin reaches its rail both ways. A grid strap of a
+# rail within 0.6 um of the middle serves as its near strap. With the nearest VSS strap 1.38 um off the
+# middle of u_group3, VSS read 1.98% there.
 set m7_straps {}
 for {set k -1} {$k * $m7_pitch < $die_width_um} {incr k} {
     foreach net {VDD VSS} {
         lappend m7_straps [list [expr {$m7_offset($net) + $k * $m7_pitch}] $net]
     }
 }
+foreach strap $relay_straps {
+    lappend m7_straps [list $strap any]
+}
+proc m7_clear {straps x} {
+    foreach strap $straps {
+        if {abs([lindex $strap 0] - $x) < 0.944 - 1e-6} {
+            return 0
+        }
+    }
+    return 1
+}
+proc m7_near {straps net from to} {
+    foreach strap $straps {
+        if {[lindex $strap 1] eq $net && [lindex $strap 0] >= $from && [lindex $strap 0] <= $to} {
+            return 1
+        }
+    }
+    return 0
+}
+set middle_straps 0
 for {set column 0} {$column < 4} {incr column} {
     set box [[$block findInst u_group$column] getBBox]
     set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    foreach net {VDD VSS} side {-1 1} {
-        set near 0
-        foreach strap $m7_straps {
-            if {[lindex $strap 1] eq $net && abs([lindex $strap 0] - $middle) < 1.5} {
-                set near 1
+    # Near straps: the pair of places, one each side, that keeps both closest to the middle
+    set best {}
+    set best_cost 1e9
+    foreach west {VSS VDD} east {VDD VSS} {
+        set west_given [m7_near $m7_straps $west [expr {$middle - 0.6}] [expr {$middle + 0.6}]]
+        set east_given [m7_near $m7_straps $east [expr {$middle - 0.6}] [expr {$middle + 0.6}]]
+        for {set i 0} {$i <= 120} {incr i} {
+            set xw [expr {$middle - 0.01 * $i}]
+            if {!$west_given && ![m7_clear $m7_straps $xw]} {
+                continue
             }
-        }
-        if {$near} {
-            continue
-        }
-        for {set step 0} {$step < 40} {incr step} {
-            set x [expr {$middle + $side * (0.5 + 0.05 * $step)}]
-            set clear 1
-            foreach strap $m7_straps {
-                if {abs([lindex $strap 0] - $x) < 0.944} {
-                    set clear 0
+            for {set j 0} {$j <= 120} {incr j} {
+                set xe [expr {$middle + 0.01 * $j}]
+                if {!$east_given && ![m7_clear $m7_straps $xe]} {
+                    continue
                 }
-            }
-            if {$clear} {
+                if {!$west_given && !$east_given && $xe - $xw < 0.944} {
+                    continue
+                }
+                set cost [expr {max($west_given ? 0 : $i, $east_given ? 0 : $j)}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list $west $xw $west_given $east $xe $east_given]
+                }
                 break
             }
         }
+    }
+    if {$best eq {}} {
+        error "no room for M7 straps at the middle of column $column"
+    }
+    lassign $best west xw west_given east xe east_given
+    set places {}
+    if {!$west_given} {
+        lappend places $west $xw
+    }
+    if {!$east_given} {
+        lappend places $east $xe
+    }
+    foreach {net x} $places {
         set x [expr {round($x * 1000) / 1000.0}]
         add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 100.0 -offset $x -number_of_straps 1 -nets $net
         lappend m7_straps [list $x $net]
-        puts [format "Partition column %d: M7 %s strap at %.3f um, middle %.3f um" $column $net $x $middle]
+        incr middle_straps
+        puts [format "Partition column %d: M7 %s strap at %.3f um, %+.3f um from the middle" $column $net $x \
+            [expr {$x - $middle}]]
+    }
+    # Far straps: each rail once more on the side of the other rail's near strap
+    foreach {net side} [list $west 1 $east -1] {
+        if {[m7_near $m7_straps $net [expr {$middle + ($side > 0 ? 0.0 : -2.4)}] [expr {$middle + ($side > 0 ? 2.4 : 0.0)}]]} {
+            continue
+        }
+        for {set k 90} {$k <= 240} {incr k} {
+            set x [expr {$middle + $side * 0.01 * $k}]
+            if {[m7_clear $m7_straps $x]} {
+                set x [expr {round($x * 1000) / 1000.0}]
+                add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 100.0 -offset $x -number_of_straps 1 \
+                    -nets $net
+                lappend m7_straps [list $x $net]
+                incr middle_straps
+                puts [format "Partition column %d: M7 %s strap at %.3f um, %+.3f um from the middle" $column \
+                    $net $x [expr {$x - $middle}]]
+                break
+            }
+        }
     }
 }
+puts "Partition middles: $middle_straps M7 straps"
 
 # Partitions, joined from M7 to their M6 supply pins
 define_pdn_grid -name groups -voltage_domains CORE -macro -cells link_group
