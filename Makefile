@@ -235,18 +235,25 @@ ci-flow: synth place abstract top-grt check-floorplan early route-sunangel_fe ro
 .PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early route-link_group route-sunangel_fe picture \
 	route-gate route-gate-selftest $(foreach level,$(LEVELS),route-gate-$(level))
 
-# Whole sign-off, outside CI: every level to GDS, the partition first because the top's levels check reads its run,
-# then the project's own checks and reports.
+# Whole sign-off, outside CI: every level to GDS. The partition's run goes alongside the top's layout, and the
+# top's run follows it, since its levels check reads the partition's run; then the project's own checks and
+# reports, and the hand-off. SIGNOFF_ARGS adds options to both runs (--record writes their figures to runs/).
 # Every part runs, and the target fails if any did.
+SIGNOFF_ARGS ?=
+GROUP_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 8
+
+signoff-link_group: route-link_group $(SIGNOFF_SRAM_VIEWS)
+	signoff run signoff/link_group.toml -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
 signoff: route-link_group $(SIGNOFF_SRAM_VIEWS)
 	status=0; \
-	signoff run signoff/link_group.toml -j 4 || status=1; \
-	$(MAKE) route-sunangel_fe || status=1; \
-	signoff run signoff/sunangel_fe.toml -j 4 || status=1; \
+	$(MAKE) -k -j 2 signoff-link_group route-sunangel_fe || status=1; \
+	signoff run signoff/sunangel_fe.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks route-gate flat-timing clock-report ir-report handoff || status=1; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-link_group
 
 # Continuous integration
 include flow/ci.mk
