@@ -67,7 +67,7 @@ endef
 
 # The stock flow for one level
 orfs_results = $(PROJECT)/$(BUILD)/$(1)/results/asap7/$(1)/base
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(PROJECT)/$(BUILD)/$(1) \
 	PROJECT=$(PROJECT) BUILD=$(BUILD) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
 	$(LAYOUT_FLOW_ARGS) $(2)
@@ -248,7 +248,11 @@ signoff-link_group: route-link_group $(SIGNOFF_SRAM_VIEWS)
 
 signoff: route-link_group $(SIGNOFF_SRAM_VIEWS)
 	status=0; \
-	$(MAKE) -k -j 2 signoff-link_group route-sunangel_fe || status=1; \
+	signoff run signoff/link_group.toml -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-link_group.log 2>&1 & \
+	group=$$!; \
+	$(MAKE) route-sunangel_fe || status=1; \
+	wait $$group || status=1; \
+	cat $(BUILD)/signoff-link_group.log; \
 	signoff run signoff/sunangel_fe.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks route-gate flat-timing clock-report ir-report handoff || status=1; \
 	exit $$status
