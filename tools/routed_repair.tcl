@@ -8,6 +8,9 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
+# The flow's list of cells not to use: without it the slew repair strung up to six HB1xp67 delay cells on
+# a strip net of the broadcast, and left it 370 ps short.
+set_dont_use $::env(DONT_USE)
 read_db $::env(ROUTED)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
