@@ -246,7 +246,8 @@ TOP_SIGNOFF_JOBS ?= 8
 signoff-link_group: route-link_group $(SIGNOFF_SRAM_VIEWS)
 	signoff run signoff/link_group.toml -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff: route-link_group $(SIGNOFF_SRAM_VIEWS)
+# The top's run reads the partition's views at all three corners, the power check the typical one.
+signoff: route-link_group abstract $(SIGNOFF_SRAM_VIEWS)
 	status=0; \
 	signoff run signoff/link_group.toml -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-link_group.log 2>&1 & \
 	group=$$!; \
