@@ -581,12 +581,15 @@ supply pins.
 
 Each bump lands on a 20.75 um pad made of the seven 2 um M9 bars within
 10.375 um of its center, all of the bump's net. M9 (vertical) and M8
-(horizontal) carry power only, as 2 um straps that alternate VDD and VSS every
-3.125 um with centers on 25 + 3.125k um, so each bump sees the same straps
-beneath it. The straps of the other net stop 1.05 um short of a pad, and vias
-join the M8 and M9 straps of a net at every crossing. M7 straps 0.544 um
-wide, each rail every 10.8 um, take the supply down to the partitions' M6
-straps, which are their supply pins, and to the grid of the channels. The grid scripts in
+(horizontal) carry power only, as straps that alternate VDD and VSS. M9 has
+2 um straps every 3.125 um with centers on 25 + 3.125k um, so each bump sees
+the same M9 straps beneath it; M8 has 1.9 um straps at a 5.882 um pitch, so
+that each pad has four M8 straps of each rail under it. The straps of the
+other net stop 1.05 um short of a pad, and vias join the M8 and M9 straps of a
+net at every crossing. M7 straps 0.544 um wide, each rail every 10.8 um, take
+the supply down to the partitions' M6 straps, which are their supply pins, and
+to the grid of the channels, with straps of both rails beside the middle of
+every partition. The grid scripts in
 the hand-off build the straps and pads from the same rule, and the bump pad
 script writes the bump map.
 

@@ -78,34 +78,37 @@ The top's figures
 The top's sign-off run feeds each rail at one point on each of the seven M9
 bars of its 18 bump pads, and draws each partition's 30.2 mW at the
 partition's M6 supply pins, at the middle of each pin (run
-signoff-sunangel_fe, block power 304 mW).
+signoff-sunangel_fe, block power 303 mW).
 
-====  =================  ==================  =====  ================================
+====  =================  ==================  =====  ===============================================
 Rail  Drop at peak       Drop at 1.25 x      Share  Worst node
-====  =================  ==================  =====  ================================
-VDD   10.5 mV, 1.50%     13.1 mV, 1.88%      2.0%   ``u_group7``, (400.221, 143.493)
-VSS   13.9 mV, 1.98%     17.4 mV, 2.48%      2.0%   ``u_group3``, (400.221, 47.853)
-====  =================  ==================  =====  ================================
+====  =================  ==================  =====  ===============================================
+VDD   9.48 mV, 1.35%     11.9 mV, 1.69%      2.0%   ``u_group7``, (400.221, 143.493)
+VSS   10.2 mV, 1.45%     12.7 mV, 1.81%      2.0%   a spine register of column 3 in the central
+                                                    channel, (376.569, 100.98)
+====  =================  ==================  =====  ===============================================
 
-Both worst nodes lie at the middles of partitions in column 3, where sign-off
-draws the partitions' current. The worst cells of the channels read 9.5 mV on
-VDD and 13.4 mV on VSS, the latter at a band repeater in the channel between
-columns 2 and 3 (342.198, 36.72). With the partition's drop added, the block
-reaches 2.36% on VDD and 2.96% on VSS at 1.25 times peak against 3.0%, so the
-block's sum holds, but the top misses its share on VSS.
+On VDD the worst nodes are the middles of the partitions in column 3, which
+lie 35 um from the four nearest bumps. On VSS the middle of ``u_group3`` reads
+9.9 mV, and the central channel's registers in column 3 a little more. With
+the partition's drop added, the block reaches 2.18% on VDD and 2.30% on VSS at
+1.25 times peak against 3.0%.
 
-The M7 straps over the partitions' middles took VDD from 2.29% to 1.50% and
-VSS only from 2.26% to 1.99%, where its worst node moved to that band
-repeater. M7 straps across the two relay channels then left VSS at 1.98%,
-back at a partition's middle (run top-relay-placement). We have not found why
-VSS drops a third more than VDD over the same straps; the bumps of the two
-rails alternate, and the partition has 20 VSS pin shapes on M6 to VDD's 18.
+In the layout before this one (run top-relay-placement), VSS dropped 1.98%
+against VDD's 1.50% over straps that looked alike. Three faults in the grid
+script made the difference, and run top-ir-balance gives the trials that
+found them. M8 had its straps' centers on the bump grid like M9, so each pad
+had four VDD straps and three VSS ones under it, and M8 carries the current
+sideways to the partitions. The dense M5 pairs were written as two one-net
+straps, of which the layout tool kept only the VDD one. The nearest VSS strap
+to the middle of ``u_group3`` stood 1.38 um off it, while the rule placed a
+strap only where none stood within 1.5 um.
 
 The top's grid
 ~~~~~~~~~~~~~~
 
 Each level of the top's grid was sized from the current that it carries at
-the workload's peak. The block draws 304 mW, 434 mA per rail at 0.70 V,
+the workload's peak. The block draws 303 mW, 433 mA per rail at 0.70 V,
 from 18 bumps of each rail, so a bump carries about 24 mA and each of its
 seven bars about a seventh of that.
 
@@ -115,14 +118,14 @@ Layer          Straps                                 Sized by
 M9             2 um every 3.125 um, rails             a bump's current spreads over the straps under its
                alternating, and bump pads of seven    pad; one feed point a bump read 2.7% of drop, the
                2 um bars                              bars and a point on each 1.3% (first full pass)
-M8             the same, centred on the bump grid     the partitions' current, about 43 mA each, crosses
-                                                      up to 50 um of M8 and M9 to the nearest bumps of
-                                                      its rail; the rules' widest strap at their
-                                                      closest spacing (1.125 um) is the densest that
-                                                      fits
-M7             0.544 um, a pair every 10.8 um, one    each partition M6 pin carries a few milliamps to
-               of each rail over every partition's    the next M7 strap of its rail; the straps over the
-               middle and in every column channel     middles take the current that sign-off draws there
+M8             1.9 um at a 5.882 um pitch, rails      the partitions' current, about 43 mA each, crosses
+               alternating, 8.5 pitches between       up to 50 um of M8 and M9 to the nearest bumps of
+               bump rows, so that each pad has four   its rail; each rail needs the same number of M8
+               straps of each rail under it           straps under its pads, since M8 carries it sideways
+M7             0.544 um, a pair every 10.8 um,        each partition M6 pin carries a few milliamps to
+               straps of both rails beside every      the next M7 strap of its rail at 1.3 ohm/um; beside
+               partition's middle, and in every       each middle a strap of each rail within 0.7 um and
+               column channel                         a second on the other side within 1.7 um
 M6             0.288 um across the column channels    the channel cells' current reaches an M7 strap
                at every partition pin pair, two       through M5 and at most a few um of M6
                in each strip and in the central
@@ -135,10 +138,11 @@ M5             0.216 um pairs every 5.4 um, every     the repeaters, drivers and
                columns and in the west channel
 =============  =====================================  ==================================================
 
-M8 stays as dense as the rules allow. A sparser M8 would ease the coupling to
-the broadcast on M7 below it, but the relay stage gave the broadcast the
-margin that M8 cost it (about 14 ps on the first grid), and no trial with a
-sparser M8 was run on the relayed top.
+M8 is about as dense as before (1.9 um every 2.941 um against 2 um every
+3.125 um). A sparser M8 would ease the coupling to the broadcast on M7 below
+it, but the relay stage gave the broadcast the margin that M8 cost it (about
+14 ps on the first grid), and no trial with a sparser M8 was run on the
+relayed top.
 
 The report
 ----------

@@ -887,18 +887,26 @@ Top grid
 ~~~~~~~~
 
 The top carries the supply down from the bumps. M9 (vertical) and M8
-(horizontal) carry power only, as 2 um straps alternating VDD and VSS every
-3.125 um, so that each rail has a strap every 6.25 um on both layers. That is
-as dense as the rules allow: 2 um is the widest M8 and M9 wire, and wide wires
-must stand 1 um apart, where we leave 1.125 um. The strap centers fall on
-25 + 3.125k um in both directions, so every bump sees the same straps beneath
-it. Vias join the M8 and M9 straps of a net at every crossing. M7 straps
-0.544 um wide at 10.8 um take the supply down to the partitions' M6 pins and
-to the channels, and one strap of each rail stands over every partition's
-middle, where sign-off draws each partition's current from its M6 pins.
+(horizontal) carry power only, as straps alternating VDD and VSS. M9 has 2 um
+straps every 3.125 um, so that each rail has one every 6.25 um: 2 um is the
+widest M9 wire, and wide wires must stand 1 um apart, where we leave 1.125 um.
+Its strap centers fall on 25 + 3.125k um, so every bump sees the same M9
+straps beneath it, three of VSS (one at its center) and four of VDD. M8 has
+1.9 um straps 1.041 um apart at a 5.882 um pitch, which puts 8.5 pitches
+between bump rows: each pad then has four M8 straps of each rail under it, the
+nearest 1.4 to 1.5 um from its center. M8 carries the current sideways from
+the bump columns to the partitions, and with M8 laid out like M9 each VSS pad
+reached it through three straps and each VDD pad through four, so that VSS
+dropped a third more than VDD (run top-ir-balance). Vias join the M8 and M9
+straps of a net at every crossing. M7 straps 0.544 um wide at 10.8 um take the
+supply down to the partitions' M6 pins and to the channels. Sign-off draws
+each partition's current at the middle of each M6 pin, so every partition's
+middle has a strap of each rail within 0.7 um of it, one on either side, and
+each rail a second strap on the other side within 1.7 um, so that each pin
+reaches its rail both ways.
 
 M5 straps 0.216 um wide tie the followpin rails in the channels: a pair every
-5.4 um, and every 2.7 um from 24 um west of the channel between columns 0 and
+5.4 um, and a pair every 2.7 um from 24 um west of the channel between columns 0 and
 1 to 24 um east of the one between columns 2 and 3, over the middles of the
 outer columns and in the west channel, where the broadcast's repeaters,
 drivers and relays draw up to 5 W/mm2. There the small vias between M5 and M6
@@ -954,16 +962,15 @@ while a partition carries only one eighth of it over short straps, so the top
 gets two thirds.
 
 =================================  ==============  ================  ====================  ===================
-Level                              At 1.25 x peak  At workload peak  At 0.70 V (derived)   Measured
+Level                              At 1.25 x peak  At workload peak  At 0.70 V (derived)   Measured at peak
 =================================  ==============  ================  ====================  ===================
-Top, bumps to partition M6 pins    2.0%            1.6%              11.2 mV               2.29% (VDD)
-Partition, M6 pins to cells        1.0%            0.8%              5.6 mV                0.366% (VSS)
-Block                              3.0%            2.4%              16.8 mV               2.65% (VDD)
+Top, bumps to partition M6 pins    2.0%            1.6%              11.2 mV               1.45% (VSS)
+Partition, M6 pins to cells        1.0%            0.8%              5.6 mV                0.388% (VSS)
+Block                              3.0%            2.4%              16.8 mV               1.84% (VSS)
 =================================  ==============  ================  ====================  ===================
 
-The partition uses less than half of its share and the top more than its
-own. Moving the split would not close the block, which reads 2.65% on VDD at
-peak against 2.4% (run top-bump-grid), so the split stays.
+The measured figures are the worse rail of each level's sign-off run (runs
+signoff-link_group and signoff-sunangel_fe), and the block's is their sum.
 
 The analysis runs at the typical corner (0.70 V) with the power of the
 workload run, in which all links run at full rate with random payload and the
