@@ -1,8 +1,8 @@
 Memory BIST on the final netlists
 =================================
 
-The block is finished only when memory BIST passes on the final netlist, and
-we run that as ``check-bist-final``. The top's routed netlist is simulated
+The block is finished only when memory BIST passes on the final netlist,
+which ``check-bist-final`` runs. The top's routed netlist is simulated
 with all eight partition instances bound to the partition's routed netlist,
 and one broadcast write of ``BIST.START`` starts March C- on all 48 SRAMs. The
 bench then reads every partition's ``BIST`` register back over the ring.
@@ -33,8 +33,8 @@ still be repeated on the next top database, which ``make signoff`` does because
 ``checks`` now holds both BIST targets.
 
 The RTL in the working tree was mid-change while this was run, so make would
-have rebuilt both layouts. We kept the databases with ``-o`` and wrote our own
-netlists and logs under ``build/checks/bist_dev``::
+have rebuilt both layouts. The databases were kept with ``-o``, and the
+netlists and logs went under ``build/checks/bist_dev``::
 
    make CHECKS=build/checks/bist_dev CHECK_THREADS=2 \
      -o $PWD/build/link_group/results/asap7/link_group/base/6_final.odb \
@@ -99,6 +99,25 @@ ending ``bist_final: PASS``::
    bist_final: every partition done by cycle 4716, 3216 cycles after START, 5 rounds of reads
    bist_final: 8 partitions, 48 memories, 0 failing
    bist_final: PASS
+   bist_final: u_group2 BIST 0x00000202: running 0, done 1, fail 000010, expected fail 000010
+   bist_final: u_group5 BIST 0x00002002: running 0, done 1, fail 100000, expected fail 100000
+   bist_final: 8 partitions, 48 memories, 2 failing
+   bist_final: PASS
+
+Release layouts
+---------------
+
+``make signoff`` ran both targets once more from a clean checkout of commit
+0b167a6, on the partition and top databases that the same run routed and
+sign-off judged (both SIGNOFF PASS, ``runs/signoff-link_group.txt`` and
+``runs/signoff-sunangel_fe.txt``). The lines of its log are the same as
+above::
+
+   bist_final: every partition done by cycle 4716, 3216 cycles after START, 5 rounds of reads
+   bist_final: 8 partitions, 48 memories, 0 failing
+   bist_final: PASS
+   bist_final_tb.dut.u_group2.g_column[1].u_column.u_fifo.u_ram.u_macro: stuck-at-1 cell at word 77, bit 40
+   bist_final_tb.dut.u_group5.u_table.g_table[1].u_ram.u_macro: stuck-at-0 cell at word 200, bit 17
    bist_final: u_group2 BIST 0x00000202: running 0, done 1, fail 000010, expected fail 000010
    bist_final: u_group5 BIST 0x00002002: running 0, done 1, fail 100000, expected fail 100000
    bist_final: 8 partitions, 48 memories, 2 failing

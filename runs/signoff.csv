@@ -19,16 +19,16 @@ sunangel_fe,bench_activity_from_ns,32008.9
 sunangel_fe,bench_activity_to_ns,37818.4
 sunangel_fe,bench_read_to_transmit_cycles,8
 sunangel_fe,bench_throughput_gbps,1443.9
-sunangel_fe,cell_area_um2,5878.95
+sunangel_fe,cell_area_um2,5824.39
 sunangel_fe,core_area_um2,88245.1
 sunangel_fe,die_area_um2,88265.4
 sunangel_fe,excepted_endpoints,508
 sunangel_fe,exceptions,18
-sunangel_fe,hold_slack_ns,0.005175
+sunangel_fe,hold_slack_ns,0.004608
 sunangel_fe,max_delays_ns,12.127
 sunangel_fe,period_ns,0.709
-sunangel_fe,power_mw,304.444
-sunangel_fe,setup_slack_ns,0.045418
+sunangel_fe,power_mw,303.354
+sunangel_fe,setup_slack_ns,0.017844
 sunangel_fe,synth_cells,22522
 sunangel_fe,timed_endpoints,47046
-sunangel_fe,wire_length_um,1.12452e+06
+sunangel_fe,wire_length_um,1.12363e+06
