@@ -142,7 +142,8 @@ yet.
        The grid is sized for the worse rail.
      - per-rail IR of the top from the bumps: 2.29% on VDD and 2.26% on VSS
        against 1.6%, so both rails miss alike (top-bump-grid; 11.97% and
-       10.26% on the first grid, top-first-signoff). The partition reads 0.356% on VDD and 0.366% on
+       10.26% on the first grid, top-first-signoff); 1.35% and 1.45% on the
+       balanced grid (top-ir-balance, signoff-sunangel_fe). The partition reads 0.356% on VDD and 0.366% on
        VSS (group-ring-budget-grid).
    * - R12
      - At 2 links per partition the eight partitions carry 16 links, 722 Gb/s
@@ -420,6 +421,8 @@ yet.
      - minor
      - The band relays are split over the two outer column channels, whose M5
        is twice as dense and which got M7 straps of both rails across their
-       width. Open: VSS still reads 1.91% at a repeater there and 1.98% at a
-       partition's middle against 1.6%.
-     - top sign-off IR on the routed top with the relays (signoff-sunangel_fe)
+       width. Each dense M5 pair is one two-net strap, both rails get an M7
+       strap beside every partition middle, and M8 has four straps of each
+       rail under every pad: VSS 1.45% and VDD 1.35% against 1.6%.
+     - top-ir-balance; top sign-off IR on the release layout
+       (signoff-sunangel_fe, commit 0b167a6)

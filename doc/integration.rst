@@ -11,8 +11,9 @@ ports is specified in *Sunangel-FE interface*, and its internals in
 *Sunangel-FE design specification*.
 
 Measured figures below name the run that produced them, and the runs are
-recorded in runs/. They come from the layouts with the broadcast relay: the
-partition of commit e9adbea and the top of commit 1c519c9.
+recorded in runs/. They come from release 1.0 (commit 0b167a6): the
+layouts that ``make signoff`` built from a clean checkout of that commit, and
+that sign-off passed at both levels.
 
 Views
 -----
@@ -239,16 +240,16 @@ figures at the slow and the fast corner.
      - Delay
      - Record
    * - ``clk`` pin to the partition clock pins
-     - 420 to 431 ps slow, 251 to 258 ps fast
+     - 439 to 450 ps slow, 259 to 266 ps fast
      - ``make clock-report`` on the routed top
    * - ``clk`` pin to the partitions' port registers (mean)
-     - 595 to 606 ps slow, 355 to 363 ps fast
+     - 614 to 625 ps slow, 364 to 370 ps fast
      - ``make clock-report``
    * - ``clk`` pin to the top's registers
-     - 575 to 750 ps slow (mean 607 ps), 337 to 441 ps fast (mean 359 ps)
+     - 596 to 776 ps slow (mean 635 ps), 350 to 453 ps fast (mean 371 ps)
      - ``make clock-report``
    * - mean arrival on the two sides of a partition port
-     - 9.0 to 17.5 ps apart slow and 5.5 to 10.6 ps fast, against 25 ps
+     - at most 7.7 ps apart slow and 6.5 ps fast, against 25 ps
      - ``make clock-report``
    * - partition skew inside the routed top
      - 12.3 ps slow, 13.3 ps fast
@@ -619,11 +620,11 @@ reconfigured in each slot, analysed at the typical corner (0.70 V).
      - 30.2 mW
      - partition sign-off (run signoff-link_group)
    * - the block at the workload's peak
-     - 304 mW
+     - 303 mW
      - top sign-off (run signoff-sunangel_fe)
    * - current per rail, and per bump
-     - 434 mA, about 24 mA (30 mA at 1.25 times peak)
-     - derived from the block's 304 mW
+     - 433 mA, about 24 mA (30 mA at 1.25 times peak)
+     - derived from the block's 303 mW
 
 The static drop is held to 3% of the supply per rail at 1.25 times peak
 power, counted from the pads to the cells, which is 2.4% at the workload's
@@ -633,23 +634,25 @@ package and the bumps comes on top and is the chip's to budget.
 =========================================  ======  ========================  ===========================
 Drop                                       Limit   Measured, VDD and VSS     Record
 =========================================  ======  ========================  ===========================
-top at peak, bump pads to partition pins   1.6%    1.50% and 1.98%           run signoff-sunangel_fe
+top at peak, bump pads to partition pins   1.6%    1.35% and 1.45%           run signoff-sunangel_fe
 partition at peak, M6 pins to the cells    0.8%    0.387% and 0.388%         run signoff-link_group
-block at 1.25 times peak, pads to cells    3.0%    2.36% and 2.96%           ``make ir-report`` on the
+block at 1.25 times peak, pads to cells    3.0%    2.18% and 2.30%           ``make ir-report`` on the
                                                                              same layouts
 =========================================  ======  ========================  ===========================
 
 M7 straps of both rails also stand over every partition's middle and across
 the two relay channels, and M5 is twice as dense where the broadcast's
 repeaters and relays stand (*Sunangel-FE design specification*, section
-"Top grid"). The top misses its share on VSS (listed below).
+"Top grid"). At 1.25 times peak the top alone reads 1.69% and 1.81% against
+its 2.0% share, and the partition 0.484% and 0.485% against its 1.0%.
 
 Open items
 ----------
 
-The block is not signed off. The items below are the open rows of the
-sign-off configuration's pending list and of the section "Open" of the
-README, with their figures from the layouts named at the top of these notes.
+Both levels are signed off (SIGNOFF PASS in the clean-checkout run and in
+the release run of 0b167a6), and the sign-off configuration lists nothing as
+pending. The items below are the departures and weaknesses that the README's
+section "Open" lists, with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -658,15 +661,21 @@ README, with their figures from the layouts named at the top of these notes.
    * - Item
      - Figure
      - Record
-   * - top static IR drop at the workload's peak
-     - 1.98% on VSS at 304 mW against 1.6%, at the middle of ``u_group3``;
-       VDD passes with 1.50%
+   * - band relays in the column channels on their source's side, not
+       between columns 1 and 2 as first planned
+     - with every relay in the middle, 4,968 router violations were left
+     - run top-relay-placement
+   * - the top's global route overflow
+     - 195 tracks on 191 gcell edges (M6 168, M4 48); detailed routing leaves
+       no violation
+     - run top-ir-balance
+   * - broadcast hop limit, 400 ps as placed
+     - 293 ps worst on the layout of 112dd81, not measured again on the
+       release layout; sign-off's setup at SS passes with +17.8 ps
+     - run top-relay-placement
+   * - top hold margin at FF
+     - +4.6 ps after the 8 ps uncertainty
      - run signoff-sunangel_fe
-   * - IR drop at 1.25 times peak
-     - the top's share 2.48% on VSS against 2.0%; the block's sum 2.96% on
-       VSS and 2.36% on VDD within 3.0%; the partition 0.485% and 0.484%
-       within its 1.0%
-     - ``make ir-report`` on the same layouts
    * - mutant survivors
      - three in the partition and one at the top, none seen at a port in
        two-state simulation
@@ -674,10 +683,6 @@ README, with their figures from the layouts named at the top of these notes.
    * - full slot-table load
      - about 3,050 ring clocks, where the first plan had 2,100
      - README, with *Sunangel-FE design review*, row I3
-   * - release
-     - ``make signoff`` from a clean checkout has not been run on these
-       layouts, and release 1.0 is not made
-     - README
 
 The read-to-transmit latency is 8 cycles, one more than before the relay
 stage. The chip sees it as 8 cycles from the rising edge of ``frame_pulse`` to
@@ -686,7 +691,7 @@ It may grow up to 12 cycles if timing closure needs more stages, which the
 chip would again see only in that delay.
 
 The outline follows from the first synthesis, and the floorplan check holds
-later netlists within 2% of its area, so we expect it to stay. The 36 bumps
+later netlists within 2% of its area, so it is expected to stay. The 36 bumps
 stay as they are for any die from 435.4 to 475 um wide and from 185.4 to
 225 um high (derived from the bump rule and the 20.75 um pads), so a small
 change of the outline would not move them.

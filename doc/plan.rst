@@ -1061,42 +1061,38 @@ estimate.
      - Top
      - Record
    * - Stage reached
-     - GDS, whole sign-off run
-     - GDS, whole sign-off run
-     - group-ring-budget-grid, top-bump-grid
+     - GDS, whole sign-off run and release run
+     - GDS, whole sign-off run and release run
+     - signoff-link_group, signoff-sunangel_fe, release-1.0 (commit 0b167a6)
    * - Sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, on IR and setup
+     - SIGNOFF PASS
      - same
    * - Setup slack, slow corner
-     - +15.9 ps
-     - -90.1 ps
+     - +26.8 ps
+     - +17.8 ps
      - same
    * - Hold slack
-     - +12.6 ps
-     - +9.8 ps
+     - +12.7 ps
+     - +4.6 ps
      - same
    * - Router violations
      - 0
      - 0
      - same
    * - Static IR drop at peak, VDD and VSS
-     - 0.356% and 0.366%
-     - 2.29% and 2.26%
+     - 0.387% and 0.388%
+     - 1.35% and 1.45%
      - same
    * - Power at the workload's peak
-     - 30.7 mW
-     - 294.2 mW with the partitions
+     - 30.2 mW
+     - 303.4 mW with the partitions
      - same
    * - Throughput, read to transmit
-     - 1,443.9 Gb/s and 7 cycles in the workload run, before the relay
-       stage
+     - 1,443.9 Gb/s and 8 cycles in the workload run
      -
-     - sign-off figures
+     - sign-off bench
 
-The top's open work is at the partitions' middles, which drop 2.29% because
-sign-off draws each partition's current at the middle of its M6 pins, and in
-the broadcast from column 3 into column 0 through the north strip, whose
-segments lost about 50 ps each with the denser M5 and the dense M8 above M7
-(run top-bump-grid). The relay stage in "Broadcast relay" is our answer to
-the second.
+The relay stage in "Broadcast relay" removed the top's setup miss on the
+broadcast (-90.1 ps on the first full pass, run top-bump-grid), and the
+balanced grid of "Top grid" its IR miss (run top-ir-balance).

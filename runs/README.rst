@@ -101,6 +101,12 @@ bist-final-netlist             Memory BIST on the routed netlists of both levels
                                partition reports DONE and no failure, and a stuck cell in one
                                FIFO and one slot table fails exactly those two memories. The
                                top's netlist was still from the previous RTL.
+top-ir-balance                 Four M8 straps of each rail under every pad, each dense M5 pair
+                               as one two-net strap, and M7 straps of both rails beside each
+                               partition middle: top IR from 1.50% / 1.98% to 1.35% / 1.45%.
+release-1.0                    ``make signoff`` from a clean checkout of 0b167a6 and
+                               ``signoff run --release``: SIGNOFF PASS at both levels
+                               (``release-1.0-*.txt``, ``signoff-*.txt``).
 =============================  ==============================================================
 
 Table

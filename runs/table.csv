@@ -56,3 +56,11 @@ top-relay-placement,sunangel_fe,sign-off (stopped),,,,,,,45ef0a0,every slack ite
 top-relay-placement,sunangel_fe,sign-off (stopped),32.6,0.0,3.9,,,,e4c451b,electrical passes; IR 1.50% VDD and 1.99% VSS at a band repeater between columns 2 and 3; stopped before DRC
 top-relay-placement,sunangel_fe,routed ECO,41.1,0.0,5.1,120,0,,1c519c9,M7 straps of both rails across the relay channels; flow's own timing
 signoff-sunangel_fe,sunangel_fe,sign-off,45.4,0.0,5.2,120,0,88265,1c519c9,SIGNOFF FAIL; 28 checks passed; IR 1.50% VDD and 1.98% VSS at the middle of u_group3 against 1.6%; DRC and LVS clean; 304.4 mW
+top-ir-balance,sunangel_fe,routed ECO,-358,,5.3,195,0,,working tree on 4a3c7d5,first ECO on the balanced grid without the dont-use list: HB1xp67 chains on a strip net; 12 endpoints short
+top-ir-balance,sunangel_fe,routed ECO,22.9,0.0,5.3,195,0,,a81e9c7,ECO with the flow's dont-use list; flow's own timing
+top-ir-balance,sunangel_fe,sign-off (power levels ir slack electrical),17.8,0.0,4.6,195,0,,a81e9c7,IR 1.35% VDD and 1.45% VSS; 303.35 mW
+signoff-link_group,link_group,sign-off,26.8,0.0,12.7,,0,8626,0b167a6,SIGNOFF PASS from a clean checkout; 28 checks; IR 0.387% VDD and 0.388% VSS; 30.2 mW
+signoff-sunangel_fe,sunangel_fe,sign-off (failed make),,,,,,,7441f66,clean checkout: top sign-off failed only for want of the partition's typical view; fixed in bd5f9b8
+signoff-sunangel_fe,sunangel_fe,sign-off,17.8,0.0,4.6,195,0,88265,0b167a6,SIGNOFF PASS from a clean checkout; 29 checks; IR 1.35% VDD and 1.45% VSS; 303.35 mW
+release-1.0,link_group,release,26.8,0.0,12.7,,0,8626,0b167a6,signoff run --release: SIGNOFF PASS; 29 checks
+release-1.0,sunangel_fe,release,17.8,0.0,4.6,195,0,88265,0b167a6,signoff run --release: SIGNOFF PASS; 30 checks
