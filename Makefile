@@ -1,7 +1,7 @@
 # Sunangel-FE implementation flow: synthesis, floorplan, placement, abstract and the top's global route
 
 PROJECT := $(CURDIR)
-BUILD := build
+include flow/grades.mk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -18,10 +18,11 @@ all: ci-flow
 
 # Libraries by corner
 # The kit has a second, later RVT fast SIMPLE library that lacks some arcs of the first, so it is left out.
-corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_*))))
-SLOW_LIBS := $(call corner_libs,SS)
-TYPICAL_LIBS := $(call corner_libs,TT)
-FAST_LIBS := $(call corner_libs,FF)
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,$(2),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_*))))
+SLOW_LIBS := $(call corner_libs,SS,$(GRADE_VT))
+TYPICAL_LIBS := $(call corner_libs,TT,$(GRADE_VT))
+FAST_LIBS := $(call corner_libs,FF,$(GRADE_VT))
+SYNTH_LIBS := $(call corner_libs,SS,$(SYNTH_VT))
 SRAM_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 SRAM_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeram7_256x32.lef
 
@@ -31,7 +32,7 @@ SIGNOFF_SRAM_VIEWS := $(patsubst $(LIB_DIR)/%,$(BUILD)/macro_views/%,$(SRAM_LIBS
 $(BUILD)/macro_views/%.lib: $(LIB_DIR)/%.lib flow/macro_power_view.py
 	python3 flow/macro_power_view.py $< $@.$$$$ && mv $@.$$$$ $@
 CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(if $(filter SLVT,$(GRADE_VT)),$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef)
 
 # DFFHQx4 has no scan twin, scan flops and clock gates come in by hand, and the thin cells crowd the pins.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -77,9 +78,9 @@ define level_rules
 $(1)_SYNTH := $(BUILD)/$(1)/synth/$(1).v
 $(1)_RESULTS := $(call orfs_results,$(1))
 
-$$(eval $$(call stamp,$(BUILD)/$(1)/stamps/synth,$$($(1)_FILES) constraints/$(1).func.sdc tools/synth.tcl,$$(SLOW_LIBS) $$(DONT_USE)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/stamps/synth,$$($(1)_FILES) constraints/$(1).func.sdc tools/synth.tcl,$$(SYNTH_LIBS) $$(DONT_USE)))
 $$($(1)_SYNTH): $(BUILD)/$(1)/stamps/synth
-	$$(call synthesize,$(1),$(PROJECT)/$(BUILD)/$(1)/synth,$$($(1)_FILES),constraints/$(1).func.sdc,$$(SLOW_LIBS) $$(SRAM_LIBS),$$(CELL_LEFS) $$(SRAM_LEFS),$$($(1)_BLACKBOXES))
+	$$(call synthesize,$(1),$(PROJECT)/$(BUILD)/$(1)/synth,$$($(1)_FILES),constraints/$(1).func.sdc,$$(SYNTH_LIBS) $$(SRAM_LIBS),$$(CELL_LEFS) $$(SRAM_LEFS),$$($(1)_BLACKBOXES))
 	@grep -i "^cells\|^registers\|^area\|slack" $(BUILD)/$(1)/synth/results.txt
 
 $$(eval $$(call stamp,$(BUILD)/$(1)/stamps/floorplan,$$($(1)_SYNTH) constraints/$(1).func.sdc $$(FLOW_COMMON) $$(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl,$$(wildcard flow/$(1)/*)) $$($(1)_FLOORPLAN_INPUTS),$$(DONT_USE)))
@@ -187,7 +188,7 @@ $(BUILD)/$(1)/routed_%.log: $(BUILD)/$(1)/final.def flow/report_routed.tcl const
 	mv $$@.tmp $$@
 
 route-gate-$(1): $(BUILD)/$(1)/routed_slow.log $(BUILD)/$(1)/routed_fast.log
-	python3 flow/route_gate.py $(1) $(BUILD)/$(1)/logs/asap7/$(1)/base/5_2_route.json $$^ signoff/pending $$($(1)_ECO_LOG)
+	python3 flow/route_gate.py $(1)$(GRADE_SUFFIX) $(BUILD)/$(1)/logs/asap7/$(1)/base/5_2_route.json $$^ signoff/pending $$($(1)_ECO_LOG)
 endef
 link_group_ECO_LOG :=
 sunangel_fe_ECO_LOG := $(BUILD)/sunangel_fe/eco.log
@@ -225,7 +226,7 @@ check-floorplan: check-floorplan-link_group check-floorplan-sunangel_fe
 # Sign-off's early checks on each placed level: constraints, exceptions and taps
 EARLY_JOBS ?= 4
 early-%: $(BUILD)/%/placed.def $(SIGNOFF_SRAM_VIEWS)
-	signoff run signoff/$*.toml -j $(EARLY_JOBS) --early $< --out $(BUILD)/signoff_early/$*
+	signoff run $(call signoff_config,$*) -j $(EARLY_JOBS) --early $< --out $(BUILD)/signoff_early/$*
 
 early: early-link_group early-sunangel_fe
 
@@ -244,17 +245,17 @@ GROUP_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 8
 
 signoff-link_group: route-link_group $(SIGNOFF_SRAM_VIEWS)
-	signoff run signoff/link_group.toml -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run $(call signoff_config,link_group) -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The top's run reads the partition's views at all three corners, the power check the typical one.
 signoff: route-link_group abstract $(SIGNOFF_SRAM_VIEWS)
 	status=0; \
-	signoff run signoff/link_group.toml -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-link_group.log 2>&1 & \
+	signoff run $(call signoff_config,link_group) -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-link_group.log 2>&1 & \
 	group=$$!; \
 	$(MAKE) route-sunangel_fe || status=1; \
 	wait $$group || status=1; \
 	cat $(BUILD)/signoff-link_group.log; \
-	signoff run signoff/sunangel_fe.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(call signoff_config,sunangel_fe) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks route-gate flat-timing clock-report ir-report handoff || status=1; \
 	exit $$status
 

@@ -1,7 +1,15 @@
 # sunangel_fe, functional mode (ps, fF)
 
+# Speed grade, 1410 unless GRADE names another
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+} else {
+    set grade 1410
+}
+set period [dict get {1410 709 1500 666} $grade]
+
 # Core clock
-create_clock -name clk -period 709 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -32,11 +40,11 @@ set_load 10 [all_outputs]
 # Clock crossings
 # clk and ring_clk are asynchronous and meet only in the ring FIFOs and the reset handshake, each through a
 # two-flop synchronizer. The Gray pointer bits are held within one core period of each other.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {*first_stage*/D}]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {*first_stage*/D}]
+set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {*first_stage*/D}]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_pins {*first_stage*/D}]
 # A FIFO entry is written two read clocks before its pointer arrives, so its word may take two core periods
 # into the core clock and one ring period into the ring clock.
-set_max_delay 1418 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold has no meaning between unrelated edges.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
@@ -45,7 +53,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Asynchronous resets
 # rst_n and ring_rst_n are asserted asynchronously and released through the reset synchronizers.
 # Their delay is bounded to one core period so that every synchronizer sees the release in the same cycle.
-set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Hold is left to the synchronizers, which take either edge at any time.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -1,7 +1,7 @@
 # Settings shared by both levels
 
 export PLATFORM = asap7
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = $(GRADE_VT)
 export CORNER = WC
 
 # Synthesis is run ahead of the stock flow, which takes the netlist as it is
