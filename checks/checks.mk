@@ -96,14 +96,19 @@ check-scan-shift-$(1): $$(GATE_MODELS) $$(SCAN_SOURCES) $$($(1)_SCAN_NETLISTS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 
-# SLVT share of the synthesized and placed netlists, partitions counted in the top as often as they are placed
+# SLVT share of the synthesized, placed and finished netlists, partitions counted in the top as often as they
+# are placed. The 1500 grade's repair takes SLVT up to the end of routing.
 check-slvt: $(link_group_SYNTH) $(sunangel_fe_SYNTH) $(CHECK_NETLISTS)/link_group_3_place.v \
-		$(CHECK_NETLISTS)/sunangel_fe_3_place.v checks/slvt_share.py $(NETLIST_READER)
+		$(CHECK_NETLISTS)/sunangel_fe_3_place.v $(CHECK_NETLISTS)/link_group_6_final.v \
+		$(CHECK_NETLISTS)/sunangel_fe_6_final.v checks/slvt_share.py $(NETLIST_READER)
 	$(CHECK_PYTHON) checks/slvt_share.py \
 		"link_group synthesized=$(link_group_SYNTH)" \
 		"link_group placed=$(CHECK_NETLISTS)/link_group_3_place.v" \
+		"link_group finished=$(CHECK_NETLISTS)/link_group_6_final.v" \
 		"sunangel_fe synthesized, top alone=$(sunangel_fe_SYNTH)" \
-		"sunangel_fe placed, with partitions=$(CHECK_NETLISTS)/sunangel_fe_3_place.v,$(CHECK_NETLISTS)/link_group_3_place.v"
+		"sunangel_fe placed, with partitions=$(CHECK_NETLISTS)/sunangel_fe_3_place.v,$(CHECK_NETLISTS)/link_group_3_place.v" \
+		"sunangel_fe finished, top alone=$(CHECK_NETLISTS)/sunangel_fe_6_final.v" \
+		"sunangel_fe finished, with partitions=$(CHECK_NETLISTS)/sunangel_fe_6_final.v,$(CHECK_NETLISTS)/link_group_6_final.v"
 
 # Memory BIST of all 48 SRAMs, started by one broadcast write and read back from every partition
 BIST_SOURCES := $(GATE_MODELS) $(BIST_NETLISTS) checks/bist_final_tb.sv

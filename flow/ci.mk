@@ -16,6 +16,10 @@ ci-signoff-sunangel_fe:
 ci-signoff-link_group: $(SIGNOFF_SRAM_VIEWS)
 	signoff run signoff/link_group.toml -j $(CI_JOBS) --only lock,design --out $(CI_SIGNOFF)/link_group
 
+# The 1500 grade's top, whose bench runs at its own period
+ci-signoff-sunangel_fe_1500:
+	signoff run signoff/sunangel_fe_1500.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_SIGNOFF)/sunangel_fe_1500
+
 # Last layout stage of the CI flow at each level
 link_group_CI_STAGE := 6_final
 sunangel_fe_CI_STAGE := 6_final
@@ -78,9 +82,22 @@ $(eval $(call ci_part,routing-sunangel_fe,layout,placement-sunangel_fe,route-sun
 $(eval $(call ci_part,gate-sunangel_fe,layout,routing-sunangel_fe,route-gate-sunangel_fe, \
 	-j2 LAYOUT_THREADS=$(shell echo $$(( $(LAYOUT_THREADS) / 2 ))) -o $(BUILD)/sunangel_fe/final.def))
 
+# The 1500 grade, in its own build folder, after the 1410 grade
+CI_1500 := build/1500
+results_1500 = $(PROJECT)/$(CI_1500)/$(1)/results/asap7/$(1)/base
+$(eval $(call ci_part,placement-link_group_1500,layout,,synth-link_group $(call results_1500,link_group)/3_place.odb,GRADE=1500))
+$(eval $(call ci_part,routing-link_group_1500,layout,placement-link_group_1500,$(call results_1500,link_group)/6_final.odb,GRADE=1500))
+$(eval $(call ci_part,views-link_group_1500,layout,routing-link_group_1500,abstract,GRADE=1500))
+$(eval $(call ci_part,gds-link_group_1500,layout,routing-link_group_1500,route-link_group,GRADE=1500))
+$(eval $(call ci_part,placement-sunangel_fe_1500,layout,views-link_group_1500,synth-sunangel_fe $(call results_1500,sunangel_fe)/3_place.odb,GRADE=1500))
+$(eval $(call ci_part,routing-sunangel_fe_1500,layout,placement-sunangel_fe_1500,route-sunangel_fe,GRADE=1500))
+$(eval $(call ci_part,gate-sunangel_fe_1500,layout,routing-sunangel_fe_1500,route-gate-sunangel_fe, \
+	GRADE=1500 -j2 LAYOUT_THREADS=$(shell echo $$(( $(LAYOUT_THREADS) / 2 ))) -o $(CI_1500)/sunangel_fe/final.def))
+
 # Sign-off lane
 $(eval $(call ci_part,signoff-sunangel_fe,signoff,,ci-signoff-sunangel_fe))
 $(eval $(call ci_part,signoff-link_group,signoff,,ci-signoff-link_group))
+$(eval $(call ci_part,signoff-sunangel_fe_1500,signoff,,ci-signoff-sunangel_fe_1500))
 
 # Checks lane
 # The checks take the databases that the layout lane left, marked old, so that none of them runs a layout stage
@@ -102,6 +119,19 @@ $(eval $(call ci_part,early-sunangel_fe,checks,placement-sunangel_fe,early-sunan
 	$(CI_CHECK_OPTIONS) -o $(sunangel_fe_RESULTS)/3_place.odb))
 $(eval $(call ci_part,equiv-sunangel_fe,checks,routing-sunangel_fe,equiv-sunangel_fe, \
 	$(CI_CHECK_OPTIONS) -o $(sunangel_fe_CI_DATABASE) -o $(sunangel_fe_SYNTH)))
+
+# Checks of the 1500 grade
+CI_CHECK_OPTIONS_1500 := GRADE=1500 $(CI_CHECK_OPTIONS)
+$(eval $(call ci_part,early-link_group_1500,checks,placement-link_group_1500,early-link_group, \
+	$(CI_CHECK_OPTIONS_1500) -o $(call results_1500,link_group)/3_place.odb))
+$(eval $(call ci_part,gate-link_group_1500,checks,gds-link_group_1500,route-gate-link_group, \
+	$(CI_CHECK_OPTIONS_1500) -o $(CI_1500)/link_group/final.def))
+$(eval $(call ci_part,equiv-link_group_1500,checks,routing-link_group_1500,equiv-link_group, \
+	$(CI_CHECK_OPTIONS_1500) -o $(call results_1500,link_group)/6_final.odb -o $(CI_1500)/link_group/synth/link_group.v))
+$(eval $(call ci_part,early-sunangel_fe_1500,checks,placement-sunangel_fe_1500,early-sunangel_fe, \
+	$(CI_CHECK_OPTIONS_1500) -o $(call results_1500,sunangel_fe)/3_place.odb))
+$(eval $(call ci_part,equiv-sunangel_fe_1500,checks,routing-sunangel_fe_1500,equiv-sunangel_fe, \
+	$(CI_CHECK_OPTIONS_1500) -o $(call results_1500,sunangel_fe)/6_final.odb -o $(CI_1500)/sunangel_fe/synth/sunangel_fe.v))
 
 # One part, with its result and time in CI_LOGS/NAME.result and its log printed whole at its end. The part always
 # ends well for make, so that its lane goes on, and the summary judges the results.
@@ -156,4 +186,4 @@ ci:
 	fi; \
 	echo "ci: every part passed"
 
-.PHONY: ci ci-signoff-sunangel_fe ci-signoff-link_group $(addprefix ci-part-,$(CI_PARTS))
+.PHONY: ci ci-signoff-sunangel_fe ci-signoff-link_group ci-signoff-sunangel_fe_1500 $(addprefix ci-part-,$(CI_PARTS))
