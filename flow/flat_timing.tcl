@@ -48,14 +48,98 @@ if {[llength $groups] != 8} {
     error "expected eight partition instances, found [llength $groups]: $groups"
 }
 
-# Parasitics
+# Parasitics, with the partition's SPEF under every copy unless FLAT_SPEF_COPIES names fewer
 read_spef $::env(TOP_SPEF)
-foreach group $groups {
+set spef_copies $groups
+if {[info exists ::env(FLAT_SPEF_COPIES)] && [string trim $::env(FLAT_SPEF_COPIES)] ne ""} {
+    set spef_copies $::env(FLAT_SPEF_COPIES)
+}
+foreach group $spef_copies {
+    if {$group ni $groups} {
+        error "$group is not a partition copy"
+    }
     read_spef -path $group $::env(GROUP_SPEF)
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+puts "Partition SPEF read under [llength $spef_copies] of [llength $groups] copies: $spef_copies"
+
+# Drivers without parasitics
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set listed {unannotated {} partial {}}
+set section ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> found(unannotated)]} {
+        set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> found(partial)]} {
+        set section partial
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+        dict lappend listed $section $name
+    } elseif {[string trim $line] ne ""} {
+        error "annotation report: unexpected line '$line'"
+    }
+}
+foreach section {unannotated partial} {
+    if {![info exists found($section)] || [llength [dict get $listed $section]] != $found($section)} {
+        error "annotation report: the $section drivers listed do not match their count"
+    }
+}
+
+# Classes by level. A driver whose net reaches no other pin or port is an unconnected output, which the
+# router leaves without a wire, so it has nothing to extract. Every other driver must have parasitics.
+set levels [linsert $groups 0 top]
+set classes {unconnected loaded partial}
+foreach class $classes {
+    foreach level $levels {
+        set drivers($class,$level) 0
+    }
+}
+set listing {}
+foreach {section names} $listed {
+    foreach name $names {
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+        }
+        if {[llength $driver] != 1} {
+            error "annotation report: driver $name not found"
+        }
+        set level [lindex [split $name /] 0]
+        if {$level ni $groups} {
+            set level top
+        }
+        if {$section eq "partial"} {
+            set class partial
+        } else {
+            set ends 0
+            foreach net [get_nets -quiet -of_objects $driver] {
+                incr ends [llength [get_pins -quiet -of_objects $net]]
+                incr ends [llength [get_ports -quiet -of_objects $net]]
+            }
+            set class [expr {$ends > 1 ? "loaded" : "unconnected"}]
+        }
+        incr drivers($class,$level)
+        lappend listing "$class $name"
+    }
+}
+
+set table [format "%-12s %-9s" class explained]
+foreach level [concat $levels total] {
+    append table [format " %8s" $level]
+}
+foreach class $classes {
+    append table \n[format "%-12s %-9s" $class [expr {$class eq "unconnected" ? "yes" : "no"}]]
+    set total 0
+    foreach level $levels {
+        append table [format " %8d" $drivers($class,$level)]
+        incr total $drivers($class,$level)
+    }
+    append table [format " %8d" $total]
+    set class_count($class) $total
+}
+puts "Drivers without parasitics, $corner corner, $mode mode\n$table"
+set report [open $::env(FLAT_DRIVERS) w]
+puts $report "Drivers without parasitics, $corner corner, $mode mode\n$table\n"
+puts $report [join $listing \n]
+close $report
 
 # Constraints of the mode, on the built trees
 set ::clock_tree_built 1
@@ -64,7 +148,9 @@ set_propagated_clock [all_clocks]
 
 # Whole design
 set figures [list corner $corner mode $mode top_database [file tail $::env(TOP_DATABASE)] \
-    top_parasitics $::env(TOP_PARASITICS) unannotated_drivers $unannotated]
+    top_parasitics $::env(TOP_PARASITICS) unannotated_drivers $found(unannotated) \
+    unannotated_unconnected $class_count(unconnected) unannotated_loaded $class_count(loaded) \
+    partially_annotated_drivers $found(partial)]
 lappend figures setup_slack_ps [format %.1f [worst_slack -max]]
 lappend figures setup_tns_ps [format %.1f [total_negative_slack -max]]
 lappend figures hold_slack_ps [format %.1f [worst_slack -min]]

@@ -16,6 +16,9 @@ FLAT_GROUP_VIEWS ?= $(GROUP_VIEWS)
 FLAT_TOP_DATABASE ?= $(sunangel_fe_RESULTS)/6_final.odb
 FLAT_TOP_PARASITICS ?= extracted
 
+# Partition copies that get the partition's SPEF, all eight when empty
+FLAT_SPEF_COPIES ?=
+
 FLAT_SDC_func ?= constraints/sunangel_fe.func.sdc
 FLAT_SDC_shift ?= constraints/sunangel_fe.shift.sdc
 CLOCK_GROUP_SDC ?= constraints/link_group.func.sdc
@@ -53,6 +56,7 @@ $(REPORT_DIR)/flat_$(1)_$(2).txt: $(REPORT_INPUTS)/sunangel_fe.v $(REPORT_INPUTS
 	TOP_NETLIST=$(REPORT_INPUTS)/sunangel_fe.v TOP_SPEF=$(REPORT_INPUTS)/sunangel_fe.spef \
 	TOP_DATABASE=$(FLAT_TOP_DATABASE) TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
 	GROUP_NETLIST=$(REPORT_INPUTS)/link_group.v GROUP_SPEF=$(FLAT_GROUP_VIEWS)/link_group_$(2).spef \
+	FLAT_SPEF_COPIES='$(FLAT_SPEF_COPIES)' FLAT_DRIVERS=$(REPORT_DIR)/flat_$(1)_$(2).drivers \
 	FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_SUMMARY=$$@ FLAT_PATHS=$(REPORT_DIR)/flat_$(1)_$(2).paths \
 	$(if $(filter func,$(1)),CLOCK_SUMMARY=$(REPORT_DIR)/clock_flat_$(2).txt) \
 	$$(call run_layout,flow/flat_timing.tcl,$(REPORT_DIR)/flat_$(1)_$(2).log)
@@ -83,6 +87,21 @@ check_slack = awk '$$1 ~ /slack/ && $$2 != "none" && $$2 < 0 { print "FAIL " FIL
 	$$1 == "setup_slack_ps" || $$1 == "hold_slack_ps" { found++ } \
 	END { if (found != 2 * (ARGC - 1)) { print "FAIL: a summary lacks the worst slack"; failed = 1 } exit failed }' $(1)
 
+# check_drivers SUMMARIES: every driver without parasitics is an unconnected output, none is annotated in
+# part, and the classes add up to the tool's own count
+check_drivers = awk '{ value[FILENAME, $$1] = $$2 } \
+	END { for (i = 1; i < ARGC; i++) { file = ARGV[i]; \
+		if (!((file, "unannotated_drivers") in value) || !((file, "unannotated_unconnected") in value) || \
+				!((file, "unannotated_loaded") in value) || !((file, "partially_annotated_drivers") in value)) { \
+			print "FAIL " file ": drivers without parasitics not counted by class"; failed = 1; continue } \
+		if (value[file, "unannotated_loaded"] > 0) { \
+			print "FAIL " file ": unannotated_loaded " value[file, "unannotated_loaded"]; failed = 1 } \
+		if (value[file, "partially_annotated_drivers"] > 0) { \
+			print "FAIL " file ": partially_annotated_drivers " value[file, "partially_annotated_drivers"]; failed = 1 } \
+		if (value[file, "unannotated_drivers"] != value[file, "unannotated_unconnected"] + value[file, "unannotated_loaded"]) { \
+			print "FAIL " file ": the classes do not add up to unannotated_drivers"; failed = 1 } } \
+	exit failed }' $(1)
+
 # check_clocks SUMMARIES,CORNERS: each partition's skew alone, and the gap between the mean arrivals on the two
 # sides of its ports in the flat design
 check_clocks = awk -v port_limit=$(CLOCK_PORT_LIMIT) -v skew_limit=$(CLOCK_SKEW_LIMIT) -v corners=$(2) ' \
@@ -100,8 +119,10 @@ CLOCK_SUMMARIES := $(foreach corner,$(REPORT_CORNERS),\
 
 flat-timing: $(FLAT_SUMMARIES)
 	@tail -n +1 $^
+	@for summary in $^; do sed '/^$$/q' $${summary%.txt}.drivers; done
 	@$(call check_slack,$^)
-	@echo "flat-timing: every slack met"
+	@$(call check_drivers,$^)
+	@echo "flat-timing: every slack met, and every driver without parasitics is an unconnected output"
 
 clock-report: $(CLOCK_SUMMARIES)
 	@tail -n +1 $^
@@ -117,12 +138,18 @@ grown = awk -v figure=$(1) -v amount=$(4) 'FNR == 1 { file++ } $$1 == figure { v
 FLAT_SELFTEST := $(REPORT_SELFTEST)/flat_timing
 flat-timing-selftest: $(REPORT_DIR)/flat_func_slow.txt
 	rm -rf $(FLAT_SELFTEST)
-	$(MAKE) --no-print-directory REPORT_DIR=$(FLAT_SELFTEST) REPORT_CORNERS=slow \
-		FLAT_SDC_func=$(REPORT_CASES)/flat_timing/tight_clock.sdc $(FLAT_SELFTEST)/flat_func_slow.txt
-	! $(call check_slack,$(FLAT_SELFTEST)/flat_func_slow.txt) > $(FLAT_SELFTEST)/check.log
-	grep 'setup_slack_ps -' $(FLAT_SELFTEST)/check.log
-	$(call grown,setup_slack_ps,$<,$(FLAT_SELFTEST)/flat_func_slow.txt,100)
-	@echo "flat-timing-selftest: the check failed on the faster clock"
+	$(MAKE) --no-print-directory REPORT_DIR=$(FLAT_SELFTEST)/tight_clock REPORT_CORNERS=slow \
+		FLAT_SDC_func=$(REPORT_CASES)/flat_timing/tight_clock.sdc $(FLAT_SELFTEST)/tight_clock/flat_func_slow.txt
+	! $(call check_slack,$(FLAT_SELFTEST)/tight_clock/flat_func_slow.txt) > $(FLAT_SELFTEST)/tight_clock/check.log
+	grep 'setup_slack_ps -' $(FLAT_SELFTEST)/tight_clock/check.log
+	$(call grown,setup_slack_ps,$<,$(FLAT_SELFTEST)/tight_clock/flat_func_slow.txt,100)
+	$(MAKE) --no-print-directory REPORT_DIR=$(FLAT_SELFTEST)/missing_copy REPORT_CORNERS=slow \
+		FLAT_SPEF_COPIES='$(shell grep -v '^#' $(REPORT_CASES)/flat_timing/missing_copy.txt)' \
+		$(FLAT_SELFTEST)/missing_copy/flat_func_slow.txt
+	! $(call check_drivers,$(FLAT_SELFTEST)/missing_copy/flat_func_slow.txt) > $(FLAT_SELFTEST)/missing_copy/check.log
+	grep 'unannotated_loaded' $(FLAT_SELFTEST)/missing_copy/check.log
+	$(call grown,unannotated_loaded,$(FLAT_SELFTEST)/missing_copy/flat_func_slow.txt,$<,10000)
+	@echo "flat-timing-selftest: the checks failed on the faster clock and on the copy without parasitics"
 
 CLOCK_SELFTEST := $(REPORT_SELFTEST)/clock_report
 clock-report-selftest: $(REPORT_DIR)/clock_flat_slow.txt $(REPORT_DIR)/clock_link_group_slow.txt

@@ -107,6 +107,16 @@ top-ir-balance                 Four M8 straps of each rail under every pad, each
 release-1.0                    ``make signoff`` from a clean checkout of 0b167a6 and
                                ``signoff run --release``: SIGNOFF PASS at both levels
                                (``release-1.0-*.txt``, ``signoff-*.txt``).
+flat-timing-drivers            The 2,543 drivers without parasitics in flat timing are
+                               full-adder outputs that drive nothing (47 at the top, 312
+                               in each partition copy), so they have no wire. Flat timing
+                               now fails on any other driver without parasitics, and the
+                               release figures stay at +16.4 ps setup and +5.4 ps hold.
+broadcast-hops                 Every broadcast hop measured against the partition's 450 ps
+                               budget from its mean clock (``make hop-report``): on release
+                               1.0's routed top 470 of 9,792 hops are over, the worst by
+                               39.4 ps (a strip net), and four boundary groups exceed their
+                               budgets on the top's side (both grades in the record).
 =============================  ==============================================================
 
 Table
