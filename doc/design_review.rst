@@ -18,17 +18,35 @@ pass, which added the broadcast relay. Rows T1 to T6 are a review of the
 specification with that revision written in, by a reviewer who was given only
 the requirements and the changed specification.
 
+Rows R18 to R20 are the review of the 1.5 GHz speed grade (666 ps), which is
+built from the same RTL and scripts with its own period, partition port
+budgets and sign-off configurations. The runs that will cover them have not
+been made yet.
+
 A serious finding breaks normal operation or a target, and a minor one only
 weakens a margin or a choice. The last column names what covers the row: a
 testbench run (``workload``, ``receive``, ``swap``, ``servo``, ``resets``,
 ``registers``), one of our own checks, or a layout run by its name in the runs
 table in runs/.
 
-All six testbench runs pass on the RTL. On netlists they have only run inside
-the partition's sign-off, before the servo fix, where five of them failed on
-the servo status, on the RTL and on both netlists alike. Those items stand in
-the sign-off pending list. The testbench has not run on the top's netlists
-yet.
+Release 1.0 (commit 0b167a6, 1.41 GHz) is signed off at both levels. In
+what we call the clean-checkout run below, ``make signoff`` ran from a clean
+checkout of that commit and printed SIGNOFF PASS for the partition (28 checks
+passed, run signoff-link_group) and the top (29 checks, run
+signoff-sunangel_fe), and the project's own checks, BIST on the final
+netlists and the hand-off passed after it. ``signoff run --release`` then
+printed SIGNOFF PASS at both levels on the same build (29 and 30 checks, run
+release-1.0). The sign-off pending list is empty.
+
+In the clean-checkout run all six testbench runs passed on the RTL
+(sign-off's bench check) and on the synthesized and final netlists of both
+levels, from three random starts and from all ones (its gatesim check). A
+testbench run named in the last column is covered in that sense. "Partition
+sign-off" and "top sign-off" there mean the two sign-off runs of the
+clean-checkout run, and a ``make`` target means our own check of that name
+in the same run. The floorplan check is not part of ``make signoff``. It
+passed in CI on a clean clone of commit 3e899df, which differs from 0b167a6
+only in records.
 
 .. list-table::
    :header-rows: 1
@@ -58,10 +76,11 @@ yet.
      - serious
      - The clock gate wrapper opens the clock while the synchronous reset is
        asserted.
-     - sign-off's gate-level runs from random starts, which ran on the
-       partition and failed only on the servo status. They have not run on
-       the top. The reset-from-X check passes at every level but cannot show
-       this case.
+     - sign-off's gatesim check at both levels in the clean-checkout run
+       (every bench run from three random starts and from all ones). Random
+       starts close only some gates at reset, so this samples the case rather
+       than proving it. The four-state reset check also passes at both levels
+       but cannot show it.
    * - R3
      - A marker 0 cycles old made the FIFO read and write one address in one
        cycle, which the SRAM leaves undefined, so a word 128 cycles old could
@@ -118,40 +137,43 @@ yet.
      - At the cut between columns 0 and 1 about 1,348 nets met 1,291 raw
        east-west tracks, 968 after the router's default reserve.
      - serious
-     - Control wires kept local, and the broadcast given lanes: repeaters in
-       the column channels at the height of the lane, eight M6 bands of 68
-       nets, 64 nets in the central channel and 240 in each link-edge strip,
-       which the plan's fallback widened to 9 um after 244 nets in the
-       channel left detailed routing 191,672 violations there.
-     - top-broadcast-lanes and top-strip-lanes: at most 63% of the free
-       tracks used at any cut, and detailed routing with no violation.
+     - Control wires kept local, and the broadcast given lanes, with its
+       repeaters in the column channels at the height of the lane. Since the
+       relay stage the eight M6 bands carry 64 nets each, the link-edge
+       strips, widened to 9 um (I7), 288 each, and the central channel none
+       (T1).
+     - top-broadcast-lanes, top-strip-lanes, and the cut table of
+       top-relay-placement (R13). The release top's detailed route leaves no
+       violation (route gate, and top sign-off's routing check).
    * - R10
      - The top's logic other than the spine, at least 18,300 cells, filled
        the 12 um west channel to 76% before the clock tree and hold buffers.
      - serious
      - The monitor's per-link logic moved to the central channel, held beside
        its partition column by a region.
-     - top-channel-regions (no spine or monitor register outside the central
-       channel), and the floorplan check (west channel 18% covered, central
-       channel 54%)
+     - floorplan check on the placement of top-relay-placement: west channel
+       17% and central channel 51% covered. It passes in CI, where it holds
+       every channel to 70%. Before the relay stage, top-channel-regions
+       placed no spine or monitor register outside the central channel, and
+       that count was not taken again.
    * - R11
      - VDD bumps in even columns gave VSS 16 bumps and left 83 um unfed at the
        die's ends, for about 2.8 times VDD's drop.
      - serious
      - Bumps in a checkerboard, 18 per rail, with both rails in every column.
        The grid is sized for the worse rail.
-     - per-rail IR of the top from the bumps: 2.29% on VDD and 2.26% on VSS
-       against 1.6%, so both rails miss alike (top-bump-grid; 11.97% and
-       10.26% on the first grid, top-first-signoff); 1.35% and 1.45% on the
-       balanced grid (top-ir-balance, signoff-sunangel_fe). The partition reads 0.356% on VDD and 0.366% on
-       VSS (group-ring-budget-grid).
+     - top sign-off's IR check, fed from the bumps: 1.35% on VDD and 1.45% on
+       VSS against 1.6% (2.29% and 2.26% in top-bump-grid, 11.97% and 10.26%
+       on the first grid in top-first-signoff). Partition sign-off reads
+       0.387% and 0.388% against 0.8%, and ``make ir-report`` gives the block
+       2.18% and 2.30% at 1.25 times peak against 3.0%.
    * - R12
      - At 2 links per partition the eight partitions carry 16 links, 722 Gb/s
        against the 1,440 Gb/s target.
      - minor
      - The sizing parameter stays at 4.
-     - first synthesis (19,053 cells per partition, now 17,735, and about
-       20,300 at the top), and ``workload``, which measures 1,443.9 Gb/s
+     - ``workload``, which reads 1,443.9 Gb/s at both levels, and sign-off's
+       size check (17,811 cells a partition, 22,522 at the top)
    * - S1
      - A zero payload word passed the header check (the CRC of zero is zero),
        so an aligner could lock to a wrong offset inside a run of zeros.
@@ -195,7 +217,8 @@ yet.
        an estimate.
      - minor
      - Eight chains per partition.
-     - scan shift check: 4,619 flops in eight chains of 577 or 578
+     - scan shift check on the release netlists: eight chains a partition,
+       the longest of 579 flops
    * - P2
      - After a servo phase load the partitions' slot counters only realign at
        the next release, and that frame's slot-0 entry is read on the old
@@ -214,9 +237,10 @@ yet.
      - The top's own logic has about 4,750 core-clock flops, so four chains
        would hold about 1,185 each, over the 1,000-flop limit.
      - serious
-     - Six core-clock chains at the top, so the scan ports are
-       ``scan_*[70:0]`` with the ring chain last.
-     - scan shift check: six chains of about 790 and one of 266
+     - Six core-clock chains at the top, so the scan ports were
+       ``scan_*[70:0]`` with the ring chain last. The relay stage replaced
+       them with eight (R15).
+     - scan shift check on the release netlists (R15)
    * - I2
      - The ring stop decodes a flit for about 175 ps before its first
        register, inside the partition's 259 ps behind ``reg_in_*``, and
@@ -224,8 +248,12 @@ yet.
      - serious
      - ``reg_in_*`` get 400 ps outside and ``reg_out_*`` 500 ps, and the top
        keeps its 191 ps for the hop.
-     - group-first-signoff, group-ring-budget-grid (+15.9 ps). The top's side
-       of the hop is not signed off yet.
+     - group-first-signoff, group-ring-budget-grid (+15.9 ps). In the
+       clean-checkout run partition sign-off's setup at SS passes with
+       +26.8 ps at worst.
+       The whole hop is timed by top sign-off's setup at SS on the partition
+       views (+17.8 ps at worst) and by ``make flat-timing`` across the
+       hierarchy (+16.4 ps).
    * - I3
      - The plan loaded a full schedule of 2,048 writes in about 2,100 ring
        clocks, but each partition write holds the ring for 21 core cycles, so
@@ -253,10 +281,13 @@ yet.
      - serious
      - A trunk with one tap per column and delay cells behind the partitions'
        insertion delay took the global route from -196 ps to -45 ps. The
-       end columns' partitions are clocked late for the broadcast into them,
-       so the two sides of their ports differ by up to 106 ps (clock report,
-       open).
-     - top-clock-tree, top-clock-taps, top-first-detailed-route
+       later clock that the first full pass gave the end columns' partitions
+       went with the relay stage, and no partition is clocked late on
+       purpose.
+     - top-clock-tree, top-clock-taps, top-first-detailed-route. In the
+       clean-checkout run ``make clock-report`` puts the two sides of every
+       partition port within 7.7 ps at SS and 6.5 ps at FF against 25 ps,
+       and top sign-off's setup at SS passes with +17.8 ps.
    * - I6
      - The mutant check left one survivor: ``packet_write`` stuck at 0 in the
        ring master's response data. A write response's data is already zero
@@ -264,7 +295,8 @@ yet.
      - minor
      - None, since no test at the ports can see it. It is listed as a
        weakness found by reasoning, not proved equivalent.
-     - sign-off's mutant check (29 of 30 and 20 of 20 caught)
+     - top sign-off's mutant check, which passes with this mutant as its only
+       survivor
    * - I7
      - With 244 broadcast nets, the spine and monitor logic and eight rows of
        partition pins in the 12 um central channel, detailed routing stopped
@@ -274,16 +306,21 @@ yet.
        given 240 broadcast nets each, 64 left in the channel, a quarter of the
        channel's M4 and M6 capacity held back in global routing, and a trunk
        repeater in the strip for each strip net. The outline goes from 2.44:1
-       to 2.37:1.
-     - top-strip-lanes (no router violation), top-first-signoff
+       to 2.37:1. Since the relay stage each strip carries 288 nets and the
+       channel none, and the global router holds back a tenth of the
+       channel's M4 and half of its M6 (T1).
+     - top-strip-lanes (no router violation), top-first-signoff. The release
+       top routes with no violation at 457.144 x 193.080 um (2.37:1).
    * - I8
      - Fed from the bumps, the top dropped 28% at the broadcast repeaters in
        the channels between columns, which drew their current through up to
        40 um of M5.
      - serious
      - An M7 strap of each rail over each such channel, and M6 straps that
-       join its M5 and M7 at the quarter boundaries of each partition row.
-     - top-first-signoff
+       join its M5 and M7 at the quarter boundaries of each partition row
+       (later at the partition pin pairs, I11).
+     - top-first-signoff, and top sign-off's IR check in the clean-checkout
+       run (1.35% and 1.45%)
    * - I9
      - The partition's mutant check left four survivors: the column 2 clock
        gate's test enable inverted (11), the slot table's entry enable loaded
@@ -296,7 +333,8 @@ yet.
        open gate only costs power, the entry register is loaded by every entry
        read anyway, and the FIFO's write address only moves the origin of the
        delay line (a four-state run of the bench fails on it).
-     - sign-off's mutant check on the partition (29 of 30 and 18 of 20)
+     - partition sign-off's mutant check, which passes with survivors 11, 92
+       and 109
    * - I10
      - The kit's SRAM views carry placeholder energies (1.345 pJ per clock
        edge) and leakage, 38.8 mW per partition, and sign-off adds the
@@ -307,7 +345,9 @@ yet.
      - Sign-off reads each SRAM from a view with the kit's timing and no power
        groups, which make writes from the kit's view, so the SRAMs count at
        exactly the specification's figures.
-     - partition sign-off: 30.7 mW, 8.7 mW of it in the SRAMs
+     - sign-off's power check, an estimate since it rests on these SRAM
+       figures: 30.2 mW a partition and 303.4 mW for the block. The SRAMs'
+       8.7 mW was read on the partition of top-bump-grid (30.7 mW in all).
    * - I11
      - The first top grid dropped 11.97% at the bumps' M8 straps, one of which
        carried 32 mA, and its 16 um M9 pads broke the 2 um M9 width. With a
@@ -316,9 +356,12 @@ yet.
      - serious
      - M8 and M9 at 2 um every 3.125 um, pads of seven M9 bars, M5 at 0.216 um
        every 2.7 um, M6 in the column channels at the partition pin pairs and
-       the strip repeaters in four windows. Still open: the partitions'
-       middles (2.29%), and the broadcast into column 0 lost 90 ps of setup.
-     - top-bump-grid
+       the strip repeaters in four windows. This left the partitions' middles
+       at 2.29% and the broadcast into column 0 at -90.1 ps. The balanced
+       grid (T6, with M8 at 1.9 um every 5.882 um) and the relay stage (R13)
+       closed them.
+     - top-bump-grid. In the clean-checkout run top sign-off's IR (1.35% and
+       1.45%), setup at SS (+17.8 ps) and DRC checks pass.
    * - R13
      - A relay for each direction at the middle of its span must also serve
        the destinations that it passed, so its second hop runs back over the
@@ -330,7 +373,9 @@ yet.
        holds only at the relays themselves, since just beside them a lane
        also carries the first hops from that side (T1).
      - top-relay-placement: demand and supply by layer at each cut from the
-       top's global route with the relays placed
+       top's global route with the relays placed, at most 81% of the free
+       tracks of any lane and layer (a strip's M2 at cut 1, placement of
+       45ef0a0)
    * - R14
      - A hop limit of 240 um of route cannot be met by strip nets: the path
        from column 3's spine register to ``u_group0`` needs at least 589 um
@@ -339,25 +384,29 @@ yet.
      - The hop limit is a delay, at most 400 ps from the launching clock pin
        to the pin at the slow corner as placed, and strip relays stand in
        their strip.
-     - top-relay-placement: every hop at SS as placed (worst 293 ps, a strip
-       net from its relay to the far row) and on global-route wires, worst
-       strip and band net listed
+     - top-relay-placement hop report on the layout of 112dd81: every hop
+       within 293 ps at SS as placed (a strip net from its relay to the far
+       row), and 34 of 9,792 over 400 ps on global-route wires, the worst at
+       473 ps. It was not repeated on the release layout, where top
+       sign-off's setup at SS passes with +17.8 ps on the same paths.
    * - R15
      - 1,088 or 2,176 relays on the top's six core-clock chains give 973 or
        1,154 flops a chain, at or over the 1,000 limit.
      - serious
      - Eight top core-clock chains of 732 flops and the ring chain of 266,
        ports ``scan_*[72:0]``.
-     - floorplan check (8 chains of at most 732 traced in the placed top);
-       scan shift check on the routed top
+     - floorplan check, which traces the chains in the placed top, and the
+       scan shift check on the release netlists: 73 chains, the top's eight
+       of at most 732 flops and its ring chain of 266
    * - R16
      - 2,176 relays in the central channel take it from about 58% to 82%
        covered and add about 1,088 M7 risers a column.
      - minor
      - Relays at their lane's height in the strips and the column channels;
        none in the central channel.
-     - floorplan check: central channel 51%, column channels 35%, 54% and 35%,
-       strips 15% covered
+     - floorplan check on the placement of top-relay-placement: central
+       channel 51%, column channels 35%, 54% and 35%, strips 15% covered. It
+       passes in CI (every channel at most 70%).
    * - R17
      - The interface gave the broadcast's edges for the 7-cycle pipeline
        (``bcast_*`` changes at t + 2, sampled at t + 3, first valid word at
@@ -367,9 +416,9 @@ yet.
      - The interface states these edges relative to the read-to-transmit
        depth: ``bcast_*`` changes at t + 3 and is sampled at t + 4, and the
        first word leaves at R(0) + 8.
-     - every testbench run holds read to transmit at exactly 8 cycles
-       (``workload``: FIGURE read_to_transmit_cycles 8); all six fail on the
-       RTL with a depth of 7
+     - every testbench run holds read to transmit at exactly 8 cycles, and
+       ``workload`` reports 8 at both levels (FIGURE read_to_transmit_cycles).
+       All six runs fail on the RTL with a depth of 7.
    * - T1
      - With every band relay between columns 1 and 2, the bands just west of
        that channel carry all 512 branches and the first hops of columns 0
@@ -381,7 +430,8 @@ yet.
        columns 0 and 1 and between 2 and 3 for columns 2 and 3; the strips'
        trunk repeaters for columns 1 and 2 beside their relays.
      - top-relay-placement: the middle placement left 4,968 violations after
-       detailed routing, the split one routed with none
+       detailed routing, the split one routed with none, and so does the
+       release top
    * - T2
      - The hop limit counts from the launching clock pin, the partition's
        budget from the mean clock at its port registers, which may differ by
@@ -390,7 +440,10 @@ yet.
      - The hop report measures each hop with the 5% derate, as placed and on
        global-route wires, and lists the worst of each kind. The partition
        budget itself is checked by sign-off's setup at SS on the routed top.
-     - top-relay-placement hop report; top sign-off setup at SS
+     - top-relay-placement hop report, on an earlier layout (R14). In the
+       clean-checkout run top sign-off's setup at SS passes with +17.8 ps,
+       and ``make clock-report`` puts the two sides of every partition port
+       within 7.7 ps.
    * - T3
      - The broadcast's edges and the select are tied to the read-to-transmit
        depth, which is right only while new stages go ahead of the broadcast
@@ -407,13 +460,17 @@ yet.
      - minor
      - The specification gives the synthesized top with the relays, 22,530
        cells, about 165,000 for the block.
-     - first-synthesis figures in the specification's "Sizing parameter"
+     - sign-off's size check in the clean-checkout run: 22,522 cells at the
+       top and 17,811 a partition, 165,010 for the block
    * - T5
      - The top's region table still listed broadcast relays in the central
        channel after the channel had lost its broadcast nets.
      - minor
      - The central channel's row lists no relays.
-     - floorplan check: no relay outside the column channels and strips
+     - the specification's region table. The broadcast script sets every
+       relay into a window of a column channel or a strip and stops when a
+       window is full (top-relay-placement), but no own check measures where
+       the relays stand in the placed top.
    * - T6
      - The relays and their drivers add current in the channels where they
        stand, about 5 W/mm2 in the channel between columns 1 and 2 by
@@ -424,5 +481,45 @@ yet.
        width. Each dense M5 pair is one two-net strap, both rails get an M7
        strap beside every partition middle, and M8 has four straps of each
        rail under every pad: VSS 1.45% and VDD 1.35% against 1.6%.
-     - top-ir-balance; top sign-off IR on the release layout
-       (signoff-sunangel_fe, commit 0b167a6)
+     - top-ir-balance, and top sign-off's IR check in the clean-checkout
+       run
+   * - R18
+     - The grade's throughput goal, 1,536 Gb/s (32 links of 32 bits at
+       1.5 GHz), leaves out the justification idle word of each frame. The
+       workload counts 8,192 valid words in 8,194 cycles, so it reads
+       1,537.2 Gb/s at 666 ps and misses with 1,535.6 Gb/s at the exact
+       period of 666.7 ps. With the 1.41 GHz period left in its design
+       description, the grade's bench reads 1,443.9 Gb/s.
+     - minor
+     - The goal is the specification's 1.44 Tb/s scaled by 709/666,
+       1,533 Gb/s. The grade's design description
+       (``designs/sunangel_fe_1500.json``) gives its own period, 0.666 ns.
+     - ``workload`` (FIGURE throughput_gbps) in the grade's top sign-off run,
+       signoff-sunangel_fe_1500, held to 1,533 Gb/s by its goals check. Not
+       yet run.
+   * - R19
+     - The SDC bounded the clock crossings and the resets by one and two
+       periods of 1.41 GHz, 709 and 1,418 ps. At 666 ps a ring FIFO entry
+       that reaches the core in 1,400 ps meets 1,418 ps, but its pointer can
+       arrive after two periods, 1,332 ps, so the entry is read 68 ps before
+       it settles.
+     - minor
+     - The bounds are one and two periods of the grade, 666 and 1,332 ps,
+       which the top's functional SDC now computes from the grade's period.
+     - the top's functional SDC of the grade, and sign-off's constrained and
+       exceptions checks in signoff-sunangel_fe_1500. Not yet run.
+   * - R20
+     - The hop limit sits 50 ps inside the partition's broadcast input budget
+       and is judged as placed, which leaves out the growth to global route.
+       On the layout of 112dd81 every hop was within 293 ps as placed, yet 34
+       of the 9,792 read over 400 ps on global-route wires, up to 473 ps, so
+       a hop can grow by 108 to 180 ps or more. At 666 ps the partition's
+       budget is 430 ps and the same rule gives a limit of 380 ps. A hop
+       placed at that limit could then reach 488 to 560 ps, 58 to 130 ps
+       over the budget.
+     - minor
+     - Hops are judged on global-route wires, against the partition's
+       broadcast input budget less the clock offset across its port.
+     - hop report of the grade: every broadcast hop timed at SS on
+       global-route wires, with the worst hop of each lane listed. Not yet
+       run.
