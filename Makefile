@@ -266,3 +266,4 @@ include flow/ci.mk
 include checks/checks.mk
 include flow/handoff.mk
 include flow/reports.mk
+include flow/hops.mk
