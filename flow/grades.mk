@@ -28,6 +28,11 @@ GRADE_VT := $(GRADE_VT_$(GRADE))
 SYNTH_VT := LVT RVT
 export GRADE_VT
 
+# The top's broadcast relays, drivers and repeaters, placed by script, take SLVT in the 1500 grade
+BROADCAST_VT_1410 :=
+BROADCAST_VT_1500 := SL
+export BROADCAST_VT := $(BROADCAST_VT_$(GRADE))
+
 # Sign-off configuration of a level in this grade, and the folder of its run
 signoff_config = signoff/$(1)$(GRADE_SUFFIX).toml
 SIGNOFF_RESULTS ?= build/signoff

@@ -64,7 +64,7 @@ output_ns = [0.0, 0.41]
 [[timing.port]]
 name = ["bcast_*"]
 modes = ["func"]
-input_ns = [0.0, 0.43]
+input_ns = [0.0, 0.47]
 
 # Sequencer strobes: the last pipeline stage beside the partition
 [[timing.port]]

@@ -4,7 +4,15 @@ source [file join $::env(PROJECT) flow outline.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
+
+# Threshold voltage of the broadcast's cells: LVT repeaters and the synthesized flavor for the registers, or one
+# flavor for all of them where the grade names it (SLVT at 1.5 GHz)
+if {[info exists ::env(BROADCAST_VT)] && $::env(BROADCAST_VT) ne ""} {
+    set repeater_vt $::env(BROADCAST_VT)
+} else {
+    set repeater_vt L
+}
+set repeater_master [$db findMaster BUFx6f_ASAP7_75t_$repeater_vt]
 
 # Lanes, as y spans in um, and the nets each one takes
 # A net's repeaters stand at the height of its lane, so its trunk runs straight along the lane, and its drops
@@ -316,8 +324,8 @@ proc new_net {name} {
 # net's relay at an outer column channel reaches the far column through two more repeaters, and with one
 # driver for both directions its hop to the far column took 504 ps on global-route wires. The repeaters in the
 # column channels are BUFx12f.
-set launcher_master [$db findMaster INVx11_ASAP7_75t_L]
-set gap_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set launcher_master [$db findMaster INVx11_ASAP7_75t_$repeater_vt]
+set gap_master [$db findMaster BUFx12f_ASAP7_75t_$repeater_vt]
 
 # Segments, relays and repeaters
 # A strip net's relay stands in its strip in the middle, between columns 1 and 2, and a band net's in the
@@ -349,6 +357,9 @@ foreach net $assignment {
     # Hop 2: the synthesized inverter and its net give way to the drivers. The relay takes the largest scan
     # flop, since its two drivers load a small one's QN with about 15 fF.
     regexp {_ASAP7_75t_([LRS]+)$} [[$relay getMaster] getName] -> flavor
+    if {[info exists ::env(BROADCAST_VT)] && $::env(BROADCAST_VT) ne ""} {
+        set flavor $::env(BROADCAST_VT)
+    }
     $relay swapMaster [$db findMaster SDFHx4_ASAP7_75t_$flavor]
     set relay_out [[$relay findITerm QN] getNet]
     set pins {}
@@ -441,6 +452,9 @@ foreach net $assignment {
     # buffer the held net. Out of the central channel it may take M4 as well as M6.
     set spine [[net_driver $spine_net] getInst]
     regexp {_ASAP7_75t_([LRS]+)$} [[$spine getMaster] getName] -> flavor
+    if {[info exists ::env(BROADCAST_VT)] && $::env(BROADCAST_VT) ne ""} {
+        set flavor $::env(BROADCAST_VT)
+    }
     $spine swapMaster [$db findMaster SDFHx4_ASAP7_75t_$flavor]
     $spine_net setDoNotTouch 1
     lappend [expr {$strip ? "strip_nets" : "channel_nets"}] [$spine_net getName]
