@@ -62,6 +62,28 @@ the files below with them. A level's folder is written only when its layout,
 constraints and other build inputs are the ones that its last sign-off run
 read.
 
+The SDC files of the hand-off (``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``)
+stand alone. Our own constraints take the period and the partition budgets
+from GRADE, and count each port budget from the mean clock arrival through a
+helper of the sign-off tools, which a chip's timing tool does not have. So
+``make handoff-sdc`` reads them as sign-off does, on the routed database with
+the clock tree built and the extracted parasitics at the slow, typical and
+fast corners, and writes them out again as plain SDC commands and numbers for
+the grade being built. Each port delay keeps its budget and names as its
+``-reference_pin`` the register clock pin that lies nearest the mean arrival
+at all three corners together, and the file's header gives that pin's arrival
+and the mean at each corner. ``make handoff-sdc-check`` then reads each file
+at the slow and the fast corner in a session that holds only the Liberty of
+the corner, the routed netlist, its SPEF and the file, with GRADE unset and
+the helper out of reach. It fails on any warning or error while the file is
+read, and unless the file holds the same constraints as our own (read as
+sign-off reads them) but for the reference pins. Its report, handed over as
+``LEVEL.MODE.sdc_check.txt``, puts the worst port slack of both side by side.
+Note that sign-off takes the pin nearest the mean at each corner on its own,
+so where the clock tree spreads differently from corner to corner, as at the
+top, port slacks with the handed-over file can differ from sign-off's by a
+few picoseconds.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 20 45

@@ -6,7 +6,8 @@ VIEW_CORNERS := slow typical fast
 MODES := func shift
 RAILS := VDD VSS
 
-.PHONY: handoff handoff-link_group handoff-sunangel_fe ir-report ir-report-selftest handoff-selftest
+.PHONY: handoff handoff-link_group handoff-sunangel_fe handoff-sdc handoff-sdc-check ir-report ir-report-selftest \
+	handoff-selftest
 
 # Side products of the routed database and of the partition's view sessions
 $(foreach level,$(LEVELS),$($(level)_RESULTS)/6_final.v): %/6_final.v: %/6_final.odb
@@ -52,10 +53,65 @@ link_group_GRID_RESULTS :=
 sunangel_fe_GRID_RESULTS := $(sunangel_fe_RESULTS)/bump_map.csv
 $(eval $(call stamp,$(BUILD)/stamps/handoff_commit,$(link_group_GRID_SCRIPTS) $(sunangel_fe_GRID_SCRIPTS),$(HANDOFF_COMMIT)))
 
-# Sign-off's results of each level, and its IR outputs of each rail
-SIGNOFF_RESULTS ?= $(BUILD)/signoff
+# Sign-off's IR outputs of each rail, in the level's run of this grade
 IR_SIGNOFF ?= $(SIGNOFF_RESULTS)
 IR_FILES := $(foreach rail,$(RAILS),$(rail).log $(rail).voltage.csv $(rail).current.csv)
+
+# Standalone SDC
+# Each mode's SDC is written from the routed database with the project's SDC read as sign-off reads it, at
+# every view corner, and read back at the check corners beside the project's SDC.
+HANDOFF_SDC ?= $(BUILD)/handoff_sdc
+SDC_CHECK_CORNERS := slow fast
+# sdc_views LEVEL,CORNER: the partition's timing view where the top is timed
+sdc_views = $(if $(filter sunangel_fe,$(1)),$(GROUP_VIEWS)/link_group_$(2).lib)
+# sdc_libs LEVEL,CORNER
+sdc_libs = $($(shell echo $(2) | tr a-z A-Z)_LIBS) $(SRAM_LIBS) $(call sdc_views,$(1),$(2))
+
+# sdc_rules LEVEL,VIEWS
+define sdc_rules
+$(HANDOFF_SDC)/$(1).%.sdc: $$($(1)_RESULTS)/6_final.odb constraints/$(1).%.sdc flow/handoff_sdc.tcl $(BUILD)/stamps/handoff_commit \
+		$(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).spef $(call sdc_views,$(1),$(corner)))
+	mkdir -p $(HANDOFF_SDC)
+	LEVEL=$(1) MODE=$$* PROJECT=$(PROJECT) SDC=constraints/$(1).$$*.sdc DATABASE=$$($(1)_RESULTS)/6_final.odb \
+	COMMIT="$(HANDOFF_COMMIT)$$$$(git -C $(PROJECT) diff --quiet HEAD -- constraints/$(1).$$*.sdc || echo ' with local changes')" \
+	$(foreach corner,$(VIEW_CORNERS),LIBS_$(shell echo $(corner) | tr a-z A-Z)='$(call sdc_libs,$(1),$(corner))' \
+	SPEF_$(shell echo $(corner) | tr a-z A-Z)=$(2)/$(1)_$(corner).spef) OUTPUT=$$@ \
+	$$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_SDC)/$(1).$$*.log)
+	@grep "^#   " $$@
+endef
+
+# sdc_session_rules LEVEL,MODE,CORNER,VIEWS,KIND,SDC
+define sdc_session_rules
+$(HANDOFF_SDC)/check/$(1).$(2)/$(3).$(5).log: $(6) $$($(1)_RESULTS)/6_final.v $(4)/$(1)_$(3).spef $(call sdc_views,$(1),$(3)) \
+		flow/handoff_sdc_check.tcl
+	mkdir -p $$(@D)
+	LEVEL=$(1) SDC_KIND=$(5) SDC=$(6) NETLIST=$$($(1)_RESULTS)/6_final.v SPEF=$(4)/$(1)_$(3).spef \
+	OUTPUT=$$(basename $$@) LIBS='$(call sdc_libs,$(1),$(3))' \
+	$$(call run_layout,flow/handoff_sdc_check.tcl,$$@.new)
+	mv $$@.new $$@
+endef
+
+# sdc_check_rules LEVEL,MODE,VIEWS
+define sdc_check_rules
+$(foreach corner,$(SDC_CHECK_CORNERS),
+$(call sdc_session_rules,$(1),$(2),$(corner),$(3),standalone,$(HANDOFF_SDC)/$(1).$(2).sdc)
+$(call sdc_session_rules,$(1),$(2),$(corner),$(3),project,constraints/$(1).$(2).sdc))
+
+$(HANDOFF_SDC)/$(1).$(2).check.txt: $(foreach corner,$(SDC_CHECK_CORNERS),$(foreach kind,standalone project,$(HANDOFF_SDC)/check/$(1).$(2)/$(corner).$(kind).log)) \
+		flow/handoff.py
+	python3 flow/handoff.py sdc-check --level $(1) --mode $(2) --sdc $(HANDOFF_SDC)/$(1).$(2).sdc \
+		--sessions $(HANDOFF_SDC)/check/$(1).$(2) --corners $(SDC_CHECK_CORNERS) --output $$@.new
+	mv $$@.new $$@
+endef
+$(eval $(call sdc_rules,link_group,$(GROUP_VIEWS)))
+$(eval $(call sdc_rules,sunangel_fe,$(TOP_VIEWS)))
+$(foreach mode,$(MODES),$(eval $(call sdc_check_rules,link_group,$(mode),$(GROUP_VIEWS))))
+$(foreach mode,$(MODES),$(eval $(call sdc_check_rules,sunangel_fe,$(mode),$(TOP_VIEWS))))
+
+HANDOFF_SDC_FILES := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_SDC)/$(level).$(mode).sdc))
+handoff-sdc: $(HANDOFF_SDC_FILES)
+handoff-sdc-check: $(HANDOFF_SDC_FILES:.sdc=.check.txt)
+	@tail -qn 1 $^
 
 # Hand-off folder of one level
 # The routed database must write the DEF that sign-off read, and every build file of the sign-off run must be
@@ -65,10 +121,10 @@ define handoff_rules
 $(1)_HANDOFF_SOURCES := $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.def $$($(1)_RESULTS)/6_final.v \
 	$(CHECK_NETLISTS)/$(1)_6_final.v $(2)/$(1).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
-	$(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) \
+	$(foreach mode,$(MODES),constraints/$(1).$(mode).sdc $(HANDOFF_SDC)/$(1).$(mode).sdc $(HANDOFF_SDC)/$(1).$(mode).check.txt) \
 	$$($(1)_RESULTS)/6_final.odb $(BUILD)/stamps/handoff_commit $$($(1)_GRID_RESULTS) \
-	$(SIGNOFF_RESULTS)/$(1)/report.json $(addprefix $(SIGNOFF_RESULTS)/$(1)/ir/,$(IR_FILES)) \
-	signoff/$(1).toml flow/handoff.py flow/handoff_def.tcl
+	$(call signoff_results,$(1))/report.json $(addprefix $(call signoff_results,$(1))/ir/,$(IR_FILES)) \
+	$(call signoff_config,$(1)) flow/handoff.py flow/handoff_def.tcl
 
 $(HANDOFF)/$(1)/MANIFEST: $$($(1)_HANDOFF_SOURCES)
 	rm -rf $$(@D)
@@ -79,19 +135,22 @@ $(HANDOFF)/$(1)/MANIFEST: $$($(1)_HANDOFF_SOURCES)
 	cp $$($(1)_RESULTS)/6_final.v $$(@D)/$(1).v
 	cp $(CHECK_NETLISTS)/$(1)_6_final.v $$(@D)/$(1)_physical.v
 	cp $(2)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) $$(@D)
-	cp $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) $$(@D)
+	for mode in $(MODES); do \
+		cp $(HANDOFF_SDC)/$(1).$$$$mode.sdc $$(@D)/$(1).$$$$mode.sdc || exit 1; \
+		cp $(HANDOFF_SDC)/$(1).$$$$mode.check.txt $$(@D)/$(1).$$$$mode.sdc_check.txt || exit 1; \
+	done
 
 	for script in $($(1)_GRID_SCRIPTS); do \
 		git -C $(PROJECT) show $(HANDOFF_COMMIT):$$$$script > $$(@D)/$(1)_$$$$(basename $$$$script) || exit 1; \
 	done
 	for file in $($(1)_GRID_RESULTS); do cp $$$$file $$(@D)/$(1)_$$$$(basename $$$$file) || exit 1; done
-	for file in $(IR_FILES); do cp $(SIGNOFF_RESULTS)/$(1)/ir/$$$$file $$(@D)/$(1)_ir_$$$$file || exit 1; done
+	for file in $(IR_FILES); do cp $(call signoff_results,$(1))/ir/$$$$file $$(@D)/$(1)_ir_$$$$file || exit 1; done
 
 	DATABASE=$$(@D)/$(1).odb DEF=$$(@D)/database.def $$(call run_layout,flow/handoff_def.tcl,$$(@D)/database_def.log)
-	python3 flow/handoff.py --root $(PROJECT) judged --level $(1) --config signoff/$(1).toml \
-		--report $(SIGNOFF_RESULTS)/$(1)/report.json --build $(BUILD) \
+	python3 flow/handoff.py --root $(PROJECT) judged --level $(1) --config $(call signoff_config,$(1)) \
+		--report $(call signoff_results,$(1))/report.json --build $(BUILD) \
 		--copy $$($(1)_RESULTS)/6_final.gds=$$(@D)/$(1).gds --copy $(BUILD)/$(1)/final.def=$$(@D)/$(1).def \
-		$(foreach mode,$(MODES),--copy constraints/$(1).$(mode).sdc=$$(@D)/$(1).$(mode).sdc) \
+		$(foreach mode,$(MODES),--derived constraints/$(1).$(mode).sdc=$$(@D)/$(1).$(mode).sdc) \
 		--database $(1).odb --database-def $(BUILD)/$(1)/final.def=$$(@D)/database.def \
 		--output $$(@D)/$(1)_signoff.txt
 	rm $$(@D)/database.def $$(@D)/database_def.log
@@ -107,15 +166,15 @@ $(eval $(call handoff_rules,sunangel_fe,$(TOP_VIEWS)))
 # IR_ONLY=LEVEL judges one level alone, without the block sum.
 IR_ROOT ?= $(PROJECT)
 IR_ONLY ?=
-IR_REPORT = python3 flow/ir_report.py --signoff $(IR_SIGNOFF) --root $(IR_ROOT) $(if $(IR_ONLY),--only $(IR_ONLY)) \
-	--output $(HANDOFF)/ir_report.txt
+IR_REPORT = python3 flow/ir_report.py --signoff $(IR_SIGNOFF) --suffix=$(GRADE_SUFFIX) --root $(IR_ROOT) \
+	$(if $(IR_ONLY),--only $(IR_ONLY)) --output $(HANDOFF)/ir_report.txt
 ir-report:
 	$(IR_REPORT)
 
 # The whole hand-off: both levels, the SRAM power that sign-off and the grid assume, and the IR report.
 # A miss in the IR report is handed over as it stands, and ir-report fails on it.
 handoff: handoff-link_group handoff-sunangel_fe
-	python3 flow/handoff.py --root $(PROJECT) macro-power --config signoff/link_group.toml \
+	python3 flow/handoff.py --root $(PROJECT) macro-power --config $(call signoff_config,link_group) \
 		--partition $(HANDOFF)/link_group/link_group.v --top $(HANDOFF)/sunangel_fe/sunangel_fe.v \
 		--output $(HANDOFF)/macro_power.csv
 	rm -f $(HANDOFF)/ir_report.txt
@@ -157,7 +216,16 @@ ir-report-selftest:
 	grep "sunangel_fe: no sign-off results" $(IR_SELFTEST)/no_top.txt
 	python3 flow/ir_report.py --root $(PROJECT) --signoff $(IR_SELFTEST)/no_top --only link_group \
 		--output $(IR_SELFTEST)/no_top_partition.txt > /dev/null
-	@echo "ir-report-selftest: every bad case failed and the partition alone passed"
+	@echo "IR report, 1.5 GHz grade: the top's VSS 2.19% at 1.25 times peak, within its 2.25% share"
+	rm -rf $(IR_SELFTEST)/grade_1500 && cp -r $(IR_CASES)/grade_1500 $(IR_SELFTEST)
+	$(call ir_report,grade_1500,--suffix _1500)
+	grep "shared as top 2.25%, partition 0.75%" $(IR_SELFTEST)/grade_1500.txt
+	@echo "IR report, 1.5 GHz grade: the partition's VSS 0.80% at 1.25 times peak, over its 0.75% share"
+	rm -rf $(IR_SELFTEST)/over_share_1500 && mkdir -p $(IR_SELFTEST)/over_share_1500 && \
+		cp -r $(IR_CASES)/grade_1500/. $(IR_CASES)/over_share_1500/. $(IR_SELFTEST)/over_share_1500
+	! $(call ir_report,over_share_1500,--suffix _1500)
+	grep "link_group: VSS drops 0.800% at 1.25 x peak, over the partition's share of 0.75%" $(IR_SELFTEST)/over_share_1500.txt
+	@echo "ir-report-selftest: every bad case failed and the partition alone and the 1.5 GHz grade's case passed"
 
 # The hand-off's checks on cases that must fail, beside one that must pass
 HANDOFF_CASES := $(SELFTEST_CASES)/handoff
@@ -170,11 +238,26 @@ handoff_judged = python3 flow/handoff.py --root $(PROJECT) judged --level case -
 handoff_power = python3 flow/handoff.py --root $(PROJECT) macro-power --config $(HANDOFF_CASES)/$(1) \
 	--partition $(HANDOFF_CASES)/partition.v --top $(HANDOFF_CASES)/top.v --output $(HANDOFF_SELFTEST)/$(2).csv
 
+# sdc_case_session SDC,KIND,FOLDER: a session on the case's netlist at the slow corner, which a standalone SDC's
+# folder takes beside the project SDC's
+sdc_case_session = mkdir -p $(HANDOFF_SELFTEST)/$(3) && \
+	$(if $(filter standalone,$(2)),cp $(HANDOFF_SELFTEST)/project/slow.project.* $(HANDOFF_SELFTEST)/$(3) &&) \
+	LEVEL=sdc_case SDC_KIND=$(2) SDC=$(HANDOFF_CASES)/$(1) NETLIST=$(HANDOFF_CASES)/sdc_case.v SPEF= \
+	OUTPUT=$(HANDOFF_SELFTEST)/$(3)/slow.$(2) LIBS='$(SLOW_LIBS)' \
+	$(call run_layout,flow/handoff_sdc_check.tcl,$(HANDOFF_SELFTEST)/$(3)/slow.$(2).log)
+# sdc_case_check SDC,FOLDER
+sdc_case_check = python3 flow/handoff.py sdc-check --level sdc_case --mode func --sdc $(HANDOFF_CASES)/$(1) \
+	--sessions $(HANDOFF_SELFTEST)/$(2) --corners slow --output $(HANDOFF_SELFTEST)/$(2).txt > /dev/null
+
 handoff-selftest:
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
 	cp $(HANDOFF_CASES)/final.def $(HANDOFF_SELFTEST)/case.def
-	@echo "Hand-off, the layout and database that sign-off judged"
-	$(call handoff_judged,report.json,case.toml,database.def,pass)
+	cp $(HANDOFF_CASES)/case.sdc $(HANDOFF_SELFTEST)/case.sdc
+	@echo "Hand-off, the layout and database that sign-off judged, and an SDC written from the one it read"
+	$(call handoff_judged,report.json,case.toml,database.def,pass) --derived $(HANDOFF_CASES)/case.sdc=$(HANDOFF_SELFTEST)/case.sdc
+	@echo "Hand-off, an SDC written from one that sign-off did not read"
+	! $(call handoff_judged,report.json,case.toml,database.def,unread_sdc) --derived $(HANDOFF_CASES)/sdc_project.sdc=$(HANDOFF_SELFTEST)/case.sdc
+	grep "case.sdc: sign-off did not read its source tests/cases/handoff/sdc_project.sdc" $(HANDOFF_SELFTEST)/unread_sdc.txt
 	@echo "Hand-off, the layout changed after the sign-off run"
 	! $(call handoff_judged,stale_report.json,case.toml,database.def,stale)
 	grep "final.def has changed since the sign-off run" $(HANDOFF_SELFTEST)/stale.txt
@@ -190,4 +273,20 @@ handoff-selftest:
 	@echo "SRAM power, no figure for the slot table"
 	! $(call handoff_power,missing_power.toml,missing_power) > $(HANDOFF_SELFTEST)/missing_power.txt
 	grep "gives sign-off no power for fakeram7_256x32" $(HANDOFF_SELFTEST)/missing_power.txt
+	@echo "Standalone SDC, read back beside the project's own"
+	$(call sdc_case_session,sdc_project.sdc,project,project)
+	$(call sdc_case_session,sdc_case.sdc,standalone,sdc_pass)
+	$(call sdc_case_check,sdc_case.sdc,sdc_pass)
+	@echo "Standalone SDC, a port name that the netlist lacks"
+	$(call sdc_case_session,sdc_error.sdc,standalone,sdc_error)
+	! $(call sdc_case_check,sdc_error.sdc,sdc_error)
+	grep "read_sdc: .*'q_out'" $(HANDOFF_SELFTEST)/sdc_error.txt
+	@echo "Standalone SDC, 10 ps off the output budget"
+	$(call sdc_case_session,sdc_budget.sdc,standalone,sdc_budget)
+	! $(call sdc_case_check,sdc_budget.sdc,sdc_budget)
+	grep "the constraints differ from the project SDC.s in 2 lines, such as .*set_output_delay 360" $(HANDOFF_SELFTEST)/sdc_budget.txt
+	@echo "Standalone SDC, the project's SDC itself, which sources the sign-off helper"
+	$(call sdc_case_session,sdc_project.sdc,standalone,sdc_sources)
+	! $(call sdc_case_check,sdc_project.sdc,sdc_sources)
+	grep "read_sdc failed: .*the SDC sources /opt/signoff/sdc.tcl" $(HANDOFF_SELFTEST)/sdc_sources.txt
 	@echo "handoff-selftest: every bad case failed and the good ones passed"

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Hand-off checks: the handed-over layout against sign-off's record, and the SRAM power table of the grid."""
+"""Hand-off checks: the handed-over layout against sign-off's record, the standalone SDC against the project's,
+and the SRAM power table of the grid."""
 
 import argparse
 import csv
+import difflib
 import hashlib
 import json
 import os
@@ -19,6 +21,14 @@ MACRO_USES = {
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][\w$]*)")
+
+# Timing sessions of the SDC check
+MESSAGE = re.compile(r"^(\[(WARNING|ERROR)\b|(Warning|Error)\b)")
+BUS_BIT = re.compile(r"\[\d+\]$")
+SLACK_COLUMNS = ["port", "direction", "setup_ps", "hold_ps"]
+REFERENCE_PIN = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
+CLOCK = re.compile(r"-clock \[get_clocks \{([^}]*)\}\]")
+LIBRARY = re.compile(r" -library \S+")
 
 
 def file_sha256(path):
@@ -118,6 +128,16 @@ def judged(arguments):
             problems.append(f"{copy.name} is not the {name} that sign-off judged")
         else:
             lines.append(f"  {copy.name}  same as {name}")
+    for source, copy in arguments.derived:
+        name = project_path(source, root)
+        if name not in inputs:
+            problems.append(f"{copy.name}: sign-off did not read its source {name}")
+        elif not source.is_file() or file_sha256(source) != inputs[name]:
+            problems.append(f"{copy.name}: its source {name} has changed since the sign-off run")
+        elif not copy.is_file():
+            problems.append(f"{copy.name} is missing")
+        else:
+            lines.append(f"  {copy.name}  written from {name} as sign-off read it")
     for source, written in arguments.database_def:
         name = project_path(source, root)
         if name not in inputs:
@@ -137,6 +157,150 @@ def judged(arguments):
     lines.append(f"handoff {arguments.level}: {'FAIL' if problems else 'PASS'}, "
                  f"layouts {'other than' if problems else 'as'} sign-off judged them")
     text = "\n".join(lines) + "\n"
+    arguments.output.write_text(text)
+    sys.stdout.write(text)
+    return 1 if problems else 0
+
+
+def read_session(base):
+    """Markers, messages, check_setup lines, constraints as read and port slacks of one SDC check session
+    (BASE.log, BASE.sdc, BASE.csv)."""
+    session = {"problems": [], "setup": [], "constraints": [], "pins": {}, "slacks": {}}
+    log = Path(f"{base}.log")
+    if not log.is_file():
+        session["problems"].append(f"{log} is missing")
+        return session
+    place = "before"
+    for line in log.read_text(errors="replace").splitlines():
+        if line.startswith("sdc_check: reading"):
+            place = "reading"
+        elif line.startswith("sdc_check: read failed:"):
+            session["problems"].append(f"read_sdc failed: {line.split(':', 2)[2].strip()}")
+            place = "failed"
+        elif line == "sdc_check: read":
+            place = "read"
+        elif line == "sdc_check: check_setup":
+            place = "setup"
+        elif line == "sdc_check: end of check_setup":
+            place = "timed"
+        elif line == "sdc_check: done":
+            place = "done"
+        elif place == "reading" and MESSAGE.match(line):
+            session["problems"].append(f"read_sdc: {line}")
+        elif place == "setup":
+            session["setup"].append(line)
+    if place == "before":
+        session["problems"].append(f"{log}: the session ended before read_sdc")
+    elif place not in ("done", "failed"):
+        session["problems"].append(f"{log}: the session ended before its port slacks")
+    if place != "done":
+        return session
+    for suffix in (".sdc", ".csv"):
+        if not Path(f"{base}{suffix}").is_file():
+            session["problems"].append(f"{base}{suffix} is missing")
+    if session["problems"]:
+        return session
+
+    # Constraints as the session holds them, with every reference pin and library name taken out
+    for line in Path(f"{base}.sdc").read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        clock = CLOCK.search(line)
+        for pin in REFERENCE_PIN.findall(line):
+            session["pins"].setdefault(clock[1] if clock else "no clock", set()).add(pin)
+        session["constraints"].append(LIBRARY.sub("", REFERENCE_PIN.sub("-reference_pin PIN", line)))
+
+    table = Path(f"{base}.csv")
+    with open(table, newline="") as stream:
+        reader = csv.reader(stream)
+        if next(reader, None) != SLACK_COLUMNS:
+            session["problems"].append(f"{table}:1: columns other than {SLACK_COLUMNS}")
+            return session
+        for number, row in enumerate(reader, start=2):
+            if len(row) != len(SLACK_COLUMNS):
+                session["problems"].append(f"{table}:{number}: {len(row)} fields")
+                continue
+            try:
+                session["slacks"][row[0]] = [float(value) for value in row[2:]]
+            except ValueError:
+                session["problems"].append(f"{table}:{number}: not a number in {row}")
+    if not session["slacks"]:
+        session["problems"].append(f"{table} has no ports")
+    return session
+
+
+def slack_text(value):
+    return f"{value:.1f}" if value != float("inf") else "inf"
+
+
+def sdc_check(arguments):
+    """A standalone SDC must read cleanly in a plain session and hold the project's constraints."""
+    problems = []
+    lines = [f"Standalone SDC {arguments.sdc}, {arguments.level} in mode {arguments.mode}", "",
+             "Each session read the Liberty of one corner, the routed netlist, its extracted parasitics where given",
+             "and one SDC. The standalone SDC was read without GRADE and with source refused, the project's SDC as",
+             "sign-off reads it after the clock tree. Each session wrote the constraints as it held them, which",
+             "must agree but for the reference pins.", ""]
+    if not arguments.sdc.is_file():
+        problems.append(f"{arguments.sdc} is missing")
+    groups = {}
+    for corner in arguments.corners:
+        standalone = read_session(arguments.sessions / f"{corner}.standalone")
+        project = read_session(arguments.sessions / f"{corner}.project")
+        problems += [f"{corner}: {problem}" for problem in standalone["problems"]]
+        problems += [f"{corner}, project SDC: {problem}" for problem in project["problems"]]
+        if standalone["problems"] or project["problems"]:
+            lines.append(f"Corner {corner}: FAIL")
+            continue
+
+        same_setup = standalone["setup"] == project["setup"]
+        if not same_setup:
+            extra = [line for line in standalone["setup"] if line not in project["setup"]]
+            missing = [line for line in project["setup"] if line not in standalone["setup"]]
+            problems.append(f"{corner}: check_setup differs from the project SDC's, "
+                            f"only here: {extra[:3]}, only there: {missing[:3]}")
+        differences = [line for line in difflib.unified_diff(project["constraints"], standalone["constraints"],
+                                                             lineterm="", n=0)
+                       if line[:1] in "+-" and not line.startswith(("+++", "---"))]
+        if differences:
+            problems.append(f"{corner}: the constraints differ from the project SDC's in {len(differences)} lines, "
+                            f"such as {differences[:2]}")
+        if set(standalone["slacks"]) != set(project["slacks"]):
+            problems.append(f"{corner}: the sessions time other ports "
+                            f"({len(standalone['slacks'])} against {len(project['slacks'])})")
+            continue
+        lines.append(f"Corner {corner}: read_sdc without warnings or errors; check_setup "
+                     f"{'as' if same_setup else 'other than'} with the project SDC ({len(standalone['setup'])} lines); "
+                     f"{len(standalone['constraints'])} constraint lines, "
+                     f"{'the same' if not differences else 'other'} but for the reference pins; "
+                     f"{len(standalone['slacks'])} ports timed")
+        for kind, session in (("standalone", standalone), ("project", project)):
+            pins = "; ".join(f"{clock} {', '.join(sorted(names))}" for clock, names in sorted(session["pins"].items()))
+            lines.append(f"  reference pins of the {kind} SDC: {pins or 'none'}")
+
+        for port, own in standalone["slacks"].items():
+            group = groups.setdefault((BUS_BIT.sub("", port), corner), {"own": [], "theirs": []})
+            group["own"].append(own)
+            group["theirs"].append(project["slacks"][port])
+    lines.append("")
+
+    # Worst slack by bus, where the reference pins and the pessimism removed along their clock paths differ
+    if groups:
+        lines.append("Worst slack through the ports in ps, with the standalone and the project SDC")
+        header = f"{'Ports':<22}{'Corner':<8}{'Setup':>9}{'Project':>9}{'Hold':>9}{'Project':>9}"
+        lines += [header, "-" * len(header)]
+        for (name, corner), group in sorted(groups.items()):
+            figures = [min(slacks[index] for slacks in group[side]) for index in (0, 1) for side in ("own", "theirs")]
+            lines.append(f"{name:<22}{corner:<8}" + "".join(f"{slack_text(value):>9}" for value in figures))
+        lines.append("")
+
+    if problems:
+        lines.append("Problems")
+        lines += [f"- {problem}" for problem in problems]
+        lines.append("")
+    lines.append(f"sdc_check {arguments.level} {arguments.mode}: {'FAIL' if problems else 'PASS'}")
+    text = "\n".join(lines) + "\n"
+    arguments.output.parent.mkdir(parents=True, exist_ok=True)
     arguments.output.write_text(text)
     sys.stdout.write(text)
     return 1 if problems else 0
@@ -212,6 +376,8 @@ def main():
     check.add_argument("--report", type=Path, required=True, help="report.json of the level's sign-off run")
     check.add_argument("--build", default="build", help="build folder, relative to the root")
     check.add_argument("--copy", type=pair, action="append", default=[], metavar="SOURCE=COPY")
+    check.add_argument("--derived", type=pair, action="append", default=[], metavar="SOURCE=COPY",
+                       help="hand-off file written from SOURCE, which must be as sign-off read it")
     check.add_argument("--database", default="routed database", help="name of the handed-over database")
     check.add_argument("--database-def", type=pair, action="append", default=[], metavar="SOURCE=DEF",
                        help="DEF written from the handed-over database, against the DEF that sign-off read")
@@ -223,8 +389,18 @@ def main():
     table.add_argument("--top", type=Path, required=True, help="netlist of the top")
     table.add_argument("--output", type=Path, required=True)
 
+    sdc = commands.add_parser("sdc-check", help="judge the sessions that read a standalone SDC")
+    sdc.add_argument("--level", required=True)
+    sdc.add_argument("--mode", required=True)
+    sdc.add_argument("--sdc", type=Path, required=True, help="the standalone SDC")
+    sdc.add_argument("--sessions", type=Path, required=True,
+                     help="folder of CORNER.standalone and CORNER.project, each .log, .sdc and .csv")
+    sdc.add_argument("--corners", nargs="+", required=True)
+    sdc.add_argument("--output", type=Path, required=True)
+
     arguments = parser.parse_args()
-    return judged(arguments) if arguments.command == "judged" else macro_power(arguments)
+    commands = {"judged": judged, "macro-power": macro_power, "sdc-check": sdc_check}
+    return commands[arguments.command](arguments)
 
 
 if __name__ == "__main__":

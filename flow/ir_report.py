@@ -7,15 +7,17 @@ import hashlib
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 SCALE = 1.25
 BLOCK_LIMIT_PCT = 3.0
 
-# Levels from the bumps down, with each one's share of the limit at 1.25 times peak
+# Levels from the bumps down. Each level's share of the limit at 1.25 times peak is its sign-off limit at
+# the workload's peak, scaled up, so the shares follow the speed grade's configuration.
 LEVELS = {
-    "sunangel_fe": ("top", 2.0),
-    "link_group": ("partition", 1.0),
+    "sunangel_fe": "top",
+    "link_group": "partition",
 }
 RAILS = {"VDD": "power", "VSS": "ground"}
 
@@ -70,12 +72,37 @@ def worst_node(path, kind, supply_mv):
     return worst
 
 
-def read_level(signoff, root, level):
+def peak_limit(path, root):
+    """Tightest ir_drop_pct of a sign-off configuration and the files that it includes, None where none sets it."""
+    config = tomllib.loads(path.read_text())
+    limits = [config.get("limits", {}).get("ir_drop_pct")]
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        limits.append(peak_limit(root / name, root))
+    limits = [limit for limit in limits if limit is not None]
+    return min(limits) if limits else None
+
+
+def level_share(root, level, suffix):
+    """Share of one level at 1.25 times peak, from its sign-off configuration in this grade."""
+    path = root / "signoff" / f"{level}{suffix}.toml"
+    if not path.is_file():
+        raise InputError(f"{level}: no sign-off configuration {path}")
+    try:
+        limit = peak_limit(path, root)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise InputError(f"{level}: {path} can't be read ({error})") from None
+    if not isinstance(limit, (int, float)):
+        raise InputError(f"{level}: {path} sets no ir_drop_pct")
+    return SCALE * limit
+
+
+def read_level(signoff, root, level, suffix, share):
     """Figures of one level, and the problems found in its inputs."""
-    role, share = LEVELS[level]
-    result = {"level": level, "role": role, "share": share, "rails": {}, "notes": [], "layout": []}
+    result = {"level": level, "role": LEVELS[level], "share": share, "rails": {}, "notes": [], "layout": [],
+              "run": f"{level}{suffix}"}
     problems = []
-    folder = signoff / level
+    folder = signoff / result["run"]
     report_path = folder / "report.json"
     result["report"] = report_path
     if not report_path.is_file():
@@ -147,12 +174,13 @@ def verdict(value, limit):
     return "pass" if value <= limit else "FAIL"
 
 
-def write_report(levels, results, problems, only):
+def write_report(levels, results, shares, problems, only, suffix):
     lines = ["Static IR drop per rail at 1.25 times peak power", ""]
     lines.append(f"Limit {BLOCK_LIMIT_PCT:.1f}% of the supply per rail at {SCALE} x peak, shared as "
-                 + ", ".join(f"{LEVELS[level][0]} {LEVELS[level][1]:.1f}%" for level in LEVELS)
+                 + ", ".join(f"{LEVELS[level]} {share:.2f}%" for level, share in shares.items())
                  + ". Sign-off analyses the workload's peak, where the shares are "
-                 + ", ".join(f"{LEVELS[level][1] / SCALE:.1f}%" for level in LEVELS) + ".")
+                 + ", ".join(f"{share / SCALE:.2f}%" for share in shares.values()) + ", the limits of "
+                 + " and ".join(f"signoff/{level}{suffix}.toml" for level in shares) + ".")
     lines.append("")
 
     header = (f"{'Level':<13}{'Rail':<6}{'Supply mV':>10}{'Peak mV':>10}{'Peak %':>9}{'1.25x mV':>10}"
@@ -170,11 +198,11 @@ def write_report(levels, results, problems, only):
             scaled_pct = SCALE * peak_pct
             figures["scaled_pct"] = scaled_pct
             lines.append(f"{level:<13}{rail:<6}{supply:>10.1f}{figures['drop_mv']:>10.3f}{peak_pct:>9.4f}"
-                         f"{SCALE * figures['drop_mv']:>10.3f}{scaled_pct:>9.4f}{result['share']:>9.1f}  "
+                         f"{SCALE * figures['drop_mv']:>10.3f}{scaled_pct:>9.4f}{result['share']:>9.2f}  "
                          f"{verdict(scaled_pct, result['share']):<9}{figures['location']}")
             if scaled_pct > result["share"]:
                 problems.append(f"{level}: {rail} drops {scaled_pct:.3f}% at {SCALE} x peak, "
-                                f"over the {LEVELS[level][0]}'s share of {result['share']:.1f}%")
+                                f"over the {LEVELS[level]}'s share of {result['share']:.2f}%")
     lines.append("")
 
     # A partition's cells see the top's drop at its pins and its own on top of that.
@@ -206,7 +234,7 @@ def write_report(levels, results, problems, only):
             lines.append(f"{level}: none")
             continue
         power = result["power_mw"]
-        lines.append(f"{level}: {result['report']}, verdict {result['verdict']}, "
+        lines.append(f"{level}: run {result['run']}, {result['report']}, verdict {result['verdict']}, "
                      + (f"{power:.2f} mW" if isinstance(power, (int, float)) else "power not given"))
         lines += [f"  layout unchanged since: {name}" for name in result["layout"]]
         lines += [f"  note: {note}" for note in result["notes"]]
@@ -223,7 +251,10 @@ def write_report(levels, results, problems, only):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff"),
-                        help="folder holding LEVEL/report.json and LEVEL/ir/ of each level")
+                        help="folder holding RUN/report.json and RUN/ir/ of each level's run")
+    parser.add_argument("--suffix", default="",
+                        help="speed grade's suffix of the run folders and configurations (RUN = LEVEL + suffix, "
+                             "configuration signoff/RUN.toml), empty for the 1410 grade")
     parser.add_argument("--root", type=Path, default=Path("."),
                         help="project root that the reports' input paths count from")
     parser.add_argument("--only", choices=sorted(LEVELS), help="judge this level alone, without the block sum")
@@ -232,14 +263,24 @@ def main():
 
     levels = [arguments.only] if arguments.only else list(LEVELS)
     results = {}
+    shares = {}
     problems = []
+    for level in LEVELS:
+        try:
+            shares[level] = level_share(arguments.root, level, arguments.suffix)
+        except InputError as error:
+            problems.append(str(error))
+    if len(shares) == len(LEVELS) and sum(shares.values()) > BLOCK_LIMIT_PCT + 1e-9:
+        problems.append(f"the shares add up to {sum(shares.values()):.2f}%, over the block's {BLOCK_LIMIT_PCT:.1f}%")
     for level in levels:
-        result, found = read_level(arguments.signoff, arguments.root, level)
+        if level not in shares:
+            continue
+        result, found = read_level(arguments.signoff, arguments.root, level, arguments.suffix, shares[level])
         problems += found
         if result is not None:
             results[level] = result
 
-    text = write_report(levels, results, problems, arguments.only)
+    text = write_report(levels, results, shares, problems, arguments.only, arguments.suffix)
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     arguments.output.write_text(text)
     sys.stdout.write(text)
