@@ -110,7 +110,7 @@ floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 
 # Partition: clock tree, routing, fill and GDS from the placed database
-$(eval $(call stamp,$(BUILD)/link_group/stamps/route,$(link_group_RESULTS)/3_place.odb constraints/link_group.func.sdc tools/clock_tree.tcl,$(DONT_USE)))
+$(eval $(call stamp,$(BUILD)/link_group/stamps/route,$(link_group_RESULTS)/3_place.odb constraints/link_group.func.sdc flow/link_group/config.mk flow/common.mk tools/clock_tree.tcl,$(DONT_USE)))
 $(link_group_RESULTS)/6_final.odb: $(BUILD)/link_group/stamps/route
 	$(call orfs,link_group,do-cts do-route do-finish) > $(BUILD)/link_group/route.log 2>&1 || (tail -40 $(BUILD)/link_group/route.log; false)
 
@@ -145,7 +145,8 @@ $(TOP_GRT)/cuts_%.txt: $(sunangel_fe_RESULTS)/3_place.odb flow/sunangel_fe/spine
 top-grt: $(TOP_GRT)/cuts_spine.txt $(TOP_GRT)/cuts_all.txt
 
 # Top: clock tree and routing from the placed database
-sunangel_fe_ROUTE_INPUTS := $(wildcard flow/sunangel_fe/*.tcl) tools/top_clock_tree.tcl tools/top_repair.tcl
+sunangel_fe_ROUTE_INPUTS := $(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl,$(wildcard flow/sunangel_fe/*.tcl)) \
+	flow/sunangel_fe/config.mk flow/common.mk tools/top_clock_tree.tcl tools/top_repair.tcl
 $(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/route,$(sunangel_fe_RESULTS)/3_place.odb constraints/sunangel_fe.func.sdc $(sunangel_fe_ROUTE_INPUTS) $(GROUP_VIEWS)/link_group_fast.lib,$(DONT_USE)))
 $(sunangel_fe_RESULTS)/5_2_router.odb: $(BUILD)/sunangel_fe/stamps/route
 	$(call orfs,sunangel_fe,do-cts do-5_1_grt do-5_2_route) > $(BUILD)/sunangel_fe/route.log 2>&1 || (tail -40 $(BUILD)/sunangel_fe/route.log; false)
@@ -256,7 +257,7 @@ signoff: route-link_group abstract $(SIGNOFF_SRAM_VIEWS)
 	wait $$group || status=1; \
 	cat $(BUILD)/signoff-link_group.log; \
 	signoff run $(call signoff_config,sunangel_fe) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks route-gate flat-timing clock-report ir-report handoff || status=1; \
+	$(MAKE) -k checks route-gate flat-timing clock-report hop-report ir-report handoff || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-link_group

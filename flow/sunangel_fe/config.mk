@@ -42,7 +42,11 @@ export POST_CTS_TCL = $(PROJECT)/flow/sunangel_fe/clock_repair.tcl
 export REPAIR_HOOK = $(PROJECT)/tools/top_repair.tcl
 
 # Repair margins, in ps
-export SETUP_SLACK_MARGIN = 10
+# At 1.5 GHz the routed repair could not close the ring stop's read path, whose gated clock arrives 300 ps
+# after its capture register's, so the earlier repairs aim 10 ps further.
+SETUP_SLACK_MARGIN_1410 = 10
+SETUP_SLACK_MARGIN_1500 = 20
+export SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN_$(GRADE))
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

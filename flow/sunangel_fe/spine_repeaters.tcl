@@ -4,15 +4,16 @@ source [file join $::env(PROJECT) flow outline.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
 
-# Threshold voltage of the broadcast's cells: LVT repeaters and the synthesized flavor for the registers, or one
-# flavor for all of them where the grade names it (SLVT at 1.5 GHz)
+# Threshold voltage of the second hop: the relays keep their synthesized flavor and their drivers and repeaters
+# are LVT, unless the grade names one flavor for all of them (SLVT at 1.5 GHz). The first hop has time to spare
+# and stays as it is, so that the top keeps within its SLVT share.
 if {[info exists ::env(BROADCAST_VT)] && $::env(BROADCAST_VT) ne ""} {
     set repeater_vt $::env(BROADCAST_VT)
 } else {
     set repeater_vt L
 }
-set repeater_master [$db findMaster BUFx6f_ASAP7_75t_$repeater_vt]
 
 # Lanes, as y spans in um, and the nets each one takes
 # A net's repeaters stand at the height of its lane, so its trunk runs straight along the lane, and its drops
@@ -326,6 +327,7 @@ proc new_net {name} {
 # column channels are BUFx12f.
 set launcher_master [$db findMaster INVx11_ASAP7_75t_$repeater_vt]
 set gap_master [$db findMaster BUFx12f_ASAP7_75t_$repeater_vt]
+set first_gap_master [$db findMaster BUFx12f_ASAP7_75t_L]
 
 # Segments, relays and repeaters
 # A strip net's relay stands in its strip in the middle, between columns 1 and 2, and a band net's in the
@@ -436,7 +438,7 @@ foreach net $assignment {
         if {$home == 0 || $home == 3} {
             set gap [expr {$home == 0 ? 0 : 2}]
             set in_net [new_net ${prefix}_in_gap${gap}_out]
-            set in_repeater [repeater ${prefix}_in_gap$gap $gap_master $hop_net $in_net]
+            set in_repeater [repeater ${prefix}_in_gap$gap $first_gap_master $hop_net $in_net]
             take_slot slots $lane gap$gap/[expr {$count % [dict get $windows $lane]}] [list $in_repeater]
             dict incr placed $lane
             set hop_net $in_net
@@ -452,9 +454,6 @@ foreach net $assignment {
     # buffer the held net. Out of the central channel it may take M4 as well as M6.
     set spine [[net_driver $spine_net] getInst]
     regexp {_ASAP7_75t_([LRS]+)$} [[$spine getMaster] getName] -> flavor
-    if {[info exists ::env(BROADCAST_VT)] && $::env(BROADCAST_VT) ne ""} {
-        set flavor $::env(BROADCAST_VT)
-    }
     $spine swapMaster [$db findMaster SDFHx4_ASAP7_75t_$flavor]
     $spine_net setDoNotTouch 1
     lappend [expr {$strip ? "strip_nets" : "channel_nets"}] [$spine_net getName]
