@@ -1044,6 +1044,155 @@ fits in one level on ASAP7 (about 110,000 cells), so nothing calls for a lower
 setting. The whole block flattened would exceed that, so the partitions stay
 hardened.
 
+Speed grade of 1.5 GHz
+----------------------
+
+The block also comes in a 1.5 GHz grade, with ``clk`` at 666 ps. The RTL,
+floorplan, bump map, layers, outlines and every other figure in picoseconds
+are those of the 1.41 GHz grade: 21 ps of setup and 8 ps of hold
+uncertainty, 5% OCV, 280 ps on the receive links, 320 ps on the transmit
+links, 390 ps on ``frame_pulse`` and 5 ns on the ring ports. Both grades build
+from one set of sources and scripts. ``make GRADE=1500`` builds the new grade
+in ``build/1500`` and signs it off under ``signoff/*_1500.toml``, and the
+constraints take the period and the partition's budgets from the grade. The
+1.41 GHz grade stays the default and rebuilds release 1.0's layouts.
+
+The bounds that the constraints state in core periods follow the clock. At
+666 ps the Gray pointers and resets are held to 666 ps and a ring FIFO entry
+to 1,332 ps, so that an entry never arrives later than its pointer can.
+
+Boundary budgets
+~~~~~~~~~~~~~~~~
+
+At 666 ps the cycle is 43 ps shorter, and each boundary gives up that time on
+the side that had it to spare. We measured both sides of every boundary on
+the layouts of release 1.0 (runs broadcast-hops and grade-1500-closure). The
+top's side is the time from the mean clock arrival to the data at the
+partition pin for an input, or from the pin to the top's capture for an
+output. The partition's side is its own worst slack behind the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 20 16 12 18
+
+   * - Ports
+     - Budget at 709 ps
+     - Top's side at 709 ps
+     - Partition slack at 709 ps
+     - Budget at 666 ps
+     - Partition slack at 666 ps
+   * - ``bcast_*`` (in)
+     - 450 ps
+     - 489 ps
+     - +26 ps
+     - 470 ps
+     - +12 ps
+   * - ``seq_*`` (in)
+     - 450 ps
+     - 375 ps
+     - +33 ps
+     - 420 ps
+     - +24 ps
+   * - ``align_*`` (out)
+     - 450 ps
+     - 273 ps
+     - +25 ps
+     - 410 ps
+     - +51 ps
+   * - ``mon_*`` (out)
+     - 450 ps
+     - 410 ps
+     - +19 ps
+     - 410 ps
+     - +56 ps
+   * - ``reg_in_*`` (in)
+     - 400 ps
+     - 420 ps
+     - +35 ps
+     - 380 ps
+     - +23 ps
+   * - ``reg_out_*`` (out)
+     - 500 ps
+     - 424 ps
+     - +30 ps
+     - 470 ps
+     - +11 ps
+   * - ``rst_n`` (in)
+     - 300 ps
+     - 358 ps
+     - +177 ps
+     - 300 ps
+     - +172 ps
+   * - ``rx_*``, ``tx_*``
+     - 340, 370 ps
+     - fixed
+     - +148, +81 ps
+     - 340, 370 ps
+     - +98, +73 ps
+
+The broadcast is the one boundary where neither side has room. At 709 ps the
+top already used 489 ps against its 450 ps, and the partition covered the
+difference from its own slack. At 666 ps the budget moves to 470 ps, and the
+partition's repair earns the other 20 ps with SLVT on its crossbar paths. The
+strobes, aligned outputs and monitor outputs had time on the top's side, so
+they give up 30 to 40 ps there. The ring hop keeps 184 ps on the top (191 ps at
+709 ps) and the partition takes the rest. The reset and the link ports keep
+their budgets. For the reset and ``reg_in_*`` the top's figure is above the
+budget in both grades, since it counts the pipeline stage of the reset feed and
+the neighbouring partition's ring output. Both close with the partition's
+slack behind them, which flat timing confirms.
+
+Broadcast hops
+~~~~~~~~~~~~~~
+
+A broadcast hop is judged on global-route wires, from the launching relay to
+the partition pin, against the broadcast budget less the clock offset across
+the port (the relay's clock arrival minus the mean arrival at the partition's
+registers). ``make hop-report`` measures all 9,792 hops on global-route and on
+extracted wires and prints the worst strip, band and channel hop. No relay
+stands in the central channel, so the channel lane has no hops.
+
+On the 1.5 GHz layout of run grade-1500-closure the first hops (spine to
+relay) keep 100 ps and more. The second hops reach 449 ps in the bands and
+518 ps in the strips on global-route wires, 2 of 9,792 over 470 ps, and 486 ps
+on extracted wires, 22 over. The misses are strip hops whose relays clock up
+to 98 ps after the partitions' mean, because the relays at the link edge hang
+at the far end of their column's tree. The paths close flat, so this is a
+miss of the budget split, and it stands in the pending list.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and RVT in both grades. In the 1.5 GHz grade the
+layout's timing repair may also take SLVT, and it swaps a cell only where a
+path needs it: in the partition the SRAM read into the crossbar, the slot
+select fanout and the frame counter's read enables, and at the top the
+crossbar's transmit outputs and the ring and sequencer paths. The broadcast's
+relays, spine registers, drivers and repeaters are placed by script and take
+SLVT from the start. The plan allowed 25% and expected under 10%. The finished
+netlists hold 8.7% SLVT in a partition and about 8% at the top
+(``make check-slvt``).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock by 6%, and SLVT adds leakage. The SRAMs
+count at 2.13 mW per deskew FIFO and 0.32 mW per slot table. Release 1.0 read
+0.39% in the partition against 0.8% and 1.45% at the top against 1.6%, so the
+split moves to 0.75% for the partition and 2.25% for the top at 1.25 times the
+peak (0.6% and 1.8% at the peak). The sum stays 3.0% per rail. The grid is that
+of release 1.0, since the added power stays well inside both shares. The
+measured figures are in the README.
+
+Hold
+~~~~
+
+SLVT shortens hold paths as much as setup paths, and the top had 4.6 ps of
+hold at FF in release 1.0. Hold repair runs at both corners at every stage
+with a margin of 15 ps in the partition and 10 ps at the top, as in the
+1.41 GHz grade, and no hold path is planned as SLVT. The route gate and
+sign-off read hold at FF on every layout of the grade.
+
 Results so far
 --------------
 
