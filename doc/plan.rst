@@ -1152,26 +1152,28 @@ registers). ``make hop-report`` measures all 9,792 hops on global-route and on
 extracted wires and prints the worst strip, band and channel hop. No relay
 stands in the central channel, so the channel lane has no hops.
 
-On the 1.5 GHz layout of run grade-1500-closure the first hops (spine to
-relay) keep 100 ps and more. The second hops reach 449 ps in the bands and
-518 ps in the strips on global-route wires, 2 of 9,792 over 470 ps, and 486 ps
-on extracted wires, 22 over. The misses are strip hops whose relays clock up
-to 98 ps after the partitions' mean, because the relays at the link edge hang
-at the far end of their column's tree. The paths close flat, so this is a
-miss of the budget split, and it stands in the pending list.
+On the 1.5 GHz layout (run grade-1500-closure, run 5) the first hops keep
+27 ps and more. The second hops reach 420 ps in the bands and 472 ps in the
+strips on global-route wires, 2 of 9,792 over 470 ps, and 489 ps on extracted
+wires, 17 over. The misses are strip hops whose relays clock 25 to 100 ps
+after the partitions' mean, because the relays at the link edge hang at the far
+end of their column's tree. The paths close flat, so this is a miss of the
+budget split, and it stands in the pending list.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis maps to LVT and RVT in both grades. In the 1.5 GHz grade the
 layout's timing repair may also take SLVT, and it swaps a cell only where a
-path needs it: in the partition the SRAM read into the crossbar, the slot
-select fanout and the frame counter's read enables, and at the top the
-crossbar's transmit outputs and the ring and sequencer paths. The broadcast's
-relays, spine registers, drivers and repeaters are placed by script and take
-SLVT from the start. The plan allowed 25% and expected under 10%. The finished
-netlists hold 8.7% SLVT in a partition and about 8% at the top
-(``make check-slvt``).
+path needs it: in the partition mostly the crossbar paths behind the
+``bcast_*`` pins, the SRAM read and the select fanout, and at the top the
+paths that the repair finds late, such as the ring stop's read path. The
+relays and the drivers and repeaters of the broadcast's second hop are placed
+by script and take SLVT from the start. The first hop keeps LVT repeaters and
+the synthesized flops, because it has time to spare and SLVT on it took the
+top's own cells to 26% (run grade-1500-closure, run 3). The finished netlists
+hold 8.7% SLVT in a partition, 18.6% in the top's own cells and 10.3% in the
+whole block (``make check-slvt``), against 25%.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

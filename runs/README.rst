@@ -107,6 +107,11 @@ top-ir-balance                 Four M8 straps of each rail under every pad, each
 release-1.0                    ``make signoff`` from a clean checkout of 0b167a6 and
                                ``signoff run --release``: SIGNOFF PASS at both levels
                                (``release-1.0-*.txt``, ``signoff-*.txt``).
+grade-1500-closure             The 1.5 GHz grade: budgets split from release 1.0's
+                               measured paths (``bcast_*`` 470 ps), SLVT on the broadcast's
+                               second hop and where the repair needs it (18.6% of the top's
+                               own cells), repairs aiming 20 ps further; 2 hops stay over
+                               budget, and the bench's registers test fails at 666 ps.
 flat-timing-drivers            The 2,543 drivers without parasitics in flat timing are
                                full-adder outputs that drive nothing (47 at the top, 312
                                in each partition copy), so they have no wire. Flat timing

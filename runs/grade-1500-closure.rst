@@ -81,3 +81,54 @@ stop's read path at the top:
 The launching flops sit behind the ring stop's clock gate, whose own tree of
 four levels puts them about 300 ps after the capture register. The cells of
 the path were SLVT already.
+
+Run 5: repairs aim further at 1.5 GHz
+-------------------------------------
+
+Since the ring stop's path was the only miss and the repair that closes a
+routed layout has little room to move cells, the top's placement and clock
+tree repairs now aim 20 ps past zero in the 1.5 GHz grade, against 10 ps
+before (``SETUP_SLACK_MARGIN``; the 1.41 GHz grade keeps 10 ps). The first
+attempt did not run at all: the route stage's stamp did not include the flow
+settings, so the new margin never reached the clock tree stage. The stamps of
+both levels' route stages now follow ``config.mk`` and ``flow/common.mk``.
+
+====================================  ==========  ==========
+Figure                                Run 4       Run 5
+====================================  ==========  ==========
+top setup at SS, flow                 -4.2 ps     +4.4 ps
+top hold at SS and FF, flow           -          +15.1, +5.0 ps
+router violations                     0           0
+top SLVT share, top alone             22.1%       18.6%
+whole block SLVT share                -           10.3%
+hops over, global-route wires         -           2 (worst 472 ps)
+hops over, extracted wires            -           17 (worst 489 ps)
+====================================  ==========  ==========
+
+The layout of run 5 is the one that the grade's clean-checkout sign-off run
+rebuilds (run signoff-sunangel_fe_1500).
+
+What is still open
+------------------
+
+The hop budget is missed by 2 hops on global-route wires after three attempts
+(run 1 to 3), and it stands in the pending list as ``hop-report_1500``. Each
+of those hops meets setup in flat timing. The misses come from the relays'
+clock arrival, not from the wires, so the next step would be a tree branch
+for the link-edge relays of its own, balanced to the partitions' mean. The
+bench's ``registers`` test at 666 ps stands in the pending list as well.
+
+The top's side of the other boundaries on run 5's layout, in ps (used against
+the budget, with the partition's slack behind it):
+
+::
+
+   seq       input     310.4   420.0   109.6    36.9
+   reg_in    input     418.0   380.0   -38.0    33.9
+   rst_n     input     337.3   300.0   -37.3   198.2
+   align     output    305.8   410.0   104.2    52.1
+   mon       output    408.6   410.0     1.4    57.4
+   reg_out   output    427.3   470.0    42.7    12.4
+
+``reg_in_*`` counts the neighbouring partition's ring output as well, and
+``rst_n`` the reset feed's last stage. Both close with the partition's slack.

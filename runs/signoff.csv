@@ -15,6 +15,22 @@ link_group,setup_slack_ns,0.026825
 link_group,synth_cells,17811
 link_group,timed_endpoints,19966
 link_group,wire_length_um,123420
+link_group_1500,bench_activity_from_ns,30067.6
+link_group_1500,bench_activity_to_ns,35524.8
+link_group_1500,bench_read_to_transmit_cycles,8
+link_group_1500,bench_throughput_gbps,1537.2
+link_group_1500,cell_area_um2,3477.87
+link_group_1500,core_area_um2,8424.64
+link_group_1500,die_area_um2,8625.79
+link_group_1500,excepted_endpoints,0
+link_group_1500,exceptions,4
+link_group_1500,hold_slack_ns,0.001577
+link_group_1500,period_ns,0.666
+link_group_1500,power_mw,31.9785
+link_group_1500,setup_slack_ns,0.012609
+link_group_1500,synth_cells,17812
+link_group_1500,timed_endpoints,19966
+link_group_1500,wire_length_um,120729
 sunangel_fe,bench_activity_from_ns,32008.9
 sunangel_fe,bench_activity_to_ns,37818.4
 sunangel_fe,bench_read_to_transmit_cycles,8
@@ -32,3 +48,20 @@ sunangel_fe,setup_slack_ns,0.017844
 sunangel_fe,synth_cells,22522
 sunangel_fe,timed_endpoints,47046
 sunangel_fe,wire_length_um,1.12363e+06
+sunangel_fe_1500,bench_activity_from_ns,30067.6
+sunangel_fe_1500,bench_activity_to_ns,35524.8
+sunangel_fe_1500,bench_read_to_transmit_cycles,8
+sunangel_fe_1500,bench_throughput_gbps,1537.2
+sunangel_fe_1500,cell_area_um2,5904.51
+sunangel_fe_1500,core_area_um2,88245.1
+sunangel_fe_1500,die_area_um2,88265.4
+sunangel_fe_1500,excepted_endpoints,508
+sunangel_fe_1500,exceptions,18
+sunangel_fe_1500,hold_slack_ns,0.005267
+sunangel_fe_1500,max_delays_ns,11.998
+sunangel_fe_1500,period_ns,0.666
+sunangel_fe_1500,power_mw,327.874
+sunangel_fe_1500,setup_slack_ns,0.007843
+sunangel_fe_1500,synth_cells,22579
+sunangel_fe_1500,timed_endpoints,47046
+sunangel_fe_1500,wire_length_um,1.1372e+06

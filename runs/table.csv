@@ -64,3 +64,13 @@ signoff-sunangel_fe,sunangel_fe,sign-off (failed make),,,,,,,7441f66,clean check
 signoff-sunangel_fe,sunangel_fe,sign-off,17.8,0.0,4.6,195,0,88265,0b167a6,SIGNOFF PASS from a clean checkout; 29 checks; IR 1.35% VDD and 1.45% VSS; 303.35 mW
 release-1.0,link_group,release,26.8,0.0,12.7,,0,8626,0b167a6,signoff run --release: SIGNOFF PASS; 29 checks
 release-1.0,sunangel_fe,release,17.8,0.0,4.6,195,0,88265,0b167a6,signoff run --release: SIGNOFF PASS; 30 checks
+grade-1500-closure,link_group,gds,16.4,0.0,11.7,,0,8626,66d95ac,run 1: 1.5 GHz with budgets from release 1.0 (bcast 430 ps) and SLVT by repair alone (4.5%)
+grade-1500-closure,sunangel_fe,gds,25.4,0.0,5.1,,0,88265,66d95ac,run 1: top routes clean; 84 hops over 430 ps on global-route wires
+grade-1500-closure,link_group,gds,8.4,0.0,,,,8626,working tree on 90977cb,run 2: bcast budget 450 ps
+grade-1500-closure,sunangel_fe,gds,15.0,0.0,4.5,,0,88265,working tree on 90977cb,run 2: SLVT on every broadcast cell placed by script; 20 hops over on global-route wires
+grade-1500-closure,link_group,gds,11.5,0.0,,,,8626,working tree on 90977cb,run 3: bcast budget 470 ps; 8.7% SLVT
+grade-1500-closure,sunangel_fe,gds,8.5,0.0,5.1,,0,88265,3cb6cad,run 3: 2 hops over on global-route wires; top's own cells 26.2% SLVT (over 25%)
+grade-1500-closure,sunangel_fe,gds,-4.2,-4.2,5.1,,0,88265,working tree on c8f9302,run 4: SLVT on the second hop only (22.1%); ring stop read path -4.2 ps
+grade-1500-closure,sunangel_fe,gds,4.4,0.0,5.0,,0,88265,fd5a6f4,run 5: earlier repairs aim 20 ps past zero; 18.6% SLVT; 2 hops over on global-route wires
+signoff-link_group_1500,link_group,sign-off,12.6,0.0,1.6,,0,8626,9390c59,SIGNOFF OPEN from a clean checkout; 24 checks passed; open only the bench's registers test at 666 ps and the checks that run it; IR 0.418% VDD and 0.368% VSS; 31.98 mW
+signoff-sunangel_fe_1500,sunangel_fe,sign-off,7.8,0.0,5.3,,0,88265,9390c59,SIGNOFF OPEN from a clean checkout; 24 checks passed; open the same bench item and levels; IR 1.45% VDD and 1.75% VSS; 327.87 mW
