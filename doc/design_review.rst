@@ -20,8 +20,8 @@ the requirements and the changed specification.
 
 Rows R18 to R20 are the review of the 1.5 GHz speed grade (666 ps), which is
 built from the same RTL and scripts with its own period, partition port
-budgets and sign-off configurations. The runs that will cover them have not
-been made yet.
+budgets and sign-off configurations. Their covers ran in the grade's
+clean-checkout sign-off run of commit 9390c59.
 
 A serious finding breaks normal operation or a target, and a minor one only
 weakens a margin or a choice. The last column names what covers the row: a
@@ -495,8 +495,8 @@ only in records.
        1,533 Gb/s. The grade's design description
        (``designs/sunangel_fe_1500.json``) gives its own period, 0.666 ns.
      - ``workload`` (FIGURE throughput_gbps) in the grade's top sign-off run,
-       signoff-sunangel_fe_1500, held to 1,533 Gb/s by its goals check. Not
-       yet run.
+       signoff-sunangel_fe_1500: 1,537.2 Gb/s against 1,533 Gb/s, goals
+       check passes.
    * - R19
      - The SDC bounded the clock crossings and the resets by one and two
        periods of 1.41 GHz, 709 and 1,418 ps. At 666 ps a ring FIFO entry
@@ -506,8 +506,9 @@ only in records.
      - minor
      - The bounds are one and two periods of the grade, 666 and 1,332 ps,
        which the top's functional SDC now computes from the grade's period.
-     - the top's functional SDC of the grade, and sign-off's constrained and
-       exceptions checks in signoff-sunangel_fe_1500. Not yet run.
+     - the top's functional SDC of the grade, and sign-off's sdc,
+       constrained and exceptions checks in signoff-sunangel_fe_1500, which
+       pass.
    * - R20
      - The hop limit sits 50 ps inside the partition's broadcast input budget
        and is judged as placed, which leaves out the growth to global route.
@@ -519,7 +520,9 @@ only in records.
        over the budget.
      - minor
      - Hops are judged on global-route wires, against the partition's
-       broadcast input budget less the clock offset across its port.
-     - hop report of the grade: every broadcast hop timed at SS on
-       global-route wires, with the worst hop of each lane listed. Not yet
-       run.
+       broadcast input budget less the clock offset across its port. The
+       grade's budget moved to 470 ps, and the second hop's relays, drivers
+       and repeaters are SLVT.
+     - ``make hop-report`` on the grade's layout (run grade-1500-closure):
+       2 of 9,792 hops over 470 ps on global-route wires (worst strip hop
+       472 ps, band 420 ps, no channel hop). Open, in the pending list.

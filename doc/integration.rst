@@ -668,6 +668,62 @@ repeaters and relays stand (*Sunangel-FE design specification*, section
 "Top grid"). At 1.25 times peak the top alone reads 1.69% and 1.81% against
 its 2.0% share, and the partition 0.484% and 0.485% against its 1.0%.
 
+The 1.5 GHz grade
+-----------------
+
+The block also comes as a 1.5 GHz grade, built from the same RTL with
+``make GRADE=1500`` and handed over from ``build/1500/handoff`` in the same
+form. Its pins, outline, bumps, grid, modes, resets, scan, ring and BIST are
+those above. What changes for the chip is the clock, the SLVT content and the
+power. The figures below come from the grade's clean-checkout sign-off run of
+commit 9390c59 and the reports of that run (records
+``signoff-sunangel_fe_1500``, ``signoff-link_group_1500``). The grade is not
+signed off: the testbench's ``registers`` test fails at 666 ps (README,
+section "Open").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``clk`` period in ``func``
+     - 666 ps
+     - 666 ps
+   * - ``clk`` pin to the partition clock pins
+     - 428 to 437 ps
+     - 254 to 260 ps
+   * - ``clk`` pin to the partitions' port registers (mean)
+     - about 596 ps
+     - about 352 ps
+   * - ``clk`` pin to the top's registers
+     - 574 to 797 ps (mean 611 ps)
+     - 340 to 473 ps (mean 361 ps)
+   * - mean arrival on the two sides of a partition port
+     - at most 7.4 ps apart
+     - at most 6.2 ps apart
+   * - partition skew
+     - 13.9 ps
+     - 11.4 ps
+
+The port budgets are the same figures in picoseconds as in "Port timing":
+280 ps on the receive links and the core-clock scan inputs, 320 ps on the
+transmit links and scan outputs, 390 ps on ``frame_pulse`` and 5 ns on the
+ring ports, now out of a 666 ps cycle. A chip register that drives
+``rx_data`` may thus use 280 ps of the 666 ps cycle, as before. Setup is met
+by +7.8 ps at the slow corner and hold by +5.3 ps at the fast corner in the
+top's sign-off. The crossings and resets are held to 666 and 1,332 ps inside
+the block.
+
+The grade uses SLVT cells: 8.7% of a partition's cells, 18.6% of the top's
+own and 10.3% of the whole block. The block draws 327.9 mW at the workload's
+peak (32.0 mW a partition, with the SRAMs at 2.13 mW per deskew FIFO and
+0.32 mW per slot table), about 468 mA per rail. The grid is that of the
+1.41 GHz grade. Its static drop at the peak is 1.45% (VDD) and 1.75% (VSS)
+at the top against 1.8%, and 0.418% and 0.368% in a partition against 0.6%.
+At 1.25 times the peak the block reads 2.33% and 2.65% against 3.0%.
+
 Open items
 ----------
 
