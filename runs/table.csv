@@ -74,3 +74,5 @@ grade-1500-closure,sunangel_fe,gds,-4.2,-4.2,5.1,,0,88265,working tree on c8f930
 grade-1500-closure,sunangel_fe,gds,4.4,0.0,5.0,,0,88265,fd5a6f4,run 5: earlier repairs aim 20 ps past zero; 18.6% SLVT; 2 hops over on global-route wires
 signoff-link_group_1500,link_group,sign-off,12.6,0.0,1.6,,0,8626,9390c59,SIGNOFF OPEN from a clean checkout; 24 checks passed; open only the bench's registers test at 666 ps and the checks that run it; IR 0.418% VDD and 0.368% VSS; 31.98 mW
 signoff-sunangel_fe_1500,sunangel_fe,sign-off,7.8,0.0,5.3,,0,88265,9390c59,SIGNOFF OPEN from a clean checkout; 24 checks passed; open the same bench item and levels; IR 1.45% VDD and 1.75% VSS; 327.87 mW
+signoff-link_group,link_group,sign-off,26.8,0.0,12.7,,0,8626,9390c59,1.41 GHz grade from a clean checkout of the two-grade scripts: layout byte-identical to release 1.0; SIGNOFF PASS; 28 checks
+signoff-sunangel_fe,sunangel_fe,sign-off,17.8,0.0,4.6,195,0,88265,9390c59,1.41 GHz grade from a clean checkout of the two-grade scripts: layout byte-identical to release 1.0; SIGNOFF PASS; 29 checks; hop report listed
