@@ -1247,3 +1247,11 @@ estimate.
 The relay stage in "Broadcast relay" removed the top's setup miss on the
 broadcast (-90.1 ps on the first full pass, run top-bump-grid), and the
 balanced grid of "Top grid" its IR miss (run top-ir-balance).
+
+The 1.5 GHz grade's clean-checkout run of commit 9390c59 (records
+signoff-link_group_1500 and signoff-sunangel_fe_1500) met setup by +12.6 ps
+in the partition and +7.8 ps at the top, hold by +1.6 and +5.3 ps, and IR
+with 0.418% and 1.75% on the worse rail, at 32.0 and 327.9 mW. The bench reads
+1,537.2 Gb/s with 8 cycles from read to transmit, and its ``registers`` test
+fails at 666 ps, so both levels end SIGNOFF OPEN. The 1.41 GHz grade's run of
+the same commit rebuilt release 1.0's layouts and passed again.
