@@ -144,6 +144,26 @@ it, but the relay stage gave the broadcast the margin that M8 cost it (about
 14 ps on the first grid), and no trial with a sparser M8 was run on the
 relayed top.
 
+The 1.5 GHz grade
+-----------------
+
+The faster grade runs the same grid. Because the drop is linear in the
+current, we can check it from the 1.41 GHz figures before any run. The block's
+peak grows from 303 to about 328 mW (6% from the clock, a little from SLVT
+leakage, and the SRAMs at 2.13 and 0.32 mW), which is 468 mA a rail instead
+of 433 mA, 8% more. Scaled by that, the top's 1.45% on VSS becomes about
+1.57% and the partition's 0.39% about 0.42%, well inside the grade's shares at
+the peak (1.8% and 0.6%). The split moves to 0.75% and 2.25% at 1.25 times
+peak because the partition used less than half of its 1.0% share, while the
+top needs the room. No strap was added.
+
+The grade's sign-off run read 1.45% (VDD) and 1.75% (VSS) at the top and
+0.418% and 0.368% in a partition (runs signoff-sunangel_fe_1500 and
+signoff-link_group_1500). The top's VSS came out higher than scaled, because
+its worst node moved to a gap repeater of a strip lane at the die's south
+edge, where the second hop's SLVT repeaters draw more. At 1.25 times peak the
+block sums to 2.33% and 2.65% against 3.0% (``make GRADE=1500 ir-report``).
+
 The report
 ----------
 
