@@ -159,9 +159,9 @@ top needs the room. No strap was added.
 
 The grade's sign-off run read 1.45% (VDD) and 1.75% (VSS) at the top and
 0.418% and 0.368% in a partition (runs signoff-sunangel_fe_1500 and
-signoff-link_group_1500). The top's VSS came out higher than scaled, because
-its worst node moved to a gap repeater of a strip lane at the die's south
-edge, where the second hop's SLVT repeaters draw more. At 1.25 times peak the
+signoff-link_group_1500). The top's VSS came out higher than scaled, and its
+worst node moved from a partition's middle to a gap repeater of a strip lane
+at the die's south edge. We did not look further into why. At 1.25 times peak the
 block sums to 2.33% and 2.65% against 3.0% (``make GRADE=1500 ir-report``).
 
 The report
