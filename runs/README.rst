@@ -107,6 +107,11 @@ top-ir-balance                 Four M8 straps of each rail under every pad, each
 release-1.0                    ``make signoff`` from a clean checkout of 0b167a6 and
                                ``signoff run --release``: SIGNOFF PASS at both levels
                                (``release-1.0-*.txt``, ``signoff-*.txt``).
+release-1.1                    ``make signoff`` of both grades from a clean checkout of
+                               9390c59: SIGNOFF PASS at 1.41 GHz (layouts as release 1.0),
+                               SIGNOFF OPEN at 1.5 GHz; ``signoff run --release`` of the
+                               1.5 GHz grade fails on the bench's registers test
+                               (``release-1.1-*.txt``, ``signoff-*.txt``).
 grade-1500-closure             The 1.5 GHz grade: budgets split from release 1.0's
                                measured paths (``bcast_*`` 470 ps), SLVT on the broadcast's
                                second hop and where the repair needs it (18.6% of the top's

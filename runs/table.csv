@@ -76,3 +76,5 @@ signoff-link_group_1500,link_group,sign-off,12.6,0.0,1.6,,0,8626,9390c59,SIGNOFF
 signoff-sunangel_fe_1500,sunangel_fe,sign-off,7.8,0.0,5.3,,0,88265,9390c59,SIGNOFF OPEN from a clean checkout; 24 checks passed; open the same bench item and levels; IR 1.45% VDD and 1.75% VSS; 327.87 mW
 signoff-link_group,link_group,sign-off,26.8,0.0,12.7,,0,8626,9390c59,1.41 GHz grade from a clean checkout of the two-grade scripts: layout byte-identical to release 1.0; SIGNOFF PASS; 28 checks
 signoff-sunangel_fe,sunangel_fe,sign-off,17.8,0.0,4.6,195,0,88265,9390c59,1.41 GHz grade from a clean checkout of the two-grade scripts: layout byte-identical to release 1.0; SIGNOFF PASS; 29 checks; hop report listed
+release-1.1,link_group,release,12.6,0.0,1.6,,0,8626,9390c59,1.5 GHz grade: signoff run --release: SIGNOFF FAIL; 25 checks passed; failed bench/coverage/mutants/gatesim on the registers test at 666 ps
+release-1.1,sunangel_fe,release,7.8,0.0,5.3,,0,88265,9390c59,1.5 GHz grade: signoff run --release: SIGNOFF FAIL; 25 checks passed; failed the same and levels; record check passes
