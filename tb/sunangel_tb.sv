@@ -6,6 +6,7 @@ module sunangel_tb;
 
   // Clocks
   real period_ns = 0.709;
+  real ring_phase_ns = 3.3;
   real ring_stretch_ns = 0.0;
   logic clk = 0;
   logic ring_clk = 0;
@@ -32,7 +33,10 @@ module sunangel_tb;
   // A stretched low phase moves the ring clock against the core clock. The two are
   // asynchronous, so a longer ring cycle is legal, and it lets a request be aimed.
   initial begin
-    #3.3;
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+    if (ring_phase_ns <= 0.0 || ring_phase_ns > 10.0)
+      fail($sformatf("ring phase %0.3f ns, expected above 0 and at most 10 ns", ring_phase_ns));
+    #(ring_phase_ns);
     forever begin
       ring_clk = 1;
       #5.0;
@@ -452,6 +456,25 @@ module sunangel_tb;
       wait_phase(first);
   endtask
 
+  // Steps whose outcome depends on the frame
+  // Such a step starts in a window of frame phases and must end before the next release.
+  // The window opens after the release's own alarm events, and its last phase leaves room
+  // for 32 accesses of two ring clocks each at 15.02 core clocks a ring clock, with their
+  // responses.
+  localparam int WINDOW_FIRST = 100;
+  localparam int WINDOW_LAST = 2400;
+
+  task automatic begin_window(output longint frame);
+    wait_phase_between(WINDOW_FIRST, WINDOW_LAST);
+    frame = current_release();
+  endtask
+
+  task automatic end_window(input longint frame, input string what);
+    ring_settle();
+    if (current_release() != frame)
+      fail($sformatf("%s ran past the end of frame %0d", what, frame));
+  endtask
+
   // Relock on every link in the receive run. The last slot leaves the last link's
   // relock twelve cells to reach SYNC.
   localparam int RELOCK_FIRST_SLOT = 140;
@@ -706,29 +729,50 @@ module sunangel_tb;
       normal_from = swap_effect;
     strict_from_release(normal_from);
     interval_rule = INTERVAL_NORMAL;
-    wait_phase(100);
-    if (test_name == "registers")
+    if (test_name == "registers") begin
       check_alarms_held();
-    clear_alarms();
+      clear_alarms_in_frame();
+    end else begin
+      wait_phase(100);
+      clear_alarms();
+    end
     begin_step("traffic");
   endtask
 
   // Every link is out of range at the first releases, so every RANGE alarm is set here.
   // The counter writes carry the alarm clear bits, which only a LINK_STATUS write may act on.
+  // Link 27 is out of range at every release, which would set its alarm again, so a link's
+  // writes and its read stay within one frame. Eight links go in each window.
+  localparam int ALARM_LINKS = 8;
+
   task automatic check_alarms_held();
     begin_step("alarms across counter writes");
-    for (int link = 0; link < links; link++) begin
-      expect_write(hec_count_address(link), 32'h0000_000C, "HEC_COUNT");
-      expect_write(loss_count_address(link), 32'h0000_000C, "LOSS_COUNT");
-      expect_read(link_status_address(link), 32'h4, 32'h4, "RANGE alarm after counter writes", 0);
+    for (int first = 0; first < links; first += ALARM_LINKS) begin
+      longint frame;
+      begin_window(frame);
+      for (int link = first; link < first + ALARM_LINKS; link++) begin
+        expect_write(hec_count_address(link), 32'h0000_000C, "HEC_COUNT");
+        expect_write(loss_count_address(link), 32'h0000_000C, "LOSS_COUNT");
+        expect_read(link_status_address(link), 32'h4, 32'h4, "RANGE alarm after counter writes", 0);
+      end
+      end_window(frame, "alarm check");
     end
-    ring_settle();
   endtask
 
   task automatic clear_alarms();
     for (int link = 0; link < links; link++)
       expect_write(link_status_address(link), 32'h0000_000C, "alarm clear");
     ring_settle();
+  endtask
+
+  // The release after this frame sets exactly the alarms of its own events
+  longint alarm_clear_frame = -1;
+
+  task automatic clear_alarms_in_frame();
+    begin_step("alarm clear");
+    begin_window(alarm_clear_frame);
+    clear_alarms();
+    end_window(alarm_clear_frame, "alarm clear");
   endtask
 
   task automatic check_link_status(input bit [LINKS-1:0] range_expected,
@@ -802,7 +846,7 @@ module sunangel_tb;
     forever begin
       realtime in_ring_cycle;
       @(negedge clk);
-      in_ring_cycle = ($realtime - 3.3) - 10.0 * $floor(($realtime - 3.3) / 10.0);
+      in_ring_cycle = ($realtime - ring_phase_ns) - 10.0 * $floor(($realtime - ring_phase_ns) / 10.0);
       if (in_ring_cycle > 2.0 && in_ring_cycle < 3.0 && ring_stretch_ns == 0.0)
         break;
     end
@@ -1022,6 +1066,7 @@ module sunangel_tb;
     int planned_link [4] = '{0, 5, 10, 20};
     int planned_skew [4] = '{64, 0, 1, 127};
     longint last;
+    longint frame;
 
     begin_step("skews and alarms");
     last = normal_from;
@@ -1033,8 +1078,9 @@ module sunangel_tb;
     if (release_in_range[last % HISTORY][27] || release_skew[last % HISTORY][27] != SKEW_LIMIT)
       fail($sformatf("link 27 skew %0d, planned %0d", release_skew[last % HISTORY][27], SKEW_LIMIT));
 
-    // The alarms were cleared in this frame, so the next release sets them again
-    wait_release(normal_from + 1);
+    // Read back after the release that follows the clear, once its alarm events are over
+    wait_release(alarm_clear_frame + 1);
+    begin_window(frame);
     range_expected[27] = 1;
     for (int out = 0; out < links; out++) begin
       bit [7:0] entry;
@@ -1042,6 +1088,7 @@ module sunangel_tb;
       mismatch_expected[out] = entry[7] && !release_in_range[current_release() % HISTORY][entry[4:0]];
     end
     check_link_status(range_expected, mismatch_expected, 1);
+    end_window(frame, "alarm read");
   endtask
 
   // Swap at the cut-off and one cycle after it, two requests in one frame, reset mid-load
