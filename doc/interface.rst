@@ -339,6 +339,13 @@ the host reads ``BIST`` of each partition to know which ones ran. Addresses coun
 registers, and reserved bits read as 0. An unmapped address, a write to a read-only register
 and a table access while BIST runs give ``ring_rsp_error`` = 1 and do nothing.
 
+The ring clock may run at any ratio from 14.10 to 15.02 core clocks a ring
+clock (100 MHz against core periods from 709 ps down to 666 ps) and at any
+phase to the core clock, and every rule in this document holds across that
+range. A run of requests spans a different number of core cycles at each ratio,
+so a host that needs a request in a given part of a frame places it by the
+frame phase.
+
 Top (stop 8)
 ~~~~~~~~~~~~
 
