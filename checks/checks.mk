@@ -1,4 +1,5 @@
-# Checks beside sign-off: reset from X, scan shift through every chain, the SLVT share and memory BIST
+# Checks beside sign-off: reset from X, scan shift through every chain, the SLVT share, memory BIST and the
+# registers test across clock ratios
 
 include tools/checks.mk
 
@@ -26,9 +27,10 @@ file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
 
 .PHONY: checks check-reset-x check-reset-x-rtl check-reset-x-link_group-rtl check-reset-x-link_group-synth \
 	check-reset-x-layout check-reset-x-link_group-layout check-reset-x-sunangel_fe-layout check-scan-shift check-scan-shift-link_group \
-	check-scan-shift-sunangel_fe check-slvt check-bist-final check-bist-final-fault check-bist-final-selftest check-selftest
+	check-scan-shift-sunangel_fe check-slvt check-bist-final check-bist-final-fault check-bist-final-selftest check-selftest \
+	bench-ratio
 
-checks: check-reset-x check-reset-x-layout check-scan-shift check-slvt check-bist-final check-bist-final-fault
+checks: check-reset-x check-reset-x-layout check-scan-shift check-slvt check-bist-final check-bist-final-fault bench-ratio
 
 # Cell models
 # The kit has RVT models only, so a run-time library gives every flavor the same function.
@@ -125,6 +127,32 @@ check-bist-final-fault: $(BIST_SOURCES) $(BIST_CASE)/stuck_cells.f $(BIST_CASE)/
 	$(call simulate,bist_final_tb,$(CHECKS)/bist_final_fault/files.f,$(CHECKS)/bist_final_fault/sim.log,$(GATE_SIM_OPTIONS) \
 		$(call sim_option_file,$(BIST_CASE)/stuck_cells.f) $(call sim_option_file,$(BIST_CASE)/stuck_cells_expected.f))
 	@grep 'stuck-at-\|^bist_final:' $(CHECKS)/bist_final_fault/sim.log
+
+# Registers test of the top-level bench on the RTL, at both grades' periods and two between, each with the ring
+# clock's first edge at two phases. BENCH_RATIO_TESTBENCH takes another body of the bench's top module.
+BENCH_RATIO := $(CHECKS)/bench_ratio
+BENCH_RATIO_PERIODS := 0.666 0.680 0.690 0.709
+BENCH_RATIO_PHASES := 1.1 7.7
+BENCH_RATIO_TESTBENCH ?= tb/sunangel_tb.sv
+bench_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+BENCH_RATIO_FILES := $(MACRO_MODELS) checks/icg_model.v $(sunangel_fe_FILES) \
+	$(patsubst tb/sunangel_tb.sv,$(BENCH_RATIO_TESTBENCH),$(call bench_files,design.json))
+BENCH_RATIO_RUNS := $(foreach period,$(BENCH_RATIO_PERIODS),$(foreach phase,$(BENCH_RATIO_PHASES),$(period)_$(phase)))
+
+bench-ratio: $(addprefix bench-ratio-,$(BENCH_RATIO_RUNS))
+	@echo "bench-ratio: the registers test passed at $(BENCH_RATIO_PERIODS) ns, ring phases $(BENCH_RATIO_PHASES) ns"
+
+# bench_ratio_rule PERIOD,PHASE
+define bench_ratio_rule
+.PHONY: bench-ratio-$(1)_$(2)
+bench-ratio-$(1)_$(2): $$(BENCH_RATIO_FILES)
+	@$$(call file_list,$$(BENCH_RATIO)/registers_$(1)_$(2).f,$$(BENCH_RATIO_FILES))
+	$$(call simulate,sunangel_tb,$$(BENCH_RATIO)/registers_$(1)_$(2).f,$$(BENCH_RATIO)/registers_$(1)_$(2).log, \
+		+test=registers +period_ns=$(1) +ring_phase_ns=$(2))
+	@grep -q '^BENCH PASS' $$(BENCH_RATIO)/registers_$(1)_$(2).log || (echo "registers at $(1) ns: no BENCH PASS"; false)
+	@echo "registers at $(1) ns, ring phase $(2) ns: BENCH PASS"
+endef
+$(foreach period,$(BENCH_RATIO_PERIODS),$(foreach phase,$(BENCH_RATIO_PHASES),$(eval $(call bench_ratio_rule,$(period),$(phase)))))
 
 # Every check on an input that must fail it
 SELFTEST := $(CHECKS)/selftest
