@@ -99,6 +99,9 @@ $(eval $(call ci_part,signoff-sunangel_fe,signoff,,ci-signoff-sunangel_fe))
 $(eval $(call ci_part,signoff-link_group,signoff,,ci-signoff-link_group))
 $(eval $(call ci_part,signoff-sunangel_fe_1500,signoff,,ci-signoff-sunangel_fe_1500))
 
+# The registers test at four periods and two ring phases, two runs side by side on two threads each
+$(eval $(call ci_part,bench-ratio,signoff,,bench-ratio,-j2 CHECK_THREADS=2))
+
 # Checks lane
 # The checks take the databases that the layout lane left, marked old, so that none of them runs a layout stage
 # again at the checks' thread count.
