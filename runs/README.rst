@@ -127,6 +127,11 @@ broadcast-hops                 Every broadcast hop measured against the partitio
                                1.0's routed top 470 of 9,792 hops are over, the worst by
                                39.4 ps (a strip net), and four boundary groups exceed their
                                budgets on the top's side (both grades in the record).
+registers-clock-ratio          The bench's registers test expected alarms from a release
+                               that it counted by index, and at 666 ps its alarm clear
+                               slipped a frame. Its frame-dependent steps now wait for phase
+                               windows, and it passes at every period from 666 to 709 ps and
+                               every ring phase tried, with the same checked accesses.
 =============================  ==============================================================
 
 Table

@@ -78,3 +78,6 @@ signoff-link_group,link_group,sign-off,26.8,0.0,12.7,,0,8626,9390c59,1.41 GHz gr
 signoff-sunangel_fe,sunangel_fe,sign-off,17.8,0.0,4.6,195,0,88265,9390c59,1.41 GHz grade from a clean checkout of the two-grade scripts: layout byte-identical to release 1.0; SIGNOFF PASS; 29 checks; hop report listed
 release-1.1,link_group,release,12.6,0.0,1.6,,0,8626,9390c59,1.5 GHz grade: signoff run --release: SIGNOFF FAIL; 25 checks passed; failed bench/coverage/mutants/gatesim on the registers test at 666 ps
 release-1.1,sunangel_fe,release,7.8,0.0,5.3,,0,88265,9390c59,1.5 GHz grade: signoff run --release: SIGNOFF FAIL; 25 checks passed; failed the same and levels; record check passes
+registers-clock-ratio,sunangel_fe,sign-off bench,,,,,,,3d02b94,signoff --only lock and bench at 666 and 709 ps: all six runs pass at both with the registers test fixed; the 1.5 GHz run ends SIGNOFF FAIL only on the pending row that nothing fails under
+registers-clock-ratio,sunangel_fe,sign-off mutants,,,,,,,3d02b94,signoff --only mutants and coverage: 29/30 and 20/20 mutants caught at both grades (survivor 15 as in release 1.1); coverage 99.5% lines and 99.1% branches
+registers-clock-ratio,link_group,sign-off mutants,,,,,,,3d02b94,signoff --only mutants and coverage: 29/30 and 18/20 mutants caught at both grades (survivors 11 92 109 as in release 1.1); coverage 100% lines and branches
