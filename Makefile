@@ -130,6 +130,7 @@ $(GROUP_VIEWS)/link_group_%.lib: $(link_group_RESULTS)/6_final.odb flow/abstract
 	$(call run_layout,flow/abstract.tcl,$(GROUP_VIEWS)/abstract_$*.log)
 
 $(GROUP_VIEWS)/link_group.lef: $(GROUP_SLOW_LIB)
+$(GROUP_VIEWS)/link_group_clock_%.txt: $(GROUP_VIEWS)/link_group_%.lib ;
 
 abstract: $(GROUP_VIEWS)/link_group.lef $(foreach corner,slow typical fast,$(GROUP_VIEWS)/link_group_$(corner).lib)
 
@@ -147,7 +148,7 @@ top-grt: $(TOP_GRT)/cuts_spine.txt $(TOP_GRT)/cuts_all.txt
 # Top: clock tree and routing from the placed database
 sunangel_fe_ROUTE_INPUTS := $(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl,$(wildcard flow/sunangel_fe/*.tcl)) \
 	flow/sunangel_fe/config.mk flow/common.mk tools/top_clock_tree.tcl tools/top_repair.tcl
-$(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/route,$(sunangel_fe_RESULTS)/3_place.odb constraints/sunangel_fe.func.sdc $(sunangel_fe_ROUTE_INPUTS) $(GROUP_VIEWS)/link_group_fast.lib,$(DONT_USE)))
+$(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/route,$(sunangel_fe_RESULTS)/3_place.odb constraints/sunangel_fe.func.sdc $(sunangel_fe_ROUTE_INPUTS) $(GROUP_VIEWS)/link_group_fast.lib $(GROUP_VIEWS)/link_group_clock_slow.txt,$(DONT_USE)))
 $(sunangel_fe_RESULTS)/5_2_router.odb: $(BUILD)/sunangel_fe/stamps/route
 	$(call orfs,sunangel_fe,do-cts do-5_1_grt do-5_2_route) > $(BUILD)/sunangel_fe/route.log 2>&1 || (tail -40 $(BUILD)/sunangel_fe/route.log; false)
 	mv $(sunangel_fe_RESULTS)/5_2_route.odb $@

@@ -17,6 +17,15 @@ read_sdc $::env(PROJECT)/constraints/link_group.func.sdc
 
 write_timing_model -library_name link_group_$corner $views/link_group_$corner.lib
 
+# Mean clock latency behind the clock pin at a few slews, which the top's tree aims its port registers at
+set table [open $views/link_group_clock_$corner.txt w]
+foreach slew {0 20 40 60 80 100} {
+    set_input_transition $slew [get_ports clk]
+    puts $table [format "%d %.2f" $slew [mean_clock_arrival clk]]
+}
+close $table
+set_input_transition 0 [get_ports clk]
+
 if {$corner eq "slow"} {
     # Abstract: every routing layer closed over the block, but M6 open in the top's bands
     write_abstract_lef -bloat_occupied_layers $views/link_group.closed.lef

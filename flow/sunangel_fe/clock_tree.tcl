@@ -89,8 +89,8 @@ set port_y [expr {([lindex [$port_box ll] 1] + [lindex [$port_box ur] 1]) / 2}]
 set port_x [lindex [$port_box ur] 0]
 set centre_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
 foreach term [$clock_net getITerms] { $term disconnect }
-set net [trunk_run clock_root $port_x $port_y $port_x $trunk_y $clock_net]
-set centre_net [trunk_run clock_spine $port_x $trunk_y $centre_x $trunk_y $net]
+set corner_net [trunk_run clock_root $port_x $port_y $port_x $trunk_y $clock_net]
+set centre_net [trunk_run clock_spine $port_x $trunk_y $centre_x $trunk_y $corner_net]
 
 # H-tree in one dimension: centre to the quarter points, then to the column taps
 set tap_nets {}
@@ -113,16 +113,76 @@ foreach x $column_x tap_net $tap_nets column {0 1 2 3} {
     lappend ::register_nets [trunk_buffer clock_registers$column $x $trunk_y $tap_net]
 }
 
-# Registers go to the nearest tap by x. The west channel's logic goes to column 0.
-foreach term $sinks {
-    set box [[$term getInst] getBBox]
-    set x [$box xMin]
+# Relay branches
+# The broadcast relays of each column get two branches of their own off the same tap, one for the link-edge
+# strips and one for the bands, so that each kind can be clocked at its own target after the tree is built.
+# They split from the partitions' clock at the tap, as the column's registers do.
+source [file join $::env(PROJECT) flow outline.tcl]
+set die_height [[$block getDieArea] yMax]
+set strip_height [expr {round($link_strip_um * $::dbu)}]
+set ::relay_nets {}
+set ::relay_branches {}
+set ::column_x $column_x
+set ::trunk_y $trunk_y
+set ::tap_nets $tap_nets
+proc relay_net {column lane} {
+    if {![dict exists $::relay_branches $column,$lane]} {
+        set x [lindex $::column_x $column]
+        set net [trunk_buffer clock_relays_${lane}$column $x $::trunk_y [lindex $::tap_nets $column]]
+        dict set ::relay_branches $column,$lane $net
+        lappend ::relay_nets $net
+    }
+    return [dict get $::relay_branches $column,$lane]
+}
+
+# Registers go to the nearest tap by x, relays to their lane's branch. The west channel's logic goes to
+# column 0.
+proc nearest_column {x column_x} {
     set nearest 0
     foreach tap $column_x column {0 1 2 3} {
         if {abs($x - $tap) < abs($x - [lindex $column_x $nearest])} { set nearest $column }
     }
-    $term connect [lindex $::register_nets $nearest]
+    return $nearest
 }
+set ring_stop_gate {}
+foreach term $sinks {
+    set inst [$term getInst]
+    set box [$inst getBBox]
+    set nearest [nearest_column [$box xMin] $column_x]
+    if {[string match g_channel*u_relay.relay_* [$inst getName]]} {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set lane [expr {$y < $strip_height || $y > $die_height - $strip_height ? "strip" : "band"}]
+        $term connect [relay_net $nearest $lane]
+    } elseif {[string match u_stop.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        set ring_stop_gate $term
+    } else {
+        $term connect [lindex $::register_nets $nearest]
+    }
+}
+
+# Ring stop
+# The ring stop's registers sit behind its clock gate and a tree of their own, about 200 ps deeper than the
+# column's registers. The gate therefore takes its clock from the trunk along the central channel, at the last
+# trunk buffer short of the gate, well ahead of the taps, and delay cells after the tree bring its registers
+# back to the partitions' mean. A branch from the trunk's corner instead ran 120 um unbuffered to the gate, and
+# its routed delay came out 20 to 40 ps off the estimates.
+if {$ring_stop_gate eq ""} {
+    error "no clock gate of the ring stop on clk"
+}
+set gate_box [[$ring_stop_gate getInst] getBBox]
+set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+set ring_stop_feed $corner_net
+set feed_x $port_x
+foreach inst [$block getInsts] {
+    if {![string match clock_spine_* [$inst getName]]} continue
+    set x [lindex [$inst getLocation] 0]
+    if {$x <= $gate_x && $x > $feed_x} {
+        set feed_x $x
+        set ring_stop_feed [[$inst findITerm Y] getNet]
+    }
+}
+set ::ring_stop_net [trunk_buffer clock_ring_stop $gate_x $trunk_y $ring_stop_feed]
+$ring_stop_gate connect $::ring_stop_net
 
 # Clock gates' outputs, which get trees of their own
 set ::gated_nets {}
@@ -132,6 +192,6 @@ foreach inst [$block getInsts] {
 }
 
 set ::ring_clock_net [[$block findBTerm ring_clk] getNet]
-puts "Clock trunk: taps at x [lmap x $column_x {format %.1f [expr {$x / double($::dbu)}]}] um, y [format %.1f [expr {$trunk_y / double($::dbu)}]] um, [llength $sinks] sinks, [llength $::gated_nets] gated nets"
+puts "Clock trunk: taps at x [lmap x $column_x {format %.1f [expr {$x / double($::dbu)}]}] um, y [format %.1f [expr {$trunk_y / double($::dbu)}]] um, [llength $sinks] sinks, [llength $::gated_nets] gated nets, [llength $::relay_nets] relay branches"
 
 source $::env(CLOCK_TREE_HOOK)

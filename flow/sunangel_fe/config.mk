@@ -50,7 +50,8 @@ export SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN_$(GRADE))
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sunangel_fe/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sunangel_fe/route_budgets.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sunangel_fe/route_clock_targets.tcl
 # After the clock tree and hold buffers a few tracks of overflow remain where the drops of all lanes meet the
 # pins of one crossbar bit (1 to 18 tracks), which detailed routing has room to resolve.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose

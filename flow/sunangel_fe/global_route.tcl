@@ -23,3 +23,4 @@ set_global_routing_region_adjustment $channel_box -layer M6 -adjustment 0.50
 # Clock nets keep to M5 to M7, near the M5 resistance that the tree was built for. Left free they took M2 to
 # M4 in places and the routed clock arrived 100 ps later.
 set_routing_layers -signal M2-M7 -clock M5-M7
+
