@@ -86,8 +86,8 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     }
 }
 
-set input_patterns {bcast_* seq_* reg_in_*}
-set output_patterns {align_* mon_* reg_out_*}
+set input_patterns {bcast_* seq_* reg_in_* rst_n scan_in*}
+set output_patterns {align_* mon_* reg_out_* scan_out*}
 set clock_figures [list corner $corner level $level]
 
 if {$level eq "link_group"} {
@@ -156,6 +156,39 @@ if {$level eq "link_group"} {
             ${group}_flop_mean_ps [figure $mean] ${group}_skew_ps [figure $skew]
         puts [format "%-9s %8s %8s %8s %8s %8s %8s %8s" $group [figure $pin] [figure $inside_mean] \
             [figure $outside_mean] [figure $gap] [figure $low] [figure $high] [figure $skew]]
+    }
+    # Every register beside a partition port, against the mean of the eight partitions
+    if {$level eq "flat"} {
+        set partition_total 0.0
+        foreach group $groups {
+            set partition_total [expr {$partition_total + [lindex [spread [dict filter $flops script {name value} \
+                { string match $group/* $name }]] 3]}]
+        }
+        set partition_mean [expr {$partition_total / [llength $groups]}]
+        set offsets {}
+        foreach group $groups {
+            set inputs [get_pins [lmap pattern $input_patterns { string cat $group / $pattern }]]
+            set outputs [get_pins [lmap pattern $output_patterns { string cat $group / $pattern }]]
+            foreach name [beside $inputs $outputs] {
+                if {![string match u_group* $name] && [dict exists $flops $name]} {
+                    dict set offsets $name [expr {[dict get $flops $name] - $partition_mean}]
+                }
+            }
+        }
+        if {![dict size $offsets]} {
+            error "no registers beside the partition ports"
+        }
+        set ordered [lsort -real -stride 2 -index 1 $offsets]
+        lassign [lrange $ordered 0 1] earliest earliest_offset
+        lassign [lrange $ordered end-1 end] latest latest_offset
+        lappend clock_figures partition_mean_ps [figure $partition_mean] port_registers [dict size $offsets] \
+            port_register_min_ps [figure $earliest_offset] port_register_max_ps [figure $latest_offset] \
+            port_register_earliest $earliest port_register_latest $latest
+        set listing [open [file rootname $::env(CLOCK_SUMMARY)].offsets w]
+        foreach {name value} $ordered {
+            puts $listing "$name [figure $value]"
+        }
+        close $listing
     }
     if {[dict size $memories]} {
         lassign [spread $memories] count low high mean

@@ -10,6 +10,14 @@ set ::clock_tree_built 1
 set input_groups {bcast {bcast_*} seq {seq_*} reg_in {reg_in_*} rst_n {rst_n}}
 set output_groups {align {align_*} mon {mon_*} reg_out {reg_out_*} scan_out {scan_out*}}
 
+# Boundary groups that this session judges: scan_out is sampled only in the shift mode, every other group in the
+# functional one
+if {[info exists ::env(HOP_GROUPS)]} {
+    set judged $::env(HOP_GROUPS)
+} else {
+    set judged [concat [dict keys $input_groups] [dict keys $output_groups]]
+}
+
 proc figure {value} {
     if {$value eq "none"} {
         return none
@@ -194,41 +202,44 @@ proc latest {paths} {
     return $found
 }
 
-# Hops
+# Hops, in the functional mode only
+set measure_hops [expr {![info exists ::env(HOP_NO_HOPS)]}]
 # Each hop counts from its data arrival at the pin to the mean clock arrival behind the pin: the partition's
 # registers for a bcast pin and the relay's own clock pin for the first hop, which meets no port.
 set budget [dict get $partition budget_bcast_ps]
 set hops {}
-set first [latest [find_timing_paths -path_delay max -from [lmap {pin relay} $relays { lindex $relay 1 }] \
-    -to [lmap {pin relay} $relays { sta::find_pin $pin }] -group_path_count 1000000 -endpoint_path_count 2]]
-dict for {pin relay} $relays {
-    lassign $relay lane spine clock
-    if {![dict exists $first $pin]} {
-        error "no timing path from [get_full_name $spine] to $pin"
-    }
-    lassign [dict get $first $pin] arrival launch start
-    lappend hops [list $lane 1 $pin $arrival $launch [midway $clock]]
-}
-
-set bcast_pins [get_pins [lmap group $groups { string cat $group/bcast_* }]]
-set second [latest [find_timing_paths -path_delay max -to $bcast_pins -group_path_count 1000000 \
-    -endpoint_path_count 2]]
 set missing 0
-foreach pin $bcast_pins {
-    set name [get_full_name $pin]
-    if {![dict exists $second $name]} {
-        incr missing
-        continue
+if {$measure_hops} {
+    set first [latest [find_timing_paths -path_delay max -from [lmap {pin relay} $relays { lindex $relay 1 }] \
+        -to [lmap {pin relay} $relays { sta::find_pin $pin }] -group_path_count 1000000 -endpoint_path_count 2]]
+    dict for {pin relay} $relays {
+        lassign $relay lane spine clock
+        if {![dict exists $first $pin]} {
+            error "no timing path from [get_full_name $spine] to $pin"
+        }
+        lassign [dict get $first $pin] arrival launch start
+        lappend hops [list $lane 1 $pin $arrival $launch [midway $clock]]
     }
-    lassign [dict get $second $name] arrival launch start
-    set group [lindex [split $name /] 0]
-    set port [join [lrange [split $name /] 1 end] /]
-    # A path that starts anywhere but the net's own relay is reported on its own.
-    lassign [dict get $relay_of_port $port] lane relay
-    if {$start ne $relay} {
-        set lane other
+
+    set bcast_pins [get_pins [lmap group $groups { string cat $group/bcast_* }]]
+    set second [latest [find_timing_paths -path_delay max -to $bcast_pins -group_path_count 1000000 \
+        -endpoint_path_count 2]]
+    foreach pin $bcast_pins {
+        set name [get_full_name $pin]
+        if {![dict exists $second $name]} {
+            incr missing
+            continue
+        }
+        lassign [dict get $second $name] arrival launch start
+        set group [lindex [split $name /] 0]
+        set port [join [lrange [split $name /] 1 end] /]
+        # A path that starts anywhere but the net's own relay is reported on its own.
+        lassign [dict get $relay_of_port $port] lane relay
+        if {$start ne $relay} {
+            set lane other
+        }
+        lappend hops [list $lane 2 $name $arrival $launch [dict get $mean $group]]
     }
-    lappend hops [list $lane 2 $name $arrival $launch [dict get $mean $group]]
 }
 
 set worst {}
@@ -248,8 +259,12 @@ foreach hop $hops {
 }
 
 set titles {global_route "global-route wires" extracted "extracted wires"}
-set lines [list "Broadcast hops at the slow corner on [dict get $titles $wires] of [file tail $::env(HOP_DATABASE)],\
-    budget $budget ps"]
+if {$measure_hops} {
+    set lines [list "Broadcast hops at the slow corner on [dict get $titles $wires] of [file tail $::env(HOP_DATABASE)],\
+        budget $budget ps"]
+} else {
+    set lines [list "No broadcast hops in this mode, on [dict get $titles $wires] of [file tail $::env(HOP_DATABASE)]"]
+}
 lappend lines [format "%-7s %3s %6s %5s %7s %7s %7s %7s  %s" lane hop count over delay offset used margin "worst pin"]
 set figures [list hops [llength $hops] hops_missing $missing hops_over $over]
 foreach lane {band strip channel other} {
@@ -280,6 +295,7 @@ if {[info exists ::env(HOP_BOUNDARY)]} {
     set rows {}
     foreach {side groups_of_side} [list input $input_groups output $output_groups] {
         dict for {name pattern} $groups_of_side {
+            if {$name ni $judged} continue
             set worst_time none
             set worst_pin ""
             foreach group $groups {
@@ -310,7 +326,7 @@ if {[info exists ::env(HOP_BOUNDARY)]} {
 
     set report [open $::env(HOP_BOUNDARY) w]
     puts $report "Top's side of each partition boundary at the slow corner on [dict get $titles $wires] of\
-        [file tail $::env(HOP_DATABASE)], period [figure $period] ps"
+        [file tail $::env(HOP_DATABASE)], period [figure $period] ps, [file tail $::env(HOP_SDC)]"
     puts $report "Inside is the partition's own worst slack from or to the group's ports, timed as its views are."
     puts $report [format "%-9s %-7s %7s %7s %7s %7s  %s" group side used budget margin inside "worst pin"]
     foreach row $rows {
@@ -325,6 +341,8 @@ if {[info exists ::env(HOP_BOUNDARY)]} {
     puts $report ""
     foreach row $rows {
         puts $report "top_side_[lindex $row 0]_ps [figure [lindex $row 2]]"
+        lassign $row name side time limit
+        puts $report "margin_${name}_ps [expr {$time eq "none" ? "none" : [figure [expr {$limit - $time}]]}]"
     }
     close $report
 }

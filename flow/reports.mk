@@ -23,8 +23,10 @@ FLAT_SDC_func ?= constraints/sunangel_fe.func.sdc
 FLAT_SDC_shift ?= constraints/sunangel_fe.shift.sdc
 CLOCK_GROUP_SDC ?= constraints/link_group.func.sdc
 
-# Clock limits in ps: mean arrival on the two sides of the partition ports, and a partition's own skew
+# Clock limits in ps: mean arrival on the two sides of the partition ports, every register beside a port
+# against the partitions' mean, and a partition's own skew
 CLOCK_PORT_LIMIT ?= 25
+CLOCK_REGISTER_LIMIT ?= 25
 CLOCK_SKEW_LIMIT := 30
 
 .PHONY: flat-timing clock-report flat-timing-selftest clock-report-selftest
@@ -102,15 +104,26 @@ check_drivers = awk '{ value[FILENAME, $$1] = $$2 } \
 			print "FAIL " file ": the classes do not add up to unannotated_drivers"; failed = 1 } } \
 	exit failed }' $(1)
 
-# check_clocks SUMMARIES,CORNERS: each partition's skew alone, and the gap between the mean arrivals on the two
-# sides of its ports in the flat design
-check_clocks = awk -v port_limit=$(CLOCK_PORT_LIMIT) -v skew_limit=$(CLOCK_SKEW_LIMIT) -v corners=$(2) ' \
+# check_clocks SUMMARIES,CORNERS: each partition's skew alone, the gap between the mean arrivals on the two
+# sides of its ports in the flat design, and the earliest and latest register beside a port there
+check_clocks = awk -v port_limit=$(CLOCK_PORT_LIMIT) -v skew_limit=$(CLOCK_SKEW_LIMIT) \
+	-v register_limit=$(CLOCK_REGISTER_LIMIT) -v corners=$(2) ' \
 	$$1 == "corner" { corner = $$2 } \
 	$$1 == "skew_ps" { skews++; if ($$2 == "none" || $$2 > skew_limit) { \
 		print "FAIL " corner ": partition skew " $$2 " ps, limit " skew_limit; failed = 1 } } \
 	$$1 ~ /^u_group[0-7]_gap_ps$$/ { gaps++; if ($$2 == "none" || $$2 > port_limit || -$$2 > port_limit) { \
 		print "FAIL " corner ": " $$1 " " $$2 " ps, limit " port_limit; failed = 1 } } \
-	END { if (skews != corners || gaps != 8 * corners) { print "FAIL: figures missing"; failed = 1 } exit failed }' $(1)
+	$$1 == "port_register_min_ps" { registers++; low[FILENAME] = $$2; corner_of[FILENAME] = corner } \
+	$$1 == "port_register_max_ps" { registers++; high[FILENAME] = $$2 } \
+	$$1 == "port_register_earliest" { earliest[FILENAME] = $$2 } \
+	$$1 == "port_register_latest" { latest[FILENAME] = $$2 } \
+	END { for (file in low) { \
+		if (-low[file] > register_limit) { print "FAIL " corner_of[file] ": port register " earliest[file] " " \
+			low[file] " ps from the partitions mean, limit " register_limit; failed = 1 } \
+		if (high[file] > register_limit) { print "FAIL " corner_of[file] ": port register " latest[file] " +" \
+			high[file] " ps from the partitions mean, limit " register_limit; failed = 1 } } } \
+	END { if (skews != corners || gaps != 8 * corners || registers != 2 * corners) { \
+		print "FAIL: figures missing"; failed = 1 } exit failed }' $(1)
 
 FLAT_SUMMARIES := $(foreach mode,$(REPORT_MODES),\
 	$(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/flat_$(mode)_$(corner).txt))
@@ -127,7 +140,7 @@ flat-timing: $(FLAT_SUMMARIES)
 clock-report: $(CLOCK_SUMMARIES)
 	@tail -n +1 $^
 	@$(call check_clocks,$^,$(words $(REPORT_CORNERS)))
-	@echo "clock-report: partition skew within $(CLOCK_SKEW_LIMIT) ps and port sides within $(CLOCK_PORT_LIMIT) ps"
+	@echo "clock-report: partition skew within $(CLOCK_SKEW_LIMIT) ps, port sides within $(CLOCK_PORT_LIMIT) ps and every register beside a port within $(CLOCK_REGISTER_LIMIT) ps"
 
 # Each check on a bad input. The check must fail, and the figure that it fails on must have moved from the
 # design's own run by about the size of the fault, so that a design that fails already proves nothing.
@@ -164,4 +177,10 @@ clock-report-selftest: $(REPORT_DIR)/clock_flat_slow.txt $(REPORT_DIR)/clock_lin
 	grep 'partition skew' $(CLOCK_SELFTEST)/check.log
 	$(call grown,u_group3_gap_ps,$(CLOCK_SELFTEST)/clock_flat_slow.txt,$<,40)
 	$(call grown,skew_ps,$(CLOCK_SELFTEST)/clock_link_group_slow.txt,$(word 2,$^),20)
-	@echo "clock-report-selftest: the check failed on the late and the uneven partition tree"
+	$(MAKE) --no-print-directory REPORT_DIR=$(CLOCK_SELFTEST)/ring_stop REPORT_CORNERS=slow \
+		FLAT_SDC_func=$(REPORT_CASES)/clock_report/late_ring_stop.sdc $(CLOCK_SELFTEST)/ring_stop/clock_flat_slow.txt
+	! $(call check_clocks,$(CLOCK_SELFTEST)/ring_stop/clock_flat_slow.txt $(CLOCK_SELFTEST)/clock_link_group_slow.txt,1) \
+		> $(CLOCK_SELFTEST)/ring_stop/check.log
+	grep 'port register u_stop' $(CLOCK_SELFTEST)/ring_stop/check.log
+	$(call grown,port_register_max_ps,$(CLOCK_SELFTEST)/ring_stop/clock_flat_slow.txt,$<,40)
+	@echo "clock-report-selftest: the check failed on the late and the uneven partition tree and the late ring stop"
