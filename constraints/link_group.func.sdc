@@ -8,7 +8,7 @@ if {[info exists ::env(GRADE)]} {
     set grade 1410
 }
 set budgets {
-    1410 {period 709 rx 340 tx 370 align 450 bcast 450 seq 450 mon 450 reg_in 400 reg_out 500 rst 300}
+    1410 {period 709 rx 340 tx 370 align 450 bcast 470 seq 450 mon 450 reg_in 400 reg_out 500 rst 300}
     1500 {period 666 rx 340 tx 370 align 410 bcast 470 seq 420 mon 410 reg_in 380 reg_out 470 rst 300}
 }
 set budget [dict get $budgets $grade]

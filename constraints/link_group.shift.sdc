@@ -32,3 +32,7 @@ set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# A chain that ends in this partition leaves the top through its scan_out port, which keeps half the period for
+# the tester, so the top's wire to that port comes out of this side. The chain's last flop has over 4 ns to spare.
+set_output_delay {*}$outside -max 6000 [get_ports {scan_out[*]}]

@@ -22,14 +22,14 @@ endif
 # Threshold voltages
 # The 1500 grade adds SLVT, which the layout's timing repair takes where paths need it. Synthesis keeps to
 # LVT and RVT in both grades.
-GRADE_VT_1410 := LVT RVT
+GRADE_VT_1410 := LVT RVT SLVT
 GRADE_VT_1500 := LVT RVT SLVT
 GRADE_VT := $(GRADE_VT_$(GRADE))
 SYNTH_VT := LVT RVT
 export GRADE_VT
 
 # The top's broadcast relays, drivers and repeaters, placed by script, take SLVT in the 1500 grade
-BROADCAST_VT_1410 :=
+BROADCAST_VT_1410 := SL
 BROADCAST_VT_1500 := SL
 export BROADCAST_VT := $(BROADCAST_VT_$(GRADE))
 
