@@ -16,6 +16,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The level's own bounds for the repair alone, such as the top's side of the partition budgets
+if {[info exists ::env(ECO_CONSTRAINTS)] && $::env(ECO_CONSTRAINTS) ne ""} {
+    source $::env(ECO_CONSTRAINTS)
+}
+
 # Under case analysis the repair leaves the test-mode tree alone, and sign-off read ten of its pins over the
 # slew limit (0.41 ns against 0.32). Here the port is free but its paths are false, so that only the design
 # rules see its tree.
@@ -40,7 +45,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Every net is extracted in full, as sign-off extracts them. The repair first routes late long nets again on
 # faster layers, which on the relayed top took the broadcast out of its lanes and left 4,412 violations and
 # 1,587 open connections before the first round, so that step is skipped.
-repair_routed_timing -setup_margin 15 -hold_margin 5 -skip_layers \
+repair_routed_timing -setup_margin 15 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_layers \
     -extract_args [list -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -design_args [list -slew_margin 5]
 
