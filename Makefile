@@ -155,9 +155,11 @@ $(sunangel_fe_RESULTS)/5_2_router.odb: $(BUILD)/sunangel_fe/stamps/route
 
 # Timing ECO on the routed top, on extracted wires at both corners. The router's database stays as
 # 5_2_router.odb, and the repaired one takes the name that the fill stage reads.
-$(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/eco,$(sunangel_fe_RESULTS)/5_2_router.odb constraints/sunangel_fe.func.sdc $(ROUTED_REPAIR) $(GROUP_VIEWS)/link_group_slow.lib $(GROUP_VIEWS)/link_group_fast.lib,$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE)))
+ECO_CONSTRAINT_FILES := flow/sunangel_fe/partition_budgets.tcl flow/sunangel_fe/clock_targets.tcl
+$(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/eco,$(sunangel_fe_RESULTS)/5_2_router.odb constraints/sunangel_fe.func.sdc $(ROUTED_REPAIR) $(ECO_CONSTRAINT_FILES) $(GROUP_VIEWS)/link_group_slow.lib $(GROUP_VIEWS)/link_group_fast.lib $(GROUP_VIEWS)/link_group_clock_slow.txt,$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(ECO_HOLD_MARGIN)))
 $(sunangel_fe_RESULTS)/5_2_route.odb: $(BUILD)/sunangel_fe/stamps/eco
 	ROUTED=$(sunangel_fe_RESULTS)/5_2_router.odb REPAIRED=$@ SDC=$(PROJECT)/constraints/sunangel_fe.func.sdc \
+	ECO_CONSTRAINTS=$(PROJECT)/flow/sunangel_fe/partition_budgets.tcl PROJECT=$(PROJECT) ADDITIONAL_LIBS=$(GROUP_SLOW_LIB) \
 	DONT_USE='$(DONT_USE)' PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_slow.lib' \
 	FAST_LIBS='$(FAST_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_fast.lib' \
 	$(call run_layout,$(ROUTED_REPAIR),$(BUILD)/sunangel_fe/eco.log)

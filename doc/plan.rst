@@ -791,7 +791,12 @@ setup uncertainty is charged to the side that captures.
      - Partition
      - Top
      - Outside the block
-   * - ``bcast_*``, ``seq_*`` (in)
+   * - ``bcast_*`` (in)
+     - 470 ps
+     - 239 ps
+     - 470 ps
+     -
+   * - ``seq_*`` (in)
      - 450 ps
      - 259 ps
      - 450 ps
@@ -831,10 +836,16 @@ setup uncertainty is charged to the side that captures.
      -
      -
      -
+   * - ``scan_out`` in ``shift``
+     - 6 ns
+     - 4 ns
+     - 6 ns
+     -
 
-The relay register has 450 ps to reach the farthest broadcast pin, up to
-about 260 um along its lane, and the top holds itself to 400 ps of that
-("Broadcast relay"). The link ports only cross the top's 6 um strip, so the
+The relay register has 470 ps to reach the farthest broadcast pin, up to
+about 260 um along its lane ("Broadcast relay"). The broadcast had 450 ps
+until release 1.1, and "Closing both grades" below gives the reason for the
+move. The link ports only cross the top's 6 um strip, so the
 top keeps 50 to 60 ps of them. ``rst_n`` is registered at the pin, so the partition
 needs little of its 409 ps.
 
@@ -1194,6 +1205,131 @@ hold at FF in release 1.0. Hold repair runs at both corners at every stage
 with a margin of 15 ps in the partition and 10 ps at the top, as in the
 1.41 GHz grade, and no hold path is planned as SLVT. The route gate and
 sign-off read hold at FF on every layout of the grade.
+
+Closing both grades
+-------------------
+
+Release 1.1 left the top's side of several boundaries over its budget. The
+clock report compared only the mean clock arrival on each side of a port, so
+the broadcast relays could clock 30 to 100 ps after the partitions and the
+ring stop about 200 ps after them, and their hops paid for it. This section
+sets the rule per register, the clock targets that follow from it, and the
+budget split that both grades now close with.
+
+Clock of the boundary registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of the top beside a partition port must clock within 25 ps of
+the partitions' mean, at the slow and the fast corner. These are the relays,
+the spine registers, the monitor's capture registers, the reset and
+sequencer feeds, the ring master and the ring stop's output registers. The
+partitions' mean is the mean over the eight partitions of the clock pin's
+arrival plus the partition's own mean latency behind it, midway between early
+and late as the port budgets count it. ``make clock-report`` checks each of
+these registers on the flat design at both corners, besides the mean of each
+side.
+
+The top's tree has three kinds of branches below each column tap. The column's
+registers hang on one branch as before. The relays of the column hang on a
+branch of their own for each lane kind (link-edge strip and band), so that
+they can clock at their own target. The relay branches split from the
+partitions' clock at the column tap, as late as the trunk allows, because a
+branch that splits earlier loses 5% OCV on the part of the clock path that it
+no longer shares with the other end of each hop. The ring stop's registers sit
+behind their clock gate and a gated tree that is about 200 ps deeper than the
+column's registers, so the gate takes its clock from the trunk along the
+central channel, at the last trunk buffer short of the gate. Delay cells ahead
+of each branch then put its port registers on their target.
+
+The delay cells are set on placement estimates after the tree is built, and
+then tuned one cell at a time from RVT to LVT where a branch is late. Global
+routing reads the long branches 10 to 150 ps later than their routed wires, so
+the pass after global routing only adds cells to a branch that still reads
+early. The repair after detailed routing mends any hold miss that the cells
+open.
+
+A relay clocked d earlier gives its second hop d and takes d from its first.
+The target of each relay lane is the point where the two hops keep equal
+margins, as far as the 25 ps bound allows with the spread of a branch
+(about 5 ps) and the error of the delay cells (about 5 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18 14 16
+
+   * - Lane and grade
+     - First hop margin
+     - Second hop margin
+     - Equal share at
+     - Target
+     - Limited by
+   * - strip, 1.41 GHz
+     - 95 ps
+     - 13 ps
+     - -41 ps
+     - -15 ps
+     - 25 ps bound
+   * - band, 1.41 GHz
+     - 200 ps
+     - 53 ps
+     - -74 ps
+     - -15 ps
+     - 25 ps bound
+   * - strip, 1.5 GHz
+     - 109 ps
+     - 12 ps
+     - -48 ps
+     - -15 ps
+     - 25 ps bound
+   * - band, 1.5 GHz
+     - 203 ps
+     - 57 ps
+     - -73 ps
+     - -15 ps
+     - 25 ps bound
+
+The margins are those of the worst hop of each lane on global-route wires with
+the relays at the partitions' mean (run boundary-clock-targets). Every lane
+has more than enough margin on its two hops together, so no lane needs SLVT on
+its first hop. The column registers aim at the mean. The ring stop aims 15 ps
+late, because its routed branch came out 17 to 22 ps early at the slow corner
+and 23 to 32 ps early at the fast corner with a target of zero.
+
+Boundary budgets in both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hop-report`` judges every boundary group on the top's side against the
+partition's budget, in each grade, on global-route and on extracted wires, and
+fails on any miss. The top's repair holds its side of the input groups
+(``bcast``, ``seq``, ``reg_in``, ``rst_n``) from global routing on, with a
+maximum delay from the launching register to each pin of the partition's
+insertion delay plus the budget. These bounds live in the layout's own
+sessions only (``partition_budgets.tcl``), since sign-off times the pins
+through the partition's views as they are.
+
+Two splits moved, each with a measured reason from both sides:
+
+- ``bcast_*`` at 1.41 GHz moves from 450 to 470 ps on the top's side, as at
+  1.5 GHz. Release 1.0's top used 489 ps on extracted wires with the relays
+  late, and the partition kept 34 ps behind its budget (run broadcast-hops).
+  The partition now keeps about 10 ps there and +9.5 ps of setup in the
+  flow's own timing.
+- ``scan_out`` in the shift mode moves from 5 to 6 ns on the top's side. A
+  chain that ends in a partition reaches the top's ``scan_out`` port, which
+  keeps half the shift period for the tester, so the two halves leave nothing
+  for the top's wire (5.1 to 5.3 ns used). The chain's last flop in the
+  partition has over 4 ns to spare.
+
+The requirements give the scan ports a timing only for scan shift at 100 MHz.
+In the functional mode ``scan_en`` is held low, so no scan path is active and
+no path samples ``scan_out``. The functional constraints still give the scan
+ports the budgets of the links beside them, so that every endpoint is timed
+and no exception is needed, but the ``scan_out`` group is judged in the shift
+mode, where the tester samples it. No functional split moved for it.
+
+The ring stop's earlier clock takes about 200 ps out of the top's side of
+``reg_in_*``, and the reset feed's last stage clocks at the mean, so both
+groups are well inside their budgets in both grades.
 
 Results so far
 --------------

@@ -37,3 +37,11 @@ export BROADCAST_VT := $(BROADCAST_VT_$(GRADE))
 signoff_config = signoff/$(1)$(GRADE_SUFFIX).toml
 SIGNOFF_RESULTS ?= build/signoff
 signoff_results = $(SIGNOFF_RESULTS)/$(1)$(GRADE_SUFFIX)
+
+# Hold margin of the top's routed ECO, in ps
+# The ECO times both corners in one session, where the mean-arrival reference of the ports falls on another
+# register than in a session of the fast corner alone. At 1.5 GHz that put the input ports' hold 15 ps better in
+# the ECO than in sign-off's fast corner, so the grade's ECO keeps 20 ps.
+ECO_HOLD_MARGIN_1410 := 5
+ECO_HOLD_MARGIN_1500 := 20
+export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN_$(GRADE))

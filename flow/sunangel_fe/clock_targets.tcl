@@ -96,9 +96,10 @@ proc branch_offset {branch column} {
 }
 
 # Branch targets from the partitions' mean, in ps
-# Column registers and the ring stop aim at the mean. The relays aim earlier, which gives their second hop the
-# time that their first hop has spare, as far as the 25 ps that a register beside a port may stand from the
-# mean allows with the spread of a relay branch. The specification derives them by lane and grade.
+# Column registers aim at the mean. The relays aim earlier, which gives their second hop the time that their
+# first hop has spare, as far as the 25 ps that a register beside a port may stand from the mean allows with
+# the spread of a relay branch. The specification derives them by lane and grade. The ring stop aims 15 ps late,
+# because its routed branch came out 17 to 22 ps early at the slow corner and 23 to 32 ps at the fast one.
 set ::relay_targets {
     1410 {strip -15 band -15}
     1500 {strip -20 band -15}
@@ -114,7 +115,7 @@ proc clock_branches {} {
             }
         }
     }
-    lappend branches clock_ring_stop 0 0.0
+    lappend branches clock_ring_stop 0 15.0
 }
 
 # Delay cells ahead of a branch, the last one first

@@ -1,10 +1,34 @@
-# After global routing: delay cells for any clock branch that global routing left early
-# Global-route wires read the long clock branches 10 to 150 ps later than the routed ones (run
-# boundary-clock-targets), while placement estimates come within a delay cell of them. A branch that still reads
-# early here is early once routed as well, so it gets cells, and a branch that reads late keeps its own. The
-# cells are routed incrementally, and the routed ECO repairs any hold miss that they open.
-source [file join $::env(PROJECT) flow sunangel_fe clock_targets.tcl]
+# After global routing: drive floors of the broadcast and delay cells for any clock branch left early
+
+# Broadcast drive floors
+# The repair at global route may size the broadcast's drivers and repeaters, and its area recovery took some
+# of them down to INVx1 and BUFx3 where the estimate showed slack. Their routed hops then came out up to 100 ps
+# longer. Each goes back to at least the size that its lane was laid out with.
+set broadcast_vt [expr {[info exists ::env(BROADCAST_VT)] && $::env(BROADCAST_VT) ne "" ? $::env(BROADCAST_VT) : "L"}]
+set floors [list {*_west} 11 INVx11_ASAP7_75t_$broadcast_vt {*_east} 11 INVx11_ASAP7_75t_$broadcast_vt \
+    {*_in_gap*} 12 BUFx12f_ASAP7_75t_L {*_gap*} 12 BUFx12f_ASAP7_75t_$broadcast_vt {*_trunk*} 6 BUFx6f_ASAP7_75t_L]
 global_route -start_incremental
+set restored 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spine_* $name]} continue
+    foreach {pattern floor master} $floors {
+        if {![string match $pattern $name]} continue
+        if {[regexp {x(\d+)} [[$inst getMaster] getName] -> drive] && $drive < $floor} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+        }
+        break
+    }
+}
+puts "Broadcast cells back at their floor: $restored"
+
+# Clock branches
+# Global-route wires read the long clock branches up to 150 ps later than the routed ones (run
+# boundary-clock-targets), while placement estimates come within a delay cell or two of them. A branch that
+# still reads early here is early once routed as well, so it gets cells, and a branch that reads late keeps its
+# own. The routed ECO repairs any hold miss that the cells open.
+source [file join $::env(PROJECT) flow sunangel_fe clock_targets.tcl]
 estimate_parasitics -global_routing
 aim_branches -global_routing 0.0 1
 detailed_placement
