@@ -53,7 +53,7 @@ sunangel_fe_VIEWS := $(GROUP_SLOW_LIB)
 link_group_FLOORPLAN_INPUTS :=
 sunangel_fe_FLOORPLAN_INPUTS := $(GROUP_VIEWS)/link_group.lef $(GROUP_SLOW_LIB) $(GROUP_VIEWS)/link_group_fast.lib
 # Scripts that the top's placement hooks source
-sunangel_fe_PLACE_INPUTS := $(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl,$(wildcard flow/sunangel_fe/*.tcl)) flow/scan_stitch.tcl $(SPINE_LAYER_HOOK)
+sunangel_fe_PLACE_INPUTS := $(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl %/eco_bounds.tcl,$(wildcard flow/sunangel_fe/*.tcl)) flow/scan_stitch.tcl $(SPINE_LAYER_HOOK)
 
 FLOW_COMMON := flow/common.mk flow/outline.tcl flow/outline_areas.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
@@ -146,7 +146,7 @@ $(TOP_GRT)/cuts_%.txt: $(sunangel_fe_RESULTS)/3_place.odb flow/sunangel_fe/spine
 top-grt: $(TOP_GRT)/cuts_spine.txt $(TOP_GRT)/cuts_all.txt
 
 # Top: clock tree and routing from the placed database
-sunangel_fe_ROUTE_INPUTS := $(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl,$(wildcard flow/sunangel_fe/*.tcl)) \
+sunangel_fe_ROUTE_INPUTS := $(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl %/eco_bounds.tcl,$(wildcard flow/sunangel_fe/*.tcl)) \
 	flow/sunangel_fe/config.mk flow/common.mk tools/top_clock_tree.tcl tools/top_repair.tcl
 $(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/route,$(sunangel_fe_RESULTS)/3_place.odb constraints/sunangel_fe.func.sdc $(sunangel_fe_ROUTE_INPUTS) $(GROUP_VIEWS)/link_group_fast.lib $(GROUP_VIEWS)/link_group_clock_slow.txt,$(DONT_USE)))
 $(sunangel_fe_RESULTS)/5_2_router.odb: $(BUILD)/sunangel_fe/stamps/route
@@ -155,11 +155,11 @@ $(sunangel_fe_RESULTS)/5_2_router.odb: $(BUILD)/sunangel_fe/stamps/route
 
 # Timing ECO on the routed top, on extracted wires at both corners. The router's database stays as
 # 5_2_router.odb, and the repaired one takes the name that the fill stage reads.
-ECO_CONSTRAINT_FILES := flow/sunangel_fe/partition_budgets.tcl flow/sunangel_fe/clock_targets.tcl
-$(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/eco,$(sunangel_fe_RESULTS)/5_2_router.odb constraints/sunangel_fe.func.sdc $(ROUTED_REPAIR) $(ECO_CONSTRAINT_FILES) $(GROUP_VIEWS)/link_group_slow.lib $(GROUP_VIEWS)/link_group_fast.lib $(GROUP_VIEWS)/link_group_clock_slow.txt,$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(ECO_HOLD_MARGIN)))
+ECO_CONSTRAINT_FILES := flow/sunangel_fe/eco_bounds.tcl flow/sunangel_fe/partition_budgets.tcl flow/sunangel_fe/clock_targets.tcl
+$(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/eco,$(sunangel_fe_RESULTS)/5_2_router.odb constraints/sunangel_fe.func.sdc $(ROUTED_REPAIR) $(ECO_CONSTRAINT_FILES) $(GROUP_VIEWS)/link_group_slow.lib $(GROUP_VIEWS)/link_group_fast.lib $(GROUP_VIEWS)/link_group_clock_slow.txt,$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_INPUT_HOLD_PS)))
 $(sunangel_fe_RESULTS)/5_2_route.odb: $(BUILD)/sunangel_fe/stamps/eco
 	ROUTED=$(sunangel_fe_RESULTS)/5_2_router.odb REPAIRED=$@ SDC=$(PROJECT)/constraints/sunangel_fe.func.sdc \
-	ECO_CONSTRAINTS=$(PROJECT)/flow/sunangel_fe/partition_budgets.tcl PROJECT=$(PROJECT) ADDITIONAL_LIBS=$(GROUP_SLOW_LIB) \
+	ECO_CONSTRAINTS=$(PROJECT)/flow/sunangel_fe/eco_bounds.tcl PROJECT=$(PROJECT) ADDITIONAL_LIBS=$(GROUP_SLOW_LIB) \
 	DONT_USE='$(DONT_USE)' PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_slow.lib' \
 	FAST_LIBS='$(FAST_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_fast.lib' \
 	$(call run_layout,$(ROUTED_REPAIR),$(BUILD)/sunangel_fe/eco.log)

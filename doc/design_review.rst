@@ -23,6 +23,12 @@ built from the same RTL and scripts with its own period, partition port
 budgets and sign-off configurations. Their covers ran in the grade's
 clean-checkout sign-off run of commit 9390c59.
 
+Rows R21 to R26 are the review of the plan for closing that grade after
+release 1.1: clocks of the boundary registers, every boundary within its
+budget at both grades, the registers test across clock ratios and the scan
+ports in use. Row I12 is the test fault that the grade's sign-off run found.
+Their covers ran in the clean-checkout runs of release 1.2.
+
 A serious finding breaks normal operation or a target, and a minor one only
 weakens a margin or a choice. The last column names what covers the row: a
 testbench run (``workload``, ``receive``, ``swap``, ``servo``, ``resets``,
@@ -526,3 +532,100 @@ only in records.
      - ``make hop-report`` on the grade's layout (run grade-1500-closure):
        2 of 9,792 hops over 470 ps on global-route wires (worst strip hop
        472 ps, band 420 ps, no channel hop). Open, in the pending list.
+   * - R21
+     - The plan puts the registers on both sides of a port within 25 ps, but
+       the clock report compared only each side's mean, so relays 30 to
+       100 ps and the ring stop about 200 ps after the partitions' mean
+       passed it. A relay 100 ps late whose first hop keeps 50 ps needs 75 ps
+       to come inside the bound and then misses its first hop by 25 ps, so no
+       clock target alone closes that lane.
+     - serious
+     - The bound holds per register: every register of the top beside a
+       partition port within 25 ps of the partitions' mean at the slow and
+       the fast corner. Relays, column registers and the ring stop have
+       branches of their own with delay cells on their targets, and a relay
+       shares its two hops' margin within the bound ("Closing both grades"
+       in *Sunangel-FE design specification*). No lane lacked margin on its
+       two hops together, so none needed SLVT on its first hop.
+     - ``make clock-report`` (each register at both corners; fault case
+       ``late_ring_stop.sdc``), ``make hop-report`` and hold at FF in both
+       modes, in the clean-checkout runs of release 1.2; run
+       boundary-clock-targets.
+   * - R22
+     - "A relay clocked d earlier gives d and takes d" holds only while its
+       clock path is shared with the other end of each hop. A branch of its
+       own that splits 200 ps before the leaves loses about 10 ps to 5% OCV on
+       each hop, so a first hop with 50 ps spare given d = 40 ps ends near
+       -10 ps.
+     - minor
+     - The relay branches split at the column tap, where the column's
+       partitions and registers split too, and the targets come from timing
+       with that OCV in it: the hops are timed with propagated clocks and
+       5% OCV, and every lane's two hops kept margin at its target.
+     - ``make hop-report`` on global-route and extracted wires and flat
+       timing at SS and FF in the clean-checkout runs of release 1.2.
+   * - R23
+     - "Any ratio is legal and the test must hold at each" cannot be met: at
+       a much higher core-to-ring ratio no phase window holds a step's run of
+       accesses. A test whose phase picks the expected outcome checks only one
+       case at each ratio. "A bench failure is never edited away" read as
+       forbidding the fix.
+     - minor
+     - The test holds from 14.10 to 15.02 core clocks a ring clock at any
+       phase, a range that *Sunangel-FE interface* states. Each frame-
+       dependent step waits for its phase window, the phase never picks an
+       outcome, and the alarm check is split into blocks of eight links. The
+       change was made by someone other than the RTL's author.
+     - ``make bench-ratio`` in CI (registers at 666, 680, 690 and 709 ps,
+       ring phases 1.1 and 7.7 ns), which fails on the release 1.1 test body
+       at 666 ps; run registers-clock-ratio.
+   * - R24
+     - In the functional mode no path samples ``scan_out``, yet its top-side
+       figure held the top port's 320 ps output delay (510 ps against a
+       370 ps budget at 1.41 GHz), so re-deriving its split would move a
+       partition budget for a path with no function.
+     - minor
+     - The requirements time the scan ports only in scan shift. The
+       functional constraints keep the links' budgets on them so that every
+       endpoint is timed, with no exception, and the ``scan_out`` group is
+       judged in the shift mode. No functional split moved. In shift the
+       partition's ``scan_out`` budget is 6 ns, since the top port keeps half
+       the shift period for the tester.
+     - sign-off's constrained and exceptions checks; ``make hop-report`` on
+       ``scan_out`` in the shift mode, in the clean-checkout runs of
+       release 1.2.
+   * - R25
+     - The plan said the 1.41 GHz grade "keeps" SIGNOFF PASS although its own
+       hop report failed and was listed, and a re-split moves time into the
+       released partition, which had +26.8 ps of setup.
+     - minor
+     - The 1.41 GHz grade must pass again with every own check, the hop
+       report included. Its broadcast split moved by 20 ps, and its partition
+       was laid out and signed off again on it.
+     - clean-checkout ``make signoff`` of both grades and the release runs of
+       release 1.2.
+   * - R26
+     - SLVT was given as 10.3% of the block, which does not show the 25%
+       limit at each level, and moving time from the first hop to the second
+       could call for SLVT on first hops.
+     - minor
+     - SLVT is reported for each level and grade. No first hop took SLVT.
+     - ``make check-slvt`` at both levels of both grades in the
+       clean-checkout runs of release 1.2.
+   * - I12
+     - Found by the 1.5 GHz grade's sign-off run: the bench's ``registers``
+       test failed at 666 ps with 9 LINK_STATUS reads missing their alarm
+       bits. After the table swap it waited for phase 100 of the current
+       frame, which its ring accesses had already passed at 666 ps (its
+       ``SWAP`` read was judged 104 cycles after the release against 95 at
+       709 ps), so the alarm check and clear ran one frame late and the
+       read-back waited for a release by its index that had passed. Design
+       and model followed the alarm rules.
+     - minor
+     - Frame-dependent steps start by phase 2,400 and fail the run if they
+       cross a release, the alarm check runs in blocks of eight links, and
+       the read-back waits for the release after the clear. ``+ring_phase_ns``
+       places the ring clock. Every expectation of the test at 709 ps is
+       kept, with the same values and masks.
+     - ``make bench-ratio`` in CI; the six bench runs at 666 and 709 ps in
+       sign-off; run registers-clock-ratio.
