@@ -132,6 +132,13 @@ registers-clock-ratio          The bench's registers test expected alarms from a
                                slipped a frame. Its frame-dependent steps now wait for phase
                                windows, and it passes at every period from 666 to 709 ps and
                                every ring phase tried, with the same checked accesses.
+boundary-clock-targets         Every register beside a partition port within 25 ps of the
+                               partitions' mean: relay branches by lane, the ring stop's
+                               gate fed from the trunk near it, branches set on placement
+                               estimates, the partition budgets held by the repair, drive
+                               floors on the broadcast; every boundary group of both grades
+                               within budget except two 1.5 GHz strip hops on global-route
+                               wires.
 =============================  ==============================================================
 
 Table

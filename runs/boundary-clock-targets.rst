@@ -68,8 +68,8 @@ Run       Change                                            Result
                                                             extracted hops pass, hold -9.7 ps at FF
 10        1.5 GHz: strip relays -20 ps, ECO hold margin     hold -5.1 ps at FF on the receive ports: the ECO read
           20 ps                                             +9.7 ps for the same pins
-11        1.5 GHz: the ECO takes the inputs' hold 15 ps     see below
-          earlier
+11        1.5 GHz: the ECO takes the inputs' hold 15 ps     hold +5.4 ps at FF, setup +15.2 ps; the two strip
+          earlier                                           hops stay 14.6 ps over on global-route wires
 ========  ================================================  =====================================================
 
 Global-route wires against placement estimates

@@ -81,3 +81,12 @@ release-1.1,sunangel_fe,release,7.8,0.0,5.3,,0,88265,9390c59,1.5 GHz grade: sign
 registers-clock-ratio,sunangel_fe,sign-off bench,,,,,,,3d02b94,signoff --only lock and bench at 666 and 709 ps: all six runs pass at both with the registers test fixed; the 1.5 GHz run ends SIGNOFF FAIL only on the pending row that nothing fails under
 registers-clock-ratio,sunangel_fe,sign-off mutants,,,,,,,3d02b94,signoff --only mutants and coverage: 29/30 and 20/20 mutants caught at both grades (survivor 15 as in release 1.1); coverage 99.5% lines and 99.1% branches
 registers-clock-ratio,link_group,sign-off mutants,,,,,,,3d02b94,signoff --only mutants and coverage: 29/30 and 18/20 mutants caught at both grades (survivors 11 92 109 as in release 1.1); coverage 100% lines and branches
+boundary-clock-targets,sunangel_fe,global route,,,,,,,working tree on 44ca9b9,run 1: relay branches and the ring stop's branch; targets on placement estimates with arrivals read midway in the two-corner session; ring stop +44 (1.41 GHz) and +40 ps (1.5 GHz); 1.41 GHz strip second hop 45 ps over
+boundary-clock-targets,sunangel_fe,global route,,,,,,,working tree on 44ca9b9,run 3: arrivals read from the slow scene alone (the two-corner midway had a 40 ps bias); every hop and group within budget at both grades on global-route wires
+boundary-clock-targets,sunangel_fe,global route,,,,,,,working tree on 44ca9b9,run 5: delay cells tuned RVT to LVT; 1.41 GHz strip second hop 35.5 ps over behind a 341 ps global-route wire
+boundary-clock-targets,sunangel_fe,routed,-119.7,-5123.5,5.6,,0,88265,working tree on 44ca9b9,run 6 at 1.41 GHz: cells added and dropped after global routing; the ring stop lost 7 cells on a 135 ps late global-route reading and clocked 76 ps early once routed
+boundary-clock-targets,sunangel_fe,routed,38.2,0.0,5.6,,0,88265,working tree on 44ca9b9,run 7 at 1.41 GHz: targets on placement estimates; clock report passes; one first hop 13.8 ps over on global-route wires
+boundary-clock-targets,sunangel_fe,routed,12.8,0.0,5.0,,0,88265,working tree on 44ca9b9,run 7 at 1.5 GHz: ring stop -25 and -35 ps (slow and fast); 4 hops 1.6 ps over on extracted wires
+boundary-clock-targets,sunangel_fe,routed,20.0,0.0,5.5,,0,88265,working tree on 44ca9b9,run 9 at 1.41 GHz: drive floors and the partition budgets in the ECO; every own check of the top passes
+boundary-clock-targets,sunangel_fe,routed,15.1,0.0,-9.7,,0,88265,working tree on 44ca9b9,run 9 at 1.5 GHz: clocks and extracted hops pass; hold -9.7 ps at FF on the receive ports where the two-corner ECO read +5.1 ps; 2 strip hops 14.6 ps over on global-route wires
+boundary-clock-targets,sunangel_fe,routed,15.2,0.0,5.4,,0,88265,working tree on 0799df3,run 11 at 1.5 GHz: the ECO takes the input ports' hold 15 ps earlier; hold +5.4 ps at FF; the 2 strip hops on global-route wires stay 14.6 ps over
