@@ -1,5 +1,5 @@
 Top: clock targets of the boundary registers and the budgets on both sides
-=========================================================================
+==========================================================================
 
 Release 1.1 met every boundary only on average. The clock report compared the
 mean clock arrival on the two sides of each partition port, and the hop report
@@ -42,35 +42,46 @@ What was changed
 Runs
 ----
 
-========  ================================================  =====================================================
-Run       Change                                            Result
-========  ================================================  =====================================================
-1         branches, targets on placement estimates,         global route: ring stop +44 and +40 ps, relays up to
-          arrivals read midway in the two-corner session   +67 ps; 1.41 GHz strip second hop 45 ps over
-2         targets set again after a trial global route      branches +20 to +50 ps in a one-corner session
-3         arrivals read from the slow scene alone           the two-corner session had read each early arrival at
-                                                            the fast corner: a bias of about 40 ps, now gone
-4         mean over all eight partitions, port registers    global route: every hop and group within budget, port
-          only                                              registers -33 to +19 ps
-5         cells tuned RVT to LVT one at a time              global route: 1.41 GHz strip second hop 36 ps over, on a
-                                                            341 ps global-route wire
-6         routed; cells added and dropped after global       1.41 GHz setup -119.7 ps: the ring stop's branch read
-          routing                                           135 ps late on global-route wires, lost 7 cells and
-                                                            clocked 76 ps early once routed
-7         routed; placement estimates, cells only added     1.41 GHz: setup +38.2 ps, clock report passes, one first
-          after global routing                              hop 13.8 ps over on global-route wires; 1.5 GHz: ring
-                                                            stop -25 and -35 ps (slow, fast), 4 hops 1.6 ps over
-8         ring stop fed near its gate                       ring stop still -27 and -37 ps; 497 broadcast cells had
-                                                            been sized down by the repair at global route, as far
-                                                            as INVx1, and hops reached 102.6 ps over
-9         drive floors, budgets in the ECO, ring stop       1.41 GHz: every own check passes (setup +20.0 ps, hold
-          aimed +15 ps                                      +5.5 ps, hops, groups, clocks); 1.5 GHz: clocks pass,
-                                                            extracted hops pass, hold -9.7 ps at FF
-10        1.5 GHz: strip relays -20 ps, ECO hold margin     hold -5.1 ps at FF on the receive ports: the ECO read
-          20 ps                                             +9.7 ps for the same pins
-11        1.5 GHz: the ECO takes the inputs' hold 15 ps     hold +5.4 ps at FF, setup +15.2 ps; the two strip
-          earlier                                           hops stay 14.6 ps over on global-route wires
-========  ================================================  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Run
+     - Change
+     - Result
+   * - 1
+     - branches, targets on placement estimates, arrivals read midway in the two-corner session
+     - global route: ring stop +44 and +40 ps, relays up to +67 ps; 1.41 GHz strip second hop 45 ps over
+   * - 2
+     - targets set again after a trial global route
+     - branches +20 to +50 ps in a one-corner session
+   * - 3
+     - arrivals read from the slow scene alone
+     - the two-corner session had read each early arrival at the fast corner: a bias of about 40 ps, now gone
+   * - 4
+     - mean over all eight partitions, port registers only
+     - global route: every hop and group within budget, port registers -33 to +19 ps
+   * - 5
+     - cells tuned RVT to LVT one at a time
+     - global route: 1.41 GHz strip second hop 36 ps over, on a 341 ps global-route wire
+   * - 6
+     - routed; cells added and dropped after global routing
+     - 1.41 GHz setup -119.7 ps: the ring stop's branch read 135 ps late on global-route wires, lost 7 cells and clocked 76 ps early once routed
+   * - 7
+     - routed; placement estimates, cells only added after global routing
+     - 1.41 GHz: setup +38.2 ps, clock report passes, one first hop 13.8 ps over on global-route wires; 1.5 GHz: ring stop -25 and -35 ps (slow, fast), 4 hops 1.6 ps over
+   * - 8
+     - ring stop fed near its gate
+     - ring stop still -27 and -37 ps; 497 broadcast cells had been sized down by the repair at global route, as far as INVx1, and hops reached 102.6 ps over
+   * - 9
+     - drive floors, budgets in the ECO, ring stop aimed +15 ps
+     - 1.41 GHz: every own check passes (setup +20.0 ps, hold +5.5 ps, hops, groups, clocks); 1.5 GHz: clocks pass, extracted hops pass, hold -9.7 ps at FF
+   * - 10
+     - 1.5 GHz: strip relays -20 ps, ECO hold margin 20 ps
+     - hold -5.1 ps at FF on the receive ports: the ECO read +9.7 ps for the same pins
+   * - 11
+     - 1.5 GHz: the ECO takes the inputs' hold 15 ps earlier
+     - hold +5.4 ps at FF, setup +15.2 ps; the two strip hops stay 14.6 ps over on global-route wires
 
 Global-route wires against placement estimates
 ----------------------------------------------
