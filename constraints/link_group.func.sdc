@@ -8,8 +8,8 @@ if {[info exists ::env(GRADE)]} {
     set grade 1410
 }
 set budgets {
-    1410 {period 709 rx 340 tx 370 align 450 bcast 470 seq 450 mon 450 reg_in 400 reg_out 500 rst 300}
-    1500 {period 666 rx 340 tx 370 align 410 bcast 470 seq 420 mon 410 reg_in 380 reg_out 470 rst 300}
+    1410 {period 709 rx 340 rx_hold 0 tx 370 align 450 bcast 470 seq 450 mon 450 reg_in 400 reg_out 500 rst 300}
+    1500 {period 666 rx 340 rx_hold -25 tx 370 align 410 bcast 470 seq 420 mon 410 reg_in 380 reg_out 470 rst 300}
 }
 set budget [dict get $budgets $grade]
 
@@ -48,8 +48,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Receive links
+# At 1.5 GHz the receive and scan inputs take their hold from 25 ps before the mean. The block's port reference
+# that sign-off's fast corner takes stood up to 15 ps before the partitions' mean there, and the top has room
+# for hold delay only in the link-edge strips, which carry the broadcast.
 set_input_delay {*}$outside -max [dict get $budget rx] [get_ports {rx_data[*] rx_valid[*] rx_marker[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rx_data[*] rx_valid[*] rx_marker[*]}]
+set_input_delay {*}$outside -min [dict get $budget rx_hold] [get_ports {rx_data[*] rx_valid[*] rx_marker[*]}]
 
 # Transmit links
 set_output_delay {*}$outside -max [dict get $budget tx] [get_ports {tx_data[*] tx_valid[*] tx_marker[*]}]
@@ -85,6 +88,6 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan and test ports
 set_input_delay {*}$outside -max [dict get $budget rx] [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -min [dict get $budget rx_hold] [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$outside -max [dict get $budget tx] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -38,10 +38,10 @@ signoff_config = signoff/$(1)$(GRADE_SUFFIX).toml
 SIGNOFF_RESULTS ?= build/signoff
 signoff_results = $(SIGNOFF_RESULTS)/$(1)$(GRADE_SUFFIX)
 
-# Hold of the top's routed ECO, in ps: its margin, and how much earlier it takes the input ports' hold
-# The ECO times both corners in one session, where the ports' mean-arrival reference can fall on another
-# register than in a session of the fast corner alone. At 1.5 GHz that put the input ports' hold 15 ps better in
-# the ECO than in sign-off's fast corner.
+# Hold of the top's routed ECO, in ps: its margin, and how much earlier it takes the hold of the scan inputs
+# of the top's own chains. The ECO times both corners in one session, where the ports' mean-arrival reference
+# can fall on another register than in a session of the fast corner alone. At 1.5 GHz that put those inputs'
+# hold 15 ps better in the ECO than in sign-off's fast corner.
 ECO_HOLD_MARGIN_1410 := 5
 ECO_HOLD_MARGIN_1500 := 5
 export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN_$(GRADE))
