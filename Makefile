@@ -218,7 +218,7 @@ doc/layout.png: $(BUILD)/sunangel_fe/final.def $(BUILD)/link_group/final.def flo
 picture: doc/layout.png
 
 # Floorplan and scan targets of the placed levels
-CHECK_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(SRAM_LEFS)
+CHECK_LEFS := $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS)) $(SRAM_LEFS)
 check-floorplan-link_group: $(BUILD)/link_group/placed.def
 	python3 flow/check_floorplan.py link_group $< $(link_group_SYNTH) $(CHECK_LEFS)
 

@@ -241,47 +241,88 @@ come from separate tester channels and stay asynchronous.
 
 ``clk`` enters on the west edge. A trunk built by hand carries it to one tap
 per partition column, every tap the same number of buffers and microns from the
-pin, and each tap drives its two partition clock pins and the column's
-registers. The partitions have trees of their own, and delay cells put each
-column's registers behind its partition pins by the partition's insertion
-delay, so that both sides of each partition port see the same mean arrival.
-The link port registers are inside the partitions, so the insertion delay that
+pin, and each tap drives its two partition clock pins and three kinds of
+branch: the column's registers, and the broadcast relays of the column's
+link-edge strips and of its bands. The ring stop's clock gate takes its clock
+from the trunk along the central channel. The partitions have trees of their
+own, and delay cells set every branch so that each register of the top beside
+a partition port clocks within 25 ps of the partitions' mean at both corners
+(the relays about 15 ps early, which gives their second hop the time). The
+link port registers are inside the partitions, so the insertion delay that
 the chip sees at them is the top's trunk plus the partition's tree.
 
 The block's Liberty view carries the insertion delay from ``clk`` to its port
 registers. The port budgets below count from the mean arrival at those
 registers, so the chip's tree must deliver ``clk`` to the block's pin early by
 that delay, as it would for any other hard block. The table below gives the
-figures at the slow and the fast corner.
+figures of release 1.2 at the slow and the fast corner (``make clock-report``
+on the routed top of the clean-checkout run of commit 44ca9b9).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Path
-     - Delay
-     - Record
+     - Slow corner
+     - Fast corner
    * - ``clk`` pin to the partition clock pins
-     - 439 to 450 ps slow, 259 to 266 ps fast
-     - ``make clock-report`` on the routed top
-   * - ``clk`` pin to the partitions' port registers (mean)
-     - 614 to 625 ps slow, 364 to 370 ps fast
-     - ``make clock-report``
+     - 420 to 431 ps
+     - 251 to 258 ps
+   * - ``clk`` pin to the partitions' registers (mean)
+     - 598 ps
+     - 355 ps
    * - ``clk`` pin to the top's registers
-     - 596 to 776 ps slow (mean 635 ps), 350 to 453 ps fast (mean 371 ps)
-     - ``make clock-report``
+     - 581 to 699 ps (mean 616 ps)
+     - 342 to 410 ps (mean 364 ps)
+   * - registers beside a partition port, against the partitions' mean
+     - -16.8 to +11.7 ps, against 25 ps
+     - -12.9 to +5.9 ps
    * - mean arrival on the two sides of a partition port
-     - at most 7.7 ps apart slow and 6.5 ps fast, against 25 ps
-     - ``make clock-report``
+     - at most 15.8 ps apart
+     - at most 11.5 ps apart
    * - partition skew inside the routed top
-     - 12.3 ps slow, 13.3 ps fast
-     - ``make clock-report``
+     - 11.9 ps
+     - 13.7 ps
 
 The figures rest on the partition's timing views and the top's extracted
-wires. Note that the delay to the link port registers is nearly one period of
-``clk``, so the chip's tree must reach the block's clock pin about a whole
-period ahead of the chip registers that talk to the block. No partition is
-clocked late on purpose.
+wires. Release 1.1 reached the partition pins 10 to 20 ps later and the top's
+registers up to 797 ps, because the ring stop clocked about 200 ps after the
+partitions. Note that the delay to the link port registers is nearly one
+period of ``clk``, so the chip's tree must reach the block's clock pin about a
+whole period ahead of the chip registers that talk to the block.
+
+Inside the block each partition port has a budget of the cycle on the
+partition's side, which the chip does not see but which a change of either
+level must keep. The figures are the partition's input and output delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Partition ports
+     - 1.41 GHz
+     - 1.5 GHz
+   * - ``bcast_*`` (in)
+     - 470 ps (450 ps until release 1.1)
+     - 470 ps
+   * - ``seq_*`` (in)
+     - 450 ps
+     - 420 ps
+   * - ``align_*``, ``mon_*`` (out)
+     - 450 ps
+     - 410 ps
+   * - ``reg_in_*`` (in), ``reg_out_*`` (out)
+     - 400 ps, 500 ps
+     - 380 ps, 470 ps
+   * - ``rst_n`` (in)
+     - 300 ps
+     - 300 ps
+   * - ``rx_*``, ``scan_in``, hold
+     - from the mean
+     - from 25 ps before the mean (release 1.2)
+   * - ``scan_out`` in ``shift``
+     - 6 ns (5 ns until release 1.1)
+     - 6 ns
 
 Resets
 ------
