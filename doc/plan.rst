@@ -1291,9 +1291,11 @@ margins, as far as the 25 ps bound allows with the spread of a branch
 The margins are those of the worst hop of each lane on global-route wires with
 the relays at the partitions' mean (run boundary-clock-targets). Every lane
 has more than enough margin on its two hops together, so no lane needs SLVT on
-its first hop. The column registers aim at the mean. The ring stop aims 15 ps
-late, because its routed branch came out 17 to 22 ps early at the slow corner
-and 23 to 32 ps early at the fast corner with a target of zero.
+its first hop. The 1.5 GHz strips aim at -20 ps, since their second hop kept
+the least margin, but their branches hold only one or two delay cells and
+land near -15 ps. The column registers aim at the mean. The ring stop aims
+15 ps late, because its routed branch came out 17 to 22 ps early at the slow
+corner and 23 to 32 ps early at the fast corner with a target of zero.
 
 Boundary budgets in both grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1330,6 +1332,28 @@ mode, where the tester samples it. No functional split moved for it.
 The ring stop's earlier clock takes about 200 ps out of the top's side of
 ``reg_in_*``, and the reset feed's last stage clocks at the mean, so both
 groups are well inside their budgets in both grades.
+
+The broadcast's launchers and repeaters keep at least the size that their
+lane was laid out with. The repair at global route had taken 497 of them
+down, some to INVx1, where the estimate showed slack, and their routed hops
+then missed by up to 100 ps. After global routing they go back to their
+floor.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+The block's port budgets count from the register whose clock arrival lies
+nearest the mean, and sign-off picks it at each corner alone. With the top's
+registers on the partitions' mean, that register clocked up to 15 ps before
+the partitions at the fast corner of the 1.5 GHz grade, so data from the
+receive and scan inputs reached the partitions early, and the routed ECO,
+which times both corners in one session and picks another register, did not
+see it. Hold delay on the top's side would stand in the link-edge strips,
+which carry the broadcast: with it there, 33 broadcast pins ended over the
+slew limit. At 1.5 GHz the partition therefore takes the hold of its receive
+and scan inputs from 25 ps before the mean and repairs it inside, where those
+paths keep over 90 ps of setup. The eight scan inputs of the top's own chains
+get the same 15 ps in the ECO. The 1.41 GHz grade needs neither.
 
 Results so far
 --------------

@@ -82,6 +82,12 @@ Runs
    * - 11
      - 1.5 GHz: the ECO takes the inputs' hold 15 ps earlier
      - hold +5.4 ps at FF, setup +15.2 ps; the two strip hops stay 14.6 ps over on global-route wires
+   * - 12
+     - clean checkout of 086b32c at 1.5 GHz, whole sign-off
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on electrical: 33 broadcast pins over the 320 ps slew limit, worst 609 ps; the ECO had filled the link-edge strips with hold buffers on 1,088 receive paths, and its rounds that fixed the slew broke the broadcast budgets
+   * - 13
+     - 1.5 GHz: the partition takes the receive and scan inputs' hold from 25 ps before the mean; the ECO offset only on the 8 scan inputs of the top's own chains
+     - partition setup +9.1 ps, hold +4.4 ps at FF; top setup +16.3 ps, hold +6.0 ps at FF, no pin over a limit; every hop and group within budget on both kinds of wire, clock report passes
 
 Global-route wires against placement estimates
 ----------------------------------------------
@@ -114,20 +120,29 @@ alone read -5.1 ps::
    u_group2/rx_data[87] (link_group)     329.8  324.7   -5.1 (VIOLATED)
 
 The receive paths keep 99 ps of setup at the slow corner, so the ECO of the
-1.5 GHz grade now takes the input ports' hold 15 ps earlier than the
-constraints do. The 1.41 GHz grade showed no such difference (ECO +5.3 ps,
-fast corner +5.5 ps) and keeps the constraints as they are.
+1.5 GHz grade took the input ports' hold 15 ps earlier than the constraints
+do (run 11). Its hold buffers on the 1,088 receive paths stood in the
+link-edge strips, though, and the clean-checkout run of that commit (run 12)
+failed sign-off's slew check on 33 broadcast pins there::
+
+   fail slew/func/SS: 33 pins over; worst spine_strip_s_link31_data18_gap0/A 0.6089 ns (at most 0.32)
+
+The partition now repairs that hold inside, from a hold budget 25 ps before
+its mean at 1.5 GHz, and the ECO keeps the offset only for the 8 scan inputs
+whose chains start at the top (run 13). The 1.41 GHz grade showed no such
+difference (ECO +5.3 ps, fast corner +5.5 ps) and keeps the constraints as
+they are.
 
 What failed and what was not checked
 ------------------------------------
 
 At 1.5 GHz two strip second hops stayed 14.6 ps over the budget on
-global-route wires in runs 9 and 10, behind a 338.7 ps global-route wire
-between a launcher and its gap repeater. The same hops meet the budget with
-30 ps to spare on extracted wires. The strip relays could not reach -20 ps,
+global-route wires in runs 9 to 11, behind a 338.7 ps global-route wire
+between a launcher and its gap repeater, while the same hops met it on
+extracted wires. With the receive ports' hold buffers gone from the strips
+(run 13) they came within it. The strip relays could not reach -20 ps,
 because their branches have one or two delay cells and the tuning only speeds
-a cell up by a few ps. The per-register bound leaves no room to clock them
-earlier.
+a cell up by a few ps.
 
 The selftests of the clock report and the hop report, and the figures of the
 final layouts, are in the sign-off records of release 1.2 and in the README.

@@ -90,3 +90,6 @@ boundary-clock-targets,sunangel_fe,routed,12.8,0.0,5.0,,0,88265,working tree on 
 boundary-clock-targets,sunangel_fe,routed,20.0,0.0,5.5,,0,88265,working tree on 44ca9b9,run 9 at 1.41 GHz: drive floors and the partition budgets in the ECO; every own check of the top passes
 boundary-clock-targets,sunangel_fe,routed,15.1,0.0,-9.7,,0,88265,working tree on 44ca9b9,run 9 at 1.5 GHz: clocks and extracted hops pass; hold -9.7 ps at FF on the receive ports where the two-corner ECO read +5.1 ps; 2 strip hops 14.6 ps over on global-route wires
 boundary-clock-targets,sunangel_fe,routed,15.2,0.0,5.4,,0,88265,working tree on 0799df3,run 11 at 1.5 GHz: the ECO takes the input ports' hold 15 ps earlier; hold +5.4 ps at FF; the 2 strip hops on global-route wires stay 14.6 ps over
+boundary-clock-targets,sunangel_fe,sign-off,34.8,0.0,5.7,,0,88265,086b32c,run 12: clean checkout at 1.5 GHz; partition SIGNOFF PASS; top SIGNOFF FAIL on electrical (33 broadcast pins over the slew limit behind the receive ports' hold buffers in the strips)
+boundary-clock-targets,link_group,routed,9.1,0.0,4.4,,0,8626,working tree on 53f74d5,run 13 at 1.5 GHz: receive and scan inputs' hold from 25 ps before the mean
+boundary-clock-targets,sunangel_fe,routed,16.3,0.0,6.0,,0,88265,working tree on 53f74d5,run 13 at 1.5 GHz: the ECO offset on the top's 8 own scan inputs only; every own check of the top passes
