@@ -3,18 +3,18 @@ link_group,bench_activity_from_ns,32008.9
 link_group,bench_activity_to_ns,37818.4
 link_group,bench_read_to_transmit_cycles,8
 link_group,bench_throughput_gbps,1443.9
-link_group,cell_area_um2,3513.81
+link_group,cell_area_um2,3503.52
 link_group,core_area_um2,8424.64
 link_group,die_area_um2,8625.79
 link_group,excepted_endpoints,0
 link_group,exceptions,4
-link_group,hold_slack_ns,0.012737
+link_group,hold_slack_ns,0.012679
 link_group,period_ns,0.709
-link_group,power_mw,30.1914
-link_group,setup_slack_ns,0.026825
-link_group,synth_cells,17811
+link_group,power_mw,30.3329
+link_group,setup_slack_ns,0.015862
+link_group,synth_cells,17793
 link_group,timed_endpoints,19966
-link_group,wire_length_um,123420
+link_group,wire_length_um,121669
 link_group_1500,bench_activity_from_ns,30067.6
 link_group_1500,bench_activity_to_ns,35524.8
 link_group_1500,bench_read_to_transmit_cycles,8
@@ -35,19 +35,19 @@ sunangel_fe,bench_activity_from_ns,32008.9
 sunangel_fe,bench_activity_to_ns,37818.4
 sunangel_fe,bench_read_to_transmit_cycles,8
 sunangel_fe,bench_throughput_gbps,1443.9
-sunangel_fe,cell_area_um2,5824.39
+sunangel_fe,cell_area_um2,5829.03
 sunangel_fe,core_area_um2,88245.1
 sunangel_fe,die_area_um2,88265.4
 sunangel_fe,excepted_endpoints,508
 sunangel_fe,exceptions,18
-sunangel_fe,hold_slack_ns,0.004608
+sunangel_fe,hold_slack_ns,0.004681
 sunangel_fe,max_delays_ns,12.127
 sunangel_fe,period_ns,0.709
-sunangel_fe,power_mw,303.354
-sunangel_fe,setup_slack_ns,0.017844
+sunangel_fe,power_mw,310.103
+sunangel_fe,setup_slack_ns,0.031653
 sunangel_fe,synth_cells,22522
 sunangel_fe,timed_endpoints,47046
-sunangel_fe,wire_length_um,1.12363e+06
+sunangel_fe,wire_length_um,1.12208e+06
 sunangel_fe_1500,bench_activity_from_ns,30067.6
 sunangel_fe_1500,bench_activity_to_ns,35524.8
 sunangel_fe_1500,bench_read_to_transmit_cycles,8
