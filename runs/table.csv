@@ -93,3 +93,7 @@ boundary-clock-targets,sunangel_fe,routed,15.2,0.0,5.4,,0,88265,working tree on 
 boundary-clock-targets,sunangel_fe,sign-off,34.8,0.0,5.7,,0,88265,086b32c,run 12: clean checkout at 1.5 GHz; partition SIGNOFF PASS; top SIGNOFF FAIL on electrical (33 broadcast pins over the slew limit behind the receive ports' hold buffers in the strips)
 boundary-clock-targets,link_group,routed,9.1,0.0,4.4,,0,8626,working tree on 53f74d5,run 13 at 1.5 GHz: receive and scan inputs' hold from 25 ps before the mean
 boundary-clock-targets,sunangel_fe,routed,16.3,0.0,6.0,,0,88265,working tree on 53f74d5,run 13 at 1.5 GHz: the ECO offset on the top's 8 own scan inputs only; every own check of the top passes
+signoff-link_group,link_group,sign-off,15.9,0.0,12.7,,0,8626,44ca9b9,release 1.2 at 1.41 GHz: make signoff from a clean checkout; SIGNOFF PASS; 28 checks; IR 0.525% VDD and 0.401% VSS; 30.3 mW
+signoff-sunangel_fe,sunangel_fe,sign-off,31.7,0.0,4.7,236,0,88265,44ca9b9,release 1.2 at 1.41 GHz: SIGNOFF PASS; 29 checks; every own check passes with the hop and clock reports; 310.1 mW
+release-1.2,link_group,release,15.9,0.0,12.7,,0,8626,44ca9b9,1.41 GHz grade: signoff run --release: SIGNOFF PASS; 29 checks passed
+release-1.2,sunangel_fe,release,31.7,0.0,4.7,,0,88265,44ca9b9,1.41 GHz grade: signoff run --release: SIGNOFF PASS; 30 checks passed
