@@ -19,18 +19,18 @@ link_group_1500,bench_activity_from_ns,30067.6
 link_group_1500,bench_activity_to_ns,35524.8
 link_group_1500,bench_read_to_transmit_cycles,8
 link_group_1500,bench_throughput_gbps,1537.2
-link_group_1500,cell_area_um2,3477.87
+link_group_1500,cell_area_um2,3493.88
 link_group_1500,core_area_um2,8424.64
 link_group_1500,die_area_um2,8625.79
 link_group_1500,excepted_endpoints,0
 link_group_1500,exceptions,4
-link_group_1500,hold_slack_ns,0.001577
+link_group_1500,hold_slack_ns,0.000273
 link_group_1500,period_ns,0.666
-link_group_1500,power_mw,31.9785
-link_group_1500,setup_slack_ns,0.012609
+link_group_1500,power_mw,32.134
+link_group_1500,setup_slack_ns,0.012303
 link_group_1500,synth_cells,17812
 link_group_1500,timed_endpoints,19966
-link_group_1500,wire_length_um,120729
+link_group_1500,wire_length_um,122148
 sunangel_fe,bench_activity_from_ns,32008.9
 sunangel_fe,bench_activity_to_ns,37818.4
 sunangel_fe,bench_read_to_transmit_cycles,8
@@ -52,16 +52,16 @@ sunangel_fe_1500,bench_activity_from_ns,30067.6
 sunangel_fe_1500,bench_activity_to_ns,35524.8
 sunangel_fe_1500,bench_read_to_transmit_cycles,8
 sunangel_fe_1500,bench_throughput_gbps,1537.2
-sunangel_fe_1500,cell_area_um2,5904.51
+sunangel_fe_1500,cell_area_um2,5864.82
 sunangel_fe_1500,core_area_um2,88245.1
 sunangel_fe_1500,die_area_um2,88265.4
 sunangel_fe_1500,excepted_endpoints,508
 sunangel_fe_1500,exceptions,18
-sunangel_fe_1500,hold_slack_ns,0.005267
+sunangel_fe_1500,hold_slack_ns,0.002026
 sunangel_fe_1500,max_delays_ns,11.998
 sunangel_fe_1500,period_ns,0.666
-sunangel_fe_1500,power_mw,327.874
-sunangel_fe_1500,setup_slack_ns,0.007843
+sunangel_fe_1500,power_mw,329.044
+sunangel_fe_1500,setup_slack_ns,0.008636
 sunangel_fe_1500,synth_cells,22579
 sunangel_fe_1500,timed_endpoints,47046
-sunangel_fe_1500,wire_length_um,1.1372e+06
+sunangel_fe_1500,wire_length_um,1.12644e+06
