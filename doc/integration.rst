@@ -717,10 +717,9 @@ The block also comes as a 1.5 GHz grade, built from the same RTL with
 form. Its pins, outline, bumps, grid, modes, resets, scan, ring and BIST are
 those above. What changes for the chip is the clock, the SLVT content and the
 power. The figures below come from the grade's clean-checkout sign-off run of
-commit 9390c59 and the reports of that run (records
-``signoff-sunangel_fe_1500``, ``signoff-link_group_1500``). The grade is not
-signed off: the testbench's ``registers`` test fails at 666 ps (README,
-section "Open").
+commit 98fd4a1 and the reports of that run (records
+``signoff-sunangel_fe_1500``, ``signoff-link_group_1500``), which ended
+SIGNOFF PASS at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -733,45 +732,45 @@ section "Open").
      - 666 ps
      - 666 ps
    * - ``clk`` pin to the partition clock pins
-     - 428 to 437 ps
-     - 254 to 260 ps
-   * - ``clk`` pin to the partitions' port registers (mean)
-     - about 596 ps
-     - about 352 ps
+     - 424 to 430 ps
+     - 253 to 257 ps
+   * - ``clk`` pin to the partitions' registers (mean)
+     - 587 ps
+     - 348 ps
    * - ``clk`` pin to the top's registers
-     - 574 to 797 ps (mean 611 ps)
-     - 340 to 473 ps (mean 361 ps)
+     - 566 to 683 ps (mean 604 ps)
+     - 324 to 401 ps (mean 357 ps)
+   * - registers beside a partition port, against the partitions' mean
+     - -21.2 to +9.1 ps
+     - -23.4 to +6.8 ps
    * - mean arrival on the two sides of a partition port
-     - at most 7.4 ps apart
-     - at most 6.2 ps apart
-   * - partition skew
-     - 13.9 ps
-     - 11.4 ps
+     - at most 10.9 ps apart
+     - at most 4.8 ps apart
 
 The port budgets are the same figures in picoseconds as in "Port timing":
 280 ps on the receive links and the core-clock scan inputs, 320 ps on the
 transmit links and scan outputs, 390 ps on ``frame_pulse`` and 5 ns on the
 ring ports, now out of a 666 ps cycle. A chip register that drives
 ``rx_data`` may thus use 280 ps of the 666 ps cycle, as before. Setup is met
-by +7.8 ps at the slow corner and hold by +5.3 ps at the fast corner in the
+by +8.6 ps at the slow corner and hold by +2.0 ps at the fast corner in the
 top's sign-off. The crossings and resets are held to 666 and 1,332 ps inside
 the block.
 
-The grade uses SLVT cells: 8.7% of a partition's cells, 18.6% of the top's
-own and 10.3% of the whole block. The block draws 327.9 mW at the workload's
-peak (32.0 mW a partition, with the SRAMs at 2.13 mW per deskew FIFO and
-0.32 mW per slot table), about 468 mA per rail. The grid is that of the
-1.41 GHz grade. Its static drop at the peak is 1.45% (VDD) and 1.75% (VSS)
-at the top against 1.8%, and 0.418% and 0.368% in a partition against 0.6%.
-At 1.25 times the peak the block reads 2.33% and 2.65% against 3.0%.
+The grade uses SLVT cells: 11.1% of a partition's cells, 24.8% of the top's
+own and 13.2% of the whole block. The block draws 329.0 mW at the workload's
+peak (32.1 mW a partition, with the SRAMs at 2.13 mW per deskew FIFO and
+0.32 mW per slot table), about 470 mA per rail. The grid is that of the
+1.41 GHz grade. Its static drop at the peak is 1.62% (VDD) and 1.78% (VSS)
+at the top against 1.8%, and 0.510% and 0.470% in a partition against 0.6%.
+At 1.25 times the peak the block reads 2.66% and 2.82% against 3.0%.
 
 Open items
 ----------
 
-Both levels are signed off (SIGNOFF PASS in the clean-checkout run and in
-the release run of 0b167a6), and the sign-off configuration lists nothing as
-pending. The items below are the departures and weaknesses that the README's
-section "Open" lists, with their figures.
+Both levels of both grades are signed off (SIGNOFF PASS in the clean-checkout
+runs of release 1.2 and in its release runs), and the sign-off configuration
+lists nothing as pending. The items below are the weaknesses that the
+README's section "Open" lists, with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -780,25 +779,27 @@ section "Open" lists, with their figures.
    * - Item
      - Figure
      - Record
+   * - hold margin at FF
+     - 1.5 GHz: +0.3 ps in the partition, +2.0 ps at the top; 1.41 GHz:
+       +4.7 ps at the top
+     - runs signoff-link_group_1500, signoff-sunangel_fe_1500,
+       signoff-sunangel_fe
+   * - SLVT and IR room at 1.5 GHz
+     - 24.8% SLVT in the top's own cells against 25%; 1.78% drop on VSS at
+       the top against 1.8%
+     - run signoff-sunangel_fe_1500
    * - band relays in the column channels on their source's side, not
        between columns 1 and 2 as first planned
      - with every relay in the middle, 4,968 router violations were left
      - run top-relay-placement
    * - the top's global route overflow
-     - 195 tracks on 191 gcell edges (M6 168, M4 48); detailed routing leaves
+     - 236 tracks at 1.41 GHz and 253 at 1.5 GHz; detailed routing leaves
        no violation
-     - run top-ir-balance
-   * - broadcast hop limit, 400 ps as placed
-     - 293 ps worst on the layout of 112dd81, not measured again on the
-       release layout; sign-off's setup at SS passes with +17.8 ps
-     - run top-relay-placement
-   * - top hold margin at FF
-     - +4.6 ps after the 8 ps uncertainty
-     - run signoff-sunangel_fe
+     - runs signoff-sunangel_fe, signoff-sunangel_fe_1500
    * - mutant survivors
-     - three in the partition and one at the top, none seen at a port in
-       two-state simulation
-     - README, with *Sunangel-FE design review*, rows I6 and I9
+     - three in the partition and one at the top, none seen at a port
+     - run registers-clock-ratio, with *Sunangel-FE design review*, rows I6
+       and I9
    * - full slot-table load
      - about 3,050 ring clocks, where the first plan had 2,100
      - README, with *Sunangel-FE design review*, row I3

@@ -1415,3 +1415,12 @@ with 0.418% and 1.75% on the worse rail, at 32.0 and 327.9 mW. The bench reads
 1,537.2 Gb/s with 8 cycles from read to transmit, and its ``registers`` test
 fails at 666 ps, so both levels end SIGNOFF OPEN. The 1.41 GHz grade's run of
 the same commit rebuilt release 1.0's layouts and passed again.
+
+Release 1.2 signs off both grades at both levels in clean-checkout runs, with
+every own check passing, the hop report and the per-register clock report
+included (records signoff-* of commits 44ca9b9 and 98fd4a1, release-1.2). At
+1.41 GHz setup is met by +15.9 ps in the partition and +31.7 ps at the top,
+hold by +12.7 and +4.7 ps. At 1.5 GHz setup is met by +12.3 and +8.6 ps and
+hold by +0.3 and +2.0 ps. Every boundary group of both grades is within its
+budget on global-route and extracted wires, and every register beside a
+partition port clocks within 23.4 ps of the partitions' mean.

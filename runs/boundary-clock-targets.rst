@@ -133,6 +133,43 @@ whose chains start at the top (run 13). The 1.41 GHz grade showed no such
 difference (ECO +5.3 ps, fast corner +5.5 ps) and keeps the constraints as
 they are.
 
+Hold in the release layouts
+---------------------------
+
+The worst hold path of each level at FF in the clean-checkout sign-off runs
+of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Level
+     - Slack
+     - Path and class
+   * - partition, 1.41 GHz
+     - +12.7 ps
+     - crossbar source register to a ring stop register, a scan-chain hop
+   * - top, 1.41 GHz
+     - +4.7 ps
+     - ``g_channel[3]`` spine register to a ``g_channel[2]`` spine register's
+       SI, a scan-chain hop between two column branches
+   * - partition, 1.5 GHz
+     - +0.3 ps
+     - ``bcast_data[79]`` to a crossbar lane register, a broadcast input
+   * - top, 1.5 GHz
+     - +2.0 ps
+     - ``g_channel[5]`` spine register to a ring register's SI
+       (``u_registers``), a scan-chain hop between two branches
+
+The partition's broadcast inputs count their hold from the partition's mean
+with a 0 ps minimum, and the lane registers clock after the mean, so the path
+has only the input's own wire. A hold buffer there would take about 20 ps at
+SS from crossbar paths that keep 12 to 20 ps of setup, which the partition's
+repair declined. The top's scan-chain hops join registers on two clock
+branches that stand a few ps apart. A buffer on them costs no functional
+setup, but the routed ECO read 5 ps or more on them in its two-corner session
+and added none.
+
 What failed and what was not checked
 ------------------------------------
 
