@@ -164,8 +164,8 @@ of release 1.2:
 The partition's broadcast inputs count their hold from the partition's mean
 with a 0 ps minimum, and the lane registers clock after the mean, so the path
 has only the input's own wire. A hold buffer there would take about 20 ps at
-SS from crossbar paths that keep 12 to 20 ps of setup, which the partition's
-repair declined. The top's scan-chain hops join registers on two clock
+SS from crossbar paths that keep 12 to 20 ps of setup, and the partition's
+repair left the path as it is. The top's scan-chain hops join registers on two clock
 branches that stand a few ps apart. A buffer on them costs no functional
 setup, but the routed ECO read 5 ps or more on them in its two-corner session
 and added none.
