@@ -132,6 +132,11 @@ registers-clock-ratio          The bench's registers test expected alarms from a
                                slipped a frame. Its frame-dependent steps now wait for phase
                                windows, and it passes at every period from 666 to 709 ps and
                                every ring phase tried, with the same checked accesses.
+release-1.2                    ``make signoff`` of both grades from clean checkouts of
+                               44ca9b9 (1.41 GHz) and 98fd4a1 (1.5 GHz): SIGNOFF PASS at
+                               both levels of both grades with every own check passing;
+                               ``signoff run --release`` passes at all four
+                               (``release-1.2-*.txt``, ``signoff-*.txt``).
 boundary-clock-targets         Every register beside a partition port within 25 ps of the
                                partitions' mean: relay branches by lane, the ring stop's
                                gate fed from the trunk near it, branches set on placement

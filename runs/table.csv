@@ -99,3 +99,5 @@ release-1.2,link_group,release,15.9,0.0,12.7,,0,8626,44ca9b9,1.41 GHz grade: sig
 release-1.2,sunangel_fe,release,31.7,0.0,4.7,,0,88265,44ca9b9,1.41 GHz grade: signoff run --release: SIGNOFF PASS; 30 checks passed
 signoff-link_group_1500,link_group,sign-off,12.3,0.0,0.3,,0,8626,98fd4a1,release 1.2 at 1.5 GHz: make GRADE=1500 signoff from a clean checkout; SIGNOFF PASS; 28 checks; IR 0.510% VDD and 0.470% VSS; 32.1 mW
 signoff-sunangel_fe_1500,sunangel_fe,sign-off,8.6,0.0,2.0,253,0,88265,98fd4a1,release 1.2 at 1.5 GHz: SIGNOFF PASS; 29 checks; every own check passes with the hop and clock reports; IR 1.62% VDD and 1.78% VSS; 329.0 mW
+release-1.2,link_group,release,12.3,0.0,0.3,,0,8626,98fd4a1,1.5 GHz grade: signoff run --release: SIGNOFF PASS; 29 checks passed
+release-1.2,sunangel_fe,release,8.6,0.0,2.0,,0,88265,98fd4a1,1.5 GHz grade: signoff run --release: SIGNOFF PASS; 30 checks passed
