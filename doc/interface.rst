@@ -352,7 +352,7 @@ Top (stop 8)
 ===========================  ======  ==========  ============================================================
 Address                      Access  Reset       Fields
 ===========================  ======  ==========  ============================================================
-0x0000 ``ID``                R       0x53464531  fixed
+0x0000 ``ID``                R       0x53464532  fixed (0x53464531 up to release 1.2)
 0x0001 ``SERVO_CTRL``        RW      0x00004000  [4:0] REF reference link, [14:8] SETPOINT
 0x0002 ``SWAP``              RW      0           write [0] REQUEST; read [0] PENDING, [1] ACTIVE (0 = A),
                                                  [28:16] PHASE of the last request
@@ -365,10 +365,37 @@ Address                      Access  Reset       Fields
                                                  clear [2] and [3]
 0x0101 + 4L ``HEC_COUNT``    RW      0           [15:0] HEC errors on link L, saturating; a write clears
 0x0102 + 4L ``LOSS_COUNT``   RW      0           [15:0] sync losses on link L, saturating; a write clears
+0x0173 ``SYNC_SUMMARY0``     R       0           [15:0] SYNC of links 0 to 15, bit i for link i
+0x0177 ``SYNC_SUMMARY1``     R       0           [15:0] SYNC of links 16 to 31, bit i for link 16 + i
+0x017B ``ALARM_SUMMARY0``    R       0           [15:0] RANGE or MISMATCH alarm of links 0 to 15, bit i for
+                                                 link i
+0x017F ``ALARM_SUMMARY1``    R       0           [15:0] RANGE or MISMATCH alarm of links 16 to 31, bit i
+                                                 for link 16 + i
 ===========================  ======  ==========  ============================================================
+
+The fourth word of link L's block (0x0103 + 4L) is unmapped for links 0 to 27,
+so 0x0103 to 0x016F in steps of four are refused. The fourth words of links 28
+to 31 hold the link summary, which release 1.3 adds so that a host can find
+the links that need attention in four reads instead of 32 ``LINK_STATUS``
+reads. A summary bit is the ``SYNC`` bit, or the OR of the ``RANGE`` and
+``MISMATCH`` bits, that a ``LINK_STATUS`` read of that link would return if it
+were taken in the same cycle. A summary read clears nothing, and a write to a
+summary register is refused like any write to a read-only register. A
+summary read is answered as late as a ``LINK_STATUS`` read. A disabled
+receive link is out of SYNC, so its ``SYNC`` bit reads 0.
 
 Alarms set by an event in the same cycle as a clearing write stay set. A
 counter that counts in the same cycle as its clearing write ends at 1.
+
+A ``LINK_STATUS`` read and a summary read take the link state at the same
+core clock edge of the access, the one at which the group monitor registers
+its answer. That is the second edge after the one at which the top's register
+block takes the request. A
+change that lands at that edge is not seen by the read and is seen by every
+later one. This holds for an alarm being set by its event, an alarm being
+cleared by a ``LINK_STATUS`` write, and a link entering or leaving SYNC:
+the read returns the state that the link had before that edge, and both
+kinds of read return the same bits for a link when taken at the same edge.
 
 Partition (stops 0 to 7, and 15 for writes)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,6 +465,8 @@ table access during BIST                error response, no effect
 BIST start during BIST                  ignored, normal response
 reference change and a marker           the evaluation uses the reference in force at D(k)
 alarm or counter event and its clear    the event wins
+``LINK_STATUS`` or summary read and an  the read returns the state before the change; the next read
+alarm set, alarm clear or SYNC change   returns the new state
 core reset and a queued request         the request is discarded without a response
 ring reset and a request in the core    performed, no response
 ======================================  ==============================================================
