@@ -10,7 +10,7 @@ RAILS := VDD VSS
 	handoff-selftest
 
 # Side products of the routed database and of the partition's view sessions
-$(foreach level,$(LEVELS),$($(level)_RESULTS)/6_final.v): %/6_final.v: %/6_final.odb
+$(foreach level,$(LEVELS),$($(level)_RESULTS)/6_final.v $($(level)_FINAL)/6_final.v): %/6_final.v: %/6_final.odb
 $(foreach corner,$(VIEW_CORNERS),$(GROUP_VIEWS)/link_group_$(corner).spef): %.spef: %.lib
 
 # The top's floorplan writes the bump map with the bump pads, and is never run for it alone.
@@ -22,10 +22,10 @@ $(sunangel_fe_RESULTS)/bump_map.csv:
 TOP_VIEWS := $(PROJECT)/$(BUILD)/sunangel_fe/views
 VIEW_SCRIPT := flow/top_views.tcl
 
-$(TOP_VIEWS)/sunangel_fe_%.lib: $(sunangel_fe_RESULTS)/6_final.odb $(GROUP_VIEWS)/link_group_%.lib \
+$(TOP_VIEWS)/sunangel_fe_%.lib: $(sunangel_fe_FINAL)/6_final.odb $(GROUP_VIEWS)/link_group_%.lib \
 		constraints/sunangel_fe.func.sdc $(VIEW_SCRIPT)
 	mkdir -p $(TOP_VIEWS)
-	VIEW_LEVEL=sunangel_fe VIEW_CORNER=$* VIEWS=$(TOP_VIEWS) PROJECT=$(PROJECT) RESULTS=$(sunangel_fe_RESULTS) \
+	VIEW_LEVEL=sunangel_fe VIEW_CORNER=$* VIEWS=$(TOP_VIEWS) PROJECT=$(PROJECT) RESULTS=$(sunangel_fe_FINAL) \
 	PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$($(shell echo $* | tr a-z A-Z)_LIBS) $(GROUP_VIEWS)/link_group_$*.lib' \
 	$(call run_layout,$(VIEW_SCRIPT),$(TOP_VIEWS)/views_$*.log)
 
@@ -69,10 +69,10 @@ sdc_libs = $($(shell echo $(2) | tr a-z A-Z)_LIBS) $(SRAM_LIBS) $(call sdc_views
 
 # sdc_rules LEVEL,VIEWS
 define sdc_rules
-$(HANDOFF_SDC)/$(1).%.sdc: $$($(1)_RESULTS)/6_final.odb constraints/$(1).%.sdc flow/handoff_sdc.tcl $(BUILD)/stamps/handoff_commit \
+$(HANDOFF_SDC)/$(1).%.sdc: $$($(1)_FINAL)/6_final.odb constraints/$(1).%.sdc flow/handoff_sdc.tcl $(BUILD)/stamps/handoff_commit \
 		$(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).spef $(call sdc_views,$(1),$(corner)))
 	mkdir -p $(HANDOFF_SDC)
-	LEVEL=$(1) MODE=$$* PROJECT=$(PROJECT) SDC=constraints/$(1).$$*.sdc DATABASE=$$($(1)_RESULTS)/6_final.odb \
+	LEVEL=$(1) MODE=$$* PROJECT=$(PROJECT) SDC=constraints/$(1).$$*.sdc DATABASE=$$($(1)_FINAL)/6_final.odb \
 	COMMIT="$(HANDOFF_COMMIT)$$$$(git -C $(PROJECT) diff --quiet HEAD -- constraints/$(1).$$*.sdc || echo ' with local changes')" \
 	$(foreach corner,$(VIEW_CORNERS),LIBS_$(shell echo $(corner) | tr a-z A-Z)='$(call sdc_libs,$(1),$(corner))' \
 	SPEF_$(shell echo $(corner) | tr a-z A-Z)=$(2)/$(1)_$(corner).spef) OUTPUT=$$@ \
@@ -82,10 +82,10 @@ endef
 
 # sdc_session_rules LEVEL,MODE,CORNER,VIEWS,KIND,SDC
 define sdc_session_rules
-$(HANDOFF_SDC)/check/$(1).$(2)/$(3).$(5).log: $(6) $$($(1)_RESULTS)/6_final.v $(4)/$(1)_$(3).spef $(call sdc_views,$(1),$(3)) \
+$(HANDOFF_SDC)/check/$(1).$(2)/$(3).$(5).log: $(6) $$($(1)_FINAL)/6_final.v $(4)/$(1)_$(3).spef $(call sdc_views,$(1),$(3)) \
 		flow/handoff_sdc_check.tcl
 	mkdir -p $$(@D)
-	LEVEL=$(1) SDC_KIND=$(5) SDC=$(6) NETLIST=$$($(1)_RESULTS)/6_final.v SPEF=$(4)/$(1)_$(3).spef \
+	LEVEL=$(1) SDC_KIND=$(5) SDC=$(6) NETLIST=$$($(1)_FINAL)/6_final.v SPEF=$(4)/$(1)_$(3).spef \
 	OUTPUT=$$(basename $$@) LIBS='$(call sdc_libs,$(1),$(3))' \
 	$$(call run_layout,flow/handoff_sdc_check.tcl,$$@.new)
 	mv $$@.new $$@
@@ -118,22 +118,22 @@ handoff-sdc-check: $(HANDOFF_SDC_FILES:.sdc=.check.txt)
 # unchanged, so that the views come from the layout that sign-off judged.
 # handoff_rules LEVEL,VIEWS
 define handoff_rules
-$(1)_HANDOFF_SOURCES := $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.def $$($(1)_RESULTS)/6_final.v \
-	$(CHECK_NETLISTS)/$(1)_6_final.v $(2)/$(1).lef \
+$(1)_HANDOFF_SOURCES := $$($(1)_FINAL)/6_final.gds $$($(1)_FINAL_DEF) $$($(1)_FINAL)/6_final.v \
+	$$($(1)_CHECK_NETLIST) $(2)/$(1).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
 	$(foreach mode,$(MODES),constraints/$(1).$(mode).sdc $(HANDOFF_SDC)/$(1).$(mode).sdc $(HANDOFF_SDC)/$(1).$(mode).check.txt) \
-	$$($(1)_RESULTS)/6_final.odb $(BUILD)/stamps/handoff_commit $$($(1)_GRID_RESULTS) \
-	$(call signoff_results,$(1))/report.json $(addprefix $(call signoff_results,$(1))/ir/,$(IR_FILES)) \
-	$(call signoff_config,$(1)) flow/handoff.py flow/handoff_def.tcl
+	$$($(1)_FINAL)/6_final.odb $(BUILD)/stamps/handoff_commit $$($(1)_GRID_RESULTS) \
+	$(call signoff_results,$(1)$(RELEASE_CONFIG_SUFFIX))/report.json $(addprefix $(call signoff_results,$(1)$(RELEASE_CONFIG_SUFFIX))/ir/,$(IR_FILES)) \
+	$(call signoff_config,$(1)$(RELEASE_CONFIG_SUFFIX)) flow/handoff.py flow/handoff_def.tcl
 
 $(HANDOFF)/$(1)/MANIFEST: $$($(1)_HANDOFF_SOURCES)
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	cp $$($(1)_RESULTS)/6_final.gds $$(@D)/$(1).gds
-	cp $(BUILD)/$(1)/final.def $$(@D)/$(1).def
-	cp $$($(1)_RESULTS)/6_final.odb $$(@D)/$(1).odb
-	cp $$($(1)_RESULTS)/6_final.v $$(@D)/$(1).v
-	cp $(CHECK_NETLISTS)/$(1)_6_final.v $$(@D)/$(1)_physical.v
+	cp $$($(1)_FINAL)/6_final.gds $$(@D)/$(1).gds
+	cp $$($(1)_FINAL_DEF) $$(@D)/$(1).def
+	cp $$($(1)_FINAL)/6_final.odb $$(@D)/$(1).odb
+	cp $$($(1)_FINAL)/6_final.v $$(@D)/$(1).v
+	cp $$($(1)_CHECK_NETLIST) $$(@D)/$(1)_physical.v
 	cp $(2)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) $$(@D)
 	for mode in $(MODES); do \
 		cp $(HANDOFF_SDC)/$(1).$$$$mode.sdc $$(@D)/$(1).$$$$mode.sdc || exit 1; \
@@ -144,14 +144,14 @@ $(HANDOFF)/$(1)/MANIFEST: $$($(1)_HANDOFF_SOURCES)
 		git -C $(PROJECT) show $(HANDOFF_COMMIT):$$$$script > $$(@D)/$(1)_$$$$(basename $$$$script) || exit 1; \
 	done
 	for file in $($(1)_GRID_RESULTS); do cp $$$$file $$(@D)/$(1)_$$$$(basename $$$$file) || exit 1; done
-	for file in $(IR_FILES); do cp $(call signoff_results,$(1))/ir/$$$$file $$(@D)/$(1)_ir_$$$$file || exit 1; done
+	for file in $(IR_FILES); do cp $(call signoff_results,$(1)$(RELEASE_CONFIG_SUFFIX))/ir/$$$$file $$(@D)/$(1)_ir_$$$$file || exit 1; done
 
 	DATABASE=$$(@D)/$(1).odb DEF=$$(@D)/database.def $$(call run_layout,flow/handoff_def.tcl,$$(@D)/database_def.log)
-	python3 flow/handoff.py --root $(PROJECT) judged --level $(1) --config $(call signoff_config,$(1)) \
-		--report $(call signoff_results,$(1))/report.json --build $(BUILD) \
-		--copy $$($(1)_RESULTS)/6_final.gds=$$(@D)/$(1).gds --copy $(BUILD)/$(1)/final.def=$$(@D)/$(1).def \
+	python3 flow/handoff.py --root $(PROJECT) judged --level $(1) --config $(call signoff_config,$(1)$(RELEASE_CONFIG_SUFFIX)) \
+		--report $(call signoff_results,$(1)$(RELEASE_CONFIG_SUFFIX))/report.json --build $(BUILD) \
+		--copy $$($(1)_FINAL)/6_final.gds=$$(@D)/$(1).gds --copy $$($(1)_FINAL_DEF)=$$(@D)/$(1).def \
 		$(foreach mode,$(MODES),--derived constraints/$(1).$(mode).sdc=$$(@D)/$(1).$(mode).sdc) \
-		--database $(1).odb --database-def $(BUILD)/$(1)/final.def=$$(@D)/database.def \
+		--database $(1).odb --database-def $$($(1)_FINAL_DEF)=$$(@D)/database.def \
 		--output $$(@D)/$(1)_signoff.txt
 	rm $$(@D)/database.def $$(@D)/database_def.log
 	$$(call manifest,$$(@D))
@@ -166,7 +166,7 @@ $(eval $(call handoff_rules,sunangel_fe,$(TOP_VIEWS)))
 # IR_ONLY=LEVEL judges one level alone, without the block sum.
 IR_ROOT ?= $(PROJECT)
 IR_ONLY ?=
-IR_REPORT = python3 flow/ir_report.py --signoff $(IR_SIGNOFF) --suffix=$(GRADE_SUFFIX) --root $(IR_ROOT) \
+IR_REPORT = python3 flow/ir_report.py --signoff $(IR_SIGNOFF) --suffix=$(RELEASE_CONFIG_SUFFIX)$(GRADE_SUFFIX) --root $(IR_ROOT) \
 	$(if $(IR_ONLY),--only $(IR_ONLY)) --output $(HANDOFF)/ir_report.txt
 ir-report:
 	$(IR_REPORT)
@@ -174,7 +174,7 @@ ir-report:
 # The whole hand-off: both levels, the SRAM power that sign-off and the grid assume, and the IR report.
 # A miss in the IR report is handed over as it stands, and ir-report fails on it.
 handoff: handoff-link_group handoff-sunangel_fe
-	python3 flow/handoff.py --root $(PROJECT) macro-power --config $(call signoff_config,link_group) \
+	python3 flow/handoff.py --root $(PROJECT) macro-power --config $(call signoff_config,link_group$(RELEASE_CONFIG_SUFFIX)) \
 		--partition $(HANDOFF)/link_group/link_group.v --top $(HANDOFF)/sunangel_fe/sunangel_fe.v \
 		--output $(HANDOFF)/macro_power.csv
 	rm -f $(HANDOFF)/ir_report.txt

@@ -8,8 +8,8 @@ HOP_LIBS = $(SLOW_LIBS) $(SRAM_LIBS)
 # Layouts: the top's own global route after its clock tree, the routed top, and the routed partition with the
 # timing view and SPEF written beside it
 HOP_GRT_DATABASE ?= $(sunangel_fe_RESULTS)/5_1_grt.odb
-HOP_TOP_DATABASE ?= $(sunangel_fe_RESULTS)/6_final.odb
-HOP_GROUP_DATABASE ?= $(link_group_RESULTS)/6_final.odb
+HOP_TOP_DATABASE ?= $(sunangel_fe_FINAL)/6_final.odb
+HOP_GROUP_DATABASE ?= $(link_group_FINAL)/6_final.odb
 HOP_GROUP_VIEWS ?= $(GROUP_VIEWS)
 HOP_TOP_SDC ?= constraints/sunangel_fe.func.sdc
 HOP_GROUP_SDC ?= constraints/link_group.func.sdc

@@ -214,6 +214,19 @@ for name, master, x, y, orientation in top_components:
     dot = pya.DBox(center, center).enlarged(max(box.width(), 1.2) / 2, max(box.height(), 1.2) / 2)
     draw(kind, dot & die)
 
+# Cells that an ECO added, by their name's prefix, drawn larger so that each shows
+marked_prefix = os.environ.get("MARK_PREFIX", "")
+marked = 0
+for name, master, x, y, orientation in top_components:
+    if not marked_prefix or not name.startswith(marked_prefix):
+        continue
+    box = pya.DBox(0, 0, *size(master))
+    center = (placement(box, x, y, orientation) * box).center()
+    draw("marked", pya.DBox(center, center).enlarged(1.5, 1.5) & die)
+    marked += 1
+if marked_prefix and not marked:
+    raise RuntimeError(f"{top_def}: no cell named {marked_prefix}*")
+
 for point in sum(read_bumps(top_def).values(), []):
     bump_mark(point)
 
@@ -226,6 +239,9 @@ um_per_px = area.width() / width_px
 entries = [[("partition", "Partition"), ("fifo", "Deskew FIFO"), ("table", "Slot table"), ("bump", "Power bump")],
            [("channel", "Channel"), ("strip", "Link-edge strip"), ("relay", "Relay register"),
             ("repeater", "Broadcast driver or repeater")]]
+if marked:
+    entries[0].append(("marked", f"ECO cell ({marked})"))
+    entries[1].append((None, ""))
 swatch = 12 * um_per_px
 row_pitch = 20 * um_per_px
 x = die.left
@@ -234,6 +250,8 @@ for column in range(len(entries[0])):
     for row, line in enumerate(entries):
         kind, text = line[column]
         y = die.bottom - 14 * um_per_px - row * row_pitch
+        if kind is None:
+            continue
         if kind == "bump":
             bump_mark(pya.DPoint(x + swatch / 2, y), swatch / 2)
         else:
@@ -260,11 +278,14 @@ styles = [
     ("table", "#8a5fb8", "#5e3d85", False),
     ("repeater", "#1f1f1f", "#1f1f1f", False),
     ("relay", "#e0221b", "#e0221b", False),
+    ("marked", "#10a040", "#0a6e2a", False),
     ("bump", "#8a6420", "#8a6420", False),
     ("die", "#ffffff", "#404040", True),
     ("label", "#202020", "#202020", False),
 ]
 for kind, fill, frame, hollow in styles:
+    if kind not in layers:
+        continue
     info = layout.get_info(layers[kind])
     node = pya.LayerPropertiesNode()
     node.source = f"{info.layer}/{info.datatype}@{cellview + 1}"

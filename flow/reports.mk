@@ -11,9 +11,9 @@ REPORT_LIBS_fast := $(FAST_LIBS) $(SRAM_LIBS)
 
 # Routed databases, and the partition's SPEF of each corner from beside its timing views.
 # Until the top routes, its parasitics can be estimated from placement or global_routing instead.
-FLAT_GROUP_DATABASE ?= $(link_group_RESULTS)/6_final.odb
+FLAT_GROUP_DATABASE ?= $(link_group_FINAL)/6_final.odb
 FLAT_GROUP_VIEWS ?= $(GROUP_VIEWS)
-FLAT_TOP_DATABASE ?= $(sunangel_fe_RESULTS)/6_final.odb
+FLAT_TOP_DATABASE ?= $(sunangel_fe_FINAL)/6_final.odb
 FLAT_TOP_PARASITICS ?= extracted
 
 # Partition copies that get the partition's SPEF, all eight when empty
