@@ -1355,6 +1355,85 @@ and scan inputs from 25 ps before the mean and repairs it inside, where those
 paths keep over 90 ps of setup. The eight scan inputs of the top's own chains
 get the same 15 ps in the ECO. The 1.41 GHz grade needs neither.
 
+Link summary registers (release 1.3)
+------------------------------------
+
+A host that polls the links today reads ``LINK_STATUS`` of all 32 of them,
+which is 32 accesses through the monitor bus on a ring that also carries the
+table loads. Release 1.3 adds four read-only summary registers that give the
+SYNC state and the alarm state (RANGE or MISMATCH) of all 32 links in four
+reads, and changes ``ID`` to 0x53464532 so that the host can tell the two
+revisions apart. The interface document gives the addresses, fields and read
+ordering ("Registers", "Ordering").
+
+The summary takes the fourth words of links 28 to 31 (0x0173, 0x0177, 0x017B
+and 0x017F), which are unmapped in release 1.2. The register block forwards a
+summary read to the monitor bus like a ``LINK_STATUS`` read, and answers a
+summary write and every other fourth word at once with an error. All eight
+group monitors take a summary read. Each one drives the four SYNC bits or the
+four alarm bits of its own links at bits 4(g mod 4) to 4(g mod 4) + 3 of words
+g / 4 (SYNC) and 2 + g / 4 (alarms), and the bus ORs them as it ORs the
+status reads. The monitor of group 7 masks its own ``LOSS_COUNT`` read, which
+its register 3 would otherwise return, during a summary read. The bits come
+from the same registers that a ``LINK_STATUS`` read takes, at the same edge.
+Only ``top_registers`` and ``group_monitor`` change, and no register is
+added, so the clock tree and the 73 scan chains stay as they are.
+
+The change is made the way a block owner changes a signed-off layout, as an
+ECO on the routed top with the partition exactly as released:
+
+- The start is release 1.2's layouts of each grade as this checkout builds
+  them. The ECO stage first checks that the sources and scripts that build the
+  start are those of the release commit d97d967, and that the DEF bodies and
+  netlists of both levels, and the routed top before fill, have the hashes
+  that a clean build of that commit gave. It stops with a message otherwise,
+  also when the checkout does not hold the release commit.
+- The RTL, model and bench change is a patch in ``eco/`` that make applies to
+  a copy of the sources. The changed RTL is synthesized with the top's own
+  settings, which gives the equivalence reference.
+- Gates carry no RTL names, so the netlist patch is derived by function. Both
+  netlists are simulated on the same random values of their shared cut points
+  (register outputs, top ports and partition pins), in blocks of patterns with
+  different densities of ones so that wide address compares are hit. A
+  register whose next-state function differs is changed. Its new cone is taken
+  from the synthesized netlist, and wherever the routed netlist already has a
+  net of the same function (or its complement, through one new inverter) that
+  net is used, so that only the new decode is added.
+- The new cells start at the middle of the cells that they serve and read and
+  are legalized into free sites while every existing cell is held, so none
+  moves. The start is the routed top before fill, so no filler is removed.
+  Only the nets whose pins changed lose their wires, and the router takes them
+  up again from an incremental global route. Fill, the finished database and
+  the GDS then follow as for release 1.2.
+- Sign-off of release 1.3 uses its own configurations with release 1.2's
+  limits, the changed sources, and a frozen check against the start: the top
+  keeps its ports, placement, clock tree, pins and outline, and the partition
+  keeps everything. Sign-off's equivalence check proves the final top netlist
+  against the re-synthesized changed RTL, and its RTL check against the RTL.
+
+The decode sits on the paths from the ring stop's request registers through
+``top_registers`` to ``monitor_req_valid`` and the response registers, the
+top's tightest paths in the 1.5 GHz grade's fourth closure run. Their slack
+was read on release 1.2's layouts before the RTL was written (the flow's own
+extraction, without sign-off's derate):
+
+=====================================  =========================  =========================
+Paths                                  1.41 GHz, SS / FF          1.5 GHz, SS / FF
+=====================================  =========================  =========================
+to ``u_registers`` response and        +43.3 / +37.8 ps           +83.2 / +32.6 ps
+monitor request registers
+to the monitors' response registers    +98.9 / +54.0 ps           +94.6 / +53.0 ps
+=====================================  =========================  =========================
+
+The summary term adds one AND-OR level to ``monitor_hit`` and the ``ID``
+change moves two constant bits of the local read mux, both on paths with
+43 ps or more to spare at SS and 32 ps at FF, so the decode is taken straight
+from the stop's request as before and no registered copy of the request is
+needed. The ECO's targets are: every listed path keeps at least
+20 ps of setup slack at SS and 10 ps of hold slack at FF on the ECO's own
+extraction, the top's sign-off setup and hold stay met at both grades, and no
+existing cell moves.
+
 Results so far
 --------------
 
