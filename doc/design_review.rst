@@ -29,6 +29,10 @@ budget at both grades, the registers test across clock ratios and the scan
 ports in use. Row I12 is the test fault that the grade's sign-off run found.
 Their covers ran in the clean-checkout runs of release 1.2.
 
+Rows R27 to R33 are the review of the plan for release 1.3, the link summary
+registers made as a functional ECO on release 1.2's layouts. Their covers ran
+in the clean-checkout runs of release 1.3 and in run summary-registers-eco.
+
 A serious finding breaks normal operation or a target, and a minor one only
 weakens a margin or a choice. The last column names what covers the row: a
 testbench run (``workload``, ``receive``, ``swap``, ``servo``, ``resets``,
@@ -629,3 +633,78 @@ only in records.
        kept, with the same values and masks.
      - ``make bench-ratio`` in CI; the six bench runs at 666 and 709 ps in
        sign-off; run registers-clock-ratio.
+   * - R27
+     - The plan named only ``top_registers`` and ``group_monitor`` as
+       changing. The reference model refuses every fourth word and returns the
+       old ``ID`` value, so the first summary read and every ``ID`` read fail
+       against it, and the bench checks 0x0103 as refused. The bench
+       description in ``tb/`` was read by nothing and gave another time limit
+       than the design files.
+     - serious
+     - The model changes with the RTL. Every expectation of release 1.2 is
+       kept except the ``ID`` value, and the fourth words that the summary
+       does not take, 0x0103 among them, stay refused. The register map left
+       the locked files, the stale description left the project, and the run
+       list and time limit stay those of the design files.
+     - all six bench runs on the changed RTL at 709 and 666 ps (sign-off's
+       bench check of both grades), ``make bench-ratio``; the diff of the
+       ECO's model and bench patch against release 1.2.
+   * - R28
+     - The test read ``LINK_STATUS`` of every link only with SYNC masked or
+       expected 1, so a summary that gives SYNC = 1 for every link, or one
+       group's bits in another group's place, would pass.
+     - serious
+     - The summary is read wherever every link's ``LINK_STATUS`` is read and
+       at the step where a link is disabled, and each read is checked exactly
+       against the model, SYNC bits of 0 included. Four faults planted in the
+       new decode are sign-off faults, and a surviving mutant of the new
+       logic gets a better test.
+     - ``registers`` run; sign-off's faults check of the top at both grades;
+       its mutants check at both levels and grades.
+   * - R29
+     - The start was to be "identical to the released layouts", but those
+       were built from 44ca9b9 and 98fd4a1, later commits changed inputs of
+       the routed repair and the partition's constraints, and no hashes were
+       committed.
+     - serious
+     - Release commit d97d967 was built from a clean checkout at 8 threads at
+       both grades and signed off at both levels. The hashes of its DEF
+       bodies and netlists are committed, and the ECO stage stops if its start
+       differs from them or if the checkout lacks the release commit.
+     - run summary-registers-eco (release-1.2 start); the ECO stage's start
+       check in ``make signoff`` and CI; sign-off's frozen check.
+   * - R30
+     - The decode lands on the top's tightest path at 1.5 GHz, from the ring
+       stop's request registers to ``monitor_req_valid`` and the response,
+       with placement and tree frozen, +8.6 ps of setup and 24.8% SLVT.
+     - serious
+     - The paths' slack was read on release 1.2's layouts first (43 ps and
+       more at SS, 32 ps and more at FF), the decode was built to fit, and the
+       paths are listed targets of the ECO with their slack before and after.
+     - top sign-off's setup at SS of both grades; ``make summary-targets``.
+   * - R31
+     - The released top is filled, so there is no free site, and a
+       legalization with unfixed cells moves neighbours.
+     - minor
+     - The start is the routed top before fill, every existing cell is held
+       through the placement of the new ones, and fill is placed after the
+       ECO.
+     - sign-off's frozen check (placement) and its goals on cells moved and
+       removed, at both grades.
+   * - R32
+     - ``group_monitor`` answers register 3 with the loss count, so a summary
+       hit that does not exclude it ORs a count into the summary. Gates carry
+       no RTL names, so one netlist patch can't serve both grades.
+     - minor
+     - The last group's status read steps aside for a summary read. One RTL
+       change, and one script derives each grade's netlist patch by function.
+     - ``registers`` run and the planted fault of the loss count; sign-off's
+       equivalence check of each grade's final top netlist.
+   * - R33
+     - The ordering table covered only an alarm event against its clear, so
+       no rule said what a read that meets an event returns.
+     - minor
+     - The interface states the outcome of a ``LINK_STATUS`` read and of a
+       summary read that meet an alarm set, an alarm clear or a SYNC change in
+       the same cycle.
+     - ``registers`` run against the model.
