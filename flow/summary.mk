@@ -92,8 +92,11 @@ $(SUMMARY)/patch.json: $(SUMMARY_START)/checked $(SUMMARY_SYNTH) flow/summary/de
 		--json $@ --report $(SUMMARY)/patch.txt
 	@cat $(SUMMARY)/patch.txt | head -40
 
+$(SUMMARY)/patch.tcl: $(SUMMARY)/patch.json flow/summary/patch_tcl.py
+	python3 flow/summary/patch_tcl.py $< $@
+
 # The patch on the routed top, then fill, the finished database and the GDS as a flow variant of their own
-$(SUMMARY_RESULTS)/5_2_route.odb: $(SUMMARY)/patch.json flow/summary/apply_patch.tcl flow/sunangel_fe/global_route.tcl
+$(SUMMARY_RESULTS)/5_2_route.odb: $(SUMMARY)/patch.tcl flow/summary/apply_patch.tcl flow/sunangel_fe/global_route.tcl
 	mkdir -p $(SUMMARY_RESULTS)
 	cp $(sunangel_fe_RESULTS)/5_1_grt.sdc $(SUMMARY_RESULTS)/5_1_grt.sdc
 	START=$(sunangel_fe_RESULTS)/5_2_route.odb PATCH=$(PROJECT)/$< OUT=$@.tmp DRC_REPORT=$(PROJECT)/$(SUMMARY)/route_drc.rpt \

@@ -1,8 +1,6 @@
 # Summary-register ECO on the routed top: the derived cells go into free sites beside the logic they serve,
 # with every existing cell held where it is, and only the nets whose pins changed are routed again
 
-package require json
-
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
@@ -13,7 +11,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set patch [json::json2dict [read [open $::env(PATCH)]]]
+source $::env(PATCH)
 
 # Names as the netlist spells them, without the escapes of the database
 set instances [dict create]
