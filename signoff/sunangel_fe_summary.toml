@@ -136,20 +136,20 @@ max = 0
 
 # Planted in the new decode: a SYNC summary bit stuck at 1
 [[fault]]
-patch = "tests/cases/summary_faults/summary_sync_stuck.patch"
+patch = "tests/cases/summary_faults/sync_bit_stuck.patch"
 fails = "bench"
 
 # Planted in the new decode: two groups' summary bits exchanged
 [[fault]]
-patch = "tests/cases/summary_faults/summary_groups_swapped.patch"
+patch = "tests/cases/summary_faults/groups_exchanged.patch"
 fails = "bench"
 
 # Planted in the new decode: the last group's loss count ORed into the summary
 [[fault]]
-patch = "tests/cases/summary_faults/summary_loss_count.patch"
+patch = "tests/cases/summary_faults/loss_count_ored.patch"
 fails = "bench"
 
 # Planted in the new decode: a write to a summary register answered without error
 [[fault]]
-patch = "tests/cases/summary_faults/summary_write_accepted.patch"
+patch = "tests/cases/summary_faults/write_accepted.patch"
 fails = "bench"

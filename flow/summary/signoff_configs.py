@@ -10,10 +10,10 @@ HEADER = ("# Written by flow/summary/signoff_configs.py from signoff/{base}.toml
           "# layout, and the frozen check against release 1.2's start as this checkout rebuilds it.\n")
 
 FAULTS = [
-    ("summary_sync_stuck", "a SYNC summary bit stuck at 1"),
-    ("summary_groups_swapped", "two groups' summary bits exchanged"),
-    ("summary_loss_count", "the last group's loss count ORed into the summary"),
-    ("summary_write_accepted", "a write to a summary register answered without error"),
+    ("sync_bit_stuck", "a SYNC summary bit stuck at 1"),
+    ("groups_exchanged", "two groups' summary bits exchanged"),
+    ("loss_count_ored", "the last group's loss count ORed into the summary"),
+    ("write_accepted", "a write to a summary register answered without error"),
 ]
 
 
