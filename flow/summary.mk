@@ -95,16 +95,35 @@ $(SUMMARY)/patch.json: $(SUMMARY_START)/checked $(SUMMARY_SYNTH) flow/summary/de
 $(SUMMARY)/patch.tcl: $(SUMMARY)/patch.json flow/summary/patch_tcl.py
 	python3 flow/summary/patch_tcl.py $< $@
 
+# The repair on placement estimates aims well past the listed paths' target of 20 ps, since the routed wires
+# of the new cells read up to 66 ps slower than its estimate; the repair on extracted wires then aims at 25 ps.
+SUMMARY_SETUP_MARGIN := 80
+SUMMARY_ROUTED_MARGIN := 25
+SUMMARY_REPAIR := $(PROJECT)/tools/summary_repair.tcl
+
 # The patch on the routed top, then fill, the finished database and the GDS as a flow variant of their own
-$(SUMMARY_RESULTS)/5_2_route.odb: $(SUMMARY)/patch.tcl flow/summary/apply_patch.tcl flow/sunangel_fe/global_route.tcl
+$(SUMMARY_RESULTS)/5_2_patched.odb: $(SUMMARY)/patch.tcl flow/summary/apply_patch.tcl flow/sunangel_fe/global_route.tcl
 	mkdir -p $(SUMMARY_RESULTS)
 	cp $(sunangel_fe_RESULTS)/5_1_grt.sdc $(SUMMARY_RESULTS)/5_1_grt.sdc
 	START=$(sunangel_fe_RESULTS)/5_2_route.odb PATCH=$(PROJECT)/$< OUT=$@.tmp DRC_REPORT=$(PROJECT)/$(SUMMARY)/route_drc.rpt \
+	ADDED=$(PROJECT)/$(SUMMARY)/added.txt \
 	SDC=$(PROJECT)/constraints/sunangel_fe.func.sdc PROJECT=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) \
-	LIBS='$(SLOW_LIBS) $(SRAM_LIBS) $(GROUP_SLOW_LIB)' \
+	LIBS='$(SLOW_LIBS) $(SRAM_LIBS) $(GROUP_SLOW_LIB)' DONT_USE='$(DONT_USE)' ECO_SETUP_MARGIN=$(SUMMARY_SETUP_MARGIN) \
 	$(call run_layout,flow/summary/apply_patch.tcl,$(SUMMARY)/apply.log)
 	mv $@.tmp $@
 	@grep "^summary ECO:\|Number of violations" $(SUMMARY)/apply.log | tail -3
+
+# Repair on extracted wires at both corners, of the ECO's cells and nets alone
+$(SUMMARY_RESULTS)/5_2_route.odb: $(SUMMARY_RESULTS)/5_2_patched.odb $(SUMMARY_REPAIR) flow/sunangel_fe/eco_bounds.tcl \
+		flow/sunangel_fe/partition_budgets.tcl
+	PATCHED=$< REPAIRED=$@.tmp ADDED=$(PROJECT)/$(SUMMARY)/added.txt SDC=$(PROJECT)/constraints/sunangel_fe.func.sdc \
+	ECO_CONSTRAINTS=$(PROJECT)/flow/sunangel_fe/eco_bounds.tcl PROJECT=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DONT_USE='$(DONT_USE)' ECO_SETUP_MARGIN=$(SUMMARY_ROUTED_MARGIN) \
+	SLOW_LIBS='$(SLOW_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_slow.lib' \
+	FAST_LIBS='$(FAST_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_fast.lib' \
+	$(call run_layout,$(SUMMARY_REPAIR),$(SUMMARY)/repair.log)
+	mv $@.tmp $@
+	@grep "^summary repair:\|^worst slack\|Number of violations" $(SUMMARY)/repair.log | tail -4
 
 $(SUMMARY_RESULTS)/6_final.odb: $(SUMMARY_RESULTS)/5_2_route.odb
 	$(call orfs,sunangel_fe,FLOW_VARIANT=summary do-5_3_fillcell do-5_route do-5_route.sdc do-finish) \

@@ -29,6 +29,7 @@ proc instance {name} {
 
 # Existing cells stay where they are: firm through the placement of the new ones, and as they were after it
 set held {}
+set untouched {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
@@ -130,9 +131,64 @@ foreach change [dict get $patch reconnect] {
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Timing repair of the new logic on placement estimates. Existing cells are held from sizing, and nets
+# that the patch did not touch from buffering, so the repair sizes only the new cells and buffers only the
+# patch's nets. Left free, it buffered 424 untouched routed nets whose placement estimate came near a limit.
+# SLVT stays out, since the 1.5 GHz top stands just under its share.
+set existing [dict create]
+foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]]} {
+        continue
+    }
+    dict set existing [$inst getName] 1
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend untouched $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set_dont_use [concat $::env(DONT_USE) *_ASAP7_75t_SL]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+detailed_placement
+check_placement -verbose
+foreach inst $untouched {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+
+# Nets on the pins of every new cell, the repair's included, and the list of those cells for the repair on
+# extracted wires
+set added_total 0
+set added_list [open $::env(ADDED) w]
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} {
+        continue
+    }
+    puts $added_list [$inst getName]
+    incr added_total
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+
+close $added_list
 
 # Only the touched nets lose their wires; the router takes them up again from the incremental global route.
 dict for {name net} $touched {
@@ -143,5 +199,5 @@ dict for {name net} $touched {
 global_route -end_incremental
 detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
 
-puts "summary ECO: [llength $added] cells added, $ties ties, [dict size $touched] nets routed again"
+puts "summary ECO: [llength $added] cells of the patch, $ties ties, $added_total cells added with the repair's, [dict size $touched] nets routed again"
 write_db $::env(OUT)
