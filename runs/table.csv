@@ -101,3 +101,7 @@ signoff-link_group_1500,link_group,sign-off,12.3,0.0,0.3,,0,8626,98fd4a1,release
 signoff-sunangel_fe_1500,sunangel_fe,sign-off,8.6,0.0,2.0,253,0,88265,98fd4a1,release 1.2 at 1.5 GHz: SIGNOFF PASS; 29 checks; every own check passes with the hop and clock reports; IR 1.62% VDD and 1.78% VSS; 329.0 mW
 release-1.2,link_group,release,12.3,0.0,0.3,,0,8626,98fd4a1,1.5 GHz grade: signoff run --release: SIGNOFF PASS; 29 checks passed
 release-1.2,sunangel_fe,release,8.6,0.0,2.0,,0,88265,98fd4a1,1.5 GHz grade: signoff run --release: SIGNOFF PASS; 30 checks passed
+release-1.2-start,link_group,sign-off,15.9,0.0,12.7,,0,8626,d97d967,release commit rebuilt from a clean checkout at 8 threads: SIGNOFF PASS; 29 checks; every figure as release 1.2; hashes committed as the ECO's start
+release-1.2-start,sunangel_fe,sign-off,31.7,0.0,4.7,236,0,88265,d97d967,release commit rebuilt: SIGNOFF PASS; 30 checks; every own check passes; 310.1 mW; worst strip hop 463.5 ps (first hop) on global-route wires
+release-1.2-start,link_group,sign-off,12.3,0.0,0.3,,0,8626,d97d967,1.5 GHz grade rebuilt from a clean checkout: SIGNOFF PASS; 29 checks; every figure as release 1.2
+release-1.2-start,sunangel_fe,sign-off,8.6,0.0,2.0,253,0,88265,d97d967,1.5 GHz grade rebuilt: SIGNOFF PASS; 30 checks; every own check passes; 329.0 mW
