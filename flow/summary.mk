@@ -117,7 +117,7 @@ $(SUMMARY_RESULTS)/5_2_patched.odb: $(SUMMARY)/patch.tcl flow/summary/apply_patc
 $(SUMMARY_RESULTS)/5_2_route.odb: $(SUMMARY_RESULTS)/5_2_patched.odb $(SUMMARY_REPAIR) flow/sunangel_fe/eco_bounds.tcl \
 		flow/sunangel_fe/partition_budgets.tcl
 	PATCHED=$< REPAIRED=$@.tmp ADDED=$(PROJECT)/$(SUMMARY)/added.txt SDC=$(PROJECT)/constraints/sunangel_fe.func.sdc \
-	ECO_CONSTRAINTS=$(PROJECT)/flow/sunangel_fe/eco_bounds.tcl PROJECT=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_CONSTRAINTS=$(PROJECT)/flow/sunangel_fe/eco_bounds.tcl ADDITIONAL_LIBS=$(GROUP_SLOW_LIB) PROJECT=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	DONT_USE='$(DONT_USE)' ECO_SETUP_MARGIN=$(SUMMARY_ROUTED_MARGIN) \
 	SLOW_LIBS='$(SLOW_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_slow.lib' \
 	FAST_LIBS='$(FAST_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_fast.lib' \
