@@ -146,9 +146,11 @@ $(SUMMARY)/routed_%.log: $(SUMMARY_DEF) flow/report_routed.tcl constraints/sunan
 	$(call run_layout,flow/report_routed.tcl,$@.tmp)
 	mv $@.tmp $@
 
+# The router ran in the patch's stage and in each round of the repair, and its last count stands.
 route-gate-summary: $(SUMMARY)/routed_slow.log $(SUMMARY)/routed_fast.log
+	cat $(SUMMARY)/apply.log $(SUMMARY)/repair.log > $(SUMMARY)/router.log
 	python3 flow/route_gate.py sunangel_fe$(GRADE_SUFFIX) $(BUILD)/sunangel_fe/logs/asap7/sunangel_fe/base/5_2_route.json \
-		$^ signoff/pending $(SUMMARY)/apply.log
+		$^ signoff/pending $(SUMMARY)/router.log
 
 # The ECO's listed paths at both corners, on release 1.2's top and on the ECO's
 SUMMARY_TARGETS := $(SUMMARY)/targets
