@@ -240,8 +240,7 @@ entries = [[("partition", "Partition"), ("fifo", "Deskew FIFO"), ("table", "Slot
            [("channel", "Channel"), ("strip", "Link-edge strip"), ("relay", "Relay register"),
             ("repeater", "Broadcast driver or repeater")]]
 if marked:
-    entries[0].append(("marked", f"ECO cell ({marked})"))
-    entries[1].append((None, ""))
+    entries.append([("marked", "ECO cell")] + [(None, "")] * (len(entries[0]) - 1))
 swatch = 12 * um_per_px
 row_pitch = 20 * um_per_px
 x = die.left
