@@ -60,7 +60,8 @@ $(SUMMARY_START)/sunangel_fe_routed.def: $(sunangel_fe_RESULTS)/5_2_route.odb fl
 $(SUMMARY_START)/sunangel_fe_routed.v: $(SUMMARY_START)/sunangel_fe_routed.def ;
 
 SUMMARY_START_FILES := link_group/def=$(BUILD)/link_group/final.def link_group/netlist=$(link_group_RESULTS)/6_final.v \
-	link_group/synth=$(link_group_SYNTH) sunangel_fe/def=$(BUILD)/sunangel_fe/final.def \
+	link_group/synth=$(link_group_SYNTH) link_group/start_def=$(SUMMARY_START)/link_group.def \
+	sunangel_fe/def=$(BUILD)/sunangel_fe/final.def \
 	sunangel_fe/netlist=$(sunangel_fe_RESULTS)/6_final.v sunangel_fe/synth=$(sunangel_fe_SYNTH) \
 	sunangel_fe/routed_def=$(SUMMARY_START)/sunangel_fe_routed.def sunangel_fe/routed_netlist=$(SUMMARY_START)/sunangel_fe_routed.v
 summary_start_check = python3 flow/summary/check_start.py --commit $(SUMMARY_RELEASE_COMMIT) --hashes $(SUMMARY_HASHES) $(1) \
@@ -72,14 +73,21 @@ $(SUMMARY_START)/checked: $(call summary_start_paths,%) $(SUMMARY_HASHES) flow/s
 	$(call summary_start_check,)
 	touch $@
 
-# The partition's own part of the start, which its sign-off run reads before the top is built
-$(SUMMARY_START)/link_group.def: $(call summary_start_paths,link_group/%) $(SUMMARY_HASHES) flow/summary/check_start.py
+# The partition's own part of the start, which its sign-off run reads before the top is built. Its frozen
+# start is written from the partition's finished database, since sign-off refuses a start that is the final
+# layout's own file.
+$(SUMMARY_START)/link_group.def: $(link_group_RESULTS)/6_final.odb flow/summary/write_start.tcl
 	mkdir -p $(@D)
-	$(call summary_start_check,--labels link_group/)
-	cp $(BUILD)/link_group/final.def $@
+	DATABASE=$< DEF=$(PROJECT)/$@ NETLIST=$(PROJECT)/$(@D)/link_group.v \
+	$(call run_layout,flow/summary/write_start.tcl,$(@D)/write_group_start.log)
+$(SUMMARY_START)/link_group.v: $(SUMMARY_START)/link_group.def ;
 
-summary-start: $(SUMMARY_START)/checked $(SUMMARY_START)/link_group.def
-summary-group-start: $(SUMMARY_START)/link_group.def
+$(SUMMARY_START)/group_checked: $(call summary_start_paths,link_group/%) $(SUMMARY_HASHES) flow/summary/check_start.py
+	$(call summary_start_check,--labels link_group/)
+	touch $@
+
+summary-start: $(SUMMARY_START)/checked
+summary-group-start: $(SUMMARY_START)/group_checked
 
 # Writes the hash file from this build; run once on a clean checkout of the release commit's layouts.
 summary-start-hashes: $(foreach entry,$(SUMMARY_START_FILES),$(lastword $(subst =, ,$(entry))))

@@ -57,7 +57,9 @@ The hashes below are of each file without the writer's version line
 ``eco/release-1.2_1500.sha256`` hold them for the ECO stage, which rebuilds the
 start from this checkout and stops if any of them differs, or if the checkout
 does not hold d97d967 or its start inputs differ from that commit. The routed
-top before fill is written from ``5_2_route.odb`` as DEF and netlist.
+top before fill is written from ``5_2_route.odb`` as DEF and netlist, and the
+partition's frozen start is a DEF written from its finished database, since
+sign-off refuses a start that is the final layout's own file.
 
 ::
 
@@ -65,6 +67,7 @@ top before fill is written from ``5_2_route.odb`` as DEF and netlist.
    e07816db5a90de1a59ad382789169d4b3fa8ad84d270a9e2669b9b48d5b6eb18  link_group/def
    7fa38b3b8be22e5c1443937f389bb1c1a3d5d0eaad346c0b3da92dd5902bb80f  link_group/netlist
    25e8c7b2a0eb28cc80087e8ba48002cf46277fd51969a3463f37296d63fd1ffc  link_group/synth
+   9ac4c4836b35a53f5833f4e76e63681fcec965bf41ee94410b53a592c3eee91a  link_group/start_def
    cac4ee2655db07082dfe71cad09a2a941817bf3e62c7551877fc04a932a87d57  sunangel_fe/def
    ae785a5d003db049b73683467f8c29b56220b97f369329e010efc54d36436e06  sunangel_fe/netlist
    8f02f013f65dcf2ba38aeaf133fc2bf3915734b1d5c066e549fed7717ca3fd3e  sunangel_fe/synth
@@ -75,6 +78,7 @@ top before fill is written from ``5_2_route.odb`` as DEF and netlist.
    e48f6c4c34263c416f2d2fa1bc2beebb8369071b6834072e0f40d5072f407cec  link_group/def
    a2f0066e0c23402c2d958699f8588c398da421543ed42f68a89165e8f493d615  link_group/netlist
    a7f015651937ad8d2dd8fd5c8cdecdaed84d22825fedb09156234d9833353c22  link_group/synth
+   2e96caf60daf8a47c0f93811d5055dfbe1af63956be5c3ec7a4bbeadfccca989  link_group/start_def
    ac58ffa55eb68872bd7955968efd56eca8894f5882f193801d9faa6f489f3de4  sunangel_fe/def
    62128d381d8ced0bf295547ccceed677ce9ba8013c0c3a1cc4245e7512f0e296  sunangel_fe/netlist
    1b9596cac9580e09194e70026d6f187e45c5615e0fec8126b60333d692b98c54  sunangel_fe/synth
