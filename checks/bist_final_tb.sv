@@ -9,7 +9,6 @@ module bist_final_tb;
   localparam logic [3:0] BROADCAST_STOP = 4'd15;
   localparam logic [15:0] ID_ADDR = 16'h0000;
   localparam logic [15:0] BIST_ADDR = 16'h0101;
-  localparam logic [31:0] ID_VALUE = 32'h53464531;
   localparam int RUNNING_BIT = 0;
   localparam int DONE_BIT = 1;
   localparam int FAIL_FIELD = 8;
@@ -171,7 +170,12 @@ module bist_final_tb;
     return count;
   endfunction
 
+  // The release's ID value comes from make, so that the run fails on another release's netlist.
+  logic [31:0] id_value;
+
   initial begin
+    if (!$value$plusargs("id_value=%h", id_value))
+      fail("no +id_value given");
     #400.1;
     ring_rst_n = 1;
     #37.3;
@@ -180,8 +184,8 @@ module bist_final_tb;
     // ring through the top stop
     ring_access(0, TOP_STOP, ID_ADDR, '0, rdata, error);
     $display("bist_final: ID 0x%h, error %b, at cycle %0d", rdata, error, cycle);
-    if (rdata !== ID_VALUE || error !== 1'b0)
-      fail($sformatf("ID read 0x%h with error %b, expected 0x%h", rdata, error, ID_VALUE));
+    if (rdata !== id_value || error !== 1'b0)
+      fail($sformatf("ID read 0x%h with error %b, expected 0x%h", rdata, error, id_value));
 
     // idle after reset
     for (int g = 0; g < GROUPS; g++) begin

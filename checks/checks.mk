@@ -123,13 +123,13 @@ BIST_CASE := tests/cases/bist
 
 check-bist-final: $(BIST_SOURCES)
 	@$(call file_list,$(CHECKS)/bist_final/files.f,$(BIST_SOURCES))
-	$(call simulate,bist_final_tb,$(CHECKS)/bist_final/files.f,$(CHECKS)/bist_final/sim.log,$(GATE_SIM_OPTIONS))
+	$(call simulate,bist_final_tb,$(CHECKS)/bist_final/files.f,$(CHECKS)/bist_final/sim.log,$(GATE_SIM_OPTIONS) +id_value=$(RELEASE_ID))
 	@grep '^bist_final:' $(CHECKS)/bist_final/sim.log
 
 # A stuck cell in one deskew FIFO and one slot table, in two partitions. Only those two may fail.
 check-bist-final-fault: $(BIST_SOURCES) $(BIST_CASE)/stuck_cells.f $(BIST_CASE)/stuck_cells_expected.f
 	@$(call file_list,$(CHECKS)/bist_final_fault/files.f,$(BIST_SOURCES))
-	$(call simulate,bist_final_tb,$(CHECKS)/bist_final_fault/files.f,$(CHECKS)/bist_final_fault/sim.log,$(GATE_SIM_OPTIONS) \
+	$(call simulate,bist_final_tb,$(CHECKS)/bist_final_fault/files.f,$(CHECKS)/bist_final_fault/sim.log,$(GATE_SIM_OPTIONS) +id_value=$(RELEASE_ID) \
 		$(call sim_option_file,$(BIST_CASE)/stuck_cells.f) $(call sim_option_file,$(BIST_CASE)/stuck_cells_expected.f))
 	@grep 'stuck-at-\|^bist_final:' $(CHECKS)/bist_final_fault/sim.log
 
@@ -186,6 +186,6 @@ check-selftest: $(GATE_MODELS) $(link_group_SYNTH) $(link_group_CHECK_NETLIST) $
 check-bist-final-selftest: $(BIST_SOURCES) $(BIST_CASE)/stuck_cells.f
 	@echo "memory BIST, final netlists with a stuck cell in two memories"
 	@$(call file_list,$(SELFTEST)/bist_final/files.f,$(BIST_SOURCES))
-	$(call simulate_fails,bist_final_tb,$(SELFTEST)/bist_final/files.f,$(SELFTEST)/bist_final/sim.log,$(GATE_SIM_OPTIONS) \
+	$(call simulate_fails,bist_final_tb,$(SELFTEST)/bist_final/files.f,$(SELFTEST)/bist_final/sim.log,$(GATE_SIM_OPTIONS) +id_value=$(RELEASE_ID) \
 		$(call sim_option_file,$(BIST_CASE)/stuck_cells.f))
 	@echo "check-bist-final-selftest: the BIST check failed on the stuck cells"

@@ -29,6 +29,8 @@ link_group_FINAL := $(link_group_RESULTS)
 sunangel_fe_FINAL := $(SUMMARY_RESULTS)
 link_group_FINAL_DEF := $(BUILD)/link_group/final.def
 sunangel_fe_FINAL_DEF := $(SUMMARY_DEF)
+# ID value of the release, which the BIST run on the final netlists reads first
+RELEASE_ID := 53464532
 
 # Patched sources, and design files of the same runs that point into them
 SUMMARY_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv model/*.sv tb/*.sv) design.json $(wildcard designs/*.json)
