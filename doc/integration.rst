@@ -533,7 +533,7 @@ O % 4 of partition O / 4, and byte o of a slot entry belongs to local output o.
    * - read ``ID``
      - 0x80000
      -
-     - 0x53464531
+     - 0x53464532 (0x53464531 up to release 1.2)
    * - reference link 12, set point 64
      - 0x80001
      - 0x0000400C
@@ -551,6 +551,12 @@ O % 4 of partition O / 4, and byte o of a slot entry belongs to local output o.
      - 0x80002
      -
      - bit 0 (``PENDING``) reads 0 once the swap has happened
+
+A host that polls the links reads the four summary registers of the top stop
+(0x80173 and 0x80177 for SYNC of links 0 to 15 and 16 to 31, 0x8017B and
+0x8017F for their alarms), and reads ``LINK_STATUS`` only of the links whose
+bits call for it. A write to a summary register is refused, and the other
+fourth words of the link blocks stay unmapped.
 
 A write sets all four outputs of a slot, so to change one output the host
 reads the shadow entry first. After a swap the shadow holds the schedule that
@@ -763,6 +769,60 @@ peak (32.1 mW a partition, with the SRAMs at 2.13 mW per deskew FIFO and
 1.41 GHz grade. Its static drop at the peak is 1.62% (VDD) and 1.78% (VSS)
 at the top against 1.8%, and 0.510% and 0.470% in a partition against 0.6%.
 At 1.25 times the peak the block reads 2.66% and 2.82% against 3.0%.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the link summary registers and the new ``ID`` value
+(*Sunangel-FE interface*, section "Registers"). It is made as an ECO on the
+routed top of release 1.2 in both grades, and the partitions are release
+1.2's. For chip integration the block is the same hard block, with the same
+footprint, pins, bumps, grid, modes and port timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Changed
+     - What the chip sees
+   * - register map
+     - four read-only summary registers at 0x0173, 0x0177, 0x017B and 0x017F
+       of the top stop; the other fourth words stay refused
+   * - ``ID``
+     - 0x53464532, where release 1.2 reads 0x53464531
+   * - top netlist, DEF, GDS and database
+     - @TOPCELLS@ cells added in free sites of the central channel beside the
+       monitors and the register block; no cell of release 1.2 moved,
+       changed size or was removed
+   * - top Liberty views and SPEF
+     - written again from the changed layout; the port budgets are as
+       before, and the internal arcs move with the new wiring
+   * - top clock arrival
+     - the clock tree keeps its cells, places and sinks, but the router moved
+       some of its wires beside the new cells: @CLOCKSHIFT@
+   * - hand-off SDC
+     - the same constraints; its header names the new commit and the mean
+       clock arrival it was written with
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unchanged
+     - How it was shown
+   * - ports, pins and outline
+     - sign-off's frozen check of the top (ports, pins, outline); the top's
+       LEF is byte for byte release 1.2's at both grades
+   * - partitions
+     - every view of ``link_group`` is release 1.2's: its DEF, netlists,
+       LEF, Liberty and SPEF byte for byte, and its GDS apart from the
+       dates in its header; sign-off's frozen check of the partition keeps
+       all nine kinds
+   * - bumps, grid scripts and bump map
+     - the same files in the hand-off
+   * - scan chains and test
+     - no register was added, so the 73 chains and their lengths are as
+       before (``make check-scan-shift``)
 
 Open items
 ----------
