@@ -99,20 +99,35 @@ Top against release 1.2
 Sign-off of the top on these builds (the same layouts that the clean-checkout
 runs rebuild):
 
-==================  ===================================  ===================================
-Grade, check        release 1.2                          release 1.3
-==================  ===================================  ===================================
-1.41 GHz setup SS   +31.7 ps, ``reference_select[3]`` to  +31.2 ps, ``u_reset.core_rst_n[0]``
-                    ``reference_age[11]`` (monitor 7)     to ``u_master.link_rx_enable[11]``
-1.41 GHz hold FF    +4.7 ps, scan hop                     +4.8 ps, scan hop
-                    ``spine_data[32]`` (column 3) to      ``spine_data[57]`` (column 3) to
-                    ``spine_data[59]`` (column 2)         ``spine_data[47]`` (column 2)
-1.5 GHz setup SS    +8.6 ps, ``scan_in[52]`` to           +9.3 ps, the same path
-                    ``u_group6/scan_in[4]``
-1.5 GHz hold FF     +2.0 ps, scan hop                     +1.5 ps, the same path
-                    ``spine_data[105]`` (column 5) to
-                    ``u_registers.reg_rsp_rdata[3]``
-==================  ===================================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Grade, check
+     - release 1.2
+     - release 1.3
+   * - 1.41 GHz, setup at SS
+     - +31.7 ps, ``reference_select[3]`` to ``reference_age[11]`` in the
+       last group's monitor
+     - +31.2 ps, ``u_reset.core_rst_n[0]`` to
+       ``u_master.link_rx_enable[11]``
+   * - 1.41 GHz, hold at FF
+     - +4.7 ps, scan hop from ``spine_data[32]`` (column 3) to
+       ``spine_data[59]`` (column 2)
+     - +4.8 ps, scan hop from ``spine_data[57]`` (column 3) to
+       ``spine_data[47]`` (column 2)
+   * - 1.5 GHz, setup at SS
+     - +8.6 ps, ``scan_in[52]`` to ``u_group6/scan_in[4]``
+     - +9.3 ps, the same path
+   * - 1.5 GHz, hold at FF
+     - +2.0 ps, scan hop from ``spine_data[105]`` (column 5) to
+       ``u_registers.reg_rsp_rdata[3]``
+     - +1.5 ps, the same path
+
+The partitions are release 1.2's, and so are their worst paths: at 1.41 GHz
++15.9 ps setup (``bcast_data[779]`` to a crossbar lane register) and +12.7 ps
+hold (a scan hop into the ring stop), at 1.5 GHz +12.3 ps setup and +0.3 ps
+hold (``bcast_data[79]`` to ``u_crossbar.g_slice[15].u_slice.lane_q[2]``).
 
 The 1.5 GHz hold path ends on the scan input of a response register beside
 the ECO's cells, and its 0.5 ps loss comes with the router's new wiring
