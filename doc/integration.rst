@@ -791,7 +791,7 @@ footprint, pins, bumps, grid, modes and port timing.
    * - ``ID``
      - 0x53464532, where release 1.2 reads 0x53464531
    * - top netlist, DEF, GDS and database
-     - @TOPCELLS@ cells added in free sites of the central channel beside the
+     - 481 cells (1.41 GHz) and 498 cells (1.5 GHz) added in free sites of the central channel beside the
        monitors and the register block; no cell of release 1.2 moved,
        changed size or was removed
    * - top Liberty views and SPEF
@@ -799,7 +799,11 @@ footprint, pins, bumps, grid, modes and port timing.
        before, and the internal arcs move with the new wiring
    * - top clock arrival
      - the clock tree keeps its cells, places and sinks, but the router moved
-       some of its wires beside the new cells: @CLOCKSHIFT@
+       some of its wires beside the new cells. The partition clock pins see the
+       clock up to 2.9 ps later at 1.41 GHz and 1.4 ps later at 1.5 GHz (slow
+       corner), and the top's registers 2.4 ps later on average at 1.41 GHz
+       (``make clock-report``); every register beside a port stays within
+       25 ps of the partitions' mean
    * - hand-off SDC
      - the same constraints; its header names the new commit and the mean
        clock arrival it was written with

@@ -1503,3 +1503,10 @@ hold by +12.7 and +4.7 ps. At 1.5 GHz setup is met by +12.3 and +8.6 ps and
 hold by +0.3 and +2.0 ps. Every boundary group of both grades is within its
 budget on global-route and extracted wires, and every register beside a
 partition port clocks within 23.4 ps of the partitions' mean.
+
+Release 1.3 makes the link summary registers as an ECO on those layouts. The
+release commit d97d967 was built from clean checkouts first and gave every
+figure above again (run release-1.2-start). The ECO added 481 cells at
+1.41 GHz and 498 at 1.5 GHz, moved none, and left the partitions as they were;
+the top then meets setup by +31.2 and +9.3 ps and hold by +4.8 and +1.5 ps,
+and every listed path keeps its target (run summary-registers-eco).
