@@ -5,8 +5,9 @@ Release 1.3's change (link summary registers and the new ``ID`` value) was
 made on release 1.2's routed top of each grade, with the partitions as
 released. The figures here come from the working checkout's builds of commit
 9c0a0d3 and the commits before it, whose start matched release 1.2's hashes
-(run release-1.2-start); the release's own figures are in the README and in
-the sign-off records of the clean-checkout runs.
+(run release-1.2-start). The clean-checkout runs of 9c0a0d3 built the same
+ECO layouts byte for byte (final DEF of both grades) and gave the same sign-off
+and report figures; their check lines are in ``runs/signoff-*_summary*.txt``.
 
 Patch
 -----
@@ -149,3 +150,34 @@ Picture
 (``make summary-picture``) show the top with the ECO's cells in green: the
 monitors' cells along the central channel beside each partition, and the
 register block's near the middle of the die.
+
+Hand-off views
+--------------
+
+The hand-off folders of the clean-checkout runs of release 1.2 (d97d967) and
+release 1.3 (9c0a0d3) were compared file by file, at both grades with the same
+outcome:
+
+========================================  ==================================================
+Views                                     Against release 1.2
+========================================  ==================================================
+top LEF                                   byte for byte the same (sha256 40722b3b...27d7e9
+                                          at both grades)
+top bump map, grid and outline scripts    the same
+top DEF, GDS, database, netlists,         changed by the ECO
+Liberty, SPEF, IR results
+top SDC of both modes                     the same constraints; the header names the commit
+                                          and the mean clock arrival (603.9 to 605.1 ps at
+                                          the slow corner, 1.5 GHz)
+partition DEF, database, netlists, LEF,   byte for byte the same
+Liberty, SPEF, IR results, grid script
+partition GDS                             the same but for the dates in its header
+partition SDC                             the same but for the commit in its header
+========================================  ==================================================
+
+The first ``make signoff`` of each clean checkout stopped during the top's
+sign-off when the machine's disk filled with the build folders of earlier
+sessions. Those folders were deleted and ``make signoff`` was called again in
+the same checkouts: nothing was rebuilt, and both levels were signed off again
+from the start, with every own check and the hand-off after them (58 and
+59 minutes).

@@ -105,3 +105,9 @@ release-1.2-start,link_group,sign-off,15.9,0.0,12.7,,0,8626,d97d967,release comm
 release-1.2-start,sunangel_fe,sign-off,31.7,0.0,4.7,236,0,88265,d97d967,release commit rebuilt: SIGNOFF PASS; 30 checks; every own check passes; 310.1 mW; worst strip hop 463.5 ps (first hop) on global-route wires
 release-1.2-start,link_group,sign-off,12.3,0.0,0.3,,0,8626,d97d967,1.5 GHz grade rebuilt from a clean checkout: SIGNOFF PASS; 29 checks; every figure as release 1.2
 release-1.2-start,sunangel_fe,sign-off,8.6,0.0,2.0,253,0,88265,d97d967,1.5 GHz grade rebuilt: SIGNOFF PASS; 30 checks; every own check passes; 329.0 mW
+summary-registers-eco,sunangel_fe,ECO route,9.9,0.0,5.5,,0,88265,9c0a0d3,summary-register ECO at 1.41 GHz: 419 patch cells and 481 in all; none of the start moved; flow's extraction; listed paths +29.0/+22.3 ps setup
+summary-registers-eco,sunangel_fe,ECO route,15.1,0.0,5.4,,0,88265,9c0a0d3,summary-register ECO at 1.5 GHz: 436 patch cells and 498 in all; none of the start moved; flow's extraction; listed paths +70.2/+24.7 ps setup
+signoff-link_group_summary,link_group,sign-off,15.9,0.0,12.7,,0,8626,9c0a0d3,release 1.3 at 1.41 GHz: make signoff from a clean checkout; SIGNOFF PASS; 29 checks; frozen against release 1.2 keeps all nine kinds; 30.3 mW
+signoff-sunangel_fe_summary,sunangel_fe,sign-off,31.2,0.0,4.8,,0,88265,9c0a0d3,release 1.3 at 1.41 GHz: SIGNOFF PASS; 31 checks; frozen and equivalence pass; 481 cells added; every own check passes; 310.1 mW
+signoff-link_group_summary_1500,link_group,sign-off,12.3,0.0,0.3,,0,8626,9c0a0d3,release 1.3 at 1.5 GHz: SIGNOFF PASS; 29 checks; frozen keeps all nine kinds; 32.1 mW
+signoff-sunangel_fe_summary_1500,sunangel_fe,sign-off,9.3,0.0,1.5,,0,88265,9c0a0d3,release 1.3 at 1.5 GHz: SIGNOFF PASS; 31 checks; frozen and equivalence pass; 498 cells added; every own check passes; 329.1 mW
