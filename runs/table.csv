@@ -111,3 +111,7 @@ signoff-link_group_summary,link_group,sign-off,15.9,0.0,12.7,,0,8626,9c0a0d3,rel
 signoff-sunangel_fe_summary,sunangel_fe,sign-off,31.2,0.0,4.8,,0,88265,9c0a0d3,release 1.3 at 1.41 GHz: SIGNOFF PASS; 31 checks; frozen and equivalence pass; 481 cells added; every own check passes; 310.1 mW
 signoff-link_group_summary_1500,link_group,sign-off,12.3,0.0,0.3,,0,8626,9c0a0d3,release 1.3 at 1.5 GHz: SIGNOFF PASS; 29 checks; frozen keeps all nine kinds; 32.1 mW
 signoff-sunangel_fe_summary_1500,sunangel_fe,sign-off,9.3,0.0,1.5,,0,88265,9c0a0d3,release 1.3 at 1.5 GHz: SIGNOFF PASS; 31 checks; frozen and equivalence pass; 498 cells added; every own check passes; 329.1 mW
+release-1.3,link_group,release,15.9,0.0,12.7,,0,8626,9c0a0d3,1.41 GHz: signoff run --release on link_group_summary: SIGNOFF PASS; 30 checks passed
+release-1.3,sunangel_fe,release,31.2,0.0,4.8,,0,88265,9c0a0d3,1.41 GHz: signoff run --release on sunangel_fe_summary: SIGNOFF PASS; 32 checks passed
+release-1.3,link_group,release,12.3,0.0,0.3,,0,8626,9c0a0d3,1.5 GHz: signoff run --release on link_group_summary_1500: SIGNOFF PASS; 30 checks passed
+release-1.3,sunangel_fe,release,9.3,0.0,1.5,,0,88265,9c0a0d3,1.5 GHz: signoff run --release on sunangel_fe_summary_1500: SIGNOFF PASS; 32 checks passed
