@@ -209,13 +209,6 @@ route-gate-selftest:
 		$(GATE_CASE)/pending
 	@echo "route-gate-selftest: the gate failed on the bad inputs and passed with their pending rows"
 
-# Floorplan picture of the routed top for the README, with the SRAMs from the routed partition
-doc/layout.png: $(sunangel_fe_FINAL_DEF) $(link_group_FINAL_DEF) flow/picture.py
-	TOP_DEF=$< GROUP_DEF=$(word 2,$^) LEFS='$(CELL_LEFS) $(SRAM_LEFS)' PICTURE=$@ \
-	klayout -zz -r flow/picture.py > $(BUILD)/sunangel_fe/picture.log 2>&1 \
-	|| (tail -20 $(BUILD)/sunangel_fe/picture.log; false)
-
-picture: doc/layout.png
 
 # Floorplan and scan targets of the placed levels
 CHECK_LEFS := $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS)) $(SRAM_LEFS)

@@ -198,3 +198,11 @@ $(SUMMARY_PICTURE): $(SUMMARY_DEF) $(link_group_FINAL_DEF) flow/picture.py
 	klayout -zz -r flow/picture.py > $(SUMMARY)/picture.log 2>&1 || (tail -20 $(SUMMARY)/picture.log; false)
 
 summary-picture: $(SUMMARY_PICTURE)
+
+# Floorplan picture of the release's routed top for the README, after the variables that name it, with the SRAMs from the routed partition
+doc/layout.png: $(sunangel_fe_FINAL_DEF) $(link_group_FINAL_DEF) flow/picture.py
+	TOP_DEF=$< GROUP_DEF=$(word 2,$^) LEFS='$(CELL_LEFS) $(SRAM_LEFS)' PICTURE=$@ \
+	klayout -zz -r flow/picture.py > $(BUILD)/sunangel_fe/picture.log 2>&1 \
+	|| (tail -20 $(BUILD)/sunangel_fe/picture.log; false)
+
+picture: doc/layout.png
