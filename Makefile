@@ -233,36 +233,49 @@ ci-flow: synth place abstract top-grt check-floorplan early route-sunangel_fe ro
 .PHONY: check-floorplan-link_group check-floorplan-sunangel_fe early route-link_group route-sunangel_fe picture \
 	route-gate route-gate-selftest $(foreach level,$(LEVELS),route-gate-$(level))
 
-# Whole sign-off of release 1.3, outside CI: every level to GDS, release 1.2's layouts as the start and the
-# summary-register ECO on the top. The partition's run goes alongside the top's layout and ECO, and the top's
-# run follows it, since its levels check reads the partition's run; then the project's own checks and
+# Whole sign-off, outside CI: every level to GDS. The partition's run goes alongside the top's layout, and the
+# top's run follows it, since its levels check reads the partition's run; then the project's own checks and
 # reports, and the hand-off. SIGNOFF_ARGS adds options to both runs (--record writes their figures to runs/).
 # Every part runs, and the target fails if any did.
 SIGNOFF_ARGS ?=
 GROUP_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 8
 
-signoff-link_group: route-link_group summary-src summary-group-start $(SIGNOFF_SRAM_VIEWS)
-	signoff run $(call signoff_config,link_group$(RELEASE_CONFIG_SUFFIX)) -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+signoff-link_group: route-link_group $(SIGNOFF_SRAM_VIEWS)
+	signoff run $(call signoff_config,link_group) -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The top's run reads the partition's views at all three corners, the power check the typical one.
-signoff: route-link_group abstract summary-src summary-group-start $(SIGNOFF_SRAM_VIEWS)
+signoff: route-link_group abstract $(SIGNOFF_SRAM_VIEWS)
 	status=0; \
-	signoff run $(call signoff_config,link_group$(RELEASE_CONFIG_SUFFIX)) -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-		> $(BUILD)/signoff-link_group.log 2>&1 & \
+	signoff run $(call signoff_config,link_group) -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-link_group.log 2>&1 & \
 	group=$$!; \
-	$(MAKE) summary || status=1; \
+	$(MAKE) route-sunangel_fe || status=1; \
 	wait $$group || status=1; \
 	cat $(BUILD)/signoff-link_group.log; \
-	signoff run $(call signoff_config,sunangel_fe$(RELEASE_CONFIG_SUFFIX)) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks route-gate route-gate-summary summary-targets flat-timing clock-report hop-report ir-report handoff \
-		|| status=1; \
+	signoff run $(call signoff_config,sunangel_fe) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k checks route-gate flat-timing clock-report hop-report ir-report handoff || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-link_group
 
+# What the checks, reports and hand-off read: the finished layouts of both levels
+link_group_FINAL := $(link_group_RESULTS)
+sunangel_fe_FINAL := $(sunangel_fe_RESULTS)
+link_group_FINAL_DEF := $(BUILD)/link_group/final.def
+sunangel_fe_FINAL_DEF := $(BUILD)/sunangel_fe/final.def
+
+# ID register value, which the BIST run on the final netlists reads first
+RELEASE_ID := 53464532
+
+# Floorplan picture of the routed top for the README, with the SRAMs from the routed partition
+doc/layout.png: $(sunangel_fe_FINAL_DEF) $(link_group_FINAL_DEF) flow/picture.py
+	TOP_DEF=$< GROUP_DEF=$(word 2,$^) LEFS='$(CELL_LEFS) $(SRAM_LEFS)' PICTURE=$@ \
+	klayout -zz -r flow/picture.py > $(BUILD)/sunangel_fe/picture.log 2>&1 \
+	|| (tail -20 $(BUILD)/sunangel_fe/picture.log; false)
+
+picture: doc/layout.png
+
 # Continuous integration
-include flow/summary.mk
 include flow/ci.mk
 include checks/checks.mk
 include flow/handoff.mk

@@ -11,16 +11,15 @@ GATE_MODELS := $(CHECK_CELLS) checks/icg_model.v $(MACRO_MODELS)
 NETLIST_READER := checks/netlist.py
 CHECK_PYTHON := python3 -B
 
-# Layout stage whose database each level's gate-level checks read; the top's finished database is the
-# summary-register ECO's
+# Layout stage whose database each level's gate-level checks read
 CHECK_STAGE_link_group ?= 6_final
-CHECK_STAGE_sunangel_fe ?= summary
+CHECK_STAGE_sunangel_fe ?= 6_final
 link_group_CHECK_NETLIST := $(CHECK_NETLISTS)/link_group_$(CHECK_STAGE_link_group).v
 sunangel_fe_CHECK_NETLIST := $(CHECK_NETLISTS)/sunangel_fe_$(CHECK_STAGE_sunangel_fe).v
 
 # Layout stage of the memory BIST run, the finished database of both levels
 BIST_STAGE_link_group ?= 6_final
-BIST_STAGE_sunangel_fe ?= summary
+BIST_STAGE_sunangel_fe ?= 6_final
 BIST_NETLISTS := $(CHECK_NETLISTS)/sunangel_fe_$(BIST_STAGE_sunangel_fe).v $(CHECK_NETLISTS)/link_group_$(BIST_STAGE_link_group).v
 
 # file_list FILE,FILES: one source a line
@@ -47,15 +46,11 @@ $(CHECK_NETLISTS)/sunangel_fe_%.v: $(sunangel_fe_RESULTS)/%.odb checks/write_net
 	mkdir -p $(CHECK_NETLISTS)
 	$(call write_netlist,$<,$(PROJECT)/$@,$(CHECK_NETLISTS)/sunangel_fe_$*.log)
 
-$(CHECK_NETLISTS)/sunangel_fe_summary.v: $(sunangel_fe_FINAL)/6_final.odb checks/write_netlist.tcl
-	mkdir -p $(CHECK_NETLISTS)
-	$(call write_netlist,$<,$(PROJECT)/$@,$(CHECK_NETLISTS)/sunangel_fe_summary.log)
-
 # Reset from X
 check-reset-x: check-reset-x-rtl check-reset-x-link_group-rtl check-reset-x-link_group-synth
 
-check-reset-x-rtl: $(sunangel_fe_RELEASE_FILES) checks/reset_x_tb.sv checks/icg_model.v
-	@$(call file_list,$(CHECKS)/reset_x_rtl/files.f,$(sunangel_fe_RELEASE_FILES) $(MACRO_MODELS) checks/icg_model.v checks/reset_x_tb.sv)
+check-reset-x-rtl: $(sunangel_fe_FILES) checks/reset_x_tb.sv checks/icg_model.v
+	@$(call file_list,$(CHECKS)/reset_x_rtl/files.f,$(sunangel_fe_FILES) $(MACRO_MODELS) checks/icg_model.v checks/reset_x_tb.sv)
 	$(call simulate,reset_x_tb,$(CHECKS)/reset_x_rtl/files.f,$(CHECKS)/reset_x_rtl/sim.log)
 	@grep '^reset_x:' $(CHECKS)/reset_x_rtl/sim.log | tail -2
 
@@ -105,14 +100,14 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 
 # SLVT share of the synthesized, placed and finished netlists, partitions counted in the top as often as they
 # are placed. The 1500 grade's repair takes SLVT up to the end of routing.
-check-slvt: $(link_group_SYNTH) $(sunangel_fe_RELEASE_SYNTH) $(CHECK_NETLISTS)/link_group_3_place.v \
+check-slvt: $(link_group_SYNTH) $(sunangel_fe_SYNTH) $(CHECK_NETLISTS)/link_group_3_place.v \
 		$(CHECK_NETLISTS)/sunangel_fe_3_place.v $(link_group_CHECK_NETLIST) \
 		$(sunangel_fe_CHECK_NETLIST) checks/slvt_share.py $(NETLIST_READER)
 	$(CHECK_PYTHON) checks/slvt_share.py \
 		"link_group synthesized=$(link_group_SYNTH)" \
 		"link_group placed=$(CHECK_NETLISTS)/link_group_3_place.v" \
 		"link_group finished=$(link_group_CHECK_NETLIST)" \
-		"sunangel_fe synthesized, top alone=$(sunangel_fe_RELEASE_SYNTH)" \
+		"sunangel_fe synthesized, top alone=$(sunangel_fe_SYNTH)" \
 		"sunangel_fe placed, with partitions=$(CHECK_NETLISTS)/sunangel_fe_3_place.v,$(CHECK_NETLISTS)/link_group_3_place.v" \
 		"sunangel_fe finished, top alone=$(sunangel_fe_CHECK_NETLIST)" \
 		"sunangel_fe finished, with partitions=$(sunangel_fe_CHECK_NETLIST),$(link_group_CHECK_NETLIST)"
@@ -138,9 +133,10 @@ check-bist-final-fault: $(BIST_SOURCES) $(BIST_CASE)/stuck_cells.f $(BIST_CASE)/
 BENCH_RATIO := $(CHECKS)/bench_ratio
 BENCH_RATIO_PERIODS := 0.666 0.680 0.690 0.709
 BENCH_RATIO_PHASES := 1.1 7.7
-BENCH_RATIO_TESTBENCH ?= $(sunangel_fe_RELEASE_TESTBENCH)
-BENCH_RATIO_FILES := $(MACRO_MODELS) checks/icg_model.v $(sunangel_fe_RELEASE_FILES) \
-	$(patsubst $(sunangel_fe_RELEASE_TESTBENCH),$(BENCH_RATIO_TESTBENCH),$(sunangel_fe_RELEASE_BENCH))
+BENCH_RATIO_TESTBENCH ?= tb/sunangel_tb.sv
+bench_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+BENCH_RATIO_FILES := $(MACRO_MODELS) checks/icg_model.v $(sunangel_fe_FILES) \
+	$(patsubst tb/sunangel_tb.sv,$(BENCH_RATIO_TESTBENCH),$(call bench_files,design.json))
 BENCH_RATIO_RUNS := $(foreach period,$(BENCH_RATIO_PERIODS),$(foreach phase,$(BENCH_RATIO_PHASES),$(period)_$(phase)))
 
 bench-ratio: $(addprefix bench-ratio-,$(BENCH_RATIO_RUNS))

@@ -8,18 +8,17 @@ CI_CHECK_THREADS ?= 2
 CI_SIGNOFF := $(BUILD)/signoff_ci
 CI_LOGS := $(BUILD)/ci
 
-# Sign-off's front end on release 1.3's sources, with coverage since the RTL freeze. The partition's bench is the
-# top's, so the partition gets no run of its own.
-ci-signoff-sunangel_fe: summary-src
-	signoff run signoff/sunangel_fe_summary.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage \
-		--out $(CI_SIGNOFF)/sunangel_fe
+# Sign-off's front end, with coverage since the RTL freeze. The partition's bench is the top's, so the partition
+# gets no run of its own.
+ci-signoff-sunangel_fe:
+	signoff run signoff/sunangel_fe.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)/sunangel_fe
 
-ci-signoff-link_group: summary-src $(SIGNOFF_SRAM_VIEWS)
-	signoff run signoff/link_group_summary.toml -j $(CI_JOBS) --only lock,design --out $(CI_SIGNOFF)/link_group
+ci-signoff-link_group: $(SIGNOFF_SRAM_VIEWS)
+	signoff run signoff/link_group.toml -j $(CI_JOBS) --only lock,design --out $(CI_SIGNOFF)/link_group
 
 # The 1500 grade's top, whose bench runs at its own period
-ci-signoff-sunangel_fe_1500: summary-src
-	signoff run signoff/sunangel_fe_summary_1500.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_SIGNOFF)/sunangel_fe_1500
+ci-signoff-sunangel_fe_1500:
+	signoff run signoff/sunangel_fe_1500.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_SIGNOFF)/sunangel_fe_1500
 
 # Last layout stage of the CI flow at each level
 link_group_CI_STAGE := 6_final
@@ -83,11 +82,6 @@ $(eval $(call ci_part,routing-sunangel_fe,layout,placement-sunangel_fe,route-sun
 $(eval $(call ci_part,gate-sunangel_fe,layout,routing-sunangel_fe,route-gate-sunangel_fe, \
 	-j2 LAYOUT_THREADS=$(shell echo $$(( $(LAYOUT_THREADS) / 2 ))) -o $(BUILD)/sunangel_fe/final.def))
 
-# Release 1.3: the start checked against release 1.2's hashes, the summary-register ECO and its gate
-$(eval $(call ci_part,summary-sunangel_fe,layout,routing-sunangel_fe,summary))
-$(eval $(call ci_part,gate-summary,layout,summary-sunangel_fe,route-gate-summary, \
-	-j2 LAYOUT_THREADS=$(shell echo $$(( $(LAYOUT_THREADS) / 2 ))) -o $(SUMMARY_DEF)))
-
 # The 1500 grade, in its own build folder, after the 1410 grade
 CI_1500 := build/1500
 results_1500 = $(PROJECT)/$(CI_1500)/$(1)/results/asap7/$(1)/base
@@ -99,9 +93,6 @@ $(eval $(call ci_part,placement-sunangel_fe_1500,layout,views-link_group_1500,sy
 $(eval $(call ci_part,routing-sunangel_fe_1500,layout,placement-sunangel_fe_1500,route-sunangel_fe,GRADE=1500))
 $(eval $(call ci_part,gate-sunangel_fe_1500,layout,routing-sunangel_fe_1500,route-gate-sunangel_fe, \
 	GRADE=1500 -j2 LAYOUT_THREADS=$(shell echo $$(( $(LAYOUT_THREADS) / 2 ))) -o $(CI_1500)/sunangel_fe/final.def))
-$(eval $(call ci_part,summary-sunangel_fe_1500,layout,routing-sunangel_fe_1500,summary,GRADE=1500))
-$(eval $(call ci_part,gate-summary_1500,layout,summary-sunangel_fe_1500,route-gate-summary, \
-	GRADE=1500 -j2 LAYOUT_THREADS=$(shell echo $$(( $(LAYOUT_THREADS) / 2 ))) -o $(CI_1500)/summary/final.def))
 
 # Sign-off lane
 $(eval $(call ci_part,signoff-sunangel_fe,signoff,,ci-signoff-sunangel_fe))
@@ -131,8 +122,6 @@ $(eval $(call ci_part,early-sunangel_fe,checks,placement-sunangel_fe,early-sunan
 	$(CI_CHECK_OPTIONS) -o $(sunangel_fe_RESULTS)/3_place.odb))
 $(eval $(call ci_part,equiv-sunangel_fe,checks,routing-sunangel_fe,equiv-sunangel_fe, \
 	$(CI_CHECK_OPTIONS) -o $(sunangel_fe_CI_DATABASE) -o $(sunangel_fe_SYNTH)))
-$(eval $(call ci_part,equiv-summary,checks,summary-sunangel_fe,equiv-sunangel_fe_summary, \
-	$(CI_CHECK_OPTIONS) -o $(SUMMARY_RESULTS)/6_final.odb -o $(SUMMARY_SYNTH)))
 
 # Checks of the 1500 grade
 CI_CHECK_OPTIONS_1500 := GRADE=1500 $(CI_CHECK_OPTIONS)
@@ -146,9 +135,6 @@ $(eval $(call ci_part,early-sunangel_fe_1500,checks,placement-sunangel_fe_1500,e
 	$(CI_CHECK_OPTIONS_1500) -o $(call results_1500,sunangel_fe)/3_place.odb))
 $(eval $(call ci_part,equiv-sunangel_fe_1500,checks,routing-sunangel_fe_1500,equiv-sunangel_fe, \
 	$(CI_CHECK_OPTIONS_1500) -o $(call results_1500,sunangel_fe)/6_final.odb -o $(CI_1500)/sunangel_fe/synth/sunangel_fe.v))
-$(eval $(call ci_part,equiv-summary_1500,checks,summary-sunangel_fe_1500,equiv-sunangel_fe_summary, \
-	$(CI_CHECK_OPTIONS_1500) -o $(PROJECT)/$(CI_1500)/sunangel_fe/results/asap7/sunangel_fe/summary/6_final.odb \
-	-o $(CI_1500)/summary/synth/sunangel_fe.v))
 
 # One part, with its result and time in CI_LOGS/NAME.result and its log printed whole at its end. The part always
 # ends well for make, so that its lane goes on, and the summary judges the results.

@@ -10,7 +10,7 @@ RAILS := VDD VSS
 	handoff-selftest
 
 # Side products of the routed database and of the partition's view sessions
-$(foreach level,$(LEVELS),$($(level)_RESULTS)/6_final.v $($(level)_FINAL)/6_final.v): %/6_final.v: %/6_final.odb
+$(sort $(foreach level,$(LEVELS),$($(level)_RESULTS)/6_final.v $($(level)_FINAL)/6_final.v)): %/6_final.v: %/6_final.odb
 $(foreach corner,$(VIEW_CORNERS),$(GROUP_VIEWS)/link_group_$(corner).spef): %.spef: %.lib
 
 # The top's floorplan writes the bump map with the bump pads, and is never run for it alone.
@@ -123,8 +123,8 @@ $(1)_HANDOFF_SOURCES := $$($(1)_FINAL)/6_final.gds $$($(1)_FINAL_DEF) $$($(1)_FI
 	$(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
 	$(foreach mode,$(MODES),constraints/$(1).$(mode).sdc $(HANDOFF_SDC)/$(1).$(mode).sdc $(HANDOFF_SDC)/$(1).$(mode).check.txt) \
 	$$($(1)_FINAL)/6_final.odb $(BUILD)/stamps/handoff_commit $$($(1)_GRID_RESULTS) \
-	$(call signoff_results,$(1)$(RELEASE_CONFIG_SUFFIX))/report.json $(addprefix $(call signoff_results,$(1)$(RELEASE_CONFIG_SUFFIX))/ir/,$(IR_FILES)) \
-	$(call signoff_config,$(1)$(RELEASE_CONFIG_SUFFIX)) flow/handoff.py flow/handoff_def.tcl
+	$(call signoff_results,$(1))/report.json $(addprefix $(call signoff_results,$(1))/ir/,$(IR_FILES)) \
+	$(call signoff_config,$(1)) flow/handoff.py flow/handoff_def.tcl
 
 $(HANDOFF)/$(1)/MANIFEST: $$($(1)_HANDOFF_SOURCES)
 	rm -rf $$(@D)
@@ -144,11 +144,11 @@ $(HANDOFF)/$(1)/MANIFEST: $$($(1)_HANDOFF_SOURCES)
 		git -C $(PROJECT) show $(HANDOFF_COMMIT):$$$$script > $$(@D)/$(1)_$$$$(basename $$$$script) || exit 1; \
 	done
 	for file in $($(1)_GRID_RESULTS); do cp $$$$file $$(@D)/$(1)_$$$$(basename $$$$file) || exit 1; done
-	for file in $(IR_FILES); do cp $(call signoff_results,$(1)$(RELEASE_CONFIG_SUFFIX))/ir/$$$$file $$(@D)/$(1)_ir_$$$$file || exit 1; done
+	for file in $(IR_FILES); do cp $(call signoff_results,$(1))/ir/$$$$file $$(@D)/$(1)_ir_$$$$file || exit 1; done
 
 	DATABASE=$$(@D)/$(1).odb DEF=$$(@D)/database.def $$(call run_layout,flow/handoff_def.tcl,$$(@D)/database_def.log)
-	python3 flow/handoff.py --root $(PROJECT) judged --level $(1) --config $(call signoff_config,$(1)$(RELEASE_CONFIG_SUFFIX)) \
-		--report $(call signoff_results,$(1)$(RELEASE_CONFIG_SUFFIX))/report.json --build $(BUILD) \
+	python3 flow/handoff.py --root $(PROJECT) judged --level $(1) --config $(call signoff_config,$(1)) \
+		--report $(call signoff_results,$(1))/report.json --build $(BUILD) \
 		--copy $$($(1)_FINAL)/6_final.gds=$$(@D)/$(1).gds --copy $$($(1)_FINAL_DEF)=$$(@D)/$(1).def \
 		$(foreach mode,$(MODES),--derived constraints/$(1).$(mode).sdc=$$(@D)/$(1).$(mode).sdc) \
 		--database $(1).odb --database-def $$($(1)_FINAL_DEF)=$$(@D)/database.def \
@@ -166,7 +166,7 @@ $(eval $(call handoff_rules,sunangel_fe,$(TOP_VIEWS)))
 # IR_ONLY=LEVEL judges one level alone, without the block sum.
 IR_ROOT ?= $(PROJECT)
 IR_ONLY ?=
-IR_REPORT = python3 flow/ir_report.py --signoff $(IR_SIGNOFF) --suffix=$(RELEASE_CONFIG_SUFFIX)$(GRADE_SUFFIX) --root $(IR_ROOT) \
+IR_REPORT = python3 flow/ir_report.py --signoff $(IR_SIGNOFF) --suffix=$(GRADE_SUFFIX) --root $(IR_ROOT) \
 	$(if $(IR_ONLY),--only $(IR_ONLY)) --output $(HANDOFF)/ir_report.txt
 ir-report:
 	$(IR_REPORT)
@@ -174,7 +174,7 @@ ir-report:
 # The whole hand-off: both levels, the SRAM power that sign-off and the grid assume, and the IR report.
 # A miss in the IR report is handed over as it stands, and ir-report fails on it.
 handoff: handoff-link_group handoff-sunangel_fe
-	python3 flow/handoff.py --root $(PROJECT) macro-power --config $(call signoff_config,link_group$(RELEASE_CONFIG_SUFFIX)) \
+	python3 flow/handoff.py --root $(PROJECT) macro-power --config $(call signoff_config,link_group) \
 		--partition $(HANDOFF)/link_group/link_group.v --top $(HANDOFF)/sunangel_fe/sunangel_fe.v \
 		--output $(HANDOFF)/macro_power.csv
 	rm -f $(HANDOFF)/ir_report.txt

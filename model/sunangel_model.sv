@@ -292,11 +292,35 @@ module sunangel_model
         fifo_memory[group * LINKS_PER_GROUP + l][a] = IDLE_WORD;
   endtask
 
+  // A summary bit is the SYNC bit, or RANGE or MISMATCH, that LINK_STATUS of its link reads now
+  function automatic logic [31:0] link_summary(input logic alarms, input int first_link);
+    logic [31:0] summary;
+    summary = 32'h0;
+    for (int i = 0; i < SUMMARY_LINKS; i++) begin
+      if (alarms)
+        summary[i] = range_alarm[first_link + i] || mismatch_alarm[first_link + i];
+      else
+        summary[i] = align_state[first_link + i] == SYNC;
+    end
+    return summary;
+  endfunction
+
   task automatic access_top(input logic write, input logic [15:0] address, input logic [31:0] wdata,
                             input int now, output logic [31:0] rdata, output logic error);
     int link;
     rdata = 32'h0;
     error = 1'b0;
+
+    // Link summary, read only, in the fourth words of links 28 to 31
+    if (address == ADDR_SYNC_SUMMARY0 || address == ADDR_SYNC_SUMMARY1 || address == ADDR_ALARM_SUMMARY0 ||
+        address == ADDR_ALARM_SUMMARY1) begin
+      if (write)
+        error = 1'b1;
+      else
+        rdata = link_summary(address == ADDR_ALARM_SUMMARY0 || address == ADDR_ALARM_SUMMARY1,
+                             address == ADDR_SYNC_SUMMARY1 || address == ADDR_ALARM_SUMMARY1 ? SUMMARY_LINKS : 0);
+      return;
+    end
 
     if (address >= ADDR_LINK_BASE && address < ADDR_LINK_END) begin
       link = int'(address[6:2]);

@@ -64,12 +64,17 @@ package sunangel_model_pkg;
   localparam logic [15:0] ADDR_TEST = 16'h0005;
   localparam logic [15:0] ADDR_LINK_BASE = 16'h0100;
   localparam logic [15:0] ADDR_LINK_END = ADDR_LINK_BASE + 16'(4 * LINKS);
+  localparam logic [15:0] ADDR_SYNC_SUMMARY0 = 16'h0173;
+  localparam logic [15:0] ADDR_SYNC_SUMMARY1 = 16'h0177;
+  localparam logic [15:0] ADDR_ALARM_SUMMARY0 = 16'h017B;
+  localparam logic [15:0] ADDR_ALARM_SUMMARY1 = 16'h017F;
+  localparam int SUMMARY_LINKS = 16;
 
   localparam logic [15:0] ADDR_LINK_ENABLE = 16'h0100;
   localparam logic [15:0] ADDR_BIST = 16'h0101;
   localparam logic [15:0] ADDR_TABLE_STATUS = 16'h0102;
 
-  localparam logic [31:0] ID_VALUE = 32'h5346_4531;
+  localparam logic [31:0] ID_VALUE = 32'h5346_4532;
   localparam logic [31:0] SERVO_CTRL_RESET = 32'h0000_4000;
   localparam logic [7:0] LINK_ENABLE_RESET = 8'hFF;
 

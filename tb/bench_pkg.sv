@@ -43,8 +43,15 @@ package bench_pkg;
   localparam bit [15:0] REG_SERVO_STATUS = 16'h0003;
   localparam bit [15:0] REG_FRAME_COUNT = 16'h0004;
   localparam bit [15:0] REG_TEST = 16'h0005;
-  localparam bit [31:0] ID_VALUE = 32'h5346_4531;
+  localparam bit [31:0] ID_VALUE = 32'h5346_4532;
   localparam bit [31:0] SERVO_CTRL_RESET = 32'h0000_4000;
+
+  // Link summary, in the fourth words of links 28 to 31
+  localparam bit [15:0] REG_SYNC_SUMMARY0 = 16'h0173;
+  localparam bit [15:0] REG_SYNC_SUMMARY1 = 16'h0177;
+  localparam bit [15:0] REG_ALARM_SUMMARY0 = 16'h017B;
+  localparam bit [15:0] REG_ALARM_SUMMARY1 = 16'h017F;
+  localparam int SUMMARY_FIRST_LINK = 28;
 
   // Partition registers
   localparam bit [15:0] REG_LINK_ENABLE = 16'h0100;

@@ -745,6 +745,43 @@ module sunangel_tb;
   // writes and its read stay within one frame. Eight links go in each window.
   localparam int ALARM_LINKS = 8;
 
+  // Alarm clears in the alarm check that leave every partition's four summary bits unlike
+  // any other's, so that one partition's bits answered in another's place show. Lane 1 takes
+  // link 27, which is out of range, at slot 0, and link 27 is lane 3 of partition 6, so those
+  // alarms are set again at every release and stay out of the codes.
+  bit [3:0] summary_code [GROUPS] = '{4'b0000, 4'b1101, 4'b0001, 4'b1100, 4'b0100, 4'b1001, 4'b0101, 4'b1000};
+  bit [LINKS-1:0] alarms_coded = '0;
+
+  function automatic void clear_summary_codes(int first);
+    for (int link = first; link < first + ALARM_LINKS; link++) begin
+      if (summary_code[link / 4][link % 4]) begin
+        expect_write(link_status_address(link), 32'h0000_000C, "alarm clear for the summary");
+        alarms_coded[link] = 1;
+      end
+    end
+  endfunction
+
+  // All four summary words, each held to the model exactly and, on the links that the bench
+  // knows, to its own expectation
+  bit [15:0] summary_register [4] = '{REG_SYNC_SUMMARY0, REG_SYNC_SUMMARY1, REG_ALARM_SUMMARY0,
+                                       REG_ALARM_SUMMARY1};
+  string summary_name [4] = '{"SYNC_SUMMARY0", "SYNC_SUMMARY1", "ALARM_SUMMARY0", "ALARM_SUMMARY1"};
+
+  function automatic void expect_summary(bit [LINKS-1:0] sync_expected, bit [LINKS-1:0] sync_known,
+                                         bit [LINKS-1:0] alarm_expected, bit [LINKS-1:0] alarm_known,
+                                         string what);
+    for (int word = 0; word < 4; word++) begin
+      bit [LINKS-1:0] expected;
+      bit [LINKS-1:0] known;
+      int first;
+      expected = word < 2 ? sync_expected : alarm_expected;
+      known = word < 2 ? sync_known : alarm_known;
+      first = 16 * (word % 2);
+      void'(ring_post(0, top_address(summary_register[word]), 0, 1, CHECK_VALUE, {16'h0, expected[first +: 16]},
+                      {16'h0, known[first +: 16]}, $sformatf("%s %s", summary_name[word], what)));
+    end
+  endfunction
+
   task automatic check_alarms_held();
     begin_step("alarms across counter writes");
     for (int first = 0; first < links; first += ALARM_LINKS) begin
@@ -755,6 +792,8 @@ module sunangel_tb;
         expect_write(loss_count_address(link), 32'h0000_000C, "LOSS_COUNT");
         expect_read(link_status_address(link), 32'h4, 32'h4, "RANGE alarm after counter writes", 0);
       end
+      clear_summary_codes(first);
+      expect_summary('1, '1, ~alarms_coded, '1, "with the alarms held");
       end_window(frame, "alarm check");
     end
   endtask
@@ -1088,6 +1127,7 @@ module sunangel_tb;
       mismatch_expected[out] = entry[7] && !release_in_range[current_release() % HISTORY][entry[4:0]];
     end
     check_link_status(range_expected, mismatch_expected, 1);
+    expect_summary('1, '1, range_expected | mismatch_expected, '1, "after the alarm clear");
     end_window(frame, "alarm read");
   endtask
 
@@ -1361,6 +1401,7 @@ module sunangel_tb;
   // Registers: every register, unmapped addresses, read-only writes, LINK_ENABLE
   bit [15:0] bad_top [6] = '{16'h0006, 16'h00FF, 16'h0103, 16'h0180, 16'h1000, 16'hFFFF};
   bit [15:0] bad_group [5] = '{16'h0103, 16'h01FF, 16'h0200, 16'h8000, 16'hFFFF};
+  bit [15:0] bad_fourth [3] = '{16'h013F, 16'h0157, 16'h016F};
 
   task automatic test_registers();
     bit [31:0] data;
@@ -1410,6 +1451,10 @@ module sunangel_tb;
     foreach (bad_top[i]) begin
       expect_refused(0, top_address(bad_top[i]), "unmapped top register");
       expect_refused(1, top_address(bad_top[i]), "unmapped top register");
+    end
+    foreach (bad_fourth[i]) begin
+      expect_refused(0, top_address(bad_fourth[i]), "unmapped fourth word");
+      expect_refused(1, top_address(bad_fourth[i]), "unmapped fourth word");
     end
     for (int stop = 9; stop < 15; stop++) begin
       expect_refused(0, {4'(stop), 16'h0000}, "unmapped stop");
@@ -1475,6 +1520,9 @@ module sunangel_tb;
     expect_read(group_address(3, REG_LINK_ENABLE), 32'hFD, 32'hFF, "LINK_ENABLE");
     expect_read(link_status_address(13), 32'h4, 32'h5, "LINK_STATUS with the receive link disabled", 0);
     ring_settle();
+    expect_summary(~(32'b1 << 13), '1, (32'b1 << 13) | (32'b1 << 27), (32'b1 << 13) | (32'b1 << 27),
+                   "with receive link 13 disabled");
+    end_window(frame + 1, "summary read");
 
     wait_release(frame + 2);
     frame = current_release();
@@ -1488,8 +1536,79 @@ module sunangel_tb;
     trust_from[13] = current_release() + 2;
 
     finish_bist();
+    summary_sync_codes();
+    summary_links();
     toggle_receive_links();
     bist_everywhere();
+  endtask
+
+  // Receive links off by the same codes for a moment, so that SYNC bits answered in another
+  // partition's place show as well. The codes leave link 0, the servo's reference, alone.
+  task automatic summary_sync_codes();
+    longint frame;
+    bit [LINKS-1:0] disabled = '0;
+
+    begin_step("summary with coded receive links off");
+    begin_window(frame);
+    for (int g = 0; g < groups; g++) begin
+      if (summary_code[g] == 4'b0000)
+        continue;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (summary_code[g][lane]) begin
+          disabled[4 * g + lane] = 1;
+          distrust_from[4 * g + lane] = frame;
+          trust_from[4 * g + lane] = NEVER;
+        end
+      end
+      expect_write(group_address(g, REG_LINK_ENABLE), {24'h0, 4'hF, ~summary_code[g]}, "coded LINK_ENABLE");
+    end
+    ring_settle();
+    expect_summary(~disabled, '1, '0, '0, "with coded receive links off");
+    expect_write({STOP_ALL, REG_LINK_ENABLE}, 32'hFF, "receive links on");
+    end_window(frame, "coded receive links");
+
+    for (int link = 0; link < links; link++) begin
+      if (disabled[link])
+        wait_sync(link);
+    end
+    for (int link = 0; link < links; link++) begin
+      if (disabled[link])
+        trust_from[link] = current_release() + 2;
+    end
+  endtask
+
+  // A HEC error and a sync loss on every link whose fourth word holds a summary word, so that
+  // a counter answered along with the summary shows. Writes to the summary must then be
+  // refused and leave the summary and those links' registers as they were.
+  task automatic summary_links();
+    longint frame;
+
+    begin_step("errors on the summary links");
+    frame = future_frame(0);
+    for (int link = SUMMARY_FIRST_LINK; link < links; link++) begin
+      add_cell_event(link, frame, 30, CELL_BAD_HEC);
+      add_cell_event(link, frame, 40, CELL_STRAY_MARKER);
+      distrust_from[link] = current_release();
+      trust_from[link] = NEVER;
+    end
+    wait_master_frame(frame);
+    wait_cycle(master_start[frame] + 16 * 40 + 200);
+    for (int link = SUMMARY_FIRST_LINK; link < links; link++)
+      wait_sync(link);
+    for (int link = SUMMARY_FIRST_LINK; link < links; link++)
+      trust_from[link] = current_release() + 2;
+
+    begin_step("summary writes");
+    begin_window(frame);
+    expect_summary('1, '1, '0, '0, "before the summary writes");
+    foreach (summary_register[word])
+      expect_refused(1, top_address(summary_register[word]), summary_name[word]);
+    expect_summary('1, '1, '0, '0, "after the summary writes");
+    for (int link = SUMMARY_FIRST_LINK; link < links; link++) begin
+      expect_read(link_status_address(link), 32'h1, 32'h1, "LINK_STATUS after the summary writes");
+      expect_counters(link, 1, 1);
+    end
+    end_window(frame, "summary writes");
   endtask
 
   // All receive links off for 200 cycles and on again. A disable is not a sync loss.
@@ -1505,9 +1624,12 @@ module sunangel_tb;
     end
     expect_write({STOP_ALL, REG_LINK_ENABLE}, 32'hF0, "receive links off");
     ring_settle();
+    expect_summary('0, '1, '0, '0, "with every receive link disabled");
     wait_cycles(200);
     expect_write({STOP_ALL, REG_LINK_ENABLE}, 32'hFF, "receive links on");
     ring_settle();
+    for (int link = SUMMARY_FIRST_LINK; link < links; link++)
+      expect_write(loss_count_address(link), 32'h0, "LOSS_COUNT clear");
 
     for (int link = 0; link < links; link++)
       wait_sync(link);
@@ -1516,6 +1638,10 @@ module sunangel_tb;
       expect_read(loss_count_address(link), 32'h0, 32'hFFFF, "LOSS_COUNT after a receive disable");
     end
     ring_settle();
+
+    begin_window(frame);
+    expect_summary('1, '1, '0, '0, "after the receive links returned");
+    end_window(frame, "summary read");
   endtask
 
   // BIST on partition 0, which holds the servo's reference link. March C- on the

@@ -1,6 +1,7 @@
-// Registers of the top's ring stop. The monitor's per-link registers sit beside
-// the partitions, so their accesses are passed on over a registered bus and
-// answered four cycles after the request; the rest answer after one.
+// Registers of the top's ring stop. The monitor's per-link registers and the
+// link summary sit beside the partitions, so their accesses are passed on over
+// a registered bus and answered four cycles after the request; the rest answer
+// after one.
 module top_registers (
   input  logic        clk,
   input  logic        rst_n,
@@ -43,20 +44,23 @@ module top_registers (
   localparam logic [15:0] SERVO_STATUS = 16'h0003;
   localparam logic [15:0] FRAME_COUNT = 16'h0004;
   localparam logic [15:0] TEST = 16'h0005;
-  localparam logic [31:0] ID_VALUE = 32'h5346_4531;
+  localparam logic [31:0] ID_VALUE = 32'h5346_4532;
 
   logic        local_hit;
   logic        writable;
+  logic        summary_hit;
   logic        monitor_hit;
   logic [31:0] local_rdata;
   logic [1:0]  monitor_pending;
 
   // address decode
-  // Monitor registers take 0x0100 to 0x017F, four words a link, and the
-  // fourth word of each link is unmapped.
+  // Monitor registers take 0x0100 to 0x017F, four words a link. The fourth
+  // words of links 28 to 31 hold the link summary, which is read only, and the
+  // other fourth words are unmapped. A refused access is answered here.
   assign local_hit = reg_req_addr <= TEST;
   assign writable = (reg_req_addr == SERVO_CTRL) | (reg_req_addr == SWAP);
-  assign monitor_hit = (reg_req_addr[15:7] == 9'h002) & (reg_req_addr[1:0] != 2'd3);
+  assign summary_hit = (reg_req_addr[6:4] == 3'd7) & (reg_req_addr[1:0] == 2'd3) & ~reg_req_write;
+  assign monitor_hit = (reg_req_addr[15:7] == 9'h002) & ((reg_req_addr[1:0] != 2'd3) | summary_hit);
 
   always_comb begin
     case (reg_req_addr)
