@@ -283,11 +283,16 @@ link changes only the set point. At each evaluation:
 ===================================  ======================================================================
 Condition                            Action
 ===================================  ======================================================================
-no reference marker                  J = 1; the candidate is cleared; the integrator holds
+no reference marker                  J = 1; a candidate is kept at the first such evaluation in a row and
+                                     cleared at the second; the integrator holds
 ACQUIRE, or TRACK with ``|e| > 64``  if a candidate c exists and ``|e - c| <= 2``: phase load; else c = e and J = 1;
                                      e - c is taken modulo 4,097 like e
 TRACK with ``|e| <= 64``             candidate cleared; proportional and integral step below
 ===================================  ======================================================================
+
+A candidate outlives one evaluation without a marker because a master whose
+frames alternate 4,096 and 4,098 cycles, with its marker one cycle from
+D(k) - 12, leaves one window with two markers and the next with none.
 
 The proportional and integral step uses a 16-bit signed integrator I (0 after
 every phase load)::
@@ -422,7 +427,8 @@ A write of 1 to ``BIST.START`` starts March C- on the partition's six memories
 transmit links send idle words, its aligned port sends idle words, and its
 tables are not valid. Its aligners keep running, but nothing is written into
 its FIFOs, so ``mon_marker`` stays low, and its links are neither released nor
-reported out of range. When BIST ends, ``DONE`` is set, every memory holds
+reported out of range. A release while BIST runs changes no ``SKEW`` of its
+links. When BIST ends, ``DONE`` is set, every memory holds
 zero, the FIFOs are written again at once, the next release follows the normal
 rule, and the outputs stay idle until the next swap. A start written while BIST
 runs is ignored.

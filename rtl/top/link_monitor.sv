@@ -9,6 +9,7 @@ module link_monitor (
   input  logic        mon_hec_error,
   input  logic        mon_range_error,
   input  logic        mon_marker_mismatch,
+  input  logic        align_marker,
   input  logic        rx_enable,
   input  logic [12:0] timer,
   input  logic        release_check,
@@ -31,6 +32,7 @@ module link_monitor (
   logic        range_event;
   logic        mismatch_event;
   logic        loss_event;
+  logic        release_marker;
   logic        enabled;
   logic        counter_clk;
   logic        hec_full;
@@ -47,6 +49,7 @@ module link_monitor (
       range_event <= 1'b0;
       mismatch_event <= 1'b0;
       loss_event <= 1'b0;
+      release_marker <= 1'b0;
     end else begin
       sync <= mon_sync;
       enabled <= rx_enable;
@@ -54,6 +57,7 @@ module link_monitor (
       range_event <= mon_range_error;
       mismatch_event <= mon_marker_mismatch;
       loss_event <= sync & ~mon_sync & enabled;
+      release_marker <= align_marker;
     end
   end
 
@@ -85,11 +89,14 @@ module link_monitor (
 
   // skew at a release in range
   // At R + 3 the timer stands at R + 2, so the marker's age at R is the
-  // difference less one. An age in range fits in the low seven bits.
+  // difference less one. An age in range fits in the low seven bits. The
+  // partition reports no range error while its memory test runs, and releases
+  // nothing then, so we take only a release whose marker word has left the
+  // aligned port, in the same cycle as the range pulse.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skew <= 7'd0;
-    end else if (release_check & ~range_event) begin
+    end else if (release_check & ~range_event & release_marker) begin
       skew <= timer[6:0] - marker_stamp[6:0] - 7'd1;
     end
   end

@@ -41,6 +41,7 @@ module pi_servo (
   logic signed [12:0] phase_error;
   logic        flag_error;
   logic signed [12:0] candidate;
+  logic        candidate_missed;
   logic signed [12:0] candidate_low;
   logic signed [12:0] candidate_high;
   logic signed [13:0] wrapped_low;
@@ -209,6 +210,7 @@ module pi_servo (
       track <= 1'b0;
       candidate_valid <= 1'b0;
       candidate <= 13'sd0;
+      candidate_missed <= 1'b0;
       integrator <= 16'sd0;
       marker_seen <= 1'b0;
       justification <= 2'd0;
@@ -219,10 +221,16 @@ module pi_servo (
         phase_load <= 1'b0;
         release_at_evaluation <= 1'b0;
         frame_last_before <= 13'(FRAME_WORDS - 1);
+        // A marker that moves by a cycle across the window's edge leaves one
+        // window with two markers and the next with none, so a candidate is
+        // kept through one evaluation without a marker and cleared at the
+        // second in a row.
         if (!term_flag) begin
-          candidate_valid <= 1'b0;
+          candidate_valid <= candidate_valid & ~candidate_missed;
+          candidate_missed <= candidate_valid & ~candidate_missed;
           justification <= 2'd1;
         end else begin
+          candidate_missed <= 1'b0;
           error <= 16'(term_error);
           if ((term_large | ~track) & candidate_valid & term_match) begin
             phase_load <= 1'b1;
@@ -256,6 +264,7 @@ module pi_servo (
       if (reference_changed) begin
         track <= 1'b0;
         candidate_valid <= 1'b0;
+        candidate_missed <= 1'b0;
       end
     end
   end

@@ -20,6 +20,8 @@ module reset_control #(
   logic ring_in_core_rst_n;
   logic ring_sync_rst_n;
   logic core_in_ring_rst_n;
+  logic core_fifo_async_rst_n;
+  logic core_fifo_first_stage;
   logic core_fifo_rst_n;
   logic core_cleared;
   logic core_cleared_level;
@@ -63,19 +65,26 @@ module reset_control #(
   end
 
   // core side of the FIFOs
-  assign core_fifo_rst_n = core_sync_rst_n & ring_in_core_rst_n;
+  // The ring master takes requests on clk and is reset by the core reset
+  // alone, so the FIFO controls see either reset's assertion through two more
+  // flops. An assertion near a clk edge then reaches every register of the
+  // master and the FIFOs' core side at the same edge.
+  assign core_fifo_async_rst_n = core_sync_rst_n & ring_in_core_rst_n;
 
   always_ff @(posedge clk) begin
-    if (!core_fifo_rst_n) begin
-      core_cleared <= 1'b0;
-    end else begin
-      core_cleared <= 1'b1;
-    end
+    core_fifo_first_stage <= core_fifo_async_rst_n;
+    core_fifo_rst_n <= core_fifo_first_stage;
   end
 
-  // The reset term drops the flag at once, before the next clock edge clears
-  // the pointers, so the far side never sees a stale confirmation.
-  assign core_cleared_level = core_cleared & core_fifo_rst_n;
+  // The flag stays low until the synchronized term has been high for an edge,
+  // so it rises only after the pointers have been cleared.
+  always_ff @(posedge clk) begin
+    core_cleared <= core_fifo_async_rst_n & core_fifo_first_stage & core_fifo_rst_n;
+  end
+
+  // The reset term drops the flag at once, before the pointers are cleared, so
+  // the far side never sees a stale confirmation.
+  assign core_cleared_level = core_cleared & core_fifo_async_rst_n;
 
   sync_bit u_ring_cleared_sync (
     .clk(clk),

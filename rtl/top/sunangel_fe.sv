@@ -356,6 +356,7 @@ module sunangel_fe (
       .mon_hec_error(mon_hec_error[p]),
       .mon_range_error(mon_range_error[p]),
       .mon_marker_mismatch(mon_marker_mismatch[p]),
+      .align_marker(align_marker[p]),
       .rx_enable(link_rx_enable[GROUP_LINKS*p +: GROUP_LINKS]),
       .seq_frame(seq_frame[p]),
       .window_close(window_close[p]),
