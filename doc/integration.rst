@@ -229,8 +229,8 @@ Clock            ``func``    ``shift``   Reaches
 ===============  ==========  ==========  ========================================================
 ``clk``          709 ps      10 ns       the partitions, the logic in the channels and the core
                                          side of both ring FIFOs
-``ring_clk``     10 ns       10 ns       the ring master and the ring side of both ring FIFOs,
-                                         in the west channel only
+``ring_clk``     10 ns       10 ns       the host port and the ring side of both ring FIFOs, in
+                                         the west channel only; the ring master runs on ``clk``
 ===============  ==========  ==========  ========================================================
 
 Both clocks carry 21 ps of setup and 8 ps of hold uncertainty in both modes,
@@ -351,9 +351,10 @@ Event                              Outcome
                                    request already in the core is still performed, without a
                                    response.
 end of either reset                ``ring_req_ready`` rises when both domains are out of reset
-                                   and both sides of both FIFOs are cleared, four to five ring
-                                   clocks after the later reset ends. The first request accepted
-                                   then is performed and answered normally.
+                                   and both sides of both FIFOs are cleared, at the fourth or
+                                   fifth rising edge of ``ring_clk`` after the later reset ends.
+                                   The first request accepted then is performed and answered
+                                   normally.
 release of ``rst_n``               The first frame release comes at edge 24, where edge 0 is the
                                    first rising edge of ``clk`` that samples ``rst_n`` high, and
                                    ``frame_pulse`` is high from edge 24 to edge 25. The transmit
@@ -581,7 +582,8 @@ bist-final-netlist.
 ==========  =========  =====  ============================================================
 Bits        Field      Reset  Meaning
 ==========  =========  =====  ============================================================
-[0]         START      0      write 1 to start, ignored while BIST runs
+[0]         START      0      write 1 to start, ignored while BIST runs; a start clears DONE
+                              and FAIL
 [0]         RUNNING    0      read, BIST is running
 [1]         DONE       0      read, BIST has ended
 [11:8]      FAIL       0      read, FIFO of local link 0 to 3 failed (bit 8 is link 0)
@@ -624,10 +626,12 @@ after the start, of which March C- takes 2,560 memory cycles (run
 bist-final-netlist). In the same run a stuck cell in FIFO 1 of ``u_group2``
 read 0x00000202 and one in table B of ``u_group5`` read 0x00002002.
 
-While its BIST runs, a partition sends idle words on its transmit links and
-its aligned port, its tables are not valid, and a table access through the
-ring is refused with ``ring_rsp_error``. A broadcast write to the tables is
-ignored there while the other partitions take it. When BIST ends all six
+While its BIST runs, a partition sends idle words on its transmit links, its
+tables are not valid, and a table access through the ring is refused with
+``ring_rsp_error``. Its aligned port sends idle words from the start up to the
+first release after BIST ends. A broadcast write to the tables is ignored there
+while the other partitions take it, and a swap switches its tables as in the
+others, which stay not valid. When BIST ends all six
 memories hold zero and the outputs stay idle until the next swap. Note that
 the other table then also holds zero, so the host writes the whole next
 schedule before the swap after that.

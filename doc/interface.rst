@@ -169,7 +169,8 @@ sends the aligner to HUNT is not examined again at other offsets. A disabled
 receive link is held in HUNT.
 
 A bad header in SYNC is counted as a HEC error (``mon_hec_error``) and passed
-on unchanged. In PRESYNC it is not counted.
+on unchanged, except the 7th in a row, which ends SYNC and is written idle. In
+PRESYNC it is not counted.
 
 The aligner writes one word into the deskew FIFO every cycle. The word is the
 candidate at the chosen offset with its own data, valid and marker when the
@@ -252,8 +253,8 @@ Between the end of a core reset and edge R(0) + ``READ_TO_TX`` (R(0) + 8) the
 transmit links send zero. The word read at R(0) is the first to leave, at that
 edge.
 
-For an enabled output with valid tables and a read that is not held, a marker
-mismatch (``mon_marker_mismatch``, sticky alarm ``MISMATCH``) is reported in
+For an output enabled in ``LINK_ENABLE`` whose entry has bit 7 set, with valid
+tables and a read that is not held, a marker mismatch (``mon_marker_mismatch``, sticky alarm ``MISMATCH``) is reported in
 every word where X's marker differs from the transmit marker.
 
 Sequencer and servo
@@ -323,9 +324,11 @@ the first read at phase 4,088 that comes at least 16 cycles after the request
 was registered, and takes effect at the release that follows it. In a normal
 frame a request registered at p <= 4,072 therefore takes effect at the next
 release R(k+1), and a later one at the release after that. A phase load that
-skips phase 4,088 delays the swap to the next frame that reaches it. From that release on, the former shadow is
-active for every slot, the ring reads and writes the former active table, and
-the tables are valid. A ring write to a table that lands in the partition in
+skips phase 4,088 delays the swap to the next frame that reaches it. From the
+swap the ring reads and writes the former active table. From the release that
+follows it, the former shadow is active for every slot. ``TABLE_STATUS``
+(``ACTIVE`` and ``VALID``) changes at the swap, and ``SWAP.PENDING`` falls and
+``SWAP.ACTIVE`` changes at the release at which the swap takes effect. A ring write to a table that lands in the partition in
 the same cycle as the swap, or after it, goes to the new shadow. The host should
 read ``SWAP.PENDING`` as 0 before writing the next schedule.
 
@@ -362,7 +365,8 @@ Address                      Access  Reset       Fields
 0x0002 ``SWAP``              RW      0           write [0] REQUEST; read [0] PENDING, [1] ACTIVE (0 = A),
                                                  [28:16] PHASE of the last request
 0x0003 ``SERVO_STATUS``      R       0           [0] TRACK, [1] CANDIDATE, [2] MARKER seen at the last
-                                                 evaluation, [9:8] last J, [31:16] last error e
+                                                 evaluation, [9:8] last J, [31:16] error e of the last
+                                                 evaluation with a reference marker
 0x0004 ``FRAME_COUNT``       R       0           releases since reset
 0x0005 ``TEST``              R       0           [0] ``test_mode``
 0x0100 + 4L ``LINK_STATUS``  RW      0           [0] SYNC, [2] RANGE alarm, [3] MISMATCH alarm of output L,
@@ -423,15 +427,17 @@ Memory BIST
 ~~~~~~~~~~~
 
 A write of 1 to ``BIST.START`` starts March C- on the partition's six memories
-(both FIFO ports), unless it is running. From the start, the partition's
-transmit links send idle words, its aligned port sends idle words, and its
-tables are not valid. Its aligners keep running, but nothing is written into
-its FIFOs, so ``mon_marker`` stays low, and its links are neither released nor
-reported out of range. A release while BIST runs changes no ``SKEW`` of its
-links. When BIST ends, ``DONE`` is set, every memory holds
-zero, the FIFOs are written again at once, the next release follows the normal
-rule, and the outputs stay idle until the next swap. A start written while BIST
-runs is ignored.
+(both FIFO ports), unless it is running. A start clears ``DONE`` and ``FAIL``.
+From the start, the partition's transmit links send idle words, its aligned
+port sends idle words from the start up to the first release after BIST ends,
+and its tables are not valid. A swap while BIST runs switches that partition's
+tables as in the others, and they stay not valid. Its aligners keep running,
+but nothing is written into its FIFOs, so ``mon_marker`` stays low, and its
+links are neither released nor reported out of range. A release while BIST
+runs changes no ``SKEW`` of its links. When BIST ends, ``DONE`` is set, every
+memory holds zero, the FIFOs are written again at once, the next release
+follows the normal rule, and the outputs stay idle until the next swap. A
+start written while BIST runs is ignored.
 
 Resets
 ------
@@ -439,7 +445,9 @@ Resets
 =================================  ===================================================================
 Event                              Outcome
 =================================  ===================================================================
-``rst_n`` low (core alone)         every core register returns to reset; receive words are ignored;
+``rst_n`` low (core alone)         every core register returns to reset; receive words are ignored,
+                                   and after the reset they are examined from the one sampled at
+                                   edge 5, counted as under "Sequencer and servo";
                                    transmit links send zero from the 8th edge after ``rst_n`` falls
                                    at the latest; both ring FIFOs are emptied on both
                                    sides, so queued requests are never performed and their
@@ -449,8 +457,9 @@ Event                              Outcome
                                    already in the core is still performed, without a response
 both                               as both rows
 end of either reset                ``ring_req_ready`` rises only when both domains are out of reset
-                                   and both sides of both FIFOs have been cleared; the first
-                                   request accepted then is performed and answered normally
+                                   and both sides of both FIFOs have been cleared, at the fourth or
+                                   fifth rising edge of ``ring_clk`` after the later reset ends; the
+                                   first request accepted then is performed and answered normally
 =================================  ===================================================================
 
 No port accepts a transfer while the logic behind it is in reset.

@@ -278,8 +278,13 @@ an empty integrator, the servo gives three frames of 4,096 cycles (e falls to
 
 A large error is not walked off one cycle a frame, which after a reset could
 take up to 2,048 frames. Instead the servo loads the frame phase directly, but
-only when two successive evaluations agree within two cycles, so one false
-marker cannot move the frame. The rule holds in every state. After a phase
+only when two evaluations with a marker, with at most one evaluation without a
+marker between them, agree within two cycles, so one false marker cannot move
+the frame. The candidate outlives one evaluation without a marker because a
+marker that moves back and forth by one cycle across D(k) - 12, as it does for
+a master whose frames alternate 4,096 and 4,098 cycles, leaves one window with
+two markers and the next with none. A second evaluation without a marker in a
+row clears it. The rule holds in every state. After a phase
 load the servo is in TRACK, and an error above 64 cycles there again needs two
 agreeing evaluations before the next load. A phase load and a change of
 reference link both clear the candidate, so a candidate left over from before
@@ -300,7 +305,10 @@ Alignment monitor
 
 The monitor keeps, for each link, the aligner state, saturating counters of
 HEC errors and sync losses, the skew measured at the last release in range,
-and sticky alarms for out-of-range releases and marker mismatches. Its per-link
+and sticky alarms for out-of-range releases and marker mismatches. A release
+counts as in range when it raises no range error and the marker word leaves the
+partition's aligned port at the same cycle. During a partition's BIST no range
+error is raised but nothing is released, so the skew stays as it was. Its per-link
 logic sits in the central channel beside each partition, where the ``mon_*``
 wires arrive, so none of these wires crosses the die. The registers are in
 *Sunangel-FE interface*, section "Top (stop 8)".
@@ -308,9 +316,10 @@ wires arrive, so none of these wires crosses the die. The registers are in
 Register ring
 -------------
 
-The ring master sits in the top's west channel on ``ring_clk``. The host port
-takes one request per ring clock, and requests and responses cross to the core
-clock through two asynchronous FIFOs. Inside the core clock domain the ring is
+The host port and the ring side of both ring FIFOs sit in the top's west
+channel on ``ring_clk``. The ring master beside them runs on ``clk``, like the
+whole ring. The host port takes one request per ring clock, and requests and
+responses cross to the core clock through the two asynchronous FIFOs. Inside the core clock domain the ring is
 a narrow chain of 16-bit flits through the top's register stops and the eight
 partitions, one register stage per stop. It runs east along the south row and
 back west along the north row.
@@ -351,7 +360,7 @@ Clock          Period     Reaches
 =============  =========  =====================================================
 ``clk``        709 ps     the partitions, the channels' logic, the core side
                           of both ring FIFOs
-``ring_clk``   10 ns      the ring master and the ring side of both ring FIFOs,
+``ring_clk``   10 ns      the host port and the ring side of both ring FIFOs,
                           west channel only
 =============  =========  =====================================================
 
@@ -412,6 +421,13 @@ Each side of a FIFO stays in reset until the other side confirms that its
 pointers are cleared. Without that handshake a short reset could clear the two
 sides at different times and replay old requests. ``ring_req_ready`` falls at
 once on either reset and rises only when both domains are out of reset.
+
+A synchronized reset term that is asserted asynchronously may only reach
+registers that it resets itself, or another synchronizer. The ring master and
+the FIFOs' core side run on ``clk`` but are reset by the core reset's pipeline
+alone, so they take either reset's assertion through two more flops, and a
+fall near a ``clk`` edge reaches all of them at one edge. On the ring side
+every register that the terms reach is reset by them.
 
 While the core is in reset, receive words are ignored and transmit links send
 zero. While only the ring domain is in reset, traffic, tables and core
@@ -1355,84 +1371,28 @@ and scan inputs from 25 ps before the mean and repairs it inside, where those
 paths keep over 90 ps of setup. The eight scan inputs of the top's own chains
 get the same 15 ps in the ECO. The 1.41 GHz grade needs neither.
 
-Link summary registers (release 1.3)
-------------------------------------
+Link summary registers
+----------------------
 
-A host that polls the links today reads ``LINK_STATUS`` of all 32 of them,
-which is 32 accesses through the monitor bus on a ring that also carries the
-table loads. Release 1.3 adds four read-only summary registers that give the
-SYNC state and the alarm state (RANGE or MISMATCH) of all 32 links in four
-reads, and changes ``ID`` to 0x53464532 so that the host can tell the two
-revisions apart. The interface document gives the addresses, fields and read
-ordering ("Registers", "Ordering").
+Four read-only summary registers give the SYNC state and the alarm state
+(RANGE or MISMATCH) of all 32 links in four reads, where a host would
+otherwise read ``LINK_STATUS`` of every link. ``ID`` reads 0x53464532 in
+designs that have them. The interface document gives the addresses, fields
+and read ordering ("Registers", "Ordering").
 
 The summary takes the fourth words of links 28 to 31 (0x0173, 0x0177, 0x017B
-and 0x017F), which are unmapped in release 1.2. The register block forwards a
-summary read to the monitor bus like a ``LINK_STATUS`` read, and answers a
-summary write and every other fourth word at once with an error. All eight
-group monitors take a summary read. Each one drives the four SYNC bits or the
-four alarm bits of its own links at bits 4(g mod 4) to 4(g mod 4) + 3 of words
-g / 4 (SYNC) and 2 + g / 4 (alarms), and the bus ORs them as it ORs the
-status reads. The monitor of group 7 masks its own ``LOSS_COUNT`` read, which
-its register 3 would otherwise return, during a summary read. The bits come
-from the same registers that a ``LINK_STATUS`` read takes, at the same edge.
-Only ``top_registers`` and ``group_monitor`` change, and no register is
-added, so the clock tree and the 73 scan chains stay as they are.
-
-The change is made the way a block owner changes a signed-off layout, as an
-ECO on the routed top with the partition exactly as released:
-
-- The start is release 1.2's layouts of each grade as this checkout builds
-  them. The ECO stage first checks that the sources and scripts that build the
-  start are those of the release commit d97d967, and that the DEF bodies and
-  netlists of both levels, and the routed top before fill, have the hashes
-  that a clean build of that commit gave. It stops with a message otherwise,
-  also when the checkout does not hold the release commit.
-- The RTL, model and bench change is a patch in ``eco/`` that make applies to
-  a copy of the sources. The changed RTL is synthesized with the top's own
-  settings, which gives the equivalence reference.
-- Gates carry no RTL names, so the netlist patch is derived by function. Both
-  netlists are simulated on the same random values of their shared cut points
-  (register outputs, top ports and partition pins), in blocks of patterns with
-  different densities of ones so that wide address compares are hit. A
-  register whose next-state function differs is changed. Its new cone is taken
-  from the synthesized netlist, and wherever the routed netlist already has a
-  net of the same function (or its complement, through one new inverter) that
-  net is used, so that only the new decode is added.
-- The new cells start at the middle of the cells that they serve and read and
-  are legalized into free sites while every existing cell is held, so none
-  moves. The start is the routed top before fill, so no filler is removed.
-  Only the nets whose pins changed lose their wires, and the router takes them
-  up again from an incremental global route. Fill, the finished database and
-  the GDS then follow as for release 1.2.
-- Sign-off of release 1.3 uses its own configurations with release 1.2's
-  limits, the changed sources, and a frozen check against the start: the top
-  keeps its ports, placement, clock tree, pins and outline, and the partition
-  keeps everything. Sign-off's equivalence check proves the final top netlist
-  against the re-synthesized changed RTL, and its RTL check against the RTL.
-
-The decode sits on the paths from the ring stop's request registers through
-``top_registers`` to ``monitor_req_valid`` and the response registers, the
-top's tightest paths in the 1.5 GHz grade's fourth closure run. Their slack
-was read on release 1.2's layouts before the RTL was written (the flow's own
-extraction, without sign-off's derate):
-
-=====================================  =========================  =========================
-Paths                                  1.41 GHz, SS / FF          1.5 GHz, SS / FF
-=====================================  =========================  =========================
-to ``u_registers`` response and        +43.3 / +37.8 ps           +83.2 / +32.6 ps
-monitor request registers
-to the monitors' response registers    +98.9 / +54.0 ps           +94.6 / +53.0 ps
-=====================================  =========================  =========================
-
-The summary term adds one AND-OR level to ``monitor_hit`` and the ``ID``
-change moves two constant bits of the local read mux, both on paths with
-43 ps or more to spare at SS and 32 ps at FF, so the decode is taken straight
-from the stop's request as before and no registered copy of the request is
-needed. The ECO's targets are: every listed path keeps at least
-20 ps of setup slack at SS and 10 ps of hold slack at FF on the ECO's own
-extraction, the top's sign-off setup and hold stay met at both grades, and no
-existing cell moves.
+and 0x017F). The register block forwards a summary read to the monitor bus
+like a ``LINK_STATUS`` read, and answers a summary write and every other
+fourth word at once with an error. All eight group monitors take a summary
+read. Each one drives the four SYNC bits or the four alarm bits of its own
+links at bits 4(g mod 4) to 4(g mod 4) + 3 of words g / 4 (SYNC) and
+2 + g / 4 (alarms), and the bus ORs them as it ORs the status reads. The
+monitor of group 7 masks its own ``LOSS_COUNT`` read, which its register 3
+would otherwise return, during a summary read. The bits come from the same
+registers that a ``LINK_STATUS`` read takes, at the same edge. The summary
+term adds one AND-OR level to ``monitor_hit``, on the paths from the ring
+stop's request registers through ``top_registers`` to ``monitor_req_valid``
+and the response registers.
 
 Results so far
 --------------

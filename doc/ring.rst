@@ -144,7 +144,7 @@ of both FIFOs, so requests still queued are lost and so are their responses.
 A FIFO side is released from reset only when the other side has confirmed,
 through a two-flop synchronizer, that it has been reset as well. Each side
 drives a cleared flag for this, which drops at once with the reset that acts on
-that side and rises one clock after the reset ends. Without the confirmation a
+that side and rises only after that side's pointers have been cleared. Without the confirmation a
 short ``rst_n`` pulse would release the core side within a few core cycles,
 while the write pointer on the ring side still held its old value until the
 next ``ring_clk`` edge. The core side would then read old entries as new
@@ -153,10 +153,16 @@ requests.
 ``ring_req_ready`` and ``ring_rsp_valid`` are gated by the ring-side reset
 term, so both fall at once when either reset is asserted. ``ring_req_ready``
 rises again only when both domains are out of reset and the confirmation has
-arrived, four to five ring clocks after the later reset ends.
+arrived, at the fourth or fifth rising edge of ``ring_clk`` after the later
+reset ends.
+
+The master and the core side of both FIFOs run on ``clk`` and take the
+assertion of either reset through two more flops, so a reset that falls near a
+``clk`` edge reaches all of them at one edge. The master then takes a request
+whole or not at all.
 
 A ring reset leaves the core logic and the ring itself running. The master
-takes no request while the FIFOs are held in reset. A request that it has
+takes no request while the core side of the FIFOs is held in reset. A request that it has
 already taken from the FIFO is completed, but its response is dropped, because
 the host side that asked for it has been emptied. A broadcast cut off this way
 has still been written into every partition that was not running BIST. A core
