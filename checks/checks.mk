@@ -26,6 +26,7 @@ BIST_NETLISTS := $(CHECK_NETLISTS)/sunangel_fe_$(BIST_STAGE_sunangel_fe).v $(CHE
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
 
 .PHONY: checks check-reset-x check-reset-x-rtl check-reset-x-link_group-rtl check-reset-x-link_group-synth \
+	check-reset-x-assert-rtl check-reset-x-selftest \
 	check-reset-x-layout check-reset-x-link_group-layout check-reset-x-sunangel_fe-layout check-scan-shift check-scan-shift-link_group \
 	check-scan-shift-sunangel_fe check-slvt check-bist-final check-bist-final-fault check-bist-final-selftest check-selftest \
 	bench-ratio
@@ -47,7 +48,7 @@ $(CHECK_NETLISTS)/sunangel_fe_%.v: $(sunangel_fe_RESULTS)/%.odb checks/write_net
 	$(call write_netlist,$<,$(PROJECT)/$@,$(CHECK_NETLISTS)/sunangel_fe_$*.log)
 
 # Reset from X
-check-reset-x: check-reset-x-rtl check-reset-x-link_group-rtl check-reset-x-link_group-synth
+check-reset-x: check-reset-x-rtl check-reset-x-assert-rtl check-reset-x-link_group-rtl check-reset-x-link_group-synth
 
 check-reset-x-rtl: $(sunangel_fe_FILES) checks/reset_x_tb.sv checks/icg_model.v
 	@$(call file_list,$(CHECKS)/reset_x_rtl/files.f,$(sunangel_fe_FILES) $(MACRO_MODELS) checks/icg_model.v checks/reset_x_tb.sv)
@@ -63,6 +64,24 @@ check-reset-x-link_group-synth: $(link_group_SYNTH) $(GATE_MODELS) checks/group_
 	@$(call file_list,$(CHECKS)/group_reset_x_synth/files.f,$(GATE_MODELS) $< checks/group_reset_x_tb.sv)
 	$(call simulate,group_reset_x_tb,$(CHECKS)/group_reset_x_synth/files.f,$(CHECKS)/group_reset_x_synth/sim.log,$(GATE_SIM_OPTIONS))
 	@grep '^group_reset_x:' $(CHECKS)/group_reset_x_synth/sim.log | tail -2
+
+# Either reset asserted at the edge where the ring master takes a request, its synchronizer's output unknown
+# there, and the flops that sample it directly settling to 0 in one run and to 1 in the other
+RESET_ASSERT := $(CHECKS)/reset_assert_x_rtl
+RESET_ASSERT_SOURCES := checks/unknown_registers.c checks/reset_assert_x_tb.sv
+RESET_ASSERT_RUNS := ring_0 ring_1 core_0 core_1
+
+check-reset-x-assert-rtl: $(addprefix check-reset-x-assert-rtl-,$(RESET_ASSERT_RUNS))
+
+# reset_assert_rule RESET,SETTLE
+define reset_assert_rule
+.PHONY: check-reset-x-assert-rtl-$(1)_$(2)
+check-reset-x-assert-rtl-$(1)_$(2): $$(sunangel_fe_FILES) $$(RESET_ASSERT_SOURCES) checks/icg_model.v
+	@$$(call file_list,$$(RESET_ASSERT)/$(1)_$(2).f,$$(sunangel_fe_FILES) $$(MACRO_MODELS) checks/icg_model.v $$(RESET_ASSERT_SOURCES))
+	$$(call simulate,reset_assert_x_tb,$$(RESET_ASSERT)/$(1)_$(2).f,$$(RESET_ASSERT)/$(1)_$(2).log,+reset=$(1) +settle=$(2))
+	@grep '^reset_assert_x:' $$(RESET_ASSERT)/$(1)_$(2).log | tail -2
+endef
+$(foreach run,$(RESET_ASSERT_RUNS),$(eval $(call reset_assert_rule,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))))
 
 # The same on the layout netlists, whose scan flops see scan_en low
 check-reset-x-layout: check-reset-x-link_group-layout check-reset-x-sunangel_fe-layout
@@ -158,10 +177,21 @@ $(foreach period,$(BENCH_RATIO_PERIODS),$(foreach phase,$(BENCH_RATIO_PHASES),$(
 SELFTEST := $(CHECKS)/selftest
 SELFTEST_CASES := tests/cases
 
-check-selftest: $(GATE_MODELS) $(link_group_SYNTH) $(link_group_CHECK_NETLIST) $(SCAN_SOURCES)
+# The reset-from-X checks of the block RTL on their fault cases, which need no layout
+UNSTAGED_RESET_FILES := $(patsubst rtl/top/reset_control.sv,$(SELFTEST_CASES)/reset_x/reset_control_unstaged.sv,$(sunangel_fe_FILES))
+
+check-reset-x-selftest: $(sunangel_fe_FILES) checks/reset_x_tb.sv $(RESET_ASSERT_SOURCES) $(SELFTEST_CASES)/reset_x/group_reset_broken.sv \
+		$(SELFTEST_CASES)/reset_x/reset_control_unstaged.sv
 	@echo "reset from X, block RTL with the reset of u_group3 stuck inactive"
 	@$(call file_list,$(SELFTEST)/reset_x_rtl/files.f,$(sunangel_fe_FILES) $(MACRO_MODELS) checks/icg_model.v checks/reset_x_tb.sv $(SELFTEST_CASES)/reset_x/group_reset_broken.sv)
 	$(call simulate_fails,reset_x_tb,$(SELFTEST)/reset_x_rtl/files.f,$(SELFTEST)/reset_x_rtl/sim.log,$(call sim_second_top,group_reset_broken))
+	@echo "resets asserted at the ring master's pop edge, block RTL whose FIFO controls and master take the reset term through gates"
+	@$(call file_list,$(SELFTEST)/reset_assert_x_rtl/files.f,$(UNSTAGED_RESET_FILES) $(MACRO_MODELS) checks/icg_model.v $(RESET_ASSERT_SOURCES))
+	$(call simulate_fails,reset_assert_x_tb,$(SELFTEST)/reset_assert_x_rtl/files.f,$(SELFTEST)/reset_assert_x_rtl/ring.log,+reset=ring +settle=0)
+	$(call simulate_fails,reset_assert_x_tb,$(SELFTEST)/reset_assert_x_rtl/files.f,$(SELFTEST)/reset_assert_x_rtl/core.log,+reset=core +settle=0)
+	@echo "check-reset-x-selftest: the block's reset-from-X checks failed on their bad inputs"
+
+check-selftest: check-reset-x-selftest $(GATE_MODELS) $(link_group_SYNTH) $(link_group_CHECK_NETLIST) $(SCAN_SOURCES)
 	@echo "reset from X, synthesized partition with its reset pin stuck inactive"
 	@$(call file_list,$(SELFTEST)/reset_x_synth/files.f,$(GATE_MODELS) $(link_group_SYNTH) checks/group_reset_x_tb.sv $(SELFTEST_CASES)/reset_x/partition_reset_stuck.sv)
 	$(call simulate_fails,group_reset_x_tb,$(SELFTEST)/reset_x_synth/files.f,$(SELFTEST)/reset_x_synth/sim.log,$(GATE_SIM_OPTIONS) $(call sim_second_top,partition_reset_stuck))

@@ -98,6 +98,7 @@ module sunangel_model
   logic [6:0] servo_setpoint;
   logic servo_track;
   logic candidate_valid;
+  logic candidate_missed;
   int candidate;
   int integrator;
   logic [1:0] last_justification;
@@ -214,6 +215,7 @@ module sunangel_model
     servo_setpoint = SERVO_CTRL_RESET[14:8];
     servo_track = 1'b0;
     candidate_valid = 1'b0;
+    candidate_missed = 1'b0;
     candidate = 0;
     integrator = 0;
     last_justification = 2'd0;
@@ -366,6 +368,7 @@ module sunangel_model
           if (wdata[4:0] != servo_reference) begin
             servo_track = 1'b0;
             candidate_valid = 1'b0;
+            candidate_missed = 1'b0;
           end
           servo_reference = wdata[4:0];
           servo_setpoint = wdata[14:8];
@@ -685,9 +688,13 @@ module sunangel_model
     last_evaluation = now;
     justification = 1;
 
+    // A candidate survives the first evaluation without a marker and is dropped at the second
     if (!marker_seen) begin
-      candidate_valid = 1'b0;
+      if (candidate_missed)
+        candidate_valid = 1'b0;
+      candidate_missed = candidate_valid;
     end else begin
+      candidate_missed = 1'b0;
       age = now - marker;
       error = wrap_frame(age + PREDICTION_LEAD - int'(servo_setpoint));
       if (error > ERROR_LIMIT)

@@ -116,3 +116,33 @@ sources.VSS = [
     ["M9", 415.625, 75.0], ["M9", 418.750, 75.0], ["M9", 421.875, 75.0], ["M9", 425.000, 75.0], ["M9", 428.125, 75.0], ["M9", 431.250, 75.0], ["M9", 434.375, 75.0],
     ["M9", 415.625, 175.0], ["M9", 418.750, 175.0], ["M9", 421.875, 175.0], ["M9", 425.000, 175.0], ["M9", 428.125, 175.0], ["M9", 431.250, 175.0], ["M9", 434.375, 175.0]
 ]
+
+# Planted in the summary decode: a SYNC summary bit stuck at 1
+[[fault]]
+patch = "tests/cases/faults/sync_bit_stuck.patch"
+fails = "bench"
+
+# Planted in the summary decode: two groups' summary bits exchanged
+[[fault]]
+patch = "tests/cases/faults/groups_exchanged.patch"
+fails = "bench"
+
+# Planted in the summary decode: the last group's loss count ORed into the summary
+[[fault]]
+patch = "tests/cases/faults/loss_count_ored.patch"
+fails = "bench"
+
+# Planted in the summary decode: a write to a summary register answered without error
+[[fault]]
+patch = "tests/cases/faults/write_accepted.patch"
+fails = "bench"
+
+# SKEW taken at a release during the partition's BIST
+[[fault]]
+patch = "tests/cases/faults/skew_during_bist.patch"
+fails = "bench"
+
+# Servo candidate cleared at every evaluation without a marker
+[[fault]]
+patch = "tests/cases/faults/candidate_dropped.patch"
+fails = "bench"

@@ -1210,38 +1210,49 @@ module sunangel_tb;
   endtask
 
   // Servo: lock from reset, false marker, lost reference, master step, new reference
+  localparam int FALSE_MARKER_SLOT = 100;
+
   task automatic test_servo();
     longint frame;
     longint step_release;
 
-    // The first phase load ends an irregular frame, and traffic follows one frame later
+    // The master's first frame after the reset lasts 4,096 cycles and writes the reference's
+    // marker 30 cycles before the first evaluation. The phase load comes at the second
+    // evaluation, and the release after it ends an irregular frame.
     bring_up(0);
-    if (last_irregular < 0 || last_irregular - reset_first_release[0] > 3)
-      fail($sformatf("first phase load at release %0d", last_irregular));
+    if (last_irregular != reset_first_release[0] + 2)
+      fail($sformatf("first phase load at release %0d, expected 2", last_irregular - reset_first_release[0]));
     interval_rule = INTERVAL_FREE;
 
-    // Master frame F carries a false marker on the reference at the header of slot 100,
-    // F + 1 is normal and the reference is lost in F + 2. The servo uses the last marker
-    // before each evaluation, and the true marker of the next frame comes 47 cycles
-    // before it, so the false one must change nothing. Each evaluation comes about 120
-    // cycles into the master frame whose marker it uses.
-    begin_step("false marker and lost reference");
+    // Master frames F and F + 1 each carry a false marker on the reference at the header of
+    // slot 100, and the reference is lost in F + 2 and F + 3. Each evaluation comes about
+    // 120 cycles into the master frame whose marker it uses and takes the last marker before
+    // it, so the true marker of F + 1 supersedes the false one of F. The false marker of F + 1
+    // is the only one before the next evaluation, and its error of -1,600 (16 cycles a slot
+    // ahead of the true marker) becomes a candidate. The candidate outlives the evaluation
+    // without a marker and is dropped at the true marker of F + 4. Neither may move the frame.
+    begin_step("false markers and lost reference");
     frame = future_frame(0);
-    add_cell_event(0, frame, 100, CELL_HEADER_MARKER);
+    add_cell_event(0, frame, FALSE_MARKER_SLOT, CELL_HEADER_MARKER);
+    add_cell_event(0, frame + 1, FALSE_MARKER_SLOT, CELL_HEADER_MARKER);
     lost_from[0] = frame + 2;
-    lost_to[0] = frame + 3;
+    lost_to[0] = frame + 4;
     wait_master_frame(frame + 1);
     wait_cycle(master_start[frame + 1] + 200);
     expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0105, 32'hFFFF_0307,
-                "SERVO_STATUS after the false marker");
+                "SERVO_STATUS after a false marker and a true one");
     wait_master_frame(frame + 2);
     wait_cycle(master_start[frame + 2] + 200);
-    expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0101, 32'h0000_0307,
+    expect_read(top_address(REG_SERVO_STATUS), {16'(-16 * FALSE_MARKER_SLOT), 16'h0107}, 32'hFFFF_0307,
+                "SERVO_STATUS after a false marker alone");
+    wait_master_frame(frame + 3);
+    wait_cycle(master_start[frame + 3] + 200);
+    expect_read(top_address(REG_SERVO_STATUS), {16'(-16 * FALSE_MARKER_SLOT), 16'h0103}, 32'hFFFF_0307,
                 "SERVO_STATUS without a reference marker");
 
-    // The master's phase steps by 2,049 cycles at the end of F + 3, which is already
+    // The master's phase steps by 2,049 cycles at the end of F + 4, which is already
     // planned, so the reference returns normally first. The first evaluation that sees
-    // the step takes an error of 2,048 as the candidate. F + 4 has no justification
+    // the step takes an error of 2,048 as the candidate. F + 5 has no justification
     // word, so the next error is -2,048, which is within 2 of the candidate modulo 4,097
     // and loads the phase. No evaluation can load a phase before the second frame from here.
     begin_step("master phase step");
@@ -1249,8 +1260,8 @@ module sunangel_tb;
     step_release = current_release();
     pending_justification = '{1, 0};
     pending_step = 2049;
-    wait_master_frame(frame + 3);
-    wait_cycle(master_start[frame + 3] + 200);
+    wait_master_frame(frame + 4);
+    wait_cycle(master_start[frame + 4] + 200);
     expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0105, 32'hFFFF_0307,
                 "SERVO_STATUS after the reference returned");
     ring_settle();
@@ -1302,6 +1313,98 @@ module sunangel_tb;
       fail($sformatf("new reference skew %0d", release_skew[normal_from % HISTORY][1]));
     interval_rule = INTERVAL_NORMAL;
     expect_read(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET | 1, 32'h0000_7F1F, "SERVO_CTRL");
+    wait_phase(1000);
+
+    acquire_at_window_edge();
+  endtask
+
+  // Acquisition with the reference's marker at the edge of the servo's window. The master's
+  // frames alternate 4,096 and 4,098 cycles from the first one after a core reset, whose
+  // marker on the reference is written at D(0) - 11. Evaluations 0 and 2 then see no marker
+  // and evaluations 1 and 3 an error of -35, so the candidate of evaluation 1 must outlive
+  // evaluation 2 and load the phase at evaluation 3. The trailing link is out of range until
+  // the phase load and in range from its release on.
+  localparam int EDGE_REFERENCE = 3;
+  localparam int EDGE_TRAILING = 4;
+  localparam int EDGE_MARKER_LEAD = 11;
+  localparam int EDGE_READS = 5;
+
+  // SERVO_STATUS after releases 1 to 4: no marker, candidate, candidate kept, phase load
+  bit [31:0] edge_status [4] = '{32'h0000_0100, 32'hFFDD_0106, 32'hFFDD_0102, 32'hFFDD_0105};
+
+  task automatic acquire_at_window_edge();
+    longint frame;
+    longint reset_edge;
+    longint first;
+
+    begin_step("acquisition at the window edge");
+    ring_settle();
+
+    // The reset ends where the reference's marker in master frame F lands at D(0) - 11. F is
+    // the next frame to start if that leaves room for the reset, else the one after, which
+    // then follows a nominal frame.
+    frame = future_frame(0);
+    reset_edge = master_start[frame] + link_delay[EDGE_REFERENCE] + RX_TO_WRITE + EDGE_MARKER_LEAD -
+                 (FIRST_RELEASE + SERVO_EVALUATION);
+    if (reset_edge < cycle + 40) begin
+      pending_justification = '{1};
+      frame++;
+      reset_edge += NOMINAL_FRAME;
+    end
+    justification_pattern = frame % 2 == 0 ? '{0, 2} : '{2, 0};
+
+    // The frame that the reset cuts is checked exactly up to the reset
+    away_from_ring_edges();
+    strict_to = current_release() + 1;
+    interval_rule = INTERVAL_ANY;
+    core_reset_assert();
+    wait_cycle(reset_edge - 1);
+    rst_n = 1;
+    reset_release_cycle = cycle + 1;
+    if (reset_release_cycle != reset_edge)
+      fail($sformatf("core reset released for edge %0d, planned %0d", reset_release_cycle, reset_edge));
+    first = reset_first_release[reset_first_release.size() - 1];
+
+    // Reference, a few entries by broadcast and a swap, all in frame 0
+    expect_write(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET | EDGE_REFERENCE, "reference after the reset");
+    for (int slot = 0; slot < slots; slot += 51)
+      write_shadow(-1, slot, table_entry(3, slot));
+    request_swap();
+    finish_swap();
+
+    for (int k = 1; k <= EDGE_READS; k++) begin
+      longint index;
+      bit in_range;
+      index = first + k;
+      wait_release(index);
+      wait_phase_between(100, 2400);
+      if (current_release() != index)
+        fail($sformatf("reads after release %0d of the acquisition came late", k));
+      in_range = release_in_range[index % HISTORY][EDGE_TRAILING];
+      void'(ring_post(0, top_address(REG_SERVO_STATUS), 0, 1, k <= 4 ? CHECK_VALUE : CHECK_NONE,
+                      k <= 4 ? edge_status[k - 1] : 32'h0, '1,
+                      $sformatf("SERVO_STATUS after release %0d of the acquisition", k)));
+      expect_read(link_status_address(EDGE_TRAILING),
+                  {17'h0, 7'(in_range ? release_skew[index % HISTORY][EDGE_TRAILING] : 0), 5'h0, !in_range, 2'b01},
+                  in_range ? 32'h0000_7F05 : 32'h0000_0005, "LINK_STATUS of the trailing link");
+      expect_write(link_status_address(EDGE_TRAILING), 32'h0000_0004, "RANGE clear of the trailing link");
+      end_window(index, "reads of the acquisition");
+    end
+
+    if (last_irregular <= first)
+      fail($sformatf("no phase load in %0d evaluations after the reset", EDGE_READS));
+    else if (last_irregular != first + 4)
+      fail($sformatf("phase load at release %0d after the reset, expected 4", last_irregular - first));
+    for (int k = 1; k <= EDGE_READS; k++) begin
+      if (release_in_range[(first + k) % HISTORY][EDGE_TRAILING] != (k >= 4))
+        fail($sformatf("trailing link %s at release %0d of the acquisition",
+                       k >= 4 ? "out of range" : "in range", k));
+    end
+    normal_from = first + EDGE_READS;
+    strict_from_release(normal_from);
+    interval_rule = INTERVAL_NORMAL;
+    if (release_skew[normal_from % HISTORY][EDGE_REFERENCE] != SETPOINT_RESET)
+      fail($sformatf("reference skew %0d after the acquisition", release_skew[normal_from % HISTORY][EDGE_REFERENCE]));
     wait_phase(1000);
   endtask
 
@@ -1397,6 +1500,30 @@ module sunangel_tb;
     wait_release(first + 1);
     expect_read(top_address(REG_SWAP), 32'h0, 32'h3, "SWAP after a short core reset");
   endtask
+
+  // Partition 5 starts BIST before its links' markers, with skews of 0, 44 and 127 among them.
+  // Partition 4 starts it after the marker of its link 16, the oldest that is still in range.
+  localparam int EARLY_BIST_GROUP = 5;
+  localparam int LATE_BIST_GROUP = 4;
+  localparam int OLDEST_LINK = 16;
+  int early_bist_link [3] = '{20, 21, 22};
+  int early_bist_skew [3] = '{127, 44, 0};
+
+  bit bist_started [GROUPS];
+
+  function automatic void begin_bist(int group, longint frame);
+    bist_started[group] = 1;
+    for (int out = 4 * group; out < 4 * group + 4; out++) begin
+      loose_from[out] = frame;
+      loose_to[out] = NEVER;
+      distrust_from[out] = frame;
+      trust_from[out] = NEVER;
+    end
+  endfunction
+
+  function automatic void expect_skew(int link, int skew, string what);
+    expect_read(link_status_address(link), {17'h0, 7'(skew), 8'h01}, 32'h0000_7F0D, what);
+  endfunction
 
   // Registers: every register, unmapped addresses, read-only writes, LINK_ENABLE
   bit [15:0] bad_top [6] = '{16'h0006, 16'h00FF, 16'h0103, 16'h0180, 16'h1000, 16'hFFFF};
@@ -1498,10 +1625,17 @@ module sunangel_tb;
     ring_settle();
 
     // Transmit link 9 and receive link 13 off for a frame, while the reference link's
-    // partition runs BIST across a servo evaluation
+    // partition runs BIST across a servo evaluation. Two more partitions run BIST across the
+    // next release, one started ahead of its links' markers and one after the oldest of them.
     begin_step("links disabled");
-    wait_phase_between(1800, 2400);
+    wait_phase_between(1900, 2200);
     frame = current_release();
+    begin_bist(EARLY_BIST_GROUP, frame);
+    expect_write(group_address(EARLY_BIST_GROUP, REG_BIST), 32'h1, "BIST start ahead of the markers");
+    for (int link = 4 * LATE_BIST_GROUP; link < 4 * LATE_BIST_GROUP + 4; link++)
+      expect_write(link_status_address(link), 32'h0000_000C, "alarm clear before BIST");
+    for (int link = 4 * EARLY_BIST_GROUP; link < 4 * EARLY_BIST_GROUP + 4; link++)
+      expect_write(link_status_address(link), 32'h0000_000C, "alarm clear before BIST");
     loose_from[9] = frame;
     loose_to[9] = frame + 1;
     tx_off_from[9] = frame + 1;
@@ -1513,7 +1647,10 @@ module sunangel_tb;
     if (current_release() != frame)
       fail("LINK_ENABLE write took a whole frame");
     start_bist();
+    start_late_bist(frame);
     wait_release(frame + 1);
+    if (releases[frame + 1] - releases[frame] != NOMINAL_FRAME)
+      fail($sformatf("frame of %0d cycles during BIST", releases[frame + 1] - releases[frame]));
     expect_read(top_address(REG_SERVO_STATUS), 32'h0000_0101, 32'h0000_0307,
                 "SERVO_STATUS after an evaluation during BIST");
     expect_read(group_address(2, REG_LINK_ENABLE), 32'hDF, 32'hFF, "LINK_ENABLE");
@@ -1522,7 +1659,9 @@ module sunangel_tb;
     ring_settle();
     expect_summary(~(32'b1 << 13), '1, (32'b1 << 13) | (32'b1 << 27), (32'b1 << 13) | (32'b1 << 27),
                    "with receive link 13 disabled");
-    end_window(frame + 1, "summary read");
+    skew_after_bist(EARLY_BIST_GROUP, frame);
+    skew_after_bist(LATE_BIST_GROUP, frame);
+    end_window(frame + 1, "reads after BIST");
 
     wait_release(frame + 2);
     frame = current_release();
@@ -1532,6 +1671,14 @@ module sunangel_tb;
     expect_write(group_address(3, REG_LINK_ENABLE), 32'hFF, "LINK_ENABLE");
     id = ring_post(1, group_address(2, REG_LINK_ENABLE), 32'hFF, 1, CHECK_ACCEPTED, 0, '1, "LINK_ENABLE");
     ring_wait(id);
+
+    // The first release after BIST sets SKEW again, the oldest link's one cycle younger
+    if (release_skew[frame % HISTORY][OLDEST_LINK] != SKEW_LIMIT - 2)
+      fail($sformatf("link %0d skew %0d after its justification word, planned %0d", OLDEST_LINK,
+                     release_skew[frame % HISTORY][OLDEST_LINK], SKEW_LIMIT - 2));
+    for (int link = 4 * LATE_BIST_GROUP; link < 4 * EARLY_BIST_GROUP + 4; link++)
+      expect_skew(link, release_skew[frame % HISTORY][link], "SKEW at the first release after BIST");
+    end_window(frame, "SKEW after BIST");
     wait_sync(13);
     trust_from[13] = current_release() + 2;
 
@@ -1651,13 +1798,7 @@ module sunangel_tb;
 
   task automatic start_bist();
     begin_step("BIST running");
-    for (int out = 4 * BIST_GROUP; out < 4 * BIST_GROUP + 4; out++) begin
-      loose_from[out] = current_release();
-      loose_to[out] = NEVER;
-      distrust_from[out] = current_release();
-      trust_from[out] = NEVER;
-    end
-
+    begin_bist(BIST_GROUP, current_release());
     expect_write(group_address(BIST_GROUP, REG_BIST), 32'h1, "BIST start");
     expect_read(group_address(BIST_GROUP, REG_BIST), 32'h1, 32'h3, "BIST running");
     expect_refused(0, group_address(BIST_GROUP, 16'h0000), "shadow read during BIST");
@@ -1667,10 +1808,76 @@ module sunangel_tb;
     // A broadcast entry is taken by the other partitions and answered without an error
     void'(ring_post(1, {STOP_ALL, 16'd77}, 32'h8585_8585, 1, CHECK_ACCEPTED, 0, '1,
                     "broadcast entry during BIST"));
-    for (int g = 0; g < groups; g++)
-      table_memory[g][!active_table][77] = 32'h8585_8585;
+    for (int g = 0; g < groups; g++) begin
+      if (!bist_started[g])
+        table_memory[g][!active_table][77] = 32'h8585_8585;
+    end
     expect_read(group_address(BIST_GROUP + 1, 16'd77), 32'h8585_8585, '1, "broadcast entry beside BIST");
     ring_settle();
+  endtask
+
+  // Link 16 repeats its justification word just before the marker that it writes 126 cycles
+  // before the next release, and the BIST start must land between that marker and the release.
+  task automatic start_late_bist(input longint frame);
+    longint release_next = releases[frame] + NOMINAL_FRAME;
+    longint repeat_edge = -1;
+    longint written = -1;
+    int id;
+
+    begin_step("BIST after the oldest marker");
+    foreach (master_start[f]) begin
+      longint marker_written;
+      marker_written = master_start[f] + link_delay[OLDEST_LINK] + RX_TO_WRITE;
+      if (marker_written <= release_next && marker_written > release_next - SKEW_LIMIT) begin
+        repeat_edge = master_start[f] - 1 + link_delay[OLDEST_LINK];
+        written = marker_written + 1;
+      end
+    end
+    if (repeat_edge < 0 || cycle >= repeat_edge) begin
+      fail($sformatf("no time left to move the marker of link %0d", OLDEST_LINK));
+      return;
+    end
+    wait (cycle >= repeat_edge);
+    link_delay[OLDEST_LINK]++;
+
+    begin_bist(LATE_BIST_GROUP, frame);
+    wait_cycle(written);
+    id = ring_post(1, group_address(LATE_BIST_GROUP, REG_BIST), 32'h1, 1, CHECK_ACCEPTED, 0, '1,
+                   "BIST start after the oldest marker");
+    ring_wait(id);
+    if (!host_dut.done.exists(id) || host_dut.accept_cycle[id] <= written ||
+        host_dut.response_cycle[id] >= release_next)
+      fail("BIST start not between the oldest marker and the release");
+    $display("BIST of partition %0d started between cycles %0d and %0d, after the marker at %0d and before the release at %0d",
+             LATE_BIST_GROUP, host_dut.accept_cycle[id], host_dut.response_cycle[id], written, release_next);
+  endtask
+
+  // After BIST ends, SKEW still holds the value of the release before BIST started
+  task automatic skew_after_bist(input int group, input longint frame);
+    bit [31:0] data;
+    bit error;
+    int polls = 0;
+
+    do begin
+      ring_read(group_address(group, REG_BIST), data, error, 0);
+      if (data[0] === 1'b1)
+        wait_cycles(200);
+      polls++;
+    end while (data[0] === 1'b1 && polls < 40);
+    if (error || data[13:0] !== 14'h0002)
+      fail($sformatf("BIST of partition %0d reads %h at the end", group, data));
+
+    // The planned skews themselves
+    foreach (early_bist_link[i]) begin
+      if (group == EARLY_BIST_GROUP && release_skew[frame % HISTORY][early_bist_link[i]] != early_bist_skew[i])
+        fail($sformatf("link %0d skew %0d before BIST, planned %0d", early_bist_link[i],
+                       release_skew[frame % HISTORY][early_bist_link[i]], early_bist_skew[i]));
+    end
+    if (group == LATE_BIST_GROUP && release_skew[frame % HISTORY][OLDEST_LINK] != SKEW_LIMIT - 1)
+      fail($sformatf("link %0d skew %0d before BIST, planned %0d", OLDEST_LINK,
+                     release_skew[frame % HISTORY][OLDEST_LINK], SKEW_LIMIT - 1));
+    for (int link = 4 * group; link < 4 * group + 4; link++)
+      expect_skew(link, release_skew[frame % HISTORY][link], "SKEW after a release during BIST");
   endtask
 
   task automatic finish_bist();
@@ -1692,19 +1899,25 @@ module sunangel_tb;
 
     // Every memory zero, outputs idle until the next swap
     begin_step("after BIST");
-    for (int t = 0; t < 2; t++) begin
-      for (int slot = 0; slot < slots; slot++)
-        table_memory[BIST_GROUP][t][slot] = 0;
-      table_known[BIST_GROUP][t] = 1;
+    for (int g = 0; g < groups; g++) begin
+      if (!bist_started[g])
+        continue;
+      bist_started[g] = 0;
+      for (int t = 0; t < 2; t++) begin
+        for (int slot = 0; slot < slots; slot++)
+          table_memory[g][t][slot] = 0;
+        table_known[g][t] = 1;
+      end
+      table_epoch(g, done_release + 1, active_table, 0);
+      for (int out = 4 * g; out < 4 * g + 4; out++) begin
+        loose_to[out] = done_release + 1;
+        trust_from[out] = done_release + 2;
+      end
+      expect_read(group_address(g, REG_BIST), 32'h2, 32'h3F03, "BIST after the end");
+      expect_read(group_address(g, REG_TABLE_STATUS), 32'h0, 32'h2, "TABLE_STATUS after BIST");
+      for (int slot = g; slot < slots; slot += g == BIST_GROUP ? 3 : 29)
+        expect_read(group_address(g, 16'(slot)), 32'h0, '1, "shadow entry after BIST");
     end
-    table_epoch(BIST_GROUP, done_release + 1, active_table, 0);
-    for (int out = 4 * BIST_GROUP; out < 4 * BIST_GROUP + 4; out++) begin
-      loose_to[out] = done_release + 1;
-      trust_from[out] = done_release + 2;
-    end
-    expect_read(group_address(BIST_GROUP, REG_TABLE_STATUS), 32'h0, 32'h2, "TABLE_STATUS after BIST");
-    for (int slot = 0; slot < slots; slot += 3)
-      expect_read(group_address(BIST_GROUP, 16'(slot)), 32'h0, '1, "shadow entry after BIST");
     ring_settle();
 
     // A new table everywhere, swapped in after one whole idle frame
@@ -1815,23 +2028,41 @@ module sunangel_tb;
         link_delay[10] = 127;
         link_delay[20] = 1;
         link_delay[27] = 0;
+        link_delay[21] = 84;
+        link_delay[22] = 128;
+        link_delay[OLDEST_LINK] = 1;
       end
       "servo": begin
         for (int link = 2; link < links; link++)
           link_delay[link] = 40 + int'(link_format::mix(seed, 32'(link), 32'h5E70, 0) % 71);
         link_delay[1] = 94;
         link_delay[2] = 95;
+        link_delay[EDGE_REFERENCE] = 60;
+        link_delay[EDGE_TRAILING] = 100;
       end
       default: ;
     endcase
   endfunction
 
   // The reference marker is written 32 cycles before the second evaluation, so the
-  // first phase load comes at once and traffic starts at the fourth release.
+  // first phase load comes at once and traffic starts at the fourth release. In the servo
+  // run it is written 30 cycles before the first evaluation, at the start of a master frame
+  // of 4,096 cycles, as in the acquisition at the window's edge. The frames after it are
+  // nominal, so the servo tracks with an error of 0 from the phase load on.
   function automatic void plan_master();
     longint start = FIRST_RELEASE + NOMINAL_FRAME + SERVO_EVALUATION - 32 - RX_TO_WRITE - link_delay[0];
-    while (start > -400)
+    int frames_before = 0;
+    if (test_name == "servo")
+      start = FIRST_RELEASE + SERVO_EVALUATION - 30 - RX_TO_WRITE - link_delay[0];
+    while (start > -400) begin
       start -= NOMINAL_FRAME;
+      frames_before++;
+    end
+    if (test_name == "servo") begin
+      repeat (frames_before)
+        pending_justification.push_back(1);
+      pending_justification.push_back(0);
+    end
     master_start.delete();
     master_justification.delete();
     master_start.push_back(start);
