@@ -53,7 +53,7 @@ sunangel_fe_VIEWS := $(GROUP_SLOW_LIB)
 link_group_FLOORPLAN_INPUTS :=
 sunangel_fe_FLOORPLAN_INPUTS := $(GROUP_VIEWS)/link_group.lef $(GROUP_SLOW_LIB) $(GROUP_VIEWS)/link_group_fast.lib
 # Scripts that the top's placement hooks source
-sunangel_fe_PLACE_INPUTS := $(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl %/eco_bounds.tcl,$(wildcard flow/sunangel_fe/*.tcl)) flow/scan_stitch.tcl $(SPINE_LAYER_HOOK)
+sunangel_fe_PLACE_INPUTS := $(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl %/eco_bounds.tcl %/port_reroute.tcl,$(wildcard flow/sunangel_fe/*.tcl)) flow/scan_stitch.tcl $(SPINE_LAYER_HOOK)
 
 FLOW_COMMON := flow/common.mk flow/outline.tcl flow/outline_areas.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
@@ -83,7 +83,7 @@ $$($(1)_SYNTH): $(BUILD)/$(1)/stamps/synth
 	$$(call synthesize,$(1),$(PROJECT)/$(BUILD)/$(1)/synth,$$($(1)_FILES),constraints/$(1).func.sdc,$$(SYNTH_LIBS) $$(SRAM_LIBS),$$(CELL_LEFS) $$(SRAM_LEFS),$$($(1)_BLACKBOXES))
 	@grep -i "^cells\|^registers\|^area\|slack" $(BUILD)/$(1)/synth/results.txt
 
-$$(eval $$(call stamp,$(BUILD)/$(1)/stamps/floorplan,$$($(1)_SYNTH) constraints/$(1).func.sdc $$(FLOW_COMMON) $$(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl,$$(wildcard flow/$(1)/*)) $$($(1)_FLOORPLAN_INPUTS),$$(DONT_USE)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/stamps/floorplan,$$($(1)_SYNTH) constraints/$(1).func.sdc $$(FLOW_COMMON) $$(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl %/eco_bounds.tcl %/port_reroute.tcl,$$(wildcard flow/$(1)/*)) $$($(1)_FLOORPLAN_INPUTS),$$(DONT_USE)))
 $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	mkdir -p $$($(1)_RESULTS)
 	$$(call orfs,$(1),do-yosys do-1_synth do-floorplan) > $(BUILD)/$(1)/floorplan.log 2>&1 || (tail -40 $(BUILD)/$(1)/floorplan.log; false)
@@ -146,7 +146,7 @@ $(TOP_GRT)/cuts_%.txt: $(sunangel_fe_RESULTS)/3_place.odb flow/sunangel_fe/spine
 top-grt: $(TOP_GRT)/cuts_spine.txt $(TOP_GRT)/cuts_all.txt
 
 # Top: clock tree and routing from the placed database
-sunangel_fe_ROUTE_INPUTS := $(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl %/eco_bounds.tcl,$(wildcard flow/sunangel_fe/*.tcl)) \
+sunangel_fe_ROUTE_INPUTS := $(filter-out %/spine_tracks.tcl %/broadcast_hops.tcl %/eco_bounds.tcl %/port_reroute.tcl,$(wildcard flow/sunangel_fe/*.tcl)) \
 	flow/sunangel_fe/config.mk flow/common.mk tools/top_clock_tree.tcl tools/top_repair.tcl
 $(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/route,$(sunangel_fe_RESULTS)/3_place.odb constraints/sunangel_fe.func.sdc $(sunangel_fe_ROUTE_INPUTS) $(GROUP_VIEWS)/link_group_fast.lib $(GROUP_VIEWS)/link_group_clock_slow.txt,$(DONT_USE)))
 $(sunangel_fe_RESULTS)/5_2_router.odb: $(BUILD)/sunangel_fe/stamps/route
@@ -157,13 +157,21 @@ $(sunangel_fe_RESULTS)/5_2_router.odb: $(BUILD)/sunangel_fe/stamps/route
 # 5_2_router.odb, and the repaired one takes the name that the fill stage reads.
 ECO_CONSTRAINT_FILES := flow/sunangel_fe/eco_bounds.tcl flow/sunangel_fe/partition_budgets.tcl flow/sunangel_fe/clock_targets.tcl
 $(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/eco,$(sunangel_fe_RESULTS)/5_2_router.odb constraints/sunangel_fe.func.sdc $(ROUTED_REPAIR) $(ECO_CONSTRAINT_FILES) $(GROUP_VIEWS)/link_group_slow.lib $(GROUP_VIEWS)/link_group_fast.lib $(GROUP_VIEWS)/link_group_clock_slow.txt,$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_INPUT_HOLD_PS)))
-$(sunangel_fe_RESULTS)/5_2_route.odb: $(BUILD)/sunangel_fe/stamps/eco
+$(sunangel_fe_RESULTS)/5_2_repaired.odb: $(BUILD)/sunangel_fe/stamps/eco
 	ROUTED=$(sunangel_fe_RESULTS)/5_2_router.odb REPAIRED=$@ SDC=$(PROJECT)/constraints/sunangel_fe.func.sdc \
 	ECO_CONSTRAINTS=$(PROJECT)/flow/sunangel_fe/eco_bounds.tcl PROJECT=$(PROJECT) ADDITIONAL_LIBS=$(GROUP_SLOW_LIB) \
 	DONT_USE='$(DONT_USE)' PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_slow.lib' \
 	FAST_LIBS='$(FAST_LIBS) $(SRAM_LIBS) $(GROUP_VIEWS)/link_group_fast.lib' \
 	$(call run_layout,$(ROUTED_REPAIR),$(BUILD)/sunangel_fe/eco.log)
 	@grep "^worst slack" $(BUILD)/sunangel_fe/eco.log
+
+# Input port nets that the router took far out of their way, routed again on the repaired database. The
+# gate reads the router's last violation count from both stages' logs.
+$(sunangel_fe_RESULTS)/5_2_route.odb: $(sunangel_fe_RESULTS)/5_2_repaired.odb flow/sunangel_fe/port_reroute.tcl
+	REPAIRED=$< ROUTED=$@ DRC_REPORT=$(PROJECT)/$(BUILD)/sunangel_fe/reroute_drc.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call run_layout,flow/sunangel_fe/port_reroute.tcl,$(BUILD)/sunangel_fe/reroute.log)
+	cat $(BUILD)/sunangel_fe/eco.log $(BUILD)/sunangel_fe/reroute.log > $(BUILD)/sunangel_fe/router.log
+	@grep "^Input port nets" $(BUILD)/sunangel_fe/reroute.log
 
 # Fill and the finished database, then the GDS with the partition's merged in
 $(sunangel_fe_RESULTS)/6_final.odb: $(sunangel_fe_RESULTS)/5_2_route.odb
@@ -195,7 +203,7 @@ route-gate-$(1): $(BUILD)/$(1)/routed_slow.log $(BUILD)/$(1)/routed_fast.log
 	python3 flow/route_gate.py $(1)$(GRADE_SUFFIX) $(BUILD)/$(1)/logs/asap7/$(1)/base/5_2_route.json $$^ signoff/pending $$($(1)_ECO_LOG)
 endef
 link_group_ECO_LOG :=
-sunangel_fe_ECO_LOG := $(BUILD)/sunangel_fe/eco.log
+sunangel_fe_ECO_LOG := $(BUILD)/sunangel_fe/router.log
 $(foreach level,$(LEVELS),$(eval $(call gate_rules,$(level))))
 
 route-gate: $(foreach level,$(LEVELS),route-gate-$(level))

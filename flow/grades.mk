@@ -38,13 +38,13 @@ signoff_config = signoff/$(1)$(GRADE_SUFFIX).toml
 SIGNOFF_RESULTS ?= build/signoff
 signoff_results = $(SIGNOFF_RESULTS)/$(1)$(GRADE_SUFFIX)
 
-# Hold of the top's routed ECO, in ps: its margin, and how much earlier it takes the hold of the scan inputs
-# of the top's own chains. The ECO times both corners in one session, where the ports' mean-arrival reference
-# can fall on another register than in a session of the fast corner alone. At 1.5 GHz that put those inputs'
-# hold 15 ps better in the ECO than in sign-off's fast corner.
+# Hold of the top's routed ECO, in ps: its margin, and how much earlier it takes the hold of the core-clock
+# scan inputs. The ECO times both corners in one session, where the ports' mean-arrival reference can fall on
+# another register than in a session of the fast corner alone. At 1.5 GHz that put those inputs' hold 24 ps
+# better in the ECO than in the fast corner's own timing (328.4 against 304.4 ps of reference latency).
 ECO_HOLD_MARGIN_1410 := 5
 ECO_HOLD_MARGIN_1500 := 5
 export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN_$(GRADE))
 ECO_INPUT_HOLD_PS_1410 := 0
-ECO_INPUT_HOLD_PS_1500 := 15
+ECO_INPUT_HOLD_PS_1500 := 24
 export ECO_INPUT_HOLD_PS := $(ECO_INPUT_HOLD_PS_$(GRADE))
