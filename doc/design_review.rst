@@ -33,6 +33,11 @@ Rows R27 to R33 are the review of the plan for release 1.3, the link summary
 registers made as a functional ECO on release 1.2's layouts. Their covers ran
 in the clean-checkout runs of release 1.3 and in run summary-registers-eco.
 
+Rows I13 to I16 are faults of the top's RTL and documents found after release
+1.3. They are mended in the RTL of release 1.4, which is laid out anew from it,
+and have not been through an independent review. Their covers ran in the
+clean-checkout runs of release 1.4.
+
 A serious finding breaks normal operation or a target, and a minor one only
 weakens a margin or a choice. The last column names what covers the row: a
 testbench run (``workload``, ``receive``, ``swap``, ``servo``, ``resets``,
@@ -708,3 +713,68 @@ only in records.
        summary read that meet an alarm set, an alarm clear or a SYNC change in
        the same cycle.
      - ``registers`` run against the model.
+   * - I13
+     - A release during a partition's BIST changed ``SKEW`` of its links. The
+       FIFOs report no range error while BIST owns them, so the monitor took
+       the release as in range and stored the age of the marker written
+       before BIST, (4,097 + d) mod 128, or the age of a marker still under
+       128 cycles old at that release.
+     - serious
+     - ``link_monitor`` sets ``SKEW`` only at a release whose marker word
+       leaves the partition's aligned port in the cycle of its range pulse,
+       which every release in range does and no release during BIST does.
+     - ``registers`` run (BIST in partition 5 with skews 127, 44, 0 and one
+       random, and in partition 4 between a marker and the release); the
+       planted fault ``skew_during_bist`` in sign-off's faults check.
+   * - I14
+     - A master whose frames alternate 4,096 and 4,098 cycles, with the
+       reference marker at D(0) - 11, was never acquired. The marker window
+       is one nominal frame wide, so one window held two markers and the
+       next none, and the candidate was cleared at every other evaluation.
+       A link 40 cycles behind stayed out of range at every release.
+     - serious
+     - A candidate is kept through one evaluation without a marker and
+       cleared at the second in a row (*Sunangel-FE interface*, section
+       "Sequencer and servo"). A load still needs two agreeing markers, and
+       J stays 1 without a marker.
+     - ``servo`` run (load at evaluation 3 with every ``SERVO_STATUS`` read
+       against the model, the control loaded at the second evaluation, and
+       a false marker that outlives one lost frame without a load); the
+       planted fault ``candidate_dropped`` in sign-off's faults check.
+   * - I15
+     - A ring reset alone, falling inside the capture window of the ``clk``
+       edge at which the ring master takes a request, could split the take.
+       ``u_ring_in_core_sync``'s output is cleared asynchronously and reached
+       ``core_fifo_run`` and ``request_pop`` through gates only, while the
+       master's registers are reset by the core reset alone. ``enable_write``
+       could load without the request, so the monitor's receive enables went
+       wrong, or ``state`` could load ``SEND`` with the last request's address
+       and data, a write that no host issued. The core reset's term took the
+       same path.
+     - serious
+     - Either reset's combined term passes two more flops before the FIFOs'
+       core side and the master use it, and the cleared flag that crosses to
+       the ring side samples the term and rises only after the pointers are
+       cleared. An asynchronously asserted term now reaches only registers
+       that it resets itself, a reset pipeline register or a synchronizer.
+       On the ring side every register that the terms reach is reset by
+       them, so nothing changed there. ``ring_req_ready`` still falls at once
+       and rises at the same ring edge.
+     - ``make check-reset-x-assert-rtl`` (the synchronizer output of each
+       reset forced unknown at the pop edge, the flops that sample it settled
+       to 0 and to 1, the master and its enable copy known for 3,000 edges);
+       its self-test on the old ``reset_control``; ``resets`` run.
+   * - I16
+     - The requirements put the register-ring master "on its own clock", and
+       the specification, the integration notes and the README said that
+       ``ring_clk`` reaches the master. In the RTL the master and the whole
+       ring run on ``clk``.
+     - minor
+     - The host port runs on its own asynchronous 100 MHz clock
+       (``ring_clk``), with the ring side of both ring FIFOs, and the master's
+       packet logic runs on ``clk`` beside the ring, which it drives one flit
+       a cycle. The specification, the integration notes and the README
+       state it.
+     - sign-off's crossings check (the two clocks meet only in the ring FIFOs
+       and the reset handshake); the clocking tables of the specification and
+       the integration notes.
