@@ -21,11 +21,11 @@ if {[info exists ::env(ECO_CONSTRAINTS)] && $::env(ECO_CONSTRAINTS) ne ""} {
     source $::env(ECO_CONSTRAINTS)
 }
 
-# Under case analysis the repair leaves the test-mode tree alone, and sign-off read ten of its pins over the
-# slew limit (0.41 ns against 0.32). Here the port is free but its paths are false, so that only the design
-# rules see its tree.
-unset_case_analysis [get_ports test_mode]
-set_false_path -from [get_ports test_mode]
+# Under case analysis the repair leaves the test-mode and scan-enable trees alone, and sign-off read ten pins
+# of each over the slew limit (0.41 and 0.34 ns against 0.32). Here the ports are free but their paths are
+# false, so that only the design rules see their trees.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_false_path -from [get_ports {test_mode scan_en}]
 
 # The broadcast lanes' nets and repeaters were held through placement and routing so that nothing moved them
 # out of their lanes. With their routes in place the repair may buffer or size those that miss a limit.
