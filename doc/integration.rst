@@ -11,9 +11,9 @@ ports is specified in *Sunangel-FE interface*, and its internals in
 *Sunangel-FE design specification*.
 
 Measured figures below name the run that produced them, and the runs are
-recorded in runs/. They come from release 1.0 (commit 0b167a6): the
-layouts that ``make signoff`` built from a clean checkout of that commit, and
-that sign-off passed at both levels.
+recorded in runs/. Where no release is named they come from release 1.0
+(commit 0b167a6): the layouts that ``make signoff`` built from a clean
+checkout of that commit, and that sign-off passed at both levels.
 
 Views
 -----
@@ -774,14 +774,14 @@ peak (32.1 mW a partition, with the SRAMs at 2.13 mW per deskew FIFO and
 at the top against 1.8%, and 0.510% and 0.470% in a partition against 0.6%.
 At 1.25 times the peak the block reads 2.66% and 2.82% against 3.0%.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 adds the link summary registers and the new ``ID`` value
-(*Sunangel-FE interface*, section "Registers"). It is made as an ECO on the
-routed top of release 1.2 in both grades, and the partitions are release
-1.2's. For chip integration the block is the same hard block, with the same
-footprint, pins, bumps, grid, modes and port timing.
+Release 1.4 mends three faults of the top's RTL (*Sunangel-FE design review*,
+rows I13 to I15). The top is laid out anew from its RTL at both grades, with
+the link summary registers of release 1.3 in it, and the partitions are those
+of releases 1.2 and 1.3. For chip integration the block keeps its footprint,
+pins, bumps, grid, modes and port timing.
 
 .. list-table::
    :header-rows: 1
@@ -789,25 +789,22 @@ footprint, pins, bumps, grid, modes and port timing.
 
    * - Changed
      - What the chip sees
-   * - register map
-     - four read-only summary registers at 0x0173, 0x0177, 0x017B and 0x017F
-       of the top stop; the other fourth words stay refused
-   * - ``ID``
-     - 0x53464532, where release 1.2 reads 0x53464531
-   * - top netlist, DEF, GDS and database
-     - 481 cells (1.41 GHz) and 498 cells (1.5 GHz) added in free sites of the central channel beside the
-       monitors and the register block; no cell of release 1.2 moved,
-       changed size or was removed
-   * - top Liberty views and SPEF
-     - written again from the changed layout; the port budgets are as
-       before, and the internal arcs move with the new wiring
-   * - top clock arrival
-     - the clock tree keeps its cells, places and sinks, but the router moved
-       some of its wires beside the new cells. The partition clock pins see the
-       clock up to 2.9 ps later at 1.41 GHz and 1.4 ps later at 1.5 GHz (slow
-       corner), and the top's registers 2.4 ps later on average at 1.41 GHz
-       (``make clock-report``); every register beside a port stays within
-       25 ps of the partitions' mean
+   * - ``SKEW`` and BIST
+     - a release while a partition's BIST runs leaves ``SKEW`` of its links
+       as it was; release 1.3 stored the age of the marker written before
+       BIST
+   * - servo acquisition
+     - a candidate outlives one evaluation without a reference marker, so a
+       master whose frames alternate 4,096 and 4,098 cycles with its marker at
+       the window's edge is acquired within three evaluations; release 1.3
+       never acquired it
+   * - reset assertion
+     - the ring master and the FIFOs' core side see either reset two or three
+       ``clk`` edges after it falls, never split across one edge;
+       ``ring_req_ready`` falls at once and rises at the same ``ring_clk``
+       edge as before
+   * - top netlist, DEF, GDS, database, Liberty and SPEF
+     - new, from the top's own flow on the mended RTL
    * - hand-off SDC
      - the same constraints; its header names the new commit and the mean
        clock arrival it was written with
@@ -818,27 +815,27 @@ footprint, pins, bumps, grid, modes and port timing.
 
    * - Unchanged
      - How it was shown
-   * - ports, pins and outline
-     - sign-off's frozen check of the top (ports, pins, outline); the top's
-       LEF is byte for byte release 1.2's at both grades
+   * - register map and ``ID``
+     - *Sunangel-FE interface*, section "Registers"; ``ID`` reads 0x53464532
+       as in release 1.3 (BIST run on the final netlists)
    * - partitions
-     - every view of ``link_group`` is release 1.2's: its DEF, netlists,
-       LEF, Liberty and SPEF byte for byte, and its GDS apart from the
-       dates in its header; sign-off's frozen check of the partition keeps
-       all nine kinds
-   * - bumps, grid scripts and bump map
-     - the same files in the hand-off
+     - the partition's synthesized netlist and DEF body have the hashes of
+       release 1.2's clean build at both grades (run release-1.4)
+   * - ports, pins, outline, bumps and grid scripts
+     - the top's floorplan, pin, grid and bump scripts are those of release
+       1.2, and sign-off's placement, grid and routing checks pass at both
+       grades
    * - scan chains and test
-     - no register was added, so the 73 chains and their lengths are as
-       before (``make check-scan-shift``)
+     - the 73 chains (``make check-scan-shift``)
 
 Open items
 ----------
 
-Both levels of both grades are signed off (SIGNOFF PASS in the clean-checkout
-runs of release 1.2 and in its release runs), and the sign-off configuration
-lists nothing as pending. The items below are the weaknesses that the
-README's section "Open" lists, with their figures.
+Both levels of both grades pass sign-off (SIGNOFF PASS in the clean-checkout
+runs of release 1.4 and in its release runs). Three of the project's own
+reports miss, and ``signoff/pending`` lists them: the clock report at both
+grades and flat timing at 1.5 GHz. The items below are the misses and
+weaknesses that the README's section "Open" lists, with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -847,21 +844,26 @@ README's section "Open" lists, with their figures.
    * - Item
      - Figure
      - Record
-   * - hold margin at FF
-     - 1.5 GHz: +0.3 ps in the partition, +2.0 ps at the top; 1.41 GHz:
-       +4.7 ps at the top
+   * - ring stop's output registers early at FF
+     - up to 35.3 ps (1.41 GHz) and 30.6 ps (1.5 GHz) before the partitions'
+       mean against 25 ps; the ring input of ``u_group0`` still meets
+       sign-off's port budget and hold
+     - ``make clock-report``, run release-1.4
+   * - flat timing at 1.5 GHz
+     - -1.2 ps of setup on ``tx_data[916]`` and ``tx_data[404]``; sign-off
+       on the partition's views passes
+     - ``make flat-timing``, run release-1.4
+   * - timing margins
+     - 1.5 GHz: setup +1.8 ps at the top, hold +0.3 ps in the partition and
+       +3.5 ps at the top; 1.41 GHz: hold +3.7 ps at the top
      - runs signoff-link_group_1500, signoff-sunangel_fe_1500,
        signoff-sunangel_fe
-   * - SLVT and IR room at 1.5 GHz
-     - 24.8% SLVT in the top's own cells against 25%; 1.78% drop on VSS at
-       the top against 1.8%
-     - run signoff-sunangel_fe_1500
    * - band relays in the column channels on their source's side, not
        between columns 1 and 2 as first planned
      - with every relay in the middle, 4,968 router violations were left
      - run top-relay-placement
    * - the top's global route overflow
-     - 236 tracks at 1.41 GHz and 253 at 1.5 GHz; detailed routing leaves
+     - 230 tracks at 1.41 GHz and 229 at 1.5 GHz; detailed routing leaves
        no violation
      - runs signoff-sunangel_fe, signoff-sunangel_fe_1500
    * - mutant survivors

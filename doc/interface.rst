@@ -384,9 +384,8 @@ Address                      Access  Reset       Fields
 
 The fourth word of link L's block (0x0103 + 4L) is unmapped for links 0 to 27,
 so 0x0103 to 0x016F in steps of four are refused. The fourth words of links 28
-to 31 hold the link summary, which release 1.3 adds so that a host can find
-the links that need attention in four reads instead of 32 ``LINK_STATUS``
-reads. A summary bit is the ``SYNC`` bit, or the OR of the ``RANGE`` and
+to 31 hold the link summary, with which a host finds the links that need
+attention in four reads instead of 32 ``LINK_STATUS`` reads. A summary bit is the ``SYNC`` bit, or the OR of the ``RANGE`` and
 ``MISMATCH`` bits, that a ``LINK_STATUS`` read of that link would return if it
 were taken in the same cycle. A summary read clears nothing, and a write to a
 summary register is refused like any write to a read-only register. A

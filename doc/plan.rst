@@ -1464,9 +1464,13 @@ hold by +0.3 and +2.0 ps. Every boundary group of both grades is within its
 budget on global-route and extracted wires, and every register beside a
 partition port clocks within 23.4 ps of the partitions' mean.
 
-Release 1.3 makes the link summary registers as an ECO on those layouts. The
-release commit d97d967 was built from clean checkouts first and gave every
-figure above again (run release-1.2-start). The ECO added 481 cells at
-1.41 GHz and 498 at 1.5 GHz, moved none, and left the partitions as they were;
-the top then meets setup by +31.2 and +9.3 ps and hold by +4.8 and +1.5 ps,
-and every listed path keeps its target (run summary-registers-eco).
+Release 1.3 made the link summary registers as an ECO on those layouts (run
+summary-registers-eco). Release 1.4 lays the top out anew from its RTL, with
+the summary registers and three mends in it, and keeps the partitions of
+releases 1.2 and 1.3. Sign-off passes at every level of both grades (records
+signoff-* of commit 907a6ba, release-1.4). The top meets setup by +27.9 ps
+at 1.41 GHz and +1.8 ps at 1.5 GHz, and hold by +3.7 and +3.5 ps. The ring
+stop's output registers clock up to 35.3 ps before the partitions' mean at
+the fast corner, against the 25 ps bound above, and flat timing at 1.5 GHz
+misses by 1.2 ps on two transmit outputs, so the release is not signed off
+by the project's own reports.

@@ -31,40 +31,6 @@ link_group_1500,setup_slack_ns,0.012303
 link_group_1500,synth_cells,17812
 link_group_1500,timed_endpoints,19966
 link_group_1500,wire_length_um,122148
-sunangel_fe,bench_activity_from_ns,32008.9
-sunangel_fe,bench_activity_to_ns,37818.4
-sunangel_fe,bench_read_to_transmit_cycles,8
-sunangel_fe,bench_throughput_gbps,1443.9
-sunangel_fe,cell_area_um2,5829.03
-sunangel_fe,core_area_um2,88245.1
-sunangel_fe,die_area_um2,88265.4
-sunangel_fe,excepted_endpoints,508
-sunangel_fe,exceptions,18
-sunangel_fe,hold_slack_ns,0.004681
-sunangel_fe,max_delays_ns,12.127
-sunangel_fe,period_ns,0.709
-sunangel_fe,power_mw,310.103
-sunangel_fe,setup_slack_ns,0.031653
-sunangel_fe,synth_cells,22522
-sunangel_fe,timed_endpoints,47046
-sunangel_fe,wire_length_um,1.12208e+06
-sunangel_fe_1500,bench_activity_from_ns,30067.6
-sunangel_fe_1500,bench_activity_to_ns,35524.8
-sunangel_fe_1500,bench_read_to_transmit_cycles,8
-sunangel_fe_1500,bench_throughput_gbps,1537.2
-sunangel_fe_1500,cell_area_um2,5864.82
-sunangel_fe_1500,core_area_um2,88245.1
-sunangel_fe_1500,die_area_um2,88265.4
-sunangel_fe_1500,excepted_endpoints,508
-sunangel_fe_1500,exceptions,18
-sunangel_fe_1500,hold_slack_ns,0.002026
-sunangel_fe_1500,max_delays_ns,11.998
-sunangel_fe_1500,period_ns,0.666
-sunangel_fe_1500,power_mw,329.044
-sunangel_fe_1500,setup_slack_ns,0.008636
-sunangel_fe_1500,synth_cells,22579
-sunangel_fe_1500,timed_endpoints,47046
-sunangel_fe_1500,wire_length_um,1.12644e+06
 link_group_summary,bench_activity_from_ns,32008.9
 link_group_summary,bench_activity_to_ns,37818.4
 link_group_summary,bench_read_to_transmit_cycles,8
@@ -81,6 +47,56 @@ link_group_summary,setup_slack_ns,0.015862
 link_group_summary,synth_cells,17793
 link_group_summary,timed_endpoints,19966
 link_group_summary,wire_length_um,121669
+link_group_summary_1500,bench_activity_from_ns,30067.6
+link_group_summary_1500,bench_activity_to_ns,35524.8
+link_group_summary_1500,bench_read_to_transmit_cycles,8
+link_group_summary_1500,bench_throughput_gbps,1537.2
+link_group_summary_1500,cell_area_um2,3493.88
+link_group_summary_1500,core_area_um2,8424.64
+link_group_summary_1500,die_area_um2,8625.79
+link_group_summary_1500,excepted_endpoints,0
+link_group_summary_1500,exceptions,4
+link_group_summary_1500,hold_slack_ns,0.000273
+link_group_summary_1500,period_ns,0.666
+link_group_summary_1500,power_mw,32.134
+link_group_summary_1500,setup_slack_ns,0.012303
+link_group_summary_1500,synth_cells,17812
+link_group_summary_1500,timed_endpoints,19966
+link_group_summary_1500,wire_length_um,122148
+sunangel_fe,bench_activity_from_ns,32008.9
+sunangel_fe,bench_activity_to_ns,37818.4
+sunangel_fe,bench_read_to_transmit_cycles,8
+sunangel_fe,bench_throughput_gbps,1443.9
+sunangel_fe,cell_area_um2,6010.04
+sunangel_fe,core_area_um2,88245.1
+sunangel_fe,die_area_um2,88265.4
+sunangel_fe,excepted_endpoints,509
+sunangel_fe,exceptions,18
+sunangel_fe,hold_slack_ns,0.003671
+sunangel_fe,max_delays_ns,12.127
+sunangel_fe,period_ns,0.709
+sunangel_fe,power_mw,310.695
+sunangel_fe,setup_slack_ns,0.027858
+sunangel_fe,synth_cells,22843
+sunangel_fe,timed_endpoints,47184
+sunangel_fe,wire_length_um,1.13247e+06
+sunangel_fe_1500,bench_activity_from_ns,30067.6
+sunangel_fe_1500,bench_activity_to_ns,35524.8
+sunangel_fe_1500,bench_read_to_transmit_cycles,8
+sunangel_fe_1500,bench_throughput_gbps,1537.2
+sunangel_fe_1500,cell_area_um2,5849.99
+sunangel_fe_1500,core_area_um2,88245.1
+sunangel_fe_1500,die_area_um2,88265.4
+sunangel_fe_1500,excepted_endpoints,509
+sunangel_fe_1500,exceptions,18
+sunangel_fe_1500,hold_slack_ns,0.003496
+sunangel_fe_1500,max_delays_ns,11.998
+sunangel_fe_1500,period_ns,0.666
+sunangel_fe_1500,power_mw,328.946
+sunangel_fe_1500,setup_slack_ns,0.001826
+sunangel_fe_1500,synth_cells,22787
+sunangel_fe_1500,timed_endpoints,47184
+sunangel_fe_1500,wire_length_um,1.12901e+06
 sunangel_fe_summary,bench_activity_from_ns,32008.9
 sunangel_fe_summary,bench_activity_to_ns,37818.4
 sunangel_fe_summary,bench_read_to_transmit_cycles,8
@@ -98,22 +114,6 @@ sunangel_fe_summary,setup_slack_ns,0.031154
 sunangel_fe_summary,synth_cells,22874
 sunangel_fe_summary,timed_endpoints,47046
 sunangel_fe_summary,wire_length_um,1.13262e+06
-link_group_summary_1500,bench_activity_from_ns,30067.6
-link_group_summary_1500,bench_activity_to_ns,35524.8
-link_group_summary_1500,bench_read_to_transmit_cycles,8
-link_group_summary_1500,bench_throughput_gbps,1537.2
-link_group_summary_1500,cell_area_um2,3493.88
-link_group_summary_1500,core_area_um2,8424.64
-link_group_summary_1500,die_area_um2,8625.79
-link_group_summary_1500,excepted_endpoints,0
-link_group_summary_1500,exceptions,4
-link_group_summary_1500,hold_slack_ns,0.000273
-link_group_summary_1500,period_ns,0.666
-link_group_summary_1500,power_mw,32.134
-link_group_summary_1500,setup_slack_ns,0.012303
-link_group_summary_1500,synth_cells,17812
-link_group_summary_1500,timed_endpoints,19966
-link_group_summary_1500,wire_length_um,122148
 sunangel_fe_summary_1500,bench_activity_from_ns,30067.6
 sunangel_fe_summary_1500,bench_activity_to_ns,35524.8
 sunangel_fe_summary_1500,bench_read_to_transmit_cycles,8

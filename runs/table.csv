@@ -115,3 +115,15 @@ release-1.3,link_group,release,15.9,0.0,12.7,,0,8626,9c0a0d3,1.41 GHz: signoff r
 release-1.3,sunangel_fe,release,31.2,0.0,4.8,,0,88265,9c0a0d3,1.41 GHz: signoff run --release on sunangel_fe_summary: SIGNOFF PASS; 32 checks passed
 release-1.3,link_group,release,12.3,0.0,0.3,,0,8626,9c0a0d3,1.5 GHz: signoff run --release on link_group_summary_1500: SIGNOFF PASS; 30 checks passed
 release-1.3,sunangel_fe,release,9.3,0.0,1.5,,0,88265,9c0a0d3,1.5 GHz: signoff run --release on sunangel_fe_summary_1500: SIGNOFF PASS; 32 checks passed
+release-1.4,sunangel_fe,detailed route,21.6,0.0,2.3,,0,88265,c3c1036,1.41 GHz top of the mended RTL laid out anew: route gate passes on the flow's extraction
+release-1.4,sunangel_fe,detailed route,-1.5,-1.5,-0.8,,0,88265,c3c1036,1.5 GHz top of the mended RTL: gate fails setup on rx_data[340] (32.3 um port net over the partition) and hold at FF on scan inputs; sign-off setup -11.9 ps on the same path
+release-1.4,sunangel_fe,detailed route,14.8,0.0,2.2,,0,88265,c3c1036,1.5 GHz repair of the same router database with 24 ps off every core-clock scan input and the port net routed again (scratch run of the fix of 716cea5)
+release-1.4,sunangel_fe,sign-off,,,,,0,88265,716cea5,1.41 GHz: sign-off fails electrical only (slew 0.343 ns on a scan_en net behind an INVx1); the 1.5 GHz run of this commit was stopped for the fix
+signoff-link_group,link_group,sign-off,15.9,0.0,12.7,,0,8626,907a6ba,release 1.4 at 1.41 GHz: SIGNOFF PASS; 28 checks; partition as in release 1.2; 30.3 mW
+signoff-sunangel_fe,sunangel_fe,sign-off,27.9,0.0,3.7,230,0,88265,907a6ba,release 1.4 at 1.41 GHz: SIGNOFF PASS; 30 checks; clock report misses (ring stop outputs -35.3 ps at FF); 310.7 mW
+signoff-link_group_1500,link_group,sign-off,12.3,0.0,0.3,,0,8626,907a6ba,release 1.4 at 1.5 GHz: SIGNOFF PASS; 28 checks; partition as in release 1.2; 32.1 mW
+signoff-sunangel_fe_1500,sunangel_fe,sign-off,1.8,0.0,3.5,229,0,88265,907a6ba,release 1.4 at 1.5 GHz: SIGNOFF PASS; 30 checks; clock report misses (-30.6 ps at FF) and flat timing misses (-1.2 ps); 328.9 mW
+release-1.4,link_group,release,15.9,0.0,12.7,,0,8626,907a6ba,1.41 GHz: signoff run --release on link_group: SIGNOFF PASS; 29 checks passed
+release-1.4,sunangel_fe,release,27.9,0.0,3.7,230,0,88265,907a6ba,1.41 GHz: signoff run --release on sunangel_fe: SIGNOFF PASS; 31 checks passed
+release-1.4,link_group,release,12.3,0.0,0.3,,0,8626,907a6ba,1.5 GHz: signoff run --release on link_group_1500: SIGNOFF PASS; 29 checks passed
+release-1.4,sunangel_fe,release,1.8,0.0,3.5,229,0,88265,907a6ba,1.5 GHz: signoff run --release on sunangel_fe_1500: SIGNOFF PASS; 31 checks passed
