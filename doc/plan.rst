@@ -1363,8 +1363,8 @@ nearest the mean, and sign-off picks it at each corner alone. With the top's
 registers on the partitions' mean, that register clocked up to 15 ps before
 the partitions at the fast corner of the 1.5 GHz grade, so data from the
 receive and scan inputs reached the partitions early, and the routed ECO,
-which times both corners in one session and picks another register, did not
-see it. Hold delay on the top's side would stand in the link-edge strips,
+which reads the constraints before it extracts the wires and so picks another
+register, did not see it. Hold delay on the top's side would stand in the link-edge strips,
 which carry the broadcast: with it there, 33 broadcast pins ended over the
 slew limit. At 1.5 GHz the partition therefore takes the hold of its receive
 and scan inputs from 25 ps before the mean and repairs it inside, where those

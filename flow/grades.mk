@@ -39,9 +39,10 @@ SIGNOFF_RESULTS ?= build/signoff
 signoff_results = $(SIGNOFF_RESULTS)/$(1)$(GRADE_SUFFIX)
 
 # Hold of the top's routed ECO, in ps: its margin, and how much earlier it takes the hold of the core-clock
-# scan inputs. The ECO times both corners in one session, where the ports' mean-arrival reference can fall on
-# another register than in a session of the fast corner alone. At 1.5 GHz that put those inputs' hold 24 ps
-# better in the ECO than in the fast corner's own timing (328.4 against 304.4 ps of reference latency).
+# scan inputs. The ECO reads the constraints before it extracts the wires, so the ports' mean-arrival
+# reference falls on a register that clocks off the mean on the extracted wires, where sign-off's does not. At
+# 1.5 GHz that put those inputs' hold 24 ps better in the ECO than in the fast corner's own timing (328.4
+# against 304.4 ps of reference latency). The figure was measured on one layout.
 ECO_HOLD_MARGIN_1410 := 5
 ECO_HOLD_MARGIN_1500 := 5
 export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN_$(GRADE))

@@ -127,3 +127,5 @@ release-1.4,link_group,release,15.9,0.0,12.7,,0,8626,907a6ba,1.41 GHz: signoff r
 release-1.4,sunangel_fe,release,27.9,0.0,3.7,230,0,88265,907a6ba,1.41 GHz: signoff run --release on sunangel_fe: SIGNOFF PASS; 31 checks passed
 release-1.4,link_group,release,12.3,0.0,0.3,,0,8626,907a6ba,1.5 GHz: signoff run --release on link_group_1500: SIGNOFF PASS; 29 checks passed
 release-1.4,sunangel_fe,release,1.8,0.0,3.5,229,0,88265,907a6ba,1.5 GHz: signoff run --release on sunangel_fe_1500: SIGNOFF PASS; 31 checks passed
+top-port-reference,sunangel_fe,route,-12.2,-25.1,6.1,,0,,working tree on e7c4dfa,1.41 GHz trial: ring stop's branch from its column's tap; constraints read after the wires in the routed repair and reports; gate fails setup (scan_out[62]); routed repair ended at -42.1 ps
+top-port-reference,sunangel_fe,route,-0.2,-0.3,5.6,,0,,working tree on e7c4dfa,1.5 GHz trial: same changes; clock report passes (ring stop -1.8 to +3.7 ps at FF); gate fails setup on rx_data[896] (input buffer alone)

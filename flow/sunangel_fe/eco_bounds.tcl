@@ -3,11 +3,11 @@
 source [file join $::env(PROJECT) flow sunangel_fe partition_budgets.tcl]
 
 # Core-clock scan inputs
-# The ECO times both corners in one session, where the ports' mean-arrival reference falls on a register that
-# may clock later at the fast corner than the one that a session of that corner alone takes, as sign-off's
-# does. At 1.5 GHz the difference was 24 ps, and the repair left the scan inputs into the top's own chains and
-# into the partitions' chains short of hold in the fast corner's own timing. Their hold is taken that much
-# earlier here.
+# The ECO reads the constraints before it extracts the wires, so the ports' mean-arrival reference falls on a
+# register that may clock off the mean on the extracted wires, where sign-off's does not. At 1.5 GHz the
+# difference was 24 ps at the fast corner, measured on one layout, and the repair left the scan inputs into
+# the top's own chains and into the partitions' chains short of hold in the fast corner's own timing. Their
+# hold is taken that much earlier here.
 if {$::env(ECO_INPUT_HOLD_PS) != 0} {
     set inputs [get_ports $::core_scan_in]
     puts "Core-clock scan inputs: [llength $inputs]"

@@ -1,0 +1,114 @@
+Top: the ring stop's clock, and the ports' reference in the layout's sessions
+=============================================================================
+
+Release 1.4's top layouts miss two targets that release 1.3's met: the clock
+of the registers beside a partition port (*Sunangel-FE design specification*,
+"Clock of the boundary registers") at both grades, and flat timing at
+1.5 GHz. This record gives the measurements made on release 1.4's layouts
+(builds of commit 907a6ba), the causes that they show, and one trial layout of
+each grade. The trial does not pass the flow's gate after routing at either
+grade, so nothing of it is in the flow yet; both targets stay open.
+
+The ring stop's clock
+---------------------
+
+Clock path of ``u_stop.out_data[5]`` on release 1.4's 1.41 GHz layout, top
+alone on its extracted wires with the partition's views, one corner a session:
+
+==============================================  ==========  ==========  =====
+Part of the path                                SS (ps)     FF (ps)     FF/SS
+==============================================  ==========  ==========  =====
+Port to ``clock_spine_2`` (three BUFx12)        107.9       61.5        0.57
+17 BUFx2 delay cells                            347.9       179.5       0.52
+Branch buffer, clock gate, two tree levels      110.3       62.8        0.57
+Clock pin                                       566.1       303.8       0.54
+Partitions' mean (report ``clock_flat``)        604.8       360.3       0.60
+==============================================  ==========  ==========  =====
+
+The branch left the trunk at its third buffer, well ahead of the taps, so 17
+delay cells brought it back to the partitions' mean. Cells with little wire
+speed up more at the fast corner than the partitions' trees, which hold more
+wire, and the ring stop's 17 output registers stood +3.5 to +6.2 ps from the
+mean at SS but -32.0 to -35.3 ps at FF. Every other group of registers beside a
+port moves by less than 6 ps between the corners (mean offset SS / FF, in ps):
+feed +4.6 / +1.1, monitor +4.7 / +1.5, spine +3.8 / +1.1, relays -10.7 / -5.2,
+ring master +5.3 / +3.6, ring stop +4.8 / -33.8.
+
+Trial: the ring stop's branch buffer stands beside the tap of its nearest
+column and takes its clock there, as the column's registers and relays do, and
+aims at the mean as they do. The branch then needs one to three delay cells. On
+the trial's 1.5 GHz layout ``make GRADE=1500 clock-report`` passed: the ring
+stop's registers stand -1.8 to +3.7 ps from the mean at FF and +9.8 to +13.8
+ps at SS, and all registers beside a port -7.3 to +15.5 ps at FF and -19.6 to
++21.5 ps at SS.
+
+The ports' reference
+--------------------
+
+The port budgets count from the register that clocks nearest the mean
+(``at_mean_arrival``), and that register is picked when the constraints are
+read. Measured on release 1.4's final 1.5 GHz layout with its extracted
+wires:
+
+* Read after the wires, with both corners loaded, the register stands -1.6 ps
+  from the mean at SS and -0.5 ps at FF; a session of the fast corner alone
+  picks one at 0.0 ps. The hold of ``rx_data[340]`` and ``tx_data[916]`` is
+  within 0.8 ps of the fast corner's own session. Timing both corners in one
+  session is therefore not what moves the reference.
+* Read before the wires, as the routed repair, the flow's gate after routing,
+  the boundary report and the hop report read them, the register picked
+  stands -12.9 ps from the mean at SS and -10.0 ps at FF once the wires are
+  read.
+
+The routed repair and the gate therefore time every port against a reference
+that can be off by tens of ps in either direction, and differently in each
+session. Release 1.4's scan-input offset of 24 ps (``ECO_INPUT_HOLD_PS``) made
+up for one such value on one layout.
+
+Hold buffers on the outputs: on release 1.4's layouts the repair at global
+route put hold buffers on nearly every output port (1.5 GHz: 1,116 ports,
+1,626 buffers; 1.41 GHz: 1,060 ports, 2,649 buffers), and the tree stage put
+none. ``tx_data[916]``, timed on the tree stage's database with placement
+estimates at FF, meets hold by 35.8 ps without them. Its two buffers cost 76 ps
+at SS, and flat timing read -1.2 ps there. Why the repair at global route saw
+these outputs short of hold was not found: the global-route estimate could not
+be remade outside the stage (``read_guides`` allows no estimate), and no run
+has timed that stage's database before its repair.
+
+Trial: the routed repair, the gate, the boundary report and the hop report
+read the constraints after the wires; the routed repair extracts first and
+logs the reference's offset from each corner's mean; ``ECO_INPUT_HOLD_PS`` is
+gone. In the trial the routed repair's reference stood within 0.4 ps of the
+mean at both corners and both grades.
+
+Trial layouts
+-------------
+
+Working tree on e7c4dfa with both trials, the top only, at 7 threads, the
+partition as in release 1.4:
+
+=========  ========================================================================
+Grade      Result
+=========  ========================================================================
+1.5 GHz    Routed clean. Gate: setup -0.2 ps at SS (TNS -0.3), hold +26.9 / +5.6
+           ps. The miss is ``rx_data[896]`` to ``u_group7``: the port's input
+           buffer alone, against the 280 ps budget and the partition's 95.4 ps
+           setup, so no repair can reach it; on a reference at the mean this
+           input has no margin. Output hold buffers: 1,093 ports, 1,974
+           buffers, put there at global route as before.
+1.41 GHz   Routed clean. Gate: setup -12.2 ps at SS (``scan_out[62]`` from
+           ``u_group7``), hold +28.0 / +6.1 ps. The routed repair ended at
+           -42.1 ps, and the repair at global route at -59.4 ps on a relay into
+           ``u_group3``'s broadcast (release 1.4: -28.4 ps there).
+=========  ========================================================================
+
+Open
+----
+
+* The 1.41 GHz trial lost setup at global route on the broadcast's relays;
+  the cause was not looked for.
+* At 1.5 GHz the receive inputs have no margin once the reference is at the
+  mean. Release 1.4's gate read them 12.9 ps better only because its
+  reference stood early.
+* The repair at global route buffers the outputs for hold for a reason not yet
+  found, and those buffers are what flat timing misses on at 1.5 GHz.
