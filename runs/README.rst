@@ -149,7 +149,7 @@ top-port-reference             Nothing in the flow yet. The ring stop's 17 delay
                                the clock report at 1.5 GHz. The routed repair and the reports
                                read the constraints before the wires, which moves the ports'
                                reference by up to 13 ps; the output hold buffers come from the
-                               repair at global route.
+                               repair at global route, which pads ends that meet its margin.
 =============================  ==============================================================
 
 Table

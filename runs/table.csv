@@ -129,3 +129,5 @@ release-1.4,link_group,release,12.3,0.0,0.3,,0,8626,907a6ba,1.5 GHz: signoff run
 release-1.4,sunangel_fe,release,1.8,0.0,3.5,229,0,88265,907a6ba,1.5 GHz: signoff run --release on sunangel_fe_1500: SIGNOFF PASS; 31 checks passed
 top-port-reference,sunangel_fe,route,-12.2,-25.1,6.1,,0,,working tree on e7c4dfa,1.41 GHz trial: ring stop's branch from its column's tap; constraints read after the wires in the routed repair and reports; gate fails setup (scan_out[62]); routed repair ended at -42.1 ps
 top-port-reference,sunangel_fe,route,-0.2,-0.3,5.6,,0,,working tree on e7c4dfa,1.5 GHz trial: same changes; clock report passes (ring stop -1.8 to +3.7 ps at FF); gate fails setup on rx_data[896] (input buffer alone)
+top-port-reference,sunangel_fe,route,28.7,0.0,5.7,,0,,working tree on de6826d,1.41 GHz second trial: repair at global route in the hook with hold padded only where it misses; gate passes; no hold buffer on an output port
+top-port-reference,sunangel_fe,route,-1.0,-3.4,8.4,,0,,working tree on de6826d,1.5 GHz second trial: same; gate fails setup on receive inputs into the partitions (rx_data[256]); 89 output ports with hold buffers; flat timing +12.7 setup at SS but -1.2 hold at FF on scan_in[64]

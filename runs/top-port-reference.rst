@@ -6,8 +6,8 @@ of the registers beside a partition port (*Sunangel-FE design specification*,
 "Clock of the boundary registers") at both grades, and flat timing at
 1.5 GHz. This record gives the measurements made on release 1.4's layouts
 (builds of commit 907a6ba), the causes that they show, and one trial layout of
-each grade. The trial does not pass the flow's gate after routing at either
-grade, so nothing of it is in the flow yet; both targets stay open.
+each grade. No trial passed the flow's gate after routing at both grades, so
+nothing of them is in the flow yet; both targets stay open.
 
 The ring stop's clock
 ---------------------
@@ -71,9 +71,16 @@ route put hold buffers on nearly every output port (1.5 GHz: 1,116 ports,
 none. ``tx_data[916]``, timed on the tree stage's database with placement
 estimates at FF, meets hold by 35.8 ps without them. Its two buffers cost 76 ps
 at SS, and flat timing read -1.2 ps there. Why the repair at global route saw
-these outputs short of hold was not found: the global-route estimate could not
-be remade outside the stage (``read_guides`` allows no estimate), and no run
-has timed that stage's database before its repair.
+these outputs short of hold: after global routing the reference register's
+clock reads 39 ps later at FF than on placement estimates, and the partitions'
+clock pins 17 ps later, so ``tx_data[916]`` keeps 14.6 ps of hold, and after
+the stage's slew repair every transmit output keeps at least 17.0 ps, over the
+10 ps margin. The router's hold repair, run on that state with the stage's
+settings, still inserted 3,029 hold buffers for 224 endpoints that missed, and
+put 1,937 of them on 1,122 output ports: by default it also keeps slack in hand
+at ends that meet the margin. With its option that pads only the ends that
+miss, it inserted 243 and none on an output (session on release 1.4's 1.5 GHz
+tree-stage database, global route and repair remade in one script).
 
 Trial: the routed repair, the gate, the boundary report and the hop report
 read the constraints after the wires; the routed repair extracts first and
@@ -84,8 +91,8 @@ mean at both corners and both grades.
 Trial layouts
 -------------
 
-Working tree on e7c4dfa with both trials, the top only, at 7 threads, the
-partition as in release 1.4:
+First trial: working tree on e7c4dfa with both changes above, the top only, at
+7 threads, the partition as in release 1.4:
 
 =========  ========================================================================
 Grade      Result
@@ -102,13 +109,43 @@ Grade      Result
            ``u_group3``'s broadcast (release 1.4: -28.4 ps there).
 =========  ========================================================================
 
+Second trial: the same, and the repair at global route runs in the stage's
+hook instead of the stock step, with the clock tree stage's repair settings,
+and hold repair in both stages pads only the ends that miss:
+
+=========  ========================================================================
+Grade      Result
+=========  ========================================================================
+1.5 GHz    Routed clean. Gate: setup -1.0 ps at SS (TNS -3.4), hold +28.5 / +8.4
+           ps. The misses are receive inputs into the partitions, as in the
+           first trial (``rx_data[256]`` to ``u_group2``). Hold buffers on 89
+           output ports (102 buffers), against 1,116 ports in release 1.4; 182
+           hold buffers at global route.
+1.41 GHz   Routed clean. Gate: setup +28.7 ps at SS, hold +11.0 / +5.7 ps; no
+           hold buffer on an output port; 78 hold buffers at global route.
+=========  ========================================================================
+
+On the second trial's layouts, ``make clock-report`` passed at 1.41 GHz (every
+register beside a port -8.4 to +9.2 ps from the partitions' mean at FF, -16.6
+to +17.2 ps at SS). ``make GRADE=1500 flat-timing`` read +12.7 ps of setup at
+SS, where release 1.4 read -1.2 ps, and failed hold at FF by -1.2 ps, from
+``scan_in[64]`` to the scan input of ``g_channel[5].u_relay.relay_data[9]``, a
+path of the top alone. Flat timing takes the ports' reference at the mean of
+every register, the partitions' own included, while the routed repair and the
+gate take it at the mean of the top's registers (the gate's worst hold at FF:
++8.4 ps). Release 1.4's 24 ps scan-input offset had covered that difference on
+the scan inputs.
+
 Open
 ----
 
-* The 1.41 GHz trial lost setup at global route on the broadcast's relays;
-  the cause was not looked for.
+* The first 1.41 GHz trial lost setup at global route on the broadcast's
+  relays (-59.4 ps); in the second, with hold padded only where it misses, the
+  gate passed with +28.7 ps.
 * At 1.5 GHz the receive inputs have no margin once the reference is at the
   mean. Release 1.4's gate read them 12.9 ps better only because its
   reference stood early.
-* The repair at global route buffers the outputs for hold for a reason not yet
-  found, and those buffers are what flat timing misses on at 1.5 GHz.
+* The routed repair holds the ports against the top's own reference; flat
+  timing's reference, at the mean of every register, differs from it at the
+  fast corner, and no figure for that difference is derived yet.
+* Sign-off was not run on either trial's layouts.
