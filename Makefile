@@ -156,7 +156,7 @@ $(sunangel_fe_RESULTS)/5_2_router.odb: $(BUILD)/sunangel_fe/stamps/route
 # Timing ECO on the routed top, on extracted wires at both corners. The router's database stays as
 # 5_2_router.odb, and the repaired one takes the name that the fill stage reads.
 ECO_CONSTRAINT_FILES := flow/sunangel_fe/eco_bounds.tcl flow/sunangel_fe/partition_budgets.tcl flow/sunangel_fe/clock_targets.tcl
-$(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/eco,$(sunangel_fe_RESULTS)/5_2_router.odb constraints/sunangel_fe.func.sdc $(ROUTED_REPAIR) $(ECO_CONSTRAINT_FILES) $(GROUP_VIEWS)/link_group_slow.lib $(GROUP_VIEWS)/link_group_fast.lib $(GROUP_VIEWS)/link_group_clock_slow.txt,$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_INPUT_HOLD_PS)))
+$(eval $(call stamp,$(BUILD)/sunangel_fe/stamps/eco,$(sunangel_fe_RESULTS)/5_2_router.odb constraints/sunangel_fe.func.sdc $(ROUTED_REPAIR) $(ECO_CONSTRAINT_FILES) $(GROUP_VIEWS)/link_group_slow.lib $(GROUP_VIEWS)/link_group_fast.lib $(GROUP_VIEWS)/link_group_clock_slow.txt,$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(ECO_HOLD_MARGIN)))
 $(sunangel_fe_RESULTS)/5_2_repaired.odb: $(BUILD)/sunangel_fe/stamps/eco
 	ROUTED=$(sunangel_fe_RESULTS)/5_2_router.odb REPAIRED=$@ SDC=$(PROJECT)/constraints/sunangel_fe.func.sdc \
 	ECO_CONSTRAINTS=$(PROJECT)/flow/sunangel_fe/eco_bounds.tcl PROJECT=$(PROJECT) ADDITIONAL_LIBS=$(GROUP_SLOW_LIB) \

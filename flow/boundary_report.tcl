@@ -5,13 +5,18 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_db $::env(DATABASE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+# The constraints come after the wires, as sign-off reads them, so that the port budgets count from the
+# register that clocks nearest the mean on these wires.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
+    read_spef $::env(SPEF)
 }
 
 proc worst {label args} {

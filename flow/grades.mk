@@ -38,14 +38,7 @@ signoff_config = signoff/$(1)$(GRADE_SUFFIX).toml
 SIGNOFF_RESULTS ?= build/signoff
 signoff_results = $(SIGNOFF_RESULTS)/$(1)$(GRADE_SUFFIX)
 
-# Hold of the top's routed ECO, in ps: its margin, and how much earlier it takes the hold of the core-clock
-# scan inputs. The ECO reads the constraints before it extracts the wires, so the ports' mean-arrival
-# reference falls on a register that clocks off the mean on the extracted wires, where sign-off's does not. At
-# 1.5 GHz that put those inputs' hold 24 ps better in the ECO than in the fast corner's own timing (328.4
-# against 304.4 ps of reference latency). The figure was measured on one layout.
+# Hold margin of the top's routed ECO, in ps
 ECO_HOLD_MARGIN_1410 := 5
 ECO_HOLD_MARGIN_1500 := 5
 export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN_$(GRADE))
-ECO_INPUT_HOLD_PS_1410 := 0
-ECO_INPUT_HOLD_PS_1500 := 24
-export ECO_INPUT_HOLD_PS := $(ECO_INPUT_HOLD_PS_$(GRADE))

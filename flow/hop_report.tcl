@@ -89,8 +89,8 @@ if {$step eq "partition"} {
     exit
 }
 
-# Top on global-route or extracted wires
-read_sdc $::env(HOP_SDC)
+# Top on global-route or extracted wires. The constraints come after the wires, so that the port budgets
+# count from the register that clocks nearest the mean on them.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set wires $::env(HOP_WIRES)
 if {$wires eq "global_route"} {
@@ -98,6 +98,7 @@ if {$wires eq "global_route"} {
 } else {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
+read_sdc $::env(HOP_SDC)
 
 set partition {}
 set input [open $::env(HOP_PARTITION)]

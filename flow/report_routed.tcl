@@ -5,11 +5,14 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_db $::env(RESULTS)/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT)/constraints/$level.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF)
+read_spef $::env(SPEF)
+# The constraints come after the wires, as sign-off reads them, so that the port budgets count from the
+# register that clocks nearest the mean on these wires. The SPEF is read again for the SDC's port loads.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT)/constraints/$level.func.sdc
 read_spef $::env(SPEF)
 
 puts "Routed $level at the $::env(CORNER) corner"

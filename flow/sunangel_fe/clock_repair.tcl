@@ -15,7 +15,7 @@ source $::env(FUNCTIONAL_SDC)
 source $::env(REPAIR_HOOK)
 
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$::hold_repair_args
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -98,8 +98,8 @@ proc branch_offset {branch column} {
 # Branch targets from the partitions' mean, in ps
 # Column registers aim at the mean. The relays aim earlier, which gives their second hop the time that their
 # first hop has spare, as far as the 25 ps that a register beside a port may stand from the mean allows with
-# the spread of a relay branch. The specification derives them by lane and grade. The ring stop aims 15 ps late,
-# because its routed branch came out 17 to 22 ps early at the slow corner and 23 to 32 ps at the fast one.
+# the spread of a relay branch. The specification derives them by lane and grade. The ring stop's branch and
+# the counter branches leave their column's tap as the column's registers do, and aim at the mean as they do.
 set ::relay_targets {
     1410 {strip -15 band -15}
     1500 {strip -20 band -15}
@@ -114,8 +114,11 @@ proc clock_branches {} {
                 lappend branches clock_relays_${lane}$column $column [dict get $::relay_targets $::grade $lane]
             }
         }
+        if {[[ord::get_db_block] findInst clock_counters$column] ne "NULL"} {
+            lappend branches clock_counters$column $column 0.0
+        }
     }
-    lappend branches clock_ring_stop 0 15.0
+    lappend branches clock_ring_stop 0 0.0
 }
 
 # Delay cells ahead of a branch, the last one first

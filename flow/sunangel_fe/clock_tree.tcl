@@ -135,8 +135,28 @@ proc relay_net {column lane} {
     return [dict get $::relay_branches $column,$lane]
 }
 
-# Registers go to the nearest tap by x, relays to their lane's branch. The west channel's logic goes to
-# column 0.
+# Counter branches
+# The link monitors' error counters sit behind a clock gate each, whose own tree put them 86 to 88 ps after
+# the top's other registers at the slow corner and 47 to 48 ps at the fast one while the gates hung on the
+# column's register tree (release 1.4, run top-port-reference). They are 1,088 of the top's 5,902 registers,
+# so they drew the mean of the top's registers, from which its port budgets count, 18 to 19 ps after the
+# partitions' mean at the slow corner and 9 to 11 ps at the fast one. Each column's counter gates take their
+# clock from a branch of their own off the tap, which starts ahead of the register branch's delay cells and
+# has a shallower tree, and is set on the partitions' mean as the others are.
+set ::counter_nets {}
+set ::counter_branches {}
+proc counter_net {column} {
+    if {![dict exists $::counter_branches $column]} {
+        set x [lindex $::column_x $column]
+        set net [trunk_buffer clock_counters$column $x $::trunk_y [lindex $::tap_nets $column]]
+        dict set ::counter_branches $column $net
+        lappend ::counter_nets $net
+    }
+    return [dict get $::counter_branches $column]
+}
+
+# Registers go to the nearest tap by x, relays to their lane's branch, counter gates to their column's counter
+# branch. The west channel's logic goes to column 0.
 proc nearest_column {x column_x} {
     set nearest 0
     foreach tap $column_x column {0 1 2 3} {
@@ -155,33 +175,28 @@ foreach term $sinks {
         $term connect [relay_net $nearest $lane]
     } elseif {[string match u_stop.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
         set ring_stop_gate $term
+    } elseif {[string match g_channel*u_monitor.*u_counter_gate.* [$inst getName]] &&
+              [string match ICG* [[$inst getMaster] getName]]} {
+        $term connect [counter_net $nearest]
     } else {
         $term connect [lindex $::register_nets $nearest]
     }
 }
 
 # Ring stop
-# The ring stop's registers sit behind its clock gate and a tree of their own, about 200 ps deeper than the
-# column's registers. The gate therefore takes its clock from the trunk along the central channel, at the last
-# trunk buffer short of the gate, well ahead of the taps, and delay cells after the tree bring its registers
-# back to the partitions' mean. A branch from the trunk's corner instead ran 120 um unbuffered to the gate, and
-# its routed delay came out 20 to 40 ps off the estimates.
+# The ring stop's registers sit behind its clock gate and a tree of their own. The gate takes its clock from
+# the tap of its nearest column through a branch buffer beside the tap, as the column's registers and relays
+# do, so that the trunk ahead of it is the partitions' own and only a few delay cells ahead of the branch
+# buffer bring its registers to the partitions' mean. Taken from the trunk well ahead of the taps, the branch needed 17
+# delay cells, which speed up more at the fast corner than the partitions' trees, and its registers clocked
+# 5 ps after the mean at the slow corner but 34 ps before it at the fast one.
 if {$ring_stop_gate eq ""} {
     error "no clock gate of the ring stop on clk"
 }
 set gate_box [[$ring_stop_gate getInst] getBBox]
-set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
-set ring_stop_feed $corner_net
-set feed_x $port_x
-foreach inst [$block getInsts] {
-    if {![string match clock_spine_* [$inst getName]]} continue
-    set x [lindex [$inst getLocation] 0]
-    if {$x <= $gate_x && $x > $feed_x} {
-        set feed_x $x
-        set ring_stop_feed [[$inst findITerm Y] getNet]
-    }
-}
-set ::ring_stop_net [trunk_buffer clock_ring_stop $gate_x $trunk_y $ring_stop_feed]
+set ring_stop_column [nearest_column [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}] $column_x]
+set ::ring_stop_net [trunk_buffer clock_ring_stop [lindex $column_x $ring_stop_column] $trunk_y \
+    [lindex $tap_nets $ring_stop_column]]
 $ring_stop_gate connect $::ring_stop_net
 
 # Clock gates' outputs, which get trees of their own
@@ -192,6 +207,6 @@ foreach inst [$block getInsts] {
 }
 
 set ::ring_clock_net [[$block findBTerm ring_clk] getNet]
-puts "Clock trunk: taps at x [lmap x $column_x {format %.1f [expr {$x / double($::dbu)}]}] um, y [format %.1f [expr {$trunk_y / double($::dbu)}]] um, [llength $sinks] sinks, [llength $::gated_nets] gated nets, [llength $::relay_nets] relay branches"
+puts "Clock trunk: taps at x [lmap x $column_x {format %.1f [expr {$x / double($::dbu)}]}] um, y [format %.1f [expr {$trunk_y / double($::dbu)}]] um, [llength $sinks] sinks, [llength $::gated_nets] gated nets, [llength $::relay_nets] relay branches, [llength $::counter_nets] counter branches"
 
 source $::env(CLOCK_TREE_HOOK)

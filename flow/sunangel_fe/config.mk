@@ -51,6 +51,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sunangel_fe/route_budgets.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/sunangel_fe/route_clock_targets.tcl
 # After the clock tree and hold buffers a few tracks of overflow remain where the drops of all lanes meet the
 # pins of one crossbar bit (1 to 18 tracks), which detailed routing has room to resolve.

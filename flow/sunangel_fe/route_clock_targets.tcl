@@ -1,4 +1,22 @@
-# After global routing: drive floors of the broadcast and delay cells for any clock branch left early
+# After global routing: the repair, drive floors of the broadcast and delay cells for any clock branch left
+# early
+
+# Repair on global-route wires
+# The stage's own repair is off (SKIP_INCREMENTAL_REPAIR), and this one follows its steps with the repair
+# settings of the clock tree stage. With the stock call, hold repair also padded ends that met the margin,
+# and put hold buffers on nearly every output port (1,116 of them at 1.5 GHz, run top-port-reference), which
+# cost their paths 76 ps of setup at the slow corner.
+source $::env(REPAIR_HOOK)
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing_helper {*}$::hold_repair_args
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
 # Broadcast drive floors
 # The repair at global route may size the broadcast's drivers and repeaters, and its area recovery took some
