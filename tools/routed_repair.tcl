@@ -12,9 +12,14 @@ foreach lib $::env(FAST_LIBS) {
 # a strip net of the broadcast, and left it 370 ps short.
 set_dont_use $::env(DONT_USE)
 read_db $::env(ROUTED)
+# The constraints are read on the extracted wires, as sign-off reads them, since their port budgets take the
+# register that clocks nearest the mean as it is timed when they are read. Read before extraction, the ports'
+# reference fell on a register 12.9 ps (slow corner) and 10.0 ps (fast corner) before the mean once the wires
+# were extracted (release 1.4's 1.5 GHz layout).
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The level's own bounds for the repair alone, such as the top's side of the partition budgets
 if {[info exists ::env(ECO_CONSTRAINTS)] && $::env(ECO_CONSTRAINTS) ne ""} {
