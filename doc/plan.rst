@@ -1251,11 +1251,15 @@ branch of their own for each lane kind (link-edge strip and band), so that
 they can clock at their own target. The relay branches split from the
 partitions' clock at the column tap, as late as the trunk allows, because a
 branch that splits earlier loses 5% OCV on the part of the clock path that it
-no longer shares with the other end of each hop. The ring stop's registers sit
-behind their clock gate and a gated tree that is about 200 ps deeper than the
-column's registers, so the gate takes its clock from the trunk along the
-central channel, at the last trunk buffer short of the gate. Delay cells ahead
-of each branch then put its port registers on their target.
+no longer shares with the other end of each hop. The ring stop's clock gate
+and the link monitors' counter gates take their clock from the tap of their
+nearest column as well, each through a branch of its own (one for the ring
+stop, one for each column's counter gates), since the trees behind the gates
+put their registers later than the column's. Delay cells ahead of each branch
+then put its port registers, or on a branch with none beside a port all its
+registers, on their target. The counter registers stand beside no port, but
+they are a fifth of the top's registers, and the top's port budgets count
+from the mean of all its registers ("Hold at the ports").
 
 The delay cells are set on placement estimates after the tree is built, and
 then tuned one cell at a time from RVT to LVT where a branch is late. Global
@@ -1309,9 +1313,8 @@ the relays at the partitions' mean (run boundary-clock-targets). Every lane
 has more than enough margin on its two hops together, so no lane needs SLVT on
 its first hop. The 1.5 GHz strips aim at -20 ps, since their second hop kept
 the least margin, but their branches hold only one or two delay cells and
-land near -15 ps. The column registers aim at the mean. The ring stop aims
-15 ps late, because its routed branch came out 17 to 22 ps early at the slow
-corner and 23 to 32 ps early at the fast corner with a target of zero.
+land near -15 ps. The column registers, the ring stop and the counters aim
+at the mean.
 
 Boundary budgets in both grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1358,18 +1361,31 @@ floor.
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
 
-The block's port budgets count from the register whose clock arrival lies
-nearest the mean, and sign-off picks it at each corner alone. With the top's
-registers on the partitions' mean, that register clocked up to 15 ps before
-the partitions at the fast corner of the 1.5 GHz grade, so data from the
-receive and scan inputs reached the partitions early, and the routed ECO,
-which reads the constraints before it extracts the wires and so picks another
-register, did not see it. Hold delay on the top's side would stand in the link-edge strips,
-which carry the broadcast: with it there, 33 broadcast pins ended over the
-slew limit. At 1.5 GHz the partition therefore takes the hold of its receive
-and scan inputs from 25 ps before the mean and repairs it inside, where those
-paths keep over 90 ps of setup. The eight scan inputs of the top's own chains
-get the same 15 ps in the ECO. The 1.41 GHz grade needs neither.
+The block's port budgets count from the register of the top whose clock
+arrival lies nearest the mean of the top's registers, and sign-off picks it at
+each corner alone. The budgets mean the mean arrival at the port registers,
+which for the link ports stand in the partitions, and flat timing counts from
+the mean of every register, the partitions' own included. The top's
+registers therefore keep their mean on the partitions' mean at both corners:
+every branch below the taps aims at it, the counter branches included. With
+the counters on the column's register tree that mean stood 18 to 19 ps after
+the partitions' at the slow corner and 9 to 11 ps at the fast one, which took
+the receive inputs' setup margin at the top and put flat timing's port hold
+that far from the layout's (run top-port-reference).
+
+The layout's own sessions (the routed repair, the gate after routing, the
+boundary and hop reports) read the constraints after the wires, so that they
+pick the reference on the wires that they time, as sign-off does, and the
+routed repair holds every port against it with no offset of its own.
+
+At the fast corner of the 1.5 GHz grade the reference once clocked up to 15 ps
+before the partitions (run boundary-clock-targets), so data from the receive and scan
+inputs reached the partitions early. Hold delay on the top's side would stand
+in the link-edge strips, which carry the broadcast: with it there, 33
+broadcast pins ended over the slew limit. At 1.5 GHz the partition therefore
+takes the hold of its receive and scan inputs from 25 ps before the mean and
+repairs it inside, where those paths keep over 90 ps of setup. The 1.41 GHz
+grade does not need it.
 
 Link summary registers
 ----------------------

@@ -144,12 +144,15 @@ boundary-clock-targets         Every register beside a partition port within 25 
                                floors on the broadcast; every boundary group of both grades
                                within budget except two 1.5 GHz strip hops on global-route
                                wires.
-top-port-reference             Nothing in the flow yet. The ring stop's 17 delay cells are why
-                               it clocks 34 ps early at FF; a branch from its column's tap met
-                               the clock report at 1.5 GHz. The routed repair and the reports
-                               read the constraints before the wires, which moves the ports'
-                               reference by up to 13 ps; the output hold buffers come from the
-                               repair at global route, which pads ends that meet its margin.
+top-port-reference             The ring stop's 17 delay cells are why it clocked 34 ps early at
+                               FF; its branch now leaves its column's tap. The link monitors'
+                               counters, behind gates on the column's tree, drew the top's
+                               mean 18 to 19 ps late at SS; they get branches of their own.
+                               The routed repair and the reports read the constraints before
+                               the wires, which moved the ports' reference by up to 13 ps; the
+                               output hold buffers came from the repair at global route, which
+                               padded ends that met its margin. Clock report and flat timing
+                               pass at both grades on the mended flow.
 =============================  ==============================================================
 
 Table

@@ -131,3 +131,5 @@ top-port-reference,sunangel_fe,route,-12.2,-25.1,6.1,,0,,working tree on e7c4dfa
 top-port-reference,sunangel_fe,route,-0.2,-0.3,5.6,,0,,working tree on e7c4dfa,1.5 GHz trial: same changes; clock report passes (ring stop -1.8 to +3.7 ps at FF); gate fails setup on rx_data[896] (input buffer alone)
 top-port-reference,sunangel_fe,route,28.7,0.0,5.7,,0,,working tree on de6826d,1.41 GHz second trial: repair at global route in the hook with hold padded only where it misses; gate passes; no hold buffer on an output port
 top-port-reference,sunangel_fe,route,-1.0,-3.4,8.4,,0,,working tree on de6826d,1.5 GHz second trial: same; gate fails setup on receive inputs into the partitions (rx_data[256]); 89 output ports with hold buffers; flat timing +12.7 setup at SS but -1.2 hold at FF on scan_in[64]
+top-port-reference,sunangel_fe,route,30.2,0.0,6.5,,0,,working tree equal to 22aca49,1.41 GHz at 8 threads: counter branches from the taps; gate passes; flat timing +22.9 setup / +5.7 hold; clock report passes (-18.3 to +15.6 ps SS; -11.9 to +10.2 ps FF)
+top-port-reference,sunangel_fe,route,17.9,0.0,5.6,,0,,working tree equal to 22aca49,1.5 GHz at 8 threads: same; gate passes; flat timing +17.7 setup / +4.7 hold; clock report passes (-18.3 to +15.9 ps SS; -5.5 to +5.7 ps FF)

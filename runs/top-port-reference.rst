@@ -5,9 +5,9 @@ Release 1.4's top layouts miss two targets that release 1.3's met: the clock
 of the registers beside a partition port (*Sunangel-FE design specification*,
 "Clock of the boundary registers") at both grades, and flat timing at
 1.5 GHz. This record gives the measurements made on release 1.4's layouts
-(builds of commit 907a6ba), the causes that they show, and one trial layout of
-each grade. No trial passed the flow's gate after routing at both grades, so
-nothing of them is in the flow yet; both targets stay open.
+(builds of commit 907a6ba), the causes that they show, two trial layouts of
+each grade, and the layouts of the flow that mends every cause (commits
+12b1078 and 22aca49), which meet both targets at both grades.
 
 The ring stop's clock
 ---------------------
@@ -136,16 +136,77 @@ gate take it at the mean of the top's registers (the gate's worst hold at FF:
 +8.4 ps). Release 1.4's 24 ps scan-input offset had covered that difference on
 the scan inputs.
 
+The top's registers' mean
+-------------------------
+
+Why the receive inputs lost their margin, and why flat timing's reference
+differs from the layout's: the top's port budgets count from the register
+nearest the mean of the top's own registers, while the partitions' budgets and
+flat timing count from the partitions' registers (flat timing from every
+register, of which the partitions hold most). On release 1.4's layouts
+(reports ``clock_flat`` and ``clock_sunangel_fe``, arrivals per register):
+
+=========  ======  =============  ===============  ===================  ==================
+Grade      Corner  Top's mean     Partitions'      Counter registers    Other top
+                                  mean             (1,088)              registers (4,814)
+=========  ======  =============  ===============  ===================  ==================
+1.41 GHz   SS      622.7 ps       604.8 ps         692.9 ps             606.8 ps
+1.41 GHz   FF      369.3 ps       360.3 ps         407.7 ps             360.6 ps
+1.5 GHz    SS      609.2 ps       589.9 ps         680.6 ps             593.0 ps
+1.5 GHz    FF      360.6 ps       350.0 ps         399.5 ps             351.8 ps
+=========  ======  =============  ===============  ===================  ==================
+
+The link monitors' error counters (``hec_count``, ``loss_count`` and their
+full flags, 34 registers a link) sit behind one clock gate a link, and the 32
+gates hung on their column's register tree, so the counters clocked 86 to 88
+ps after the other registers at SS and 47 to 48 ps at FF. They are 1,088 of
+the top's 5,902 registers and drew the top's mean 17.9 to 19.3 ps after the
+partitions' at SS and 9.0 to 10.6 ps at FF. Release 1.4's routed repair and
+gate picked their reference on wrong wires, 12.9 ps before the mean at SS and
+10.0 ps at FF on the 1.5 GHz layout, which nearly cancelled that offset; once
+the reference was read on the wires, the receive inputs lost it (second trial:
+-1.0 ps), and the scan inputs' hold, repaired against the top's mean, stood
+that much short in flat timing (-1.2 ps).
+
+Mend: each column's counter gates take their clock from a branch of their own
+off the column's tap, set on the partitions' mean like the other branches (no
+register of theirs stands beside a port, so the branch aims all of them). Set
+on placement estimates after the tree, the counter branches hold one or two
+delay cells, where the register branches hold one to four.
+
+Layouts of the flow
+-------------------
+
+Working tree equal in content to commits 12b1078 and 22aca49 (comments
+aside), the top only at 8 threads, the partitions as in release 1.4:
+
+=========  ========================================================================
+Grade      Result
+=========  ========================================================================
+1.41 GHz   Routed clean. Gate: setup +30.2 ps at SS, hold +20.5 / +6.5 ps. Routed
+           repair's reference +0.6 / -0.6 ps from the mean. ``make flat-timing``
+           passes: +22.9 ps setup at SS, +5.7 ps hold at FF. ``make
+           clock-report`` passes: registers beside a port -18.3 to +15.6 ps at
+           SS, -11.9 to +10.2 ps at FF. Top's mean +2.3 / -0.1 ps from the
+           partitions'.
+1.5 GHz    Routed clean. Gate: setup +17.9 ps at SS, hold +28.2 / +5.6 ps. Routed
+           repair's reference +0.1 / -0.1 ps from the mean. ``make flat-timing``
+           passes: +17.7 ps setup at SS, +4.7 ps hold at FF. ``make
+           clock-report`` passes: registers beside a port -18.3 to +15.9 ps at
+           SS, -5.5 to +5.7 ps at FF. Top's mean +2.5 / +1.8 ps from the
+           partitions'.
+=========  ========================================================================
+
+Both reports failed on release 1.4's layouts (the clock report at both
+grades, flat timing at 1.5 GHz) and pass here without pending rows. The
+clean-checkout sign-off runs of the release are recorded in its own record.
+
 Open
 ----
 
-* The first 1.41 GHz trial lost setup at global route on the broadcast's
-  relays (-59.4 ps); in the second, with hold padded only where it misses, the
-  gate passed with +28.7 ps.
-* At 1.5 GHz the receive inputs have no margin once the reference is at the
-  mean. Release 1.4's gate read them 12.9 ps better only because its
-  reference stood early.
-* The routed repair holds the ports against the top's own reference; flat
-  timing's reference, at the mean of every register, differs from it at the
-  fast corner, and no figure for that difference is derived yet.
-* Sign-off was not run on either trial's layouts.
+* Hold at FF stays thin at both grades: the gate's +6.5 and +5.6 ps and flat
+  timing's +5.7 and +4.7 ps, against the repair's 5 ps margin.
+* The pass of delay cells after global routing reads the counter branches up
+  to 33 ps late on global-route wires, as it reads the other long branches
+  (run boundary-clock-targets), and so adds none; the routed branches land
+  near their targets.
