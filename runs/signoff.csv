@@ -67,36 +67,36 @@ sunangel_fe,bench_activity_from_ns,32008.9
 sunangel_fe,bench_activity_to_ns,37818.4
 sunangel_fe,bench_read_to_transmit_cycles,8
 sunangel_fe,bench_throughput_gbps,1443.9
-sunangel_fe,cell_area_um2,6010.04
+sunangel_fe,cell_area_um2,5679.61
 sunangel_fe,core_area_um2,88245.1
 sunangel_fe,die_area_um2,88265.4
 sunangel_fe,excepted_endpoints,509
 sunangel_fe,exceptions,18
-sunangel_fe,hold_slack_ns,0.003671
+sunangel_fe,hold_slack_ns,0.00421
 sunangel_fe,max_delays_ns,12.127
 sunangel_fe,period_ns,0.709
-sunangel_fe,power_mw,310.695
-sunangel_fe,setup_slack_ns,0.027858
+sunangel_fe,power_mw,310.402
+sunangel_fe,setup_slack_ns,0.049502
 sunangel_fe,synth_cells,22843
 sunangel_fe,timed_endpoints,47184
-sunangel_fe,wire_length_um,1.13247e+06
+sunangel_fe,wire_length_um,1.12812e+06
 sunangel_fe_1500,bench_activity_from_ns,30067.6
 sunangel_fe_1500,bench_activity_to_ns,35524.8
 sunangel_fe_1500,bench_read_to_transmit_cycles,8
 sunangel_fe_1500,bench_throughput_gbps,1537.2
-sunangel_fe_1500,cell_area_um2,5849.99
+sunangel_fe_1500,cell_area_um2,5626.58
 sunangel_fe_1500,core_area_um2,88245.1
 sunangel_fe_1500,die_area_um2,88265.4
 sunangel_fe_1500,excepted_endpoints,509
 sunangel_fe_1500,exceptions,18
-sunangel_fe_1500,hold_slack_ns,0.003496
+sunangel_fe_1500,hold_slack_ns,0.005436
 sunangel_fe_1500,max_delays_ns,11.998
 sunangel_fe_1500,period_ns,0.666
-sunangel_fe_1500,power_mw,328.946
-sunangel_fe_1500,setup_slack_ns,0.001826
+sunangel_fe_1500,power_mw,328.926
+sunangel_fe_1500,setup_slack_ns,0.019522
 sunangel_fe_1500,synth_cells,22787
 sunangel_fe_1500,timed_endpoints,47184
-sunangel_fe_1500,wire_length_um,1.12901e+06
+sunangel_fe_1500,wire_length_um,1.12897e+06
 sunangel_fe_summary,bench_activity_from_ns,32008.9
 sunangel_fe_summary,bench_activity_to_ns,37818.4
 sunangel_fe_summary,bench_read_to_transmit_cycles,8

@@ -133,3 +133,7 @@ top-port-reference,sunangel_fe,route,28.7,0.0,5.7,,0,,working tree on de6826d,1.
 top-port-reference,sunangel_fe,route,-1.0,-3.4,8.4,,0,,working tree on de6826d,1.5 GHz second trial: same; gate fails setup on receive inputs into the partitions (rx_data[256]); 89 output ports with hold buffers; flat timing +12.7 setup at SS but -1.2 hold at FF on scan_in[64]
 top-port-reference,sunangel_fe,route,30.2,0.0,6.5,,0,,working tree equal to 22aca49,1.41 GHz at 8 threads: counter branches from the taps; gate passes; flat timing +22.9 setup / +5.7 hold; clock report passes (-18.3 to +15.6 ps SS; -11.9 to +10.2 ps FF)
 top-port-reference,sunangel_fe,route,17.9,0.0,5.6,,0,,working tree equal to 22aca49,1.5 GHz at 8 threads: same; gate passes; flat timing +17.7 setup / +4.7 hold; clock report passes (-18.3 to +15.9 ps SS; -5.5 to +5.7 ps FF)
+signoff-link_group,link_group,sign-off,15.9,0.0,12.7,,0,8626,244045b,release 1.5 at 1.41 GHz: SIGNOFF PASS; 28 checks; partition as in release 1.4; 30.3 mW
+signoff-sunangel_fe,sunangel_fe,sign-off,49.5,0.0,4.2,279,0,88265,244045b,release 1.5 at 1.41 GHz: SIGNOFF PASS; 30 checks; every own check and report passes (clock report -18.3 to +15.6 ps SS; flat +22.9 / +5.7 ps); 310.4 mW
+signoff-link_group_1500,link_group,sign-off,12.3,0.0,0.3,,0,8626,244045b,release 1.5 at 1.5 GHz: SIGNOFF PASS; 28 checks; partition as in release 1.4; 32.1 mW
+signoff-sunangel_fe_1500,sunangel_fe,sign-off,19.5,0.0,5.4,316,0,88265,244045b,release 1.5 at 1.5 GHz: SIGNOFF PASS; 30 checks; every own check and report passes (clock report -18.3 to +15.9 ps SS; flat +17.7 / +4.7 ps); 328.9 mW
