@@ -828,14 +828,65 @@ pins, bumps, grid, modes and port timing.
    * - scan chains and test
      - the 73 chains (``make check-scan-shift``)
 
+Release 1.5
+-----------
+
+Release 1.5 lays the top out anew at both grades from the RTL of release 1.4,
+with a mended clock tree and repair (README, section "Release 1.5"; run
+top-port-reference). The partitions are those of release 1.4. For chip
+integration the block keeps its footprint, pins, bumps, grid, modes, RTL,
+register map and port timing; the top's netlist, DEF, GDS, database, Liberty
+and SPEF are new. The top's registers now clock on the partitions' mean, so
+the port budgets count from the same point as in the partitions' own
+constraints. The figures come from the clean-checkout sign-off runs of commit
+244045b (reports ``clock_flat`` of each grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 1.41 GHz, SS
+     - 1.41 GHz, FF
+     - 1.5 GHz, SS
+     - 1.5 GHz, FF
+   * - ``clk`` pin to the partition clock pins
+     - 424 to 427 ps
+     - 255 to 257 ps
+     - 428 to 435 ps
+     - 256 to 261 ps
+   * - ``clk`` pin to the partitions' registers (mean)
+     - 600 ps
+     - 357 ps
+     - 591 ps
+     - 351 ps
+   * - ``clk`` pin to the top's registers
+     - 581 to 616 ps (mean 602 ps)
+     - 345 to 368 ps (mean 357 ps)
+     - 573 to 609 ps (mean 594 ps)
+     - 346 to 361 ps (mean 353 ps)
+   * - registers beside a partition port, against the partitions' mean
+     - -18.3 to +15.6 ps
+     - -11.9 to +10.2 ps
+     - -18.3 to +15.9 ps
+     - -5.5 to +5.7 ps
+   * - mean arrival on the two sides of a partition port
+     - at most 12.2 ps apart
+     - at most 8.9 ps apart
+     - at most 11.1 ps apart
+     - at most 4.7 ps apart
+
+Top setup and hold in sign-off: +49.5 and +4.2 ps at 1.41 GHz, +19.5 and +5.4
+ps at 1.5 GHz; flat timing +22.9 and +5.7 ps, and +17.7 and +4.7 ps. Power at
+the workload's peak is 310.4 mW and 328.9 mW.
+
 Open items
 ----------
 
 Both levels of both grades pass sign-off (SIGNOFF PASS in the clean-checkout
-runs of release 1.4 and in its release runs). Three of the project's own
-reports miss, and ``signoff/pending`` lists them: the clock report at both
-grades and flat timing at 1.5 GHz. The items below are the misses and
-weaknesses that the README's section "Open" lists, with their figures.
+runs of release 1.5), and every own check and report passes, with nothing in
+``signoff/pending``. The items below are the weaknesses that the README's
+section "Open" lists, with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -844,26 +895,18 @@ weaknesses that the README's section "Open" lists, with their figures.
    * - Item
      - Figure
      - Record
-   * - ring stop's output registers early at FF
-     - up to 35.3 ps (1.41 GHz) and 30.6 ps (1.5 GHz) before the partitions'
-       mean against 25 ps; the ring input of ``u_group0`` still meets
-       sign-off's port budget and hold
-     - ``make clock-report``, run release-1.4
-   * - flat timing at 1.5 GHz
-     - -1.2 ps of setup on ``tx_data[916]`` and ``tx_data[404]``; sign-off
-       on the partition's views passes
-     - ``make flat-timing``, run release-1.4
    * - timing margins
-     - 1.5 GHz: setup +1.8 ps at the top, hold +0.3 ps in the partition and
-       +3.5 ps at the top; 1.41 GHz: hold +3.7 ps at the top
+     - 1.5 GHz: hold +0.3 ps in the partition and +5.4 ps at the top;
+       1.41 GHz: hold +4.2 ps at the top; flat hold +5.7 ps (1.41 GHz) and
+       +4.7 ps (1.5 GHz)
      - runs signoff-link_group_1500, signoff-sunangel_fe_1500,
-       signoff-sunangel_fe
+       signoff-sunangel_fe; ``make flat-timing``
    * - band relays in the column channels on their source's side, not
        between columns 1 and 2 as first planned
      - with every relay in the middle, 4,968 router violations were left
      - run top-relay-placement
    * - the top's global route overflow
-     - 230 tracks at 1.41 GHz and 229 at 1.5 GHz; detailed routing leaves
+     - 279 tracks at 1.41 GHz and 316 at 1.5 GHz; detailed routing leaves
        no violation
      - runs signoff-sunangel_fe, signoff-sunangel_fe_1500
    * - mutant survivors

@@ -1184,8 +1184,9 @@ On the 1.5 GHz layout (run grade-1500-closure, run 5) the first hops keep
 strips on global-route wires, 2 of 9,792 over 470 ps, and 489 ps on extracted
 wires, 17 over. The misses are strip hops whose relays clock 25 to 100 ps
 after the partitions' mean, because the relays at the link edge hang at the far
-end of their column's tree. The paths close flat, so this is a miss of the
-budget split, and it stands in the pending list.
+end of their column's tree. The paths close flat, so this was a miss of the
+budget split, which the clock targets of "Closing both grades" closed in
+release 1.2.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1490,3 +1491,14 @@ stop's output registers clock up to 35.3 ps before the partitions' mean at
 the fast corner, against the 25 ps bound above, and flat timing at 1.5 GHz
 misses by 1.2 ps on two transmit outputs, so the release is not signed off
 by the project's own reports.
+
+Release 1.5 lays the top out anew with the counter branches, the ring stop's
+branch from its column's tap, the constraints read after the wires in the
+layout's sessions and hold repair that pads only missing ends ("Clock of the
+boundary registers", "Hold at the ports"; run top-port-reference). Sign-off
+passes at every level of both grades with every own check and report passing
+and nothing pending (records signoff-* of commit 244045b, release-1.5). The
+top meets setup by +49.5 ps at 1.41 GHz and +19.5 ps at 1.5 GHz, and hold by
++4.2 and +5.4 ps. Every register beside a partition port clocks within 18.3
+ps of the partitions' mean at both corners, and flat timing meets setup by
++22.9 and +17.7 ps and hold by +5.7 and +4.7 ps.

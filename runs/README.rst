@@ -153,6 +153,11 @@ top-port-reference             The ring stop's 17 delay cells are why it clocked
                                output hold buffers came from the repair at global route, which
                                padded ends that met its margin. Clock report and flat timing
                                pass at both grades on the mended flow.
+release-1.5                    ``make signoff`` of both grades from clean checkouts of
+                               244045b: SIGNOFF PASS at both levels of both grades with
+                               every own check and report passing and nothing pending;
+                               ``signoff run --release`` at all four
+                               (``release-1.5-*.txt``, ``signoff-*.txt``).
 =============================  ==============================================================
 
 Table

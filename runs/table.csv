@@ -137,3 +137,7 @@ signoff-link_group,link_group,sign-off,15.9,0.0,12.7,,0,8626,244045b,release 1.5
 signoff-sunangel_fe,sunangel_fe,sign-off,49.5,0.0,4.2,279,0,88265,244045b,release 1.5 at 1.41 GHz: SIGNOFF PASS; 30 checks; every own check and report passes (clock report -18.3 to +15.6 ps SS; flat +22.9 / +5.7 ps); 310.4 mW
 signoff-link_group_1500,link_group,sign-off,12.3,0.0,0.3,,0,8626,244045b,release 1.5 at 1.5 GHz: SIGNOFF PASS; 28 checks; partition as in release 1.4; 32.1 mW
 signoff-sunangel_fe_1500,sunangel_fe,sign-off,19.5,0.0,5.4,316,0,88265,244045b,release 1.5 at 1.5 GHz: SIGNOFF PASS; 30 checks; every own check and report passes (clock report -18.3 to +15.9 ps SS; flat +17.7 / +4.7 ps); 328.9 mW
+release-1.5,link_group,release,15.9,0.0,12.7,,0,8626,244045b,1.41 GHz: signoff run --release on link_group: SIGNOFF PASS; 29 checks passed
+release-1.5,sunangel_fe,release,49.5,0.0,4.2,279,0,88265,244045b,1.41 GHz: signoff run --release on sunangel_fe: SIGNOFF PASS; 31 checks passed
+release-1.5,link_group,release,12.3,0.0,0.3,,0,8626,244045b,1.5 GHz: signoff run --release on link_group_1500: SIGNOFF PASS; 29 checks passed
+release-1.5,sunangel_fe,release,19.5,0.0,5.4,316,0,88265,244045b,1.5 GHz: signoff run --release on sunangel_fe_1500: SIGNOFF PASS; 31 checks passed
