@@ -146,3 +146,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/candidate_dropped.patch"
 fails = "bench"
+
+# Servo integrator taking the error while the output is saturated
+[[fault]]
+patch = "tests/cases/faults/integrate_ored.patch"
+fails = "bench"

@@ -1209,8 +1209,12 @@ module sunangel_tb;
     interval_rule = INTERVAL_NORMAL;
   endtask
 
-  // Servo: lock from reset, false marker, lost reference, master step, new reference
+  // Servo: lock from reset, false marker, lost reference, master steps, new reference
   localparam int FALSE_MARKER_SLOT = 100;
+
+  // Evaluations after a step of 2 cycles: error -2 with J = 2, then error 0 with J = 1
+  bit [31:0] small_step_status [3] = '{32'hFFFE_0205, 32'h0000_0105, 32'h0000_0105};
+  int small_step_frame [3] = '{4098, 4097, 4097};
 
   task automatic test_servo();
     longint frame;
@@ -1280,6 +1284,28 @@ module sunangel_tb;
     if (release_skew[normal_from % HISTORY][0] != SETPOINT_RESET)
       fail($sformatf("reference skew %0d after the step", release_skew[normal_from % HISTORY][0]));
     interval_rule = INTERVAL_NORMAL;
+
+    // Master frame F lasts 4,099 cycles and F + 1 lasts 4,096. The evaluation that sees the
+    // marker of F + 1 takes an error of -2 and sets J = 2, and the next one sees an error of 0.
+    // The integrator must hold at the first, where |u| is 2, or the second sets J = 2 again.
+    begin_step("small master phase step");
+    frame = future_frame(0);
+    step_release = current_release();
+    pending_justification = '{1, 0};
+    pending_step = 2;
+    for (int k = 0; k < 3; k++) begin
+      longint index;
+      index = step_release + k + 2;
+      wait_release(index);
+      if (releases[index] - releases[index - 1] != small_step_frame[k])
+        fail($sformatf("frame %0d after the small step lasts %0d cycles up to release %0d, expected %0d",
+                       k + 1, releases[index] - releases[index - 1], index, small_step_frame[k]));
+      wait_master_frame(frame + k + 1);
+      wait_cycle(master_start[frame + k + 1] + 200);
+      expect_read(top_address(REG_SERVO_STATUS), small_step_status[k], 32'hFFFF_0307,
+                  $sformatf("SERVO_STATUS after evaluation %0d of the small step", k + 1));
+    end
+    ring_settle();
 
     // New reference link 1, by way of link 2, whose markers come one cycle after link 1's.
     // The candidate taken on link 2 must not confirm a phase load on link 1, and a
