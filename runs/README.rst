@@ -158,6 +158,12 @@ release-1.5                    ``make signoff`` of both grades from clean checko
                                every own check and report passing and nothing pending;
                                ``signoff run --release`` at all four
                                (``release-1.5-*.txt``, ``signoff-*.txt``).
+servo-integrator               The servo run steps the master's phase by two cycles while
+                               the servo tracks, so an integrator that takes the error
+                               where u < -1 fails it (planted fault ``integrate_ored``);
+                               ``make signoff`` of both grades at 6cbad50 from layouts
+                               built from scratch: SIGNOFF PASS, figures equal to release
+                               1.5's (``signoff-*.txt``).
 =============================  ==============================================================
 
 Table

@@ -141,3 +141,7 @@ release-1.5,link_group,release,15.9,0.0,12.7,,0,8626,244045b,1.41 GHz: signoff r
 release-1.5,sunangel_fe,release,49.5,0.0,4.2,279,0,88265,244045b,1.41 GHz: signoff run --release on sunangel_fe: SIGNOFF PASS; 31 checks passed
 release-1.5,link_group,release,12.3,0.0,0.3,,0,8626,244045b,1.5 GHz: signoff run --release on link_group_1500: SIGNOFF PASS; 29 checks passed
 release-1.5,sunangel_fe,release,19.5,0.0,5.4,316,0,88265,244045b,1.5 GHz: signoff run --release on sunangel_fe_1500: SIGNOFF PASS; 31 checks passed
+servo-integrator,link_group,sign-off,15.9,0.0,12.7,,0,8626,6cbad50,1.41 GHz: layouts of release 1.5 rebuilt from scratch with equal figures; SIGNOFF PASS; 28 checks; 30.3 mW
+servo-integrator,sunangel_fe,sign-off,49.5,0.0,4.2,279,0,88265,6cbad50,1.41 GHz: servo run with the step of two cycles; SIGNOFF PASS; 30 checks; faults 7 of 7; every own check and report passes (flat +22.9 / +5.7 ps); 310.4 mW
+servo-integrator,link_group,sign-off,12.3,0.0,0.3,,0,8626,6cbad50,1.5 GHz: layouts of release 1.5 rebuilt from scratch with equal figures; SIGNOFF PASS; 28 checks; 32.1 mW
+servo-integrator,sunangel_fe,sign-off,19.5,0.0,5.4,316,0,88265,6cbad50,1.5 GHz: servo run with the step of two cycles; SIGNOFF PASS; 30 checks; faults 7 of 7; every own check and report passes (flat +17.7 / +4.7 ps); 328.9 mW
