@@ -151,3 +151,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/integrate_ored.patch"
 fails = "bench"
+
+# Servo integrator taking the error where the output is above the window
+[[fault]]
+patch = "tests/cases/faults/integrate_upper_dropped.patch"
+fails = "bench"

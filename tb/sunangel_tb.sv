@@ -1216,6 +1216,12 @@ module sunangel_tb;
   bit [31:0] small_step_status [3] = '{32'hFFFE_0205, 32'h0000_0105, 32'h0000_0105};
   int small_step_frame [3] = '{4098, 4097, 4097};
 
+  // Evaluations after a set point 40 lower for one frame: errors 40, -1, 0, 1, 1 and 0
+  localparam int SETPOINT_LOWERED = SETPOINT_RESET - 40;
+  bit [31:0] setpoint_step_status [6] = '{32'h0028_0005, 32'hFFFF_0205, 32'h0000_0205,
+                                          32'h0001_0105, 32'h0001_0005, 32'h0000_0105};
+  int setpoint_step_frame [6] = '{4096, 4098, 4098, 4097, 4096, 4097};
+
   task automatic test_servo();
     longint frame;
     longint step_release;
@@ -1306,6 +1312,32 @@ module sunangel_tb;
                   $sformatf("SERVO_STATUS after evaluation %0d of the small step", k + 1));
     end
     ring_settle();
+
+    // The lower set point gives e = u = 40 at one evaluation, and the integrator must hold
+    // there. Restored in the next frame, it gives e = u = -1 and I = -1, so floor(I / 16)
+    // keeps J = 2 for one more frame before the error of 1 that this leaves brings I to 1.
+    // Every frame stays within 4,096 to 4,098 cycles, so the words are checked throughout.
+    begin_step("set point step");
+    begin_window(step_release);
+    expect_write(top_address(REG_SERVO_CTRL), {17'h0, 7'(SETPOINT_LOWERED), 8'h00}, "set point lowered");
+    end_window(step_release, "set point write");
+    for (int k = 0; k < 6; k++) begin
+      longint index;
+      longint window;
+      index = step_release + k + 1;
+      wait_release(index);
+      if (releases[index] - releases[index - 1] != setpoint_step_frame[k])
+        fail($sformatf("frame %0d of the set point step lasts %0d cycles up to release %0d, expected %0d",
+                       k + 1, releases[index] - releases[index - 1], index, setpoint_step_frame[k]));
+      begin_window(window);
+      expect_read(top_address(REG_SERVO_STATUS), setpoint_step_status[k], 32'hFFFF_0307,
+                  $sformatf("SERVO_STATUS after evaluation %0d of the set point step", k + 1));
+      if (k == 0)
+        expect_write(top_address(REG_SERVO_CTRL), SERVO_CTRL_RESET, "set point restored");
+      end_window(index, "reads of the set point step");
+    end
+    if (release_skew[(step_release + 6) % HISTORY][0] != SETPOINT_RESET)
+      fail($sformatf("reference skew %0d after the set point step", release_skew[(step_release + 6) % HISTORY][0]));
 
     // New reference link 1, by way of link 2, whose markers come one cycle after link 1's.
     // The candidate taken on link 2 must not confirm a phase load on link 1, and a
@@ -2153,7 +2185,7 @@ module sunangel_tb;
       "workload": watchdog_cycles = 250000;
       "receive": watchdog_cycles = 120000;
       "swap": watchdog_cycles = 200000;
-      "servo": watchdog_cycles = 160000;
+      "servo": watchdog_cycles = 200000;
       "resets": watchdog_cycles = 140000;
       "registers": watchdog_cycles = 400000;
       default: begin
