@@ -916,11 +916,6 @@ section "Open" lists, with their figures.
    * - full slot-table load
      - about 3,050 ring clocks, where the first plan had 2,100
      - README, with *Sunangel-FE design review*, row I3
-   * - the servo integrator's upper bound, where u > 1, is not reached by
-       the bench
-     - with that compare removed, all six runs pass; the lower bound is
-       tested by a step of two cycles in the master's phase
-     - run servo-integrator
 
 The read-to-transmit latency is 8 cycles, one more than before the relay
 stage. The chip sees it as 8 cycles from the rising edge of ``frame_pulse`` to

@@ -164,6 +164,12 @@ servo-integrator               The servo run steps the master's phase by two cyc
                                ``make signoff`` of both grades at 6cbad50 from layouts
                                built from scratch: SIGNOFF PASS, figures equal to release
                                1.5's (``signoff-*.txt``).
+servo-setpoint                 The servo run writes a set point 40 lower for one frame while
+                               the servo tracks, so an integrator that takes the error where
+                               u > 1 fails it (planted fault ``integrate_upper_dropped``);
+                               ``make signoff`` of both grades at b5a474b from layouts built
+                               from scratch: SIGNOFF PASS, figures equal to release 1.5's
+                               (``signoff-*.txt``).
 =============================  ==============================================================
 
 Table

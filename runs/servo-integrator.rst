@@ -49,12 +49,3 @@ the working tree of 6cbad50
 grades, in clean checkouts of f17612a whose         every own check and report passing, figures
 layouts make built from scratch, moved to 6cbad50   equal to release 1.5's (``signoff-*.txt``)
 ==================================================  ==============================================
-
-The step shows the lower bound of the window at a port, not the upper one.
-With the upper compare removed (the integrator also taking the error where
-u > 1), all six runs passed on a copy of the RTL built like sign-off's bench.
-No run gives the servo u > 1 while it tracks. A master that steps earlier
-needs frames shorter than 4,096 cycles, which would cut a cell, and a run of
-master frames of 4,096 cycles only reaches u = 2 once the integrator holds
-16, at least 16 frames (about 65,000 cycles) in, which the bench's time
-budget does not leave room for.

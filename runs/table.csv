@@ -145,3 +145,7 @@ servo-integrator,link_group,sign-off,15.9,0.0,12.7,,0,8626,6cbad50,1.41 GHz: lay
 servo-integrator,sunangel_fe,sign-off,49.5,0.0,4.2,279,0,88265,6cbad50,1.41 GHz: servo run with the step of two cycles; SIGNOFF PASS; 30 checks; faults 7 of 7; every own check and report passes (flat +22.9 / +5.7 ps); 310.4 mW
 servo-integrator,link_group,sign-off,12.3,0.0,0.3,,0,8626,6cbad50,1.5 GHz: layouts of release 1.5 rebuilt from scratch with equal figures; SIGNOFF PASS; 28 checks; 32.1 mW
 servo-integrator,sunangel_fe,sign-off,19.5,0.0,5.4,316,0,88265,6cbad50,1.5 GHz: servo run with the step of two cycles; SIGNOFF PASS; 30 checks; faults 7 of 7; every own check and report passes (flat +17.7 / +4.7 ps); 328.9 mW
+servo-setpoint,link_group,sign-off,15.9,0.0,12.7,,0,8626,b5a474b,1.41 GHz: layouts of release 1.5 rebuilt from scratch with equal figures; SIGNOFF PASS; 28 checks; 30.3 mW
+servo-setpoint,sunangel_fe,sign-off,49.5,0.0,4.2,279,0,88265,b5a474b,1.41 GHz: servo run with the set-point step; SIGNOFF PASS; 30 checks; faults 8 of 8; every own check and report passes (flat +22.9 / +5.7 ps); 310.4 mW
+servo-setpoint,link_group,sign-off,12.3,0.0,0.3,,0,8626,b5a474b,1.5 GHz: layouts of release 1.5 rebuilt from scratch with equal figures; SIGNOFF PASS; 28 checks; 32.1 mW
+servo-setpoint,sunangel_fe,sign-off,19.5,0.0,5.4,316,0,88265,b5a474b,1.5 GHz: servo run with the set-point step; SIGNOFF PASS; 30 checks; faults 8 of 8; every own check and report passes (flat +17.7 / +4.7 ps); 328.9 mW; bench check noted 43 s for the runs
